@@ -198,7 +198,9 @@ Generated tables
 
 The coefficient table and the quarter-wave table are written by one
 generator (model/gen_tables.py) into a C++ header for the model and a
-SystemVerilog package for the RTL. Both files are committed with the
+SystemVerilog package for the RTL (rtl/core/echo_tables_pkg.sv, with
+``INTERPOLATION_COEFFICIENT[0:63][0:3]`` as signed 18-bit values indexed by
+fraction and tap, and ``QUARTER_SINE[0:1023]`` as 18-bit values). Both files are committed with the
 generator and say so.
 
 Memory layout
@@ -334,6 +336,13 @@ DDR output (chip_ddr_out)
   edge of ``clk`` appear on ``q``, ``d_rise`` during the following high
   phase and ``d_fall`` during the low phase after it, with the same latency
   in both bindings as the ODDRX1F primitive.
+
+Quarter-wave ROM (quarter_sine_rom)
+  Ports ``clk, address_a[9:0], data_a[17:0], address_b[9:0], data_b[17:0]``.
+  Two read ports on one clock, each returning ``T[address]`` one cycle after
+  the address, from the generated table package ``echo_tables_pkg``
+  (``QUARTER_SINE[0:1023]``). The FPGA binding is an inferred ROM that yosys
+  places in one DP16KD.
 
 PLL (chip_pll) and clock mux (chip_clock_mux)
   The PLL's parameters are the reference, feedback and output dividers. Its
