@@ -10,6 +10,6 @@ NEXTPNR ?= nextpnr-ecp5
 all: test
 
 test:
-	$(PYTHON) tests/run.py
+	$(PYTHON) tests/run.py $(CHECKS)
 
 include $(sort $(wildcard mk/*.mk))

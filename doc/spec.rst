@@ -451,3 +451,91 @@ Fixed latency
 The trigger-to-DAC latency is REPLAY_LATENCY plus the fixed DAC pipeline,
 both counted in the dac domain. No FIFO, synchronizer or SDRAM latency lies
 on that path.
+
+Domain resets
+-------------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously in that domain. The board reset (the reset button, or power-up
+through the osc domain) resets every domain and is the only reset that clears
+the configuration registers, the counters, the timestamp counter and the
+frame numbers. The host can hold any one of the core, sdram, adc and dac
+domains in reset through DOMAIN_RESET, and the clock-loss monitor holds the
+adc and dac domains. Every crossing is reset as one unit from either side, and
+neither side accepts a transfer until both sides are out of reset.
+
+======  ======================================================================
+Domain  What its reset alone does
+======  ======================================================================
+core    Clears the echo core, the speed bridge and the sequencer. Every buffer
+        becomes free, so a frame being captured, processed or replayed is
+        dropped, and the capture and replay start again at a frame start.
+        The register file keeps its contents.
+sdram   Restarts the controller's power-up sequence. The SDRAM contents are
+        not trusted afterwards, so the sequencer frees every buffer as it
+        does for a core reset.
+adc     Aborts the capture in progress and frees its buffer. Frame detection
+        needs a full FRAME_GAP before its next frame. The timestamp counter
+        keeps counting from where it stopped.
+dac     Stops the replay and outputs zero. The replay FIFO is reset as one
+        unit, the replay reader drops its frame, and the replay starts again
+        with the next granted echo at the first frame start after a full
+        FRAME_GAP.
+usb     Drops the command in progress. Registers are untouched.
+======  ======================================================================
+
+While a domain is in reset, the host sees its bit set in STATUS, and a
+register access that needs that domain is answered with status 0x03.
+
+Lost clock
+----------
+
+When the radar or its front end power-cycles, the ADC clock stops. The DAC
+must still be clocked and must output zero, so no stale echo reaches the
+radar, and replay must resume without host action once a complete frame
+arrives after the clock returns.
+
+Detection
+~~~~~~~~~
+
+A monitor in the osc domain watches three things:
+
+* an activity detector, which sees a toggle that the adc domain flips every
+  16 adc cycles through a two-stage synchronizer, and trips when no edge has
+  arrived for 25 osc cycles (1 us), about four toggle periods;
+* a rate count of adc cycles over 2^16 osc cycles (2.62 ms), whose expected
+  value is 157,286 and whose window is plus or minus 157 (0.1 %);
+* the lock output of PLL_ADC.
+
+The activity detector is needed because the ECP5 PLL's lock output is
+registered by its input clock and can hold its last value when that clock
+stops. A PLL model that drops lock at once would hide that.
+
+Loss
+~~~~
+
+Any of the three holds the adc and dac domains in reset and moves the dac
+clock mux to the oscillator-derived 60 MHz, so the DAC keeps its clock and
+outputs zero. The capture in progress is aborted and the echo buffers are
+kept. The timestamp counter stops with the ADC clock, so the scenario pauses
+during the loss.
+
+Recovery
+~~~~~~~~
+
+While the loss lasts, the monitor resends the ADC's SPI set-up from the
+registers every 10 ms whatever the rate, because an ADC that lost its set-up
+may run its bit clock at another rate until it is set up again (in one-lane
+mode the bit clock doubles). Once activity has been present, the rate in its
+window for four windows in a row and PLL_ADC locked, the monitor sends the
+set-up once more, releases the adc domain, and waits up to 1 ms for word
+alignment on the frame clock to hold for 1,024 cycles. It then switches the
+dac clock mux back with the dac domain held in reset, and releases it. If
+alignment fails, the monitor stays on the fallback clock, counts the failure
+and starts again from the periodic set-up.
+
+Replay resumes at the first frame start seen after that, which needs a full
+FRAME_GAP, so a frame already under way is never joined halfway.
+
+The monitor is not built yet. The rules above are its specification, and the
+test plan lists its tests.
