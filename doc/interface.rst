@@ -135,3 +135,39 @@ The object settings at 0x40 to 0x7F are processing frame start registers.
 A motion table write is accepted only while processing is disabled and the
 sequencer is idle. A read of either half returns that half of the stored
 entry.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or says that the order is free.
+
+=========================================  ====================================================
+Requests                                   Outcome
+=========================================  ====================================================
+Host motion table write and a kinematics   Cannot meet. A table write is refused with status
+read of the same table                     0x02 unless processing is disabled and the
+                                           sequencer is idle, and the engine reads tables only
+                                           while a frame is processed.
+Capture, processing and replay on one      Cannot meet. The sequencer gives each buffer one
+buffer                                     owner at a time. An input buffer is processed only
+                                           after its END report, and an echo buffer is granted
+                                           to the replay only after its END report.
+The four SDRAM ports                       Refresh first, then port 0 (capture), port 1
+                                           (replay), port 3 (echo write) and port 2 (echo
+                                           read). A burst in progress is never cut.
+Register write in the cycle of a frame     The write lands in the register first. A setting
+start that latches it                      latched at a frame start takes the value the
+                                           register held one core cycle before the frame start
+                                           crossed into the latching domain. Which frame a
+                                           write that close to a frame start affects is
+                                           therefore free, and the host must not rely on it.
+A flush request and a replay fetch in      The replay reader finishes the SDRAM burst in
+flight                                     flight, then drops it with the FIFO, which is reset
+                                           as one unit, and resumes at the chirp that the
+                                           flush names.
+Two writes to one register                 The later write wins, one command at a time.
+=========================================  ====================================================
+
+The trace capture is not built yet. Its arm request against a trigger in the
+same cycle will be specified with it.
