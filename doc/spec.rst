@@ -108,12 +108,12 @@ For a chirp with timestamp T::
     range  = (R0 + V * dt) mod 2^56                         per object, Q24.32
     i      = theta[39:32]            table index
     j      = (i + 1) mod 256
-    frac   = theta[31:24]            8-bit interpolation fraction
+    frac   = theta[31:16]            16-bit interpolation fraction
     dd     = DISP[j] - DISP[i]       19 bits signed
-    disp   = DISP[i] * 256 + dd * frac                      Q10.16, 27 bits signed
+    disp   = DISP[i] * 2^16 + dd * frac                     Q10.24, 35 bits signed
     da     = AMP[j] - AMP[i]
-    amp    = (AMP[i] * 256 + da * frac) >>> 8               18 bits signed
-    rs     = (range + disp * 2^16) mod 2^56                 scatterer range, Q24.32
+    amp    = (AMP[i] * 2^16 + da * frac) >>> 16             18 bits signed
+    rs     = (range + disp * 2^8) mod 2^56                  scatterer range, Q24.32
     delayq = ((rs >> 16) * RATE_RATIO) >> 44                delay in 1/64 samples
     delayq = min(delayq, 2040 * 64)
     rate   = (V + ((dd * F) >>> 8)) mod 2^32                units of 2^-32 per sample
@@ -193,6 +193,17 @@ GAIN_SHIFT = 17 gives unity gain for a single scatterer of weight 1.0 when
 the interpolation and rotation are exact. A sample whose I or Q clamps counts
 once in SATURATED_SAMPLES.
 
+Quantization
+~~~~~~~~~~~~
+
+The widths above were set from the model's quantization error, measured
+against a double-precision reference of the same scenario (the model figures
+run record). With a 16-bit motion-table fraction the error is -43.8 dB for
+the pedestrian, -43.9 dB for the cyclist and -44.3 dB for the wheels, one
+frame of 128 chirps of 256 samples each. An 8-bit fraction gave -39.2, -34.0
+and -27.7 dB, because a fast part such as a wheel rim moves up to 0.016
+carrier cycles within one fraction step, so the fraction was widened.
+
 Generated tables
 ~~~~~~~~~~~~~~~~
 
@@ -201,7 +212,10 @@ generator (model/gen_tables.py) into a C++ header for the model and a
 SystemVerilog package for the RTL (rtl/core/echo_tables_pkg.sv, with
 ``INTERPOLATION_COEFFICIENT[0:63][0:3]`` as signed 18-bit values indexed by
 fraction and tap, and ``QUARTER_SINE[0:1023]`` as 18-bit values). Both files are committed with the
-generator and say so.
+generator and say so, and ``make check-tables-current`` fails when they differ
+from a fresh generation. Icarus 13 has no unpacked array parameters, so under
+Icarus the package declares the two tables as ``const`` variables instead. RTL
+must therefore index them only at run time, never in a constant expression.
 
 Memory layout
 -------------
@@ -237,10 +251,10 @@ Write streams (capture to port 0, processing to port 3)
 kind   name     data
 =====  =======  =============================================================
 01     START    [2:0] buffer, [9:3] chirp: the next DATA token goes to word 0
-               of that chirp's slot
+                of that chirp's slot
 00     DATA     one 64-bit word, at the next address of the slot
 10     END      the frame descriptor (below). The port reports it back once
-               every earlier DATA word is in the SDRAM
+                every earlier DATA word is in the SDRAM
 =====  =======  =============================================================
 
 The END report is the last-burst-written report. It carries the END token's
@@ -267,9 +281,12 @@ Replay stream (port 1 to the dac domain)
 =====  =======  =============================================================
 kind   name     data
 =====  =======  =============================================================
+11     FRAME    [15:0] frame number, [17:16] sequence number (grants
+                counted modulo 4), [43:32] samples per chirp, [55:48]
+                chirps per frame. The chirps that follow belong to it.
 01     HEADER   [63:56] frame tag (low 8 bits of the frame number),
-               [55] last chirp of the frame, [54:48] chirp,
-               [43:32] samples per chirp, [31:0] captured offset
+                [55] last chirp of the frame, [54:48] chirp,
+                [43:32] samples per chirp, [31:0] captured offset
 00     DATA     two samples, 2k in [31:0] and 2k + 1 in [63:32]
 =====  =======  =============================================================
 
@@ -283,77 +300,317 @@ Chip library cells
 ------------------
 
 The RTL instantiates the cells below and never a primitive. Each cell has a
-chip binding in rtl/lib and an FPGA binding in fpga/lib, and both meet the
-cycle behaviour given here exactly.
+chip binding in rtl/lib and an FPGA binding in fpga/lib, with the same module
+name, ports and parameters, and both meet the cycle behaviour given here
+exactly. ``AW`` stands for ``$clog2(DEPTH)``. Unless a cell says otherwise,
+every input is sampled at the rising edge of the cell's clock, every output
+comes from a register on that edge, and memory contents and read data are
+undefined (X in the chip binding) until written.
+
+A clock made by a cell comes with an enable ``clk_en``. Every register on
+that clock qualifies its update with ``clk_en``. The chip binding really
+gates or divides the clock and ties ``clk_en`` high. The FPGA binding passes
+the parent clock and drives ``clk_en``. No clock in either binding comes from
+a flop output, so a gated or divided edge falls in the same simulation time
+step as the parent edge and before any register on the parent clock has
+updated.
 
 Clock gate (chip_icg)
-  Ports ``clk_in, enable, clk_out, clk_en``. A register on ``clk_out`` that
-  qualifies its update with ``clk_en`` updates at a rising edge of ``clk_in``
-  exactly when ``enable`` was high just before that edge. The chip binding
-  gates the clock through a latch that is open while ``clk_in`` is low and
-  ties ``clk_en`` high. The FPGA binding passes the clock and drives
-  ``clk_en`` from ``enable``.
+~~~~~~~~~~~~~~~~~~~~~
 
-Clock divider (chip_clock_divider, parameter RATIO)
-  Ports ``clk_in, rst_n, clk_out, clk_en, strobe``. ``strobe`` is high for
-  one ``clk_in`` cycle in every RATIO, first in the cycle after reset is
-  released. A register on ``clk_out`` qualified by ``clk_en`` updates at the
-  rising edge of ``clk_in`` that ends a strobe cycle. The chip binding gates
-  the parent clock with a latch-held copy of the strobe, so the divided edge
-  falls in the same time step as the parent's. The FPGA binding passes the
-  clock and drives ``clk_en`` from the strobe. A port between a divided and an
-  undivided block carries ``strobe``.
+=========  ===  =============================================
+Port       Dir  Function
+=========  ===  =============================================
+clk_in     in   parent clock
+enable     in   registers on ``clk_out`` update at the next edge
+clk_out    out  gated clock
+clk_en     out  update enable for registers on ``clk_out``
+=========  ===  =============================================
 
-Single-port SRAM (chip_sram_1p, parameters WIDTH and DEPTH)
-  Ports ``clk, enable, write, address, write_data, read_data``. A read
-  returns the word one cycle later and ``read_data`` holds until the next
-  read. A write does not change ``read_data``.
+A register on ``clk_out`` qualified by ``clk_en`` updates at a rising edge of
+``clk_in`` exactly when ``enable`` was high just before that edge. The chip
+binding gates through a latch that is open while ``clk_in`` is low.
 
-Two-port SRAM (chip_sram_2p) and dual-clock SRAM (chip_sram_2p_dual_clock)
-  One write port ``write_enable, write_address, write_data`` and one read port
-  ``read_enable, read_address, read_data``, on one clock or on their own
-  clocks. Read latency is one cycle. A read of the word being written in the
-  same cycle is a design error: the chip binding asserts on it and returns X.
+Clock divider (chip_clock_divider)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Delay memory (chip_delay_memory, parameters LANES = 8 and DEPTH = 2,048)
-  One write port ``write_enable, write_address, write_data[27:0]`` and LANES
-  read ports. Read port l takes ``read_address[l]`` and one cycle later
-  returns the four words at read_address - 1, read_address, read_address + 1
-  and read_address + 2 (mod DEPTH), packed lowest address first. A read of a
-  word written in the same cycle is a design error. The FPGA binding gives
-  each lane a replica of four 512 x 36 block RAMs split by address mod 4.
+Parameter ``RATIO`` (1 or more).
 
-LVDS receiver (chip_lvds_rx7, parameter LANES)
-  Takes the bit clock (DCO), the frame clock (FCO) and LANES data lanes at
-  seven bits per frame, double data rate. It gives the divided clock
-  ``clk_out`` (bit clock / 3.5), one 7-bit word per lane and a 7-bit FCO
-  word on that clock, and takes ``align``, a one-cycle pulse that moves the
-  word boundary one bit later. Bit 6 of a word is the earliest bit received.
-  Its latency from pins to word is the same in both bindings.
+=========  ===  =============================================
+Port       Dir  Function
+=========  ===  =============================================
+clk_in     in   parent clock
+rst_n      in   asynchronous reset
+clk_out    out  divided clock
+clk_en     out  update enable for registers on ``clk_out``
+strobe     out  phase strobe, a register on ``clk_in``
+=========  ===  =============================================
 
-DDR output (chip_ddr_out)
-  Ports ``clk, rst, d_rise, d_fall, q``. The values presented at a rising
-  edge of ``clk`` appear on ``q``, ``d_rise`` during the following high
-  phase and ``d_fall`` during the low phase after it, with the same latency
-  in both bindings as the ODDRX1F primitive.
+``strobe`` is low in reset and high for one ``clk_in`` cycle in every RATIO,
+first in the cycle that begins at the first rising edge with ``rst_n`` high.
+A register on ``clk_out`` qualified by ``clk_en`` updates at the rising edge
+of ``clk_in`` that ends a strobe cycle. The chip binding gates the parent
+clock with a copy of ``strobe`` held in a latch that is open while ``clk_in``
+is low. A port between a divided and an undivided block carries ``strobe``,
+and the undivided side takes a word from the divided side only in a strobe
+cycle.
+
+Single-port SRAM (chip_sram_1p)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameters ``WIDTH`` and ``DEPTH``.
+
+==============  ===  ========================================
+Port            Dir  Function
+==============  ===  ========================================
+clk             in   clock
+enable          in   access in this cycle
+write           in   the access is a write (else a read)
+address         in   ``[AW-1:0]``
+write_data      in   ``[WIDTH-1:0]``
+read_data       out  ``[WIDTH-1:0]``
+==============  ===  ========================================
+
+A read returns the word one cycle later and ``read_data`` holds until the
+next read. A write does not change ``read_data``.
+
+Two-port SRAMs (chip_sram_2p, chip_sram_2p_dual_clock)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameters ``WIDTH`` and ``DEPTH``. chip_sram_2p has one port ``clk``.
+chip_sram_2p_dual_clock has ``write_clk`` for the write port and ``read_clk``
+for the read port.
+
+==============  ===  ========================================
+Port            Dir  Function
+==============  ===  ========================================
+write_enable    in   write ``write_data`` at ``write_address``
+write_address   in   ``[AW-1:0]``
+write_data      in   ``[WIDTH-1:0]``
+read_enable     in   read at ``read_address``
+read_address    in   ``[AW-1:0]``
+read_data       out  ``[WIDTH-1:0]``, one cycle after the read, held
+                     until the next read
+==============  ===  ========================================
+
+A read of the word being written at the same edge is a design error. The
+chip binding asserts on it and returns X for that read.
+
+The FPGA bindings of the three SRAMs tile block RAMs. A depth up to 512 uses
+PDPW16KD at 512 x 36 (two-port SRAMs only), a deeper one uses DP16KD at the
+shape (16K x 1 to 1K x 18) that needs the fewest blocks. Rows of blocks beyond
+16K words are selected by the upper address bits, with the read row
+registered.
+
+Delay memory (chip_delay_memory)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameters ``LANES`` (8), ``DEPTH`` (2,048, a multiple of 4) and ``WIDTH``
+(28, at most 36).
+
+==============  ===  ==================================================
+Port            Dir  Function
+==============  ===  ==================================================
+clk             in   clock
+write_enable    in   write ``write_data`` at ``write_address``
+write_address   in   ``[AW-1:0]``
+write_data      in   ``[WIDTH-1:0]``
+read_address    in   ``[LANES-1:0][AW-1:0]``, one address a lane
+read_data       out  ``[LANES-1:0][3:0][WIDTH-1:0]``
+==============  ===  ==================================================
+
+Every lane reads in every cycle. One cycle after ``read_address[l]`` is
+presented, ``read_data[l][k]`` holds the word at ``read_address[l] - 1 + k``
+(mod DEPTH) for k = 0 to 3, so ``read_data[l][0]`` is the lowest address. A
+read of a word written at the same edge is a design error and reads X in the
+chip binding. The FPGA binding gives each lane its own replica of four
+512 x 36 PDPW16KD, bank b holding the words whose address is b mod 4.
 
 Quarter-wave ROM (quarter_sine_rom)
-  Ports ``clk, address_a[9:0], data_a[17:0], address_b[9:0], data_b[17:0]``.
-  Two read ports on one clock, each returning ``T[address]`` one cycle after
-  the address, from the generated table package ``echo_tables_pkg``
-  (``QUARTER_SINE[0:1023]``). The FPGA binding is an inferred ROM that yosys
-  places in one DP16KD.
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-PLL (chip_pll) and clock mux (chip_clock_mux)
-  The PLL's parameters are the reference, feedback and output dividers. Its
-  outputs run at the divided VCO frequency, and after lock their edges fall
-  at the same simulation times in both bindings. ``lock`` rises once the
-  outputs are stable and falls when the reference stops or drifts out of
-  range. The clock mux switches without a glitch between two clocks on
-  ``select``.
+==============  ===  ==================================================
+Port            Dir  Function
+==============  ===  ==================================================
+clk             in   clock
+address_a       in   ``[9:0]``
+data_a          out  ``[17:0]``, ``QUARTER_SINE[address_a]`` one cycle later
+address_b       in   ``[9:0]``
+data_b          out  ``[17:0]``, ``QUARTER_SINE[address_b]`` one cycle later
+==============  ===  ==================================================
 
-Synchronizer (chip_sync, parameters WIDTH and STAGES = 2)
-  Ports ``clk, rst_n, d, q``. ``q`` follows ``d`` after STAGES rising edges.
+The table comes from the package ``echo_tables_pkg``. The FPGA binding is an
+inferred ROM that yosys places in one DP16KD.
+
+Synchronizer (chip_sync)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameters ``WIDTH`` (1), ``STAGES`` (2) and ``RESET_VALUE`` (0).
+
+=========  ===  =============================================
+Port       Dir  Function
+=========  ===  =============================================
+clk        in   destination clock
+rst_n      in   asynchronous reset to RESET_VALUE
+d          in   ``[WIDTH-1:0]``, asynchronous
+q          out  ``[WIDTH-1:0]``
+=========  ===  =============================================
+
+``q`` shows the value that ``d`` had before a rising edge STAGES edges later.
+Each bit is synchronized on its own, so a multi-bit ``d`` must change one bit
+at a time (a Gray code) or be held stable. A reset synchronizer is a
+chip_sync with ``d`` tied high.
+
+PLL (chip_pll)
+~~~~~~~~~~~~~~
+
+Parameters ``REFERENCE_DIVIDER``, ``FEEDBACK_DIVIDER``, ``OUTPUT_DIVIDER_0``
+to ``OUTPUT_DIVIDER_3`` (1 to 128) and ``OUTPUT_PHASE_1`` to
+``OUTPUT_PHASE_3`` (in eighths of a VCO period).
+
+=========  ===  ==================================================
+Port       Dir  Function
+=========  ===  ==================================================
+clk_in     in   reference clock
+rst_n      in   asynchronous reset, outputs stop and ``lock`` falls
+clk_out    out  ``[3:0]`` output clocks
+lock       out  outputs are locked to ``clk_in``
+=========  ===  ==================================================
+
+Output 0 is the feedback output. It runs at ``f_in x FEEDBACK_DIVIDER /
+REFERENCE_DIVIDER``, and the VCO at ``OUTPUT_DIVIDER_0`` times that. Output k
+runs at the VCO frequency divided by ``OUTPUT_DIVIDER_k`` and lags output 0
+by ``OUTPUT_PHASE_k / 8`` VCO periods. An output is high for the first half of
+its period (rounded to the simulation precision). The configurations in use
+are:
+
+==============  =======  ====  ====  ================================  ========
+PLL             Input    Ref.  Fb.   Outputs (divider, phase)          VCO
+==============  =======  ====  ====  ================================  ========
+PLL_ADC         210 MHz  7     2     60 MHz (7), 60 MHz at 90 deg      420 MHz
+                                     (7, 14)
+PLL_SYS         25 MHz   1     2     50 MHz (8), 133.3 MHz (3),        400 MHz
+                                     133.3 MHz shifted (3, phase)
+PLL_FALLBACK    25 MHz   5     12    60 MHz (10), 60 MHz at 90 deg     600 MHz
+                                     (10, 20)
+==============  =======  ====  ====  ================================  ========
+
+Both bindings simulate the PLL the same way, so their output edges fall at
+the same times. Every reference period is measured between rising edges. Once
+8 periods in a row agree to within 1/64, the outputs start at a rising
+reference edge and ``lock`` rises. The output edges are placed from the latest
+measured period and the divider ratios, and they are re-aligned to a rising
+reference edge once in every common period of the outputs, which is
+``REFERENCE_DIVIDER x lcm(FEEDBACK_DIVIDER x OUTPUT_DIVIDER_0, OUTPUT_DIVIDER_1,
+OUTPUT_DIVIDER_2, OUTPUT_DIVIDER_3) / (FEEDBACK_DIVIDER x OUTPUT_DIVIDER_0)``
+reference periods. Output 0 rises together with the reference at each
+re-alignment. ``lock`` falls when no rising reference edge comes for 4
+measured periods, or when a period differs from the one before by more than
+1/64. The outputs then run on at the last period, as a free-running VCO would,
+until the model locks again.
+
+Clock mux (chip_clock_mux)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===  =============================================
+Port       Dir  Function
+=========  ===  =============================================
+clk_0      in   clock chosen while ``select`` is low
+clk_1      in   clock chosen while ``select`` is high
+select     in   asynchronous
+clk_out    out  selected clock
+=========  ===  =============================================
+
+Each input has an enable, held in a latch that is open while that clock is
+low. The enable of the old clock falls in its first low phase after
+``select`` changes, and the enable of the new clock rises in its first low
+phase after that, so ``clk_out`` stays low in between and never shows a short
+pulse. Both clocks must be running for a switch to complete. The FPGA binding
+is a DCSC in mode ``NEG`` (falling edge, latched low) with ``MODESEL`` low and
+``select`` on both ``SEL`` inputs.
+
+LVDS receiver (chip_lvds_rx7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameter ``LANES``.
+
+==============  ===  ==================================================
+Port            Dir  Function
+==============  ===  ==================================================
+bit_clk         in   ADC bit clock (DCO), one bit on each edge
+frame_in        in   ADC frame clock (FCO), received like a data lane
+data_in         in   ``[LANES-1:0]`` data lanes
+rst_n           in   asynchronous reset of the divider
+align           in   one ``clk_out`` cycle long, slips the word boundary
+clk_out         out  divided clock, bit clock / 3.5
+frame_word      out  ``[6:0]`` FCO word
+data_word       out  ``[LANES-1:0][6:0]`` data words
+==============  ===  ==================================================
+
+Every lane is sampled at every edge of ``bit_clk``, rising and falling.
+``clk_out`` rises at every seventh edge and stays high for four of the seven
+half periods. At each rising edge of ``clk_out`` the words change to the seven
+bits sampled at the seven ``bit_clk`` edges before it, with bit 6 the earliest.
+The bit sampled at the edge where ``clk_out`` rises belongs to the next word.
+A register on ``clk_out`` therefore holds a word whose last bit arrived one
+``clk_out`` period earlier.
+
+``align`` is sampled at the falling edge of ``clk_out``. When it is high, that
+``clk_out`` cycle is stretched by one ``bit_clk`` period, so every later word
+boundary moves two bits later. Seven pulses visit every boundary. This is the
+word alignment of the ECP5 7:1 receiver, whose ALIGNWD slips the divided clock
+by one edge-clock period. While ``rst_n`` is low, ``clk_out`` is low. It first
+rises at the seventh ``bit_clk`` edge after ``rst_n`` rises. The FPGA binding
+is an ECLKSYNCB, a CLKDIVF with ``DIV = "3.5"`` and one IDDR71B a lane, with
+``align`` on both ALIGNWD inputs.
+
+DDR output (chip_ddr_out)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameter ``WIDTH`` (1).
+
+=========  ===  =============================================
+Port       Dir  Function
+=========  ===  =============================================
+clk        in   clock
+rst_n      in   asynchronous reset, ``q`` low
+d_rise     in   ``[WIDTH-1:0]``
+d_fall     in   ``[WIDTH-1:0]``
+q          out  ``[WIDTH-1:0]``, to the pad
+=========  ===  =============================================
+
+The values presented at a rising edge of ``clk`` appear on ``q``,
+``d_rise`` during the high phase after that edge and ``d_fall`` during the
+low phase after it. The FPGA binding is one ODDRX1F a bit, and ``q`` must go
+straight to a top-level port (LVDS is set by the constraints).
+
+I/O pads (chip_pad_input, chip_pad_output, chip_pad_bidir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameters ``WIDTH`` (1) and, for the output and bidirectional pads,
+``RESET_VALUE`` (0). Each register sits in the I/O cell of its pin, and the
+``pad`` ports go straight to top-level ports.
+
+================  ===  ==============  ========================================
+Port              Dir  Cells           Function
+================  ===  ==============  ========================================
+clk               in   all             clock of the I/O registers
+rst_n             in   output, bidir   asynchronous reset of the output
+                                       registers
+d                 in   output, bidir   ``[WIDTH-1:0]``, on the pin from the
+                                       next edge
+output_enable     in   bidir           drive the pin from the next edge
+q                 out  input, bidir    ``[WIDTH-1:0]``, the pin as sampled at
+                                       the last edge
+pad               out  all             ``[WIDTH-1:0]``, the pin (inout on the
+                                       bidirectional pad)
+================  ===  ==============  ========================================
+
+In reset an output pin shows RESET_VALUE and a bidirectional pin is not
+driven. The FPGA binding uses IFS1P3DX, OFS1P3DX or OFS1P3BX in the I/O
+logic, with IB, OB or BB buffers. nextpnr packs the data registers into
+the I/O cell but has no place there for the output enable register, which
+stays in the fabric next to the pin.
 
 Frames, capture and replay
 --------------------------
@@ -381,8 +638,9 @@ Early trigger     A trigger before the previous chirp's window has ended. The
                   frame is aborted and EARLY_TRIGGERS counts it.
 Incomplete frame  FRAME_GAP samples pass without a trigger before C chirps.
                   The frame is aborted and INCOMPLETE_FRAMES counts it.
-Extra trigger     A trigger after C chirps and before the next gap. It is
-                  counted in EXTRA_TRIGGERS and ignored.
+Extra trigger     A trigger after C chirps and before the next gap, even
+                  one inside the last chirp's window. It is counted in
+                  EXTRA_TRIGGERS and ignored.
 ================  ===============================================================
 
 Capture
@@ -396,6 +654,61 @@ and the window's samples, and ends the frame with an END token carrying the
 frame descriptor. The frame counts as captured only when port 0 reports that
 END token written. An aborted frame still sends END, with the abort bit set,
 and the sequencer frees the buffer.
+
+Counting cycles
+~~~~~~~~~~~~~~~
+
+Each domain counts in its own cycles, and the rules above are exact in them.
+Take ``quiet(t)`` as the number of cycles without a trigger between the last
+trigger (or the first cycle after the domain's reset) and cycle t, t itself
+excluded. A trigger in cycle t starts a frame when ``quiet(t) >= FRAME_GAP``.
+The frame's gap is reached in the first cycle without a trigger in which
+``quiet(t) + 1 >= FRAME_GAP``, so a trigger in the next cycle already starts a
+new frame. With a trigger in cycle t and the previous chirp's trigger in cycle
+p, the trigger is early when ``t - p < CAPTURE_OFFSET + N``. For example, with
+N = 20 and CAPTURE_OFFSET = 5, a chirp triggered in cycle 100 takes the
+samples of cycles 105 to 124, and its successor may come in cycle 125 at the
+earliest. After an early trigger the frame takes no further triggers, and
+none of them counts, until the next frame start. Each setting arrives a few
+cycles after it is written (see Settings below), and a domain detects no frame
+until the settings have arrived once after its reset.
+
+In the adc domain the synchronized trigger passes one more register, beside
+the register that assembles the sample, so a trigger and the sample that were
+on the unit's inputs in the same cycle (the chip_sync output and the
+receiver's words) share a cycle and a timestamp. The trigger pin therefore
+reaches the capture three adc cycles after the cycle in which it rises. The
+dac domain uses the synchronizer output directly, two cycles after the rise.
+
+Word alignment
+~~~~~~~~~~~~~~
+
+In two-lane mode each sample arrives as seven bits on each of two lanes,
+lane 0 with the odd bits 13, 11 to 1 and lane 1 with the even bits 12, 10 to
+0, most significant first, so bit 6 of lane 0's word is sample bit 13 and
+bit 0 of lane 1's word is sample bit 0. Lanes 0 and 1 carry I, lanes 2 and 3
+carry Q. The frame clock is received as a fifth lane and reads 1111000 when
+the word boundary is right. While it reads anything else, the capture pulses
+``align`` once every 16 cycles, which slips every lane's boundary by two bits,
+and it reports ``aligned`` once the frame word has read 1111000 for 16 cycles
+in a row. A mismatch clears ``aligned`` at once. A frame is captured only if
+it starts while ``aligned`` is high, and a loss of alignment during the frame
+aborts it.
+
+Capture tokens
+~~~~~~~~~~~~~~
+
+The capture writes one token a cycle at most. A chirp's START and two header
+words always leave before its first sample word, and the last word of a chirp
+always leaves before the next chirp's START. Between them, sample words wait
+in a buffer of four words. A chirp that is accepted while the previous
+chirp's header tokens are still waiting, or a sample word that finds the
+buffer full, aborts the frame and pulses ``capture_overrun``. The buffer fills
+only when the capture FIFO is full or when chirps follow each other faster
+than the tokens can leave, which takes chirps closer than ``3 + ceil(N / 2)``
+cycles apart. An aborted frame stops at a token boundary, and its END token
+follows the words already written, with the abort bit set and the number of
+START tokens written as chirps written.
 
 Processing
 ~~~~~~~~~~
@@ -433,24 +746,173 @@ Case              Rule
 ================  ===============================================================
 Match             The chirp is emitted in full.
 Head is earlier   A trigger was missed. The DAC side emits zero for this
-                  trigger, and asks the SDRAM side to flush the crossing and
-                  restart at the chirp after the head.
+                  trigger and drops every chirp up to the first one whose
+                  offset exceeds this trigger's offset by at least half the
+                  stored samples per chirp, so the next trigger finds its own
+                  chirp at the head. It asks the SDRAM side to skip fetching
+                  the dropped chirps.
 Head is later     An extra trigger. It emits zero and leaves the FIFO alone.
 Frame gap         FRAME_GAP passes with chirps of the current frame left. The
-                  DAC side flushes them and ends the frame, so the replay asks
-                  for its next buffer.
+                  DAC side drops them and ends the frame, and tells the SDRAM
+                  side, which stops fetching the frame and asks for its next
+                  buffer.
 ================  ===============================================================
 
 Before the first echo, during a clock loss and for every unmatched trigger
 the DAC outputs zero, which is mid-scale because the DAC is set to two's
 complement over its SPI.
 
+Settings
+~~~~~~~~
+
+The capture and the DAC side each take their settings from the core domain
+through their own ``cdc_handshake``. The core side offers a new copy of every
+setting as soon as the previous copy has been taken, so a register write
+reaches the adc or dac domain within two handshake round trips, well under
+1 us. From then on it takes effect as follows.
+
+==================  ==========================================================
+Setting             Takes effect
+==================  ==========================================================
+SAMPLES_PER_CHIRP   at the next capture frame start
+CHIRPS_PER_FRAME    at the next capture frame start
+CAPTURE_OFFSET      at the next capture frame start
+FRAME_GAP           at once, in both domains, for every gap comparison
+CONTROL[0]          at the next capture frame start; a frame under way is
+                    completed
+REPLAY_LATENCY      at the next replay frame start
+CONTROL[2]          at the next replay frame start (see below)
+==================  ==========================================================
+
+A replay frame that starts with CONTROL[2] low outputs zero throughout, but it
+takes its echo and drops it as an enabled frame would, so the first frame
+after the replay is enabled again plays a fresh echo. Its triggers are not
+counted as skipped and its frame number is not reported.
+
+Replay reader
+~~~~~~~~~~~~~
+
+The reader asks for a buffer after its reset, after a reset of the dac side,
+and once the current frame's last chirp has been fetched or the DAC side has
+ended the frame. It asks only when every word of the current frame has been
+written and the frame before it has left the replay FIFO, so the FIFO never
+holds more than two frames and the DAC side is at most one frame behind. An
+ask gives the previous buffer back, because the reader never reads a buffer
+again after it has moved on. After a "none" answer it asks again 256 sdram
+cycles later.
+
+For a granted frame it writes a FRAME token and then reads each chirp. It
+reads the two header words, writes a HEADER token, and reads the samples in
+runs of at most 64 words that never cross a 512-word row. It issues a run only
+when ``write_free`` minus the words still in flight exceeds the run by two, so
+the FIFO always has room for read data, which cannot wait.
+
+The DAC side sends two kinds of request through the skip crossing, a
+``cdc_handshake #(36)``. Both name the frame by its sequence number, and the
+reader ignores a request for any frame but the one it is reading.
+
+=======  ====================================================================
+Bits     Field
+=======  ====================================================================
+[1:0]    01 skip, 10 end
+[3:2]    sequence number of the frame
+[35:4]   offset of the trigger (skip only)
+=======  ====================================================================
+
+After a skip with offset o the reader fetches no chirp whose captured offset
+c has ``2 (c - o) < N``. The chirp being read when the request arrives is cut
+short if it is one of them, and the words already in flight still reach the
+FIFO. After an end it stops the frame in the same way and asks for its next
+buffer. The requests only save fetches. The DAC side drops the same chirps
+from the stream whether or not the reader has heard of them, so the replayed
+samples never depend on when a request arrives. The FIFO is never flushed,
+which leaves no window in which stale words could reach the DAC.
+
+DAC side
+~~~~~~~~
+
+Every trigger of a frame, the frame start included, is queued with its offset
+``t - t_0`` and its due cycle ``t + REPLAY_LATENCY + 10``, where t is the cycle
+in which the edge is seen. Up to 32 triggers can wait. A trigger that finds
+the queue full gets zero and counts as skipped. The ten cycles give the
+stream time to present the chirp before it is due. They are part of the fixed
+pipeline below.
+
+The stream side takes one decision a cycle, always for the trigger at the
+front of the queue, and only after the previous chirp's last word has been
+taken from the FIFO into the 16-sample output queue and fewer than two
+matched chirps wait for their due cycle.
+
+* At a frame's first trigger the frame takes the echo whose FRAME token is at
+  the head of the stream, and reports its number in REPLAY_FRAME and a pulse
+  for FRAMES_REPLAYED. If no FRAME token arrives by four cycles before the
+  first trigger's due cycle, the frame has no echo, and its triggers get zero
+  without being counted.
+* A trigger is matched with the HEADER at the head when
+  ``2 |o - c| < N``, its due cycle is at least four cycles away, and it falls
+  after the last sample of the chirp before. The chirp's N samples then go out
+  from the due cycle on.
+* When the head's offset is later (``2 (c - o) >= N``) the trigger gets zero
+  and the stream is left alone.
+* In every other case (head earlier, or a match that is too late or would
+  overlap the chirp before) the trigger gets zero, the DAC side drops every
+  chirp of the frame with ``2 (c - o) < N`` at one token a cycle, and it sends
+  a skip request with offset o.
+* When the frame has no chirps left, because its last chirp has gone or the
+  next FRAME token is at the head, the trigger gets zero.
+* When the stream is empty, the trigger waits until four cycles before its due
+  cycle and then gets zero.
+
+A frame's echo is closed when the frame's gap has passed and all its triggers
+have been decided, or when the next frame's first trigger comes to the front.
+If chirps are left, the DAC side sends an end request and drops the stream up
+to the next FRAME token. SKIPPED_CHIRPS counts every trigger of a frame with
+an echo that gets zero.
+
+The outcome is exactly that of the rules as long as every chirp reaches the
+head of the stream four cycles before it is due. Dropped chirps cost one
+cycle a token, so after one missed trigger the chirp for the next trigger is
+at the head after about N + 2 cycles, which is always in time for triggers
+that the capture would accept. The reader is expected to hand over a new
+frame's first chirp within about 1,000 cycles of the DAC side ending the
+previous one (512 tokens to drop, the grant round trip and the first reads),
+an estimate that has not been measured. A trigger whose chirp is late gets
+zero and counts as skipped.
+
+The output queue pulses ``stream_underrun`` when a sample is due but has not
+arrived. The sample goes out as zero and the late one is dropped when it
+arrives.
+
+After a reset of the dac domain the outputs are zero at once, the queue and
+the stream state are empty, and the replay FIFO is reset as one unit. The
+first frame start needs a full FRAME_GAP after the reset ends.
+
 Fixed latency
 ~~~~~~~~~~~~~
 
 The trigger-to-DAC latency is REPLAY_LATENCY plus the fixed DAC pipeline,
 both counted in the dac domain. No FIFO, synchronizer or SDRAM latency lies
-on that path.
+on that path. When the edge is seen in dac cycle t, the first sample of its
+chirp is on ``dac_data`` in cycle ``t + REPLAY_LATENCY + 12``, I during the
+high phase and Q during the low phase. The twelve cycles are:
+
+======  ====================================================================
+Cycles  Stage
+======  ====================================================================
+10      from the trigger to its due cycle, the stream's lead (see above)
+1       the output register, loaded in the due cycle
+1       chip_ddr_out, which takes the register at the next rising edge
+======  ====================================================================
+
+From the pin, the synchronizer adds two cycles, and one more when the edge
+arrives too close to a clock edge to be caught by it, so the pin-to-pin delay
+is ``REPLAY_LATENCY + 14`` dac cycles with one cycle of uncertainty.
+
+The forwarded DAC clock is the dac_90 clock driven through its own
+chip_ddr_out with 1 on the rising and 0 on the falling edge, so it matches the
+data's output path and its rising edge lies in the middle of the I half of
+each cycle. Its chip_ddr_out is never reset, so the DAC stays clocked through
+a dac reset.
 
 Domain resets
 -------------
@@ -539,3 +1001,81 @@ FRAME_GAP, so a frame already under way is never joined halfway.
 
 The monitor is not built yet. The rules above are its specification, and the
 test plan lists its tests.
+
+Model files
+-----------
+
+The model's command line (build/model/rts_model) reads a scenario file and a
+frames file and writes an echo file. All three are plain text with one record
+a line. A ``#`` starts a comment that runs to the end of the line, blank lines
+are skipped, and fields are separated by spaces. Hex fields have no prefix.
+A line that the reader cannot parse stops it with the file name and line
+number.
+
+Scenario file
+~~~~~~~~~~~~~
+
+===============================  ==============================================================
+Line                             Meaning
+===============================  ==============================================================
+``gain_shift G``                 GAIN_SHIFT, decimal 0 to 63 (17 when absent)
+``rate_ratio X``                 RATE_RATIO, hex, 24 bits
+``t0 X``                         T0, hex, 48 bits
+``object O E R0 V THETA0 F``     object O (0 to 7) with ENABLE (0 or 1), then in hex R0 (56
+                                 bits), V (32 bits, two's complement), THETA0 (40 bits) and F
+                                 (32 bits)
+``entries S K E ...``            motion table S (0 to 127) from entry K on, each E being nine
+                                 hex digits ``{DISP[17:0], AMP[17:0]}``
+``copy S R K``                   table S is table R rotated, entry e of S being entry
+                                 (e + K) mod 256 of R, where R was given on an earlier line
+===============================  ==============================================================
+
+An object that no line gives is disabled and a table that no line gives is
+all zero. The ``copy`` line keeps files small, because the points on a wheel
+or the left and right limbs of a walker share one table at different
+rotations. For example, the rolling-wheels case begins::
+
+    gain_shift 17
+    rate_ratio cc449f
+    t0 000004000000
+    object 0 1 002d25fee5134f fff9d3fc d234cd43d0 000187a0
+    entries 0 0 000000988 fefdc0988 fdfbc0987 fcfa00986 ...
+    copy 1 0 32
+
+RATE_RATIO 0xcc449f is 60 MHz / 77 GHz x 2^34. Object 0 is a wheel at
+22.5 m at T0 (0x2d25 units of 1.947 mm) closing at 11.0 m/s (V = -404,484),
+turning 5.47 times a second (F = 100,256), and scatterer 1 sits an eighth of
+a turn further round the rim than scatterer 0.
+
+Frames and echo files
+~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ================================================================
+Line                           Meaning
+=============================  ================================================================
+``frame N C OFFSET``           a frame of C chirps (1 to 128) of N samples (1 to 2,400), with
+                               its CAPTURE_OFFSET, all decimal
+``chirp T OFFSET [SAT]``       the next chirp, with its trigger timestamp (hex, 48 bits), its
+                               offset from the frame's first trigger (decimal) and, in an echo
+                               file only, its count of saturated samples
+``I Q``                        the next sample, two decimal values from -8,192 to 8,191
+=============================  ================================================================
+
+A frame has exactly C chirp lines and a chirp exactly N sample lines. An echo
+file repeats the frame and chirp lines of its frames file, adds the saturated
+count, and holds the echo samples in place of the captured ones, so one
+parser reads both.
+
+Command line
+~~~~~~~~~~~~
+
+::
+
+    rts_model --scenario tests/cases/wheels.scn --frames tests/cases/wheels_frames.txt --out echo.txt
+    rts_model --scenario tests/cases/wheels.scn --kinematics 000002363c80
+
+The second form prints what the kinematics engine hands the lanes at that
+timestamp (hex) for every scatterer: its object, D, f, phase0, step and
+weight. ``rts_quantization`` takes the same ``--scenario`` and ``--frames``
+and prints the quantization error against the floating-point reference, as
+10 log10 of the error power over the reference power.

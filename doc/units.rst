@@ -116,19 +116,123 @@ goes ahead of all of them when due.
 Capture (adc domain)
 --------------------
 
-``adc_capture`` takes the deserialized samples, samples the trigger, detects
-frames, counts the timestamp and writes capture tokens into the capture FIFO.
-It learns its buffer through a grant crossing from the sequencer and reports
-events through ``pulse_sync``.
+``adc_capture`` takes the deserialized words, aligns them on the frame clock,
+builds the samples, samples the trigger, detects frames, counts the
+timestamp and writes capture tokens into the capture FIFO. It learns its
+buffer through a grant crossing from the sequencer, takes its settings
+through its own ``cdc_handshake`` from the core domain, and reports events
+as one-cycle pulses for ``pulse_sync``. Its clock is the ``clk_out`` of the
+ADC's ``chip_lvds_rx7`` (LANES = 4).
+
+=================  ===  =====  ======  =================================================
+Port               Dir  Width  Clock   Function
+=================  ===  =====  ======  =================================================
+clk                in   1      adc     ``clk_out`` of the receiver
+rst_n              in   1      adc     adc domain reset
+board_rst_n        in   1      adc     board reset, released on ``clk``; clears only the
+                                       timestamp
+data_word          in   4x7    adc     ``data_word`` of the receiver, lanes 0 and 1 I,
+                                       lanes 2 and 3 Q
+frame_word         in   7      adc     ``frame_word`` of the receiver
+align              out  1      adc     to the receiver's ``align``
+aligned            out  1      adc     FCO has read 1111000 for 16 cycles in a row
+chirp_trigger      in   1      --      trigger pin, synchronized inside
+timestamp          out  48     adc     timestamp of the current cycle
+core_clk           in   1      core    settings crossing
+core_rst_n         in   1      core
+capture_enable     in   1      core    CONTROL[0]
+samples_per_chirp  in   12     core    SAMPLES_PER_CHIRP
+chirps_per_frame   in   8      core    CHIRPS_PER_FRAME
+capture_offset     in   16     core    CAPTURE_OFFSET
+frame_gap          in   24     core    FRAME_GAP
+grant_valid        in   1      adc     destination side of the grant ``cdc_handshake``
+grant_ready        out  1      adc     high while out of reset and holding no buffer
+grant_buffer       in   3      adc     granted input buffer
+token_valid        out  1      adc     write side of the capture ``cdc_fifo``
+token_ready        in   1      adc
+token_data         out  66     adc     capture token ``{kind, data}``
+early_trigger      out  1      adc     pulse, EARLY_TRIGGERS
+incomplete_frame   out  1      adc     pulse, INCOMPLETE_FRAMES
+extra_trigger      out  1      adc     pulse, EXTRA_TRIGGERS
+capture_overrun    out  1      adc     pulse, a frame aborted because the FIFO was full
+=================  ===  =====  ======  =================================================
+
+The capture returns its buffer with the END token, and it takes the next
+grant only after that. A reset of the adc domain drops the frame in
+progress without an END token, so the sequencer must reclaim the buffer when
+the capture crossing is reset.
 
 Replay (sdram and dac domains)
 ------------------------------
 
 ``replay_reader`` in the sdram domain asks the sequencer for the next buffer,
-reads it chirp by chirp through port 1 and writes HEADER and DATA tokens into
-the replay FIFO. ``dac_output`` in the dac domain matches chirps to triggers,
-emits the samples through the DDR outputs and sends flush requests back
-through a handshake.
+reads it chirp by chirp through port 1 and writes FRAME, HEADER and DATA
+tokens into the replay FIFO (``cdc_fifo #(66, 9)``). ``dac_output`` in the
+dac domain matches chirps to triggers, emits the samples through the DDR
+outputs and sends skip requests back through a ``cdc_handshake #(36)``. The
+reader takes the FIFO's depth as the parameter ``FIFO_ADDRESS_BITS`` (9).
+
+==================  ===  =====  ======  ==================================================
+replay_reader       Dir  Width  Clock   Function
+==================  ===  =====  ======  ==================================================
+clk                 in   1      sdram
+rst_n               in   1      sdram   sdram domain reset
+ask_valid           out  1      sdram   source side of the ask ``cdc_handshake`` (the data
+                                        bit is tied high)
+ask_ready           in   1      sdram
+grant_valid         in   1      sdram   destination side of the replay grant
+                                        ``cdc_handshake``
+grant_ready         out  1      sdram
+grant_data          in   40     sdram   [39] granted (0: none ready), [38:31] C,
+                                        [30:19] N, [18:3] frame number, [2:0] buffer
+read_command_valid  out  1      sdram   SDRAM port 1
+read_command_ready  in   1      sdram
+read_address        out  21     sdram
+read_length         out  7      sdram   1 to 64 words, never across a 512-word row
+read_data_valid     in   1      sdram
+read_data           in   64     sdram
+fifo_write_valid    out  1      sdram   write side of the replay ``cdc_fifo``
+fifo_write_ready    in   1      sdram
+fifo_write_data     out  66     sdram
+fifo_write_free     in   10     sdram   ``write_free``
+fifo_in_reset       in   1      sdram   the dac domain reset, synchronized to ``clk``
+request_valid       in   1      sdram   destination side of the skip ``cdc_handshake``
+request_ready       out  1      sdram   high once out of reset
+request_data        in   36     sdram   skip request, see the specification
+==================  ===  =====  ======  ==================================================
+
+An ask releases the buffer that the reader held before, because the reader
+asks only once it has read every chirp that it will ever need from it.
+
+=================  ===  =====  ======  ===========================================
+dac_output         Dir  Width  Clock   Function
+=================  ===  =====  ======  ===========================================
+clk                in   1      dac     DAC clock after the clock mux
+clk_90             in   1      dac_90  the same clock a quarter period later
+rst_n              in   1      dac     dac domain reset
+chirp_trigger      in   1      --      trigger pin, synchronized inside
+core_clk           in   1      core    settings crossing
+core_rst_n         in   1      core
+replay_enable      in   1      core    CONTROL[2]
+frame_gap          in   24     core    FRAME_GAP
+replay_latency     in   16     core    REPLAY_LATENCY
+fifo_read_valid    in   1      dac     read side of the replay ``cdc_fifo``
+fifo_read_enable   out  1      dac
+fifo_read_data     in   66     dac
+request_valid      out  1      dac     source side of the skip ``cdc_handshake``
+request_ready      in   1      dac
+request_data       out  36     dac
+dac_clk            out  1      dac_90  to the dac_clk port (a ``chip_ddr_out``)
+dac_data           out  14     dac     to the dac_data port (``chip_ddr_out``)
+replay_frame       out  16     dac     REPLAY_FRAME, changes once per frame
+frame_replayed     out  1      dac     pulse, FRAMES_REPLAYED
+skipped_chirp      out  1      dac     pulse, SKIPPED_CHIRPS
+stream_underrun    out  1      dac     pulse, a sample was due but had not arrived
+=================  ===  =====  ======  ===========================================
+
+``replay_frame`` changes only at a frame start and is stable for at least a
+frame gap afterwards, so it crosses to the core domain on a handshake
+started by ``frame_replayed``.
 
 Processing (core domain)
 ------------------------
@@ -143,7 +247,103 @@ Host (usb and core domains)
 
 ``host_bridge`` runs the FIFO chip's synchronous protocol in the usb domain
 and passes commands and responses to ``register_file`` in the core domain
-through two ``cdc_fifo`` crossings.
+through two ``cdc_fifo`` crossings, ``cdc_fifo #(58, 4)`` for commands and
+``cdc_fifo #(40, 4)`` for responses. A command word is ``{kind[1:0],
+address[23:0], data[31:0]}``, with kind 01 for a write and 10 for a read, and
+a response word is ``{status[7:0], data[31:0]}``. The bridge splits a block
+write into one write command a word, so the register file sees only single
+accesses. The bridge's pins go through ``chip_pad_input``,
+``chip_pad_output`` and ``chip_pad_bidir``.
+
+=====================  ===  =====  ======  ================================================
+host_bridge            Dir  Width  Clock   Function
+=====================  ===  =====  ======  ================================================
+clk                    in   1      usb     the FIFO chip's CLKOUT
+rst_n                  in   1      usb     usb domain reset
+usb_data               io   8      usb     the top-level pins of the same names
+usb_rxf_n, usb_txe_n   in   1      usb
+usb_rd_n, usb_wr_n     out  1      usb
+usb_oe_n, usb_siwu_n   out  1      usb
+command_valid          out  1      usb     write side of the command ``cdc_fifo``
+command_data           out  58     usb
+command_ready          in   1      usb
+response_valid         in   1      usb     read side of the response ``cdc_fifo``
+response_data          in   40     usb
+response_pop           out  1      usb
+=====================  ===  =====  ======  ================================================
+
+``register_file`` runs on the core clock with the board reset only
+(``register_rst_n`` of ``clock_reset``), so a core reset leaves the
+registers and counters alone. Its settings outputs carry the registers of
+the same names in the register map, as stored. The core, adc and dac units
+latch them at their own frame starts.
+
+===================  ===  =====  ======  ==================================================
+register_file        Dir  Width  Clock   Function
+===================  ===  =====  ======  ==================================================
+clk                  in   1      core
+rst_n                in   1      core    ``register_rst_n``
+command_valid        in   1      core    read side of the command ``cdc_fifo``
+command_data         in   58     core
+command_pop          out  1      core
+response_valid       out  1      core    write side of the response ``cdc_fifo``
+response_data        out  40     core
+response_ready       in   1      core
+domain_in_reset      in   5      core    STATUS[4:0]
+processing_busy      in   1      core    STATUS[8]
+sequencer_idle       in   1      core    the sequencer holds no buffer in processing, so
+                                         motion table accesses are allowed
+capture_enable       out  1      core    CONTROL[0], and likewise processing_enable and
+                                         replay_enable
+samples_per_chirp    out  12     core    and the other settings: chirps_per_frame,
+                                         capture_offset, frame_gap, replay_latency,
+                                         gain_shift, rate_ratio, object_enable, t0, and r0,
+                                         v, theta0 and f packed as for ``echo_core``
+domain_reset_toggle  out  4      core    one toggle a DOMAIN_RESET request, bit 0 core
+events               in   8      core    one-cycle pulses counted into 0x10 to 0x17, bit 0
+                                         FRAMES_CAPTURED
+replay_frame         in   16     core    REPLAY_FRAME
+timestamp            in   48     core    the latest timestamp to reach the core domain
+table_write          out  1      core    ``echo_core``'s table port, and likewise
+                                         table_read, table_address, table_write_data and
+                                         table_read_data
+===================  ===  =====  ======  ==================================================
+
+Clocks and resets (osc domain)
+------------------------------
+
+``clock_reset`` holds the three PLLs, the two DAC clock muxes, the board
+reset synchronizer and one reset synchronizer a domain. The clock-loss
+monitor will drive ``loss_hold`` and ``select_fallback``, which are tied low
+until it is built.
+
+===================  ===  =====  ======  ==================================================
+clock_reset          Dir  Width  Clock   Function
+===================  ===  =====  ======  ==================================================
+osc_clk              in   1      osc     board oscillator
+reset_button_n       in   1      --      board reset button
+adc_reference        in   1      --      ADC bit clock (DCO), the reference of PLL_ADC
+adc_clk              in   1      adc     ``clk_out`` of the ADC receiver
+usb_clk              in   1      usb     the FIFO chip's CLKOUT
+domain_reset_toggle  in   4      core    from ``register_file``
+loss_hold            in   1      osc     holds the adc and dac domains in reset
+select_fallback      in   1      osc     runs the DAC clocks from PLL_FALLBACK
+core_clk             out  1      core    50 MHz
+sdram_clk            out  1      sdram   133.3 MHz
+sdram_read_clk       out  1      --      133.3 MHz, SDRAM_READ_PHASE eighths of a VCO
+                                         period (0.3125 ns each) later
+dac_clk              out  1      dac     60 MHz after the mux
+dac_clk_90           out  1      dac_90  the same, a quarter period later
+osc_rst_n            out  1      osc     board reset
+adc_receiver_rst_n   out  1      --      board reset, for the ADC receiver's divider
+adc_board_rst_n      out  1      adc     board reset alone, released on ``adc_clk``
+register_rst_n       out  1      core    board reset and PLL_SYS lock
+core_rst_n           out  1      core    and likewise sdram_rst_n, adc_rst_n, dac_rst_n and
+                                         usb_rst_n, each on its own clock
+domain_in_reset      out  5      core    STATUS[4:0]
+adc_pll_lock         out  1      osc     PLL_ADC lock, synchronized
+fallback_pll_lock    out  1      --      PLL_FALLBACK lock, not synchronized
+===================  ===  =====  ======  ==================================================
 
 Source layout
 -------------
@@ -168,4 +368,6 @@ Testbenches call the model through DPI-C (model/src/rts_dpi.cpp)::
     import "DPI-C" function void rts_dpi_echo_output(input int index, output int i, output int q);
 
 ``rts_dpi_load_scenario`` returns 0 on success. The echo calls work on one
-chirp at a time with the loaded scenario.
+chirp at a time with the loaded scenario. A testbench includes these imports
+from model/include/rts_dpi.svh, and its Verilator build compiles the model
+from the make variables ``MODEL_SOURCES`` and ``MODEL_CFLAGS`` of mk/model.mk.

@@ -125,7 +125,7 @@ struct ReplaySettings {
 
 struct ReplayResult {
     std::vector<Sample> output;  // one per dac cycle, at the DAC pins less the fixed pipeline
-    int skipped_chirps = 0;
+    int skipped_chirps = 0;      // triggers answered with zero, as SKIPPED_CHIRPS counts them
 };
 
 ReplayResult replay(const ReplaySettings& settings, const std::vector<bool>& trigger,
@@ -134,5 +134,12 @@ ReplayResult replay(const ReplaySettings& settings, const std::vector<bool>& tri
 // File formats used by the command line and the testbench (see the spec's model files section)
 Scenario read_scenario(const std::string& path);
 void write_scenario(const Scenario& scenario, const std::string& path);
+std::vector<Frame> read_frames(const std::string& path);
+void write_frames(const std::vector<Frame>& frames, const std::string& path);
+
+// Echo file: the frames' shape, timestamps and offsets with the echo samples
+// and each chirp's saturated count in place of the captured samples
+void write_echo(const std::vector<Frame>& frames, const std::vector<std::vector<ChirpEcho>>& echoes,
+                const std::string& path);
 
 }  // namespace rts
