@@ -189,8 +189,8 @@ Combiner
 
 With g = GAIN_SHIFT, the output is ``y = sat14((sum + 2^(g-1)) >>> g)`` for
 g > 0 and ``y = sat14(sum)`` for g = 0. ``sat14`` clamps to -8,192 and 8,191.
-GAIN_SHIFT = 17 gives unity gain for a single scatterer of weight 1.0 when
-the interpolation and rotation are exact. A sample whose I or Q clamps counts
+GAIN_SHIFT = 17 gives close to unity gain for a single scatterer of full
+weight (131,071, one step below 1.0, which Q1.17 cannot hold). A sample whose I or Q clamps counts
 once in SATURATED_SAMPLES.
 
 Quantization
@@ -739,7 +739,14 @@ cycle, ``trigger + REPLAY_LATENCY``. A queued trigger is matched only once
 the chirp before it has left the FIFO. It matches the chirp at the head of
 the FIFO when the two offsets differ by less than half the stored samples per
 chirp. The matched chirp's N samples are emitted from the due cycle on, one a
-cycle.
+cycle. A chirp being emitted always finishes, and an unmatched trigger that
+falls inside it does not cut it. When trigger jitter brings a matched chirp's
+due cycle inside the previous chirp's emission, the later chirp starts at its
+due cycle and the earlier one's tail is dropped.
+
+FRAME_GAP should exceed CAPTURE_OFFSET + N. With a smaller setting, a
+trigger that follows a full gap but falls inside the last chirp's window
+counts as an extra trigger, not as a frame start.
 
 ================  ===============================================================
 Case              Rule

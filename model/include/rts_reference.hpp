@@ -12,7 +12,7 @@ namespace rts {
 // fraction, the exact delay, exact Lagrange interpolation, exact sine and
 // cosine, no rounding and no saturation. The result is on the scale of the
 // combiner output. With exact_table_fraction false the motion table is read
-// at the model's 8-bit fraction, which shows how much of the error that
+// at the model's 16-bit fraction, which shows how much of the error that
 // fraction causes.
 std::vector<std::complex<double>> reference_chirp(const Scenario& scenario, const Chirp& chirp,
                                                   bool exact_table_fraction = true);
