@@ -396,11 +396,11 @@ read_data       out  ``[WIDTH-1:0]``, one cycle after the read, held
 A read of the word being written at the same edge is a design error. The
 chip binding asserts on it and returns X for that read.
 
-The FPGA bindings of the three SRAMs tile block RAMs. A depth up to 512 uses
-PDPW16KD at 512 x 36 (two-port SRAMs only), a deeper one uses DP16KD at the
-shape (16K x 1 to 1K x 18) that needs the fewest blocks. Rows of blocks beyond
-16K words are selected by the upper address bits, with the read row
-registered.
+The FPGA bindings of the three SRAMs tile block RAMs, writing through one
+port and reading through the other. They use the shape that needs the fewest
+blocks, PDPW16KD at 512 x 36 or DP16KD at 16K x 1 to 1K x 18, the PDPW16KD on
+a tie. Rows of blocks are selected by the upper address bits, with the read
+row registered. For example a 5,000 x 20 SRAM takes nine DP16KD at 2K x 9.
 
 Delay memory (chip_delay_memory)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,9 +504,9 @@ reference edge once in every common period of the outputs, which is
 ``REFERENCE_DIVIDER x lcm(FEEDBACK_DIVIDER x OUTPUT_DIVIDER_0, OUTPUT_DIVIDER_1,
 OUTPUT_DIVIDER_2, OUTPUT_DIVIDER_3) / (FEEDBACK_DIVIDER x OUTPUT_DIVIDER_0)``
 reference periods. Output 0 rises together with the reference at each
-re-alignment. ``lock`` falls when no rising reference edge comes for 4
-measured periods, or when a period differs from the one before by more than
-1/64. The outputs then run on at the last period, as a free-running VCO would,
+re-alignment. ``lock`` falls when no rising reference edge has come for 4
+measured periods (it is checked once a period, so it falls within 5), or when
+a period differs from the one before by more than 1/64. The outputs then run on at the last period, as a free-running VCO would,
 until the model locks again.
 
 Clock mux (chip_clock_mux)
@@ -521,11 +521,15 @@ select     in   asynchronous
 clk_out    out  selected clock
 =========  ===  =============================================
 
-Each input has an enable, held in a latch that is open while that clock is
-low. The enable of the old clock falls in its first low phase after
-``select`` changes, and the enable of the new clock rises in its first low
-phase after that, so ``clk_out`` stays low in between and never shows a short
-pulse. Both clocks must be running for a switch to complete. The FPGA binding
+Each input has an enable that changes only at a falling edge of its own
+clock. After ``select`` changes, the enable of the old clock falls at its next
+falling edge, and the enable of the new clock rises at the first falling edge
+of the new clock after that. ``clk_out`` therefore stays low in between and
+the new clock comes through after a whole low phase of its own, so no pulse is
+shorter than a high phase of either input and no period is shorter than the
+faster input's. ``select`` must not change at a clock edge, and both clocks
+must be running for a switch to complete. The chip binding takes each enable
+through a pair of latches, open in the high and in the low phase. The FPGA binding
 is a DCSC in mode ``NEG`` (falling edge, latched low) with ``MODESEL`` low and
 ``select`` on both ``SEL`` inputs.
 
@@ -559,8 +563,9 @@ A register on ``clk_out`` therefore holds a word whose last bit arrived one
 ``clk_out`` cycle is stretched by one ``bit_clk`` period, so every later word
 boundary moves two bits later. Seven pulses visit every boundary. This is the
 word alignment of the ECP5 7:1 receiver, whose ALIGNWD slips the divided clock
-by one edge-clock period. While ``rst_n`` is low, ``clk_out`` is low. It first
-rises at the seventh ``bit_clk`` edge after ``rst_n`` rises. The FPGA binding
+by one edge-clock period. While ``rst_n`` is low, ``clk_out`` is low and the
+words are zero. ``clk_out`` first rises at the first ``bit_clk`` edge after
+``rst_n`` rises. The FPGA binding
 is an ECLKSYNCB, a CLKDIVF with ``DIV = "3.5"`` and one IDDR71B a lane, with
 ``align`` on both ALIGNWD inputs.
 
@@ -606,11 +611,13 @@ pad               out  all             ``[WIDTH-1:0]``, the pin (inout on the
                                        bidirectional pad)
 ================  ===  ==============  ========================================
 
-In reset an output pin shows RESET_VALUE and a bidirectional pin is not
-driven. The FPGA binding uses IFS1P3DX, OFS1P3DX or OFS1P3BX in the I/O
-logic, with IB, OB or BB buffers. nextpnr packs the data registers into
-the I/O cell but has no place there for the output enable register, which
-stays in the fabric next to the pin.
+In reset an output pin shows RESET_VALUE, a bidirectional pin is not driven
+and its ``q`` is zero, because the I/O logic has one reset line for all the
+registers of a pin. The input pad has no reset. The FPGA binding uses
+IFS1P3DX, OFS1P3DX or OFS1P3BX in the I/O logic, with IB, OB or BB buffers.
+nextpnr packs the data registers into the I/O cell but has no place there for
+the output enable register, which stays in the fabric. It needs a LOCATE for
+every pin with a register in its I/O cell.
 
 Frames, capture and replay
 --------------------------
@@ -920,6 +927,220 @@ chip_ddr_out with 1 on the rising and 0 on the falling edge, so it matches the
 data's output path and its rising edge lies in the middle of the I half of
 each cycle. Its chip_ddr_out is never reset, so the DAC stays clocked through
 a dac reset.
+
+Frame buffer protocol
+---------------------
+
+The frame sequencer in the core domain owns the five buffers. At any time a
+buffer has exactly one holder: the sequencer, the capture, the speed bridge
+or the replay reader. A holder in another domain gets its buffer through a
+grant and hands it back through a report, and the sequencer changes its
+table for at most one event a cycle.
+
+Buffer states
+~~~~~~~~~~~~~
+
+======  ==========  ===========================================================
+Buffer  State       Holder, and what ends the state
+======  ==========  ===========================================================
+input   free        the sequencer, until it grants the buffer to the capture
+input   capture     the capture, until port 0 reports the frame's END token
+input   captured    the sequencer, until the frame is processed
+input   processing  the speed bridge, until port 3 reports the echo's END token
+echo    free        the sequencer, until processing starts into it
+echo    writing     the speed bridge, until port 3 reports its END token
+echo    complete    the sequencer, or the replay reader from a grant to its
+                    next ask
+======  ==========  ===========================================================
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The sequencer offers the lowest free input buffer to the capture while
+capture is enabled and no capture grant is open. The capture ends every
+grant with exactly one END token, with the abort bit set for a frame it gave
+up, so port 0 has at most one report outstanding and its report crossing
+never overruns. A complete frame takes the next frame number when port 0
+reports it. The number is 16 bits wide, only the board reset clears it, and
+an aborted frame takes none.
+
+While processing is enabled and the bridge is idle, the sequencer starts
+the oldest captured frame (by frame number, modulo 2^16) into the lowest
+free echo buffer, and the echo carries the frame's number. When port 3
+reports the echo's END token, the echo becomes the newest complete echo,
+its input buffer is freed, and the previous newest echo is freed unless
+the replay reader holds it. Only the newest echo and the one that the
+reader holds are ever complete, so processing never waits for an echo
+buffer.
+
+An ask from the replay reader first releases the buffer that the reader
+held, which is freed unless it is still the newest, and is then answered
+with the newest complete echo, or with "none" when there is none or replay
+is disabled. The ask is the release, so the reader asks only when it will
+read nothing more from its buffer: every word of its last chirp has come
+back from port 1. A skip request from the DAC side moves the reader forward
+within its frame and never back.
+
+Events that meet in one cycle are taken in this order: an sdram reset, an
+echo report, a capture report, the end of an adc reset, a replay ask, the
+start of processing and a capture grant. For example, when an echo report
+and an ask arrive in the same cycle, the ask is answered with that echo. An
+echo reported one cycle after the ask waits for the next ask.
+
+Resets
+~~~~~~
+
+The units in other domains see a reset through their synchronizers within
+a few cycles, long before it ends, and act on it before any transfer
+crosses again.
+
+=====  ======================================================================
+Reset  Protocol action
+=====  ======================================================================
+adc    The capture loses its grant and the grant crossing is cleared. The
+       sequencer offers no capture grant while it sees the reset. A capture
+       report that lands in that time is taken as usual, because it belongs
+       to an END popped before the reset and so to a complete frame. In the
+       cycle the sequencer sees the reset end, it frees a capture grant that
+       is still open.
+sdram  The sequencer frees every buffer, cancels the speed bridge and holds
+       the capture grant crossing in reset for as long as it sees the sdram
+       reset, which destroys a grant still in flight. The capture drops its
+       grant and its frame without an END token, and takes no grant while
+       it sees the sdram or core domain in reset. The replay reader starts
+       again with an ask.
+core   The sequencer and the bridge start with every buffer free. The frame
+       counter is kept. The capture drops its grant and its frame without an
+       END token and holds its FIFO in reset while it sees the core reset.
+       The replay reader drops its buffer and asks again, because an ask or
+       a grant in flight is lost with its crossing.
+dac    The replay reader abandons its frame and asks again.
+=====  ======================================================================
+
+A clock loss holds the adc and dac domains in reset together. The
+sequencer's table is untouched, so the echo buffers are kept and the replay
+resumes with the newest echo.
+
+The protocol relies on one timing fact that no handshake enforces: a reset
+of the adc or core domain lasts longer than port 0 or port 3 need to write
+and report an END token that they have already popped. DOMAIN_RESET holds a
+domain for 64 osc cycles (2.56 us), and the clock-loss hold is far longer.
+A popped END waits at most for the port's 128 staged words (0.96 us at
+133.3 MHz), one 64-word burst of another port (0.48 us) and a refresh
+(0.1 us), 1.54 us in all, which leaves 1 us of margin. Without the rule, an
+END report would reach a sequencer that has already granted the same buffer
+again, and pass for the new frame (run stale_capture_report below). The
+top-level testbench asserts it.
+
+Model and findings
+~~~~~~~~~~~~~~~~~~
+
+The protocol is checked in Murphi (model/murphi/frame_buffers.m, run by
+``make model`` outside CI) at the design's size: two input buffers and three
+echo buffers, capture and processing FIFOs of two tokens, a replay FIFO of
+one chirp and replay frames of two chirps. A captured or processed frame is
+one DATA token and its END. Each domain can be reset at any time, alone or
+together with others, and the clock loss resets adc and dac at once. A
+message that the receiving state does not expect stops the run with an
+error. The model checks that every buffer has one holder and that the
+holders agree with the sequencer's table, that no buffer is read while it
+is written, that an echo is granted only after its END report, that granted
+frame numbers never fall and that two echoes never share a number, and that
+from every state a newer echo can still reach the replay (rumur's liveness
+check, together with its deadlock check).
+
+The model leaves out addresses, chirp counts, the DAC side's trigger
+matching (skip and end requests come at random), the FRAME_GAP rule, the
+enables, the settings crossings and the port 2 read crossing, whose reads
+are a state of the bridge. Skip requests name the frame by its buffer
+instead of the 2-bit grant sequence number. The timing rule above is a
+guard on the end of an adc or core reset, and reactions to a reset in
+another domain are taken as instantaneous. Frame numbers are renumbered
+after each step, keeping only their order. No run came near five minutes,
+so nothing was cut.
+
+===============================  ============================================  =================================
+Run                              What was found                                Decision
+===============================  ============================================  =================================
+stale_capture_report             A port 0 report of an END popped just         The timing rule above, and the
+                                 before a core or adc reset reaches the        sequencer drops a report that
+                                 sequencer after the reset, when the buffer    matches no open grant and
+                                 may have been granted again.                  signals protocol_error.
+early_capture_grant              The adc reset ends and the sequencer grants   No capture grant while the
+                                 a buffer before it has seen the end, then     sequencer sees the adc reset,
+                                 frees that fresh grant when it does.          nor in the cycle it sees it end.
+grant_in_flight                  An sdram reset meets a grant still in the     The sequencer holds the grant
+                                 crossing. The sequencer frees the buffer,     crossing in reset while it sees
+                                 but the grant arrives later and the capture   the sdram reset, and the capture
+                                 writes a free buffer.                         takes no grant during it.
+replay_buffer_reused (planted)   Processing may take the echo that the         Caught by the one-holder
+                                 replay holds.                                 invariant.
+input_buffer_leak (planted)      An echo report leaves its input buffer        Caught by the liveness check
+                                 allocated.                                    with adc and dac resets only.
+===============================  ============================================  =================================
+
+A core or sdram reset clears the whole table and so always leads back to a
+fresh grant, which hides a leak from the liveness check. The liveness
+property is therefore checked in three runs: with every reset, with adc and
+dac resets only, and with no resets. The figures of each run are in the run
+record (runs/murphi).
+
+Other decisions taken while writing the model:
+
+* An sdram reset frees every buffer, as the domain reset table requires. A
+  frame captured before it is lost as well as the echoes.
+* One capture grant and one processing frame are open at a time. Each
+  grant is answered by one END, which bounds the reports in flight to one a
+  port.
+* The replay reader holds one buffer at a time, from its grant to its next
+  ask, and reads it only in that time.
+* The sequencer needs no pipeline model, because it reads and writes its
+  table in the same cycle for a single event.
+
+Protocol tests
+~~~~~~~~~~~~~~
+
+Each counterexample and decision has a top-level test. The scoreboard's
+rule check (the newest complete echo at each ask) and the one-holder check
+run in all of them.
+
+=======================================  ==================================================================
+Test                                     Stimulus
+=======================================  ==================================================================
+tb_protocol_report_across_core_reset     A one-chirp frame of 100 samples. DOMAIN_RESET of the core is
+                                         written so that the reset starts while port 0 holds the popped
+                                         END token. An assertion checks that no port 0 or port 3 report
+                                         reaches the core after ``domain_in_reset[0]`` falls when its END
+                                         was popped before the reset began. The following frames replay
+                                         exactly, with rising frame numbers.
+tb_protocol_report_across_adc_reset      As above with an adc reset. The frame written before the reset
+                                         is captured, numbered and replayed.
+tb_protocol_grant_after_adc_reset        An adc reset while the capture holds a grant and waits for a
+                                         frame start, released again after 64 osc cycles. An assertion
+                                         checks that the capture grant is not offered while
+                                         ``domain_in_reset[2]`` is high or in the cycle after it falls.
+                                         The next frame is captured and replayed.
+tb_protocol_grant_in_flight_sdram_reset  DOMAIN_RESET of the sdram domain in the cycle after a capture
+                                         grant enters its crossing. The capture must hold no grant after
+                                         the reset, the grant crossing stays in reset while
+                                         ``domain_in_reset[1]`` is high, and the replay resumes with a
+                                         frame captured after the reset.
+tb_protocol_replay_holds_echo            The triggers pause in the middle of a replayed frame, for less
+                                         than FRAME_GAP and longer than three frames take to process. No
+                                         START token on port 3 may name the echo buffer that the replay
+                                         holds until the reader's next ask.
+tb_protocol_grant_point                  Echoes completing just before, in the same cycle as and just
+                                         after the replay's ask. The scoreboard checks each selection
+                                         against the grant events.
+tb_protocol_core_reset_while_asking      A core reset while the replay reader waits for its grant. The
+                                         reader must ask again and the replay resume.
+tb_protocol_clock_loss_keeps_echoes      A clock loss in the middle of a replayed frame. After the clock
+                                         returns, the newest echo from before the loss is replayed at the
+                                         first frame start, and frame numbers go on rising.
+tb_protocol_sdram_reset_clears           An sdram reset while a frame is processed and another replayed.
+                                         The DAC outputs zero until a frame captured after the reset has
+                                         been processed, and frame numbers go on rising.
+=======================================  ==================================================================
 
 Domain resets
 -------------

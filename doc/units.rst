@@ -24,12 +24,14 @@ usb        60 MHz     host_bridge
 Crossings
 ---------
 
-Every crossing is one of two generic units, and both are reset as one unit
-from either side. While either side is in reset, neither side accepts a
-transfer.
+Every crossing is one of three generic units in rtl/core. Each is reset as
+one unit from either side. A low ``rst_n`` on either side clears both sides at
+once, and each side leaves reset two of its own clock edges after both resets
+are high, so neither side accepts a transfer while the other is in reset. A
+word accepted before the reset is lost.
 
 ``cdc_fifo #(WIDTH, ADDRESS_BITS)``, a first-word-fall-through dual-clock
-FIFO with Gray-coded pointers::
+FIFO of ``2^ADDRESS_BITS`` words with Gray-coded pointers::
 
     input  write_clk, write_rst_n, write_valid;
     input  [WIDTH-1:0] write_data;
@@ -39,6 +41,12 @@ FIFO with Gray-coded pointers::
     output read_valid;
     output [WIDTH-1:0] read_data;           // the head, valid with read_valid
     output [ADDRESS_BITS:0] read_level;     // words that can be read
+
+``write_free`` and ``read_level`` are zero in reset. ``read_level`` is zero
+while ``read_valid`` is low, and when it is n, n words can be popped in n
+consecutive cycles. A word written at a write edge raises ``read_valid``
+after four to five read edges. Both counts are conservative, because each
+side sees the other's pointer through a two-stage synchronizer.
 
 ``cdc_handshake #(WIDTH)``, a request and acknowledge crossing whose data is
 held stable while the request is open::
@@ -50,8 +58,20 @@ held stable while the request is open::
     output destination_valid;
     output [WIDTH-1:0] destination_data;
 
+``source_ready`` is high when no word is open. A word taken at the source is
+offered at the destination two to three destination edges later, and the
+source is free again two to three source edges after the destination takes
+it. ``destination_data`` is the source's holding register, stable from before
+``destination_valid`` rises until after the word is taken.
+
 ``pulse_sync`` carries single-cycle event pulses (counter increments) from one
-domain to another through a toggle and a ``chip_sync``.
+domain to another through a toggle and a ``chip_sync``::
+
+    input  source_clk, source_rst_n, source_pulse;
+    input  destination_clk, destination_rst_n;
+    output destination_pulse;               // one cycle, three to four edges later
+
+Pulses must be at least three destination cycles apart, or they merge.
 
 Echo core (core domain)
 -----------------------
@@ -95,23 +115,46 @@ SDRAM controller (sdram domain)
 -------------------------------
 
 Ports 0 and 3 are write ports fed by the read side of a ``cdc_fifo`` of
-66-bit tokens. Ports 1 and 2 are read ports. A read command asks for up to 64
-words inside one row, and the client gives it only when it has room for all
-of them, because read data cannot be held back::
+66-bit tokens. Ports 1 and 2 are read ports. A read command asks for 1 to 64
+words inside one 512-word row, and the client gives it only when it has room
+for all of them, because read data cannot be held back. The timing of every
+port is in the specification (SDRAM controller).
 
-    input  clk, rst_n;
-    // port p = 0, 3: write tokens
-    input  write_valid[p];  input [65:0] write_token[p];
-    input  [ADDRESS_BITS:0] write_level[p];   output write_pop[p];
-    output write_done[p];   output [63:0] write_done_data[p];  // END written
-    // port p = 1, 2: reads
-    input  read_command_valid[p];  output read_command_ready[p];
-    input  [20:0] read_address[p]; input [6:0] read_length[p];  // 1 to 64
-    output read_data_valid[p];     output [63:0] read_data[p];
-    // SDRAM pins, each registered in its I/O cell
+=========================  ===  =====  ==========================================
+sdram_controller           Dir  Width  Function
+=========================  ===  =====  ==========================================
+clk                        in   1      sdram clock
+rst_n                      in   1      sdram domain reset
+portP_write_valid          in   1      P = 0, 3: ``read_valid`` of the token FIFO
+portP_write_token          in   66     ``read_data``, the head token
+portP_write_pop            out  1      to ``read_enable``
+portP_write_done           out  1      one-cycle pulse, an END token's words are
+                                       written
+portP_write_done_data      out  64     that END token's data
+portP_read_command_valid   in   1      P = 1, 2
+portP_read_command_ready   out  1
+portP_read_address         in   21     first word address
+portP_read_length          in   7      1 to 64
+portP_read_data_valid      out  1      one word a cycle, in order
+portP_read_data            out  64
+sdram_cke, sdram_cs_n,     out  1      pins, from ``chip_pad_output``
+sdram_ras_n, sdram_cas_n,
+sdram_we_n
+sdram_ba                   out  2      pins
+sdram_a                    out  13     pins
+sdram_dqm                  out  8      pins
+sdram_dq                   io   64     pins, from ``chip_pad_bidir``
+=========================  ===  =====  ==========================================
 
-Port 0 has the highest priority, then port 1, then ports 3 and 2. Refresh
-goes ahead of all of them when due.
+Every clock of the unit is ``clk``. The pins go straight to the top-level
+ports. The top level adds only the forwarded SDRAM clock, a ``chip_ddr_out``
+with ``d_rise`` 1 and ``d_fall`` 0 clocked by a PLL output 2.8125 ns after
+``clk`` (``sdram_read_clk`` with SDRAM_READ_PHASE = 9). The controller does
+not read the token FIFO's level, because each write port counts the words in
+its own staging buffer.
+
+Port 0 has the highest priority, then port 1, then port 3, then port 2.
+Refresh goes ahead of all of them when due.
 
 Capture (adc domain)
 --------------------
@@ -241,6 +284,92 @@ Processing (core domain)
 buffers to the capture, the speed bridge and the replay, and numbers the
 frames. ``speed_bridge`` reads an input buffer through port 2, drives
 ``echo_core`` and writes the echo buffer through port 3.
+
+The sequencer meets the other domains only through crossings that the top
+level instantiates. It drives the source side of the capture grant crossing
+(``cdc_handshake #(3)`` to the adc domain) and of the replay grant crossing
+(``cdc_handshake #(40)`` to the sdram domain), and the destination side of
+the two END report crossings (``cdc_handshake #(64)`` from ports 0 and 3)
+and of the replay ask crossing (``cdc_handshake #(1)``). The controller's
+``write_done`` pulse is held in a register on the sdram side until the
+report crossing takes it. That register is cleared while the crossing is in
+reset.
+
+===================  ===  =====  =====  =================================================
+frame_sequencer      Dir  Width  Clock  Function
+===================  ===  =====  =====  =================================================
+clk                  in   1      core
+rst_n                in   1      core   core domain reset
+board_rst_n          in   1      core   ``register_rst_n``, clears only the frame counter
+sdram_in_reset       in   1      core   ``domain_in_reset[1]``
+adc_in_reset         in   1      core   ``domain_in_reset[2]``
+capture_enable       in   1      core   CONTROL[0], and likewise processing_enable and
+                                        replay_enable
+grant_rst_n          out  1      core   source reset of the capture grant crossing, low
+                                        while an sdram reset is seen
+grant_valid          out  1      core   source side of the capture grant crossing
+grant_ready          in   1      core
+grant_buffer         out  3      core   input buffer, 0 or 1
+capture_report_*     in   64     core   destination side of the port 0 report crossing
+                                        (valid, ready out, data)
+process_start        out  1      core   one-cycle pulse with the three fields below
+process_input        out  3      core   input buffer of the frame
+process_echo         out  3      core   echo buffer, 2 to 4
+process_descriptor   out  64     core   the frame's END descriptor with its frame
+                                        number and the echo buffer filled in
+process_abort        out  1      core   high while an sdram reset is seen
+bridge_idle          in   1      core   ``idle`` of the speed bridge
+echo_report_*        in   64     core   destination side of the port 3 report crossing
+ask_valid            in   1      core   destination side of the replay ask crossing
+ask_ready            out  1      core
+replay_grant_valid   out  1      core   source side of the replay grant crossing
+replay_grant_ready   in   1      core
+replay_grant_data    out  40     core   [39] granted (0: none ready), [38:31] C,
+                                        [30:19] N, [18:3] frame number, [2:0] buffer
+frame_captured       out  1      core   pulse, FRAMES_CAPTURED
+frame_processed      out  1      core   pulse, FRAMES_PROCESSED
+processing_busy      out  1      core   STATUS[8]
+sequencer_idle       out  1      core   no frame in processing, so motion table
+                                        accesses are allowed
+protocol_error       out  1      core   pulse, a report that matches no open grant was
+                                        dropped
+===================  ===  =====  =====  =================================================
+
+The speed bridge reads through port 2 by way of a ``cdc_handshake #(28)``
+for the commands (``{read_length, read_address}``) and a ``cdc_fifo #(64, 7)``
+for the words, whose depth it takes
+as ``READ_FIFO_WORDS`` (128). It writes tokens into the port 3
+``cdc_fifo #(66, 9)``. The scenario settings go straight from the register
+file to ``echo_core``, which latches them at ``core_frame_start``.
+
+===================  ===  =====  =====  =================================================
+speed_bridge         Dir  Width  Clock  Function
+===================  ===  =====  =====  =================================================
+clk                  in   1      core
+rst_n                in   1      core   core domain reset
+start                in   1      core   ``process_start`` of the sequencer, with
+                                        input_buffer, echo_buffer and descriptor
+cancel               in   1      core   ``process_abort``: drop the frame and drain the core
+idle                 out  1      core   no frame in hand and the core empty
+read_command_valid   out  1      core   port 2 read commands, with read_command_ready,
+                                        read_address (21 bits) and read_length (7 bits)
+read_data_valid      in   1      core   read side of the port 2 data FIFO
+read_data_pop        out  1      core   to ``read_enable``
+read_data            in   64     core
+core_frame_start     out  1      core   ``frame_start`` of ``echo_core``
+chirp_*, in_*        out  --     core   ``echo_core``'s chirp and input sample ports
+out_*                in   --     core   ``echo_core``'s echo sample ports
+token_valid          out  1      core   write side of the port 3 token FIFO
+token_ready          in   1      core
+token                out  66     core   ``{kind, data}``
+===================  ===  =====  =====  =================================================
+
+For each chirp the bridge reads the slot's two header words and its sample
+words in runs of up to 64 words that start on a multiple of 64, so a run
+never crosses a row. It issues a run only when the words already asked for
+and the new run fit in the read FIFO. The echo chirp is written as START,
+the two header words copied from the input chirp, and the echo samples, and
+the frame ends with END carrying the descriptor with chirps written set to C.
 
 Host (usb and core domains)
 ---------------------------

@@ -1,0 +1,562 @@
+// DAC output
+//
+// We detect frames on our own synchronized trigger and queue each trigger with its frame
+// offset and due cycle. Once the previous chirp has left the replay stream, the trigger is
+// matched against the chirp at its head; a matched chirp is emitted from the due cycle on,
+// and every other trigger gets zero. Unplayable chirps are dropped here, and a skip request
+// only saves the reader their fetches.
+module dac_output (
+  input  logic        clk,
+  input  logic        clk_90,
+  input  logic        rst_n,
+
+  input  logic        chirp_trigger,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        replay_enable,
+  input  logic [23:0] frame_gap,
+  input  logic [15:0] replay_latency,
+
+  input  logic        fifo_read_valid,
+  output logic        fifo_read_enable,
+  // The frame tag and the spare token bits are not needed here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [65:0] fifo_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic        request_valid,
+  input  logic        request_ready,
+  output logic [35:0] request_data,
+
+  output logic        dac_clk,
+  output logic [13:0] dac_data,
+
+  output logic [15:0] replay_frame,
+  output logic        frame_replayed,
+  output logic        skipped_chirp,
+  output logic        stream_underrun
+);
+
+  // A trigger is due DUE_SLACK + REPLAY_LATENCY cycles after it is seen, and its chirp is
+  // playable only if matched at least LEAD cycles before that. Two output registers follow.
+  localparam int DUE_SLACK = 10;
+  localparam int LEAD = 4;
+  localparam int TRIGGER_DEPTH = 32;
+  localparam int SAMPLE_DEPTH = 16;
+
+  localparam logic [1:0] KIND_DATA = 2'b00;
+  localparam logic [1:0] KIND_HEADER = 2'b01;
+  localparam logic [1:0] KIND_FRAME = 2'b11;
+  localparam logic [1:0] REQUEST_SKIP = 2'b01;
+  localparam logic [1:0] REQUEST_END = 2'b10;
+
+  // Settings crossing
+  localparam int SETTINGS_WIDTH = 41;
+
+  logic [SETTINGS_WIDTH-1:0] settings_core, settings_sent, settings_received;
+  logic settings_send_valid, settings_send_ready, settings_received_valid;
+  logic settings_loaded;
+  logic setting_enable;
+  logic [23:0] setting_gap;
+  logic [15:0] setting_latency;
+
+  assign settings_core = {replay_enable, frame_gap, replay_latency};
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      settings_send_valid <= 1'b0;
+      settings_sent <= '0;
+    end else if (!settings_send_valid || settings_send_ready) begin
+      settings_send_valid <= 1'b1;
+      settings_sent <= settings_core;
+    end
+  end
+
+  cdc_handshake #(.WIDTH(SETTINGS_WIDTH)) settings_crossing (
+    .source_clk(core_clk),
+    .source_rst_n(core_rst_n),
+    .source_valid(settings_send_valid),
+    .source_data(settings_sent),
+    .source_ready(settings_send_ready),
+    .destination_clk(clk),
+    .destination_rst_n(rst_n),
+    .destination_ready(1'b1),
+    .destination_valid(settings_received_valid),
+    .destination_data(settings_received)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_loaded <= 1'b0;
+      {setting_enable, setting_gap, setting_latency} <= '0;
+    end else if (settings_received_valid) begin
+      settings_loaded <= 1'b1;
+      {setting_enable, setting_gap, setting_latency} <= settings_received;
+    end
+  end
+
+  // Cycle count and trigger edge
+  logic [31:0] now;
+  logic trigger_sync, trigger_last, trigger;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) now <= '0;
+    else now <= now + 1'b1;
+  end
+
+  chip_sync #(.WIDTH(1), .STAGES(2)) trigger_synchronizer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(chirp_trigger),
+    .q(trigger_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) trigger_last <= 1'b0;
+    else trigger_last <= trigger_sync;
+  end
+
+  assign trigger = trigger_sync && !trigger_last;
+
+  // Frame detection
+  logic [23:0] quiet;
+  logic frame_active, frame_start, gap_event;
+  logic [31:0] frame_first;
+  logic [15:0] frame_latency;
+  logic frame_mute;
+
+  assign frame_start = trigger && settings_loaded && quiet >= setting_gap;
+  assign gap_event = frame_active &&
+                     (trigger ? quiet >= setting_gap : quiet + 24'd1 >= setting_gap);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= '0;
+      frame_active <= 1'b0;
+      frame_first <= '0;
+      frame_latency <= '0;
+      frame_mute <= 1'b0;
+    end else begin
+      if (trigger) quiet <= '0;
+      else if (quiet != '1) quiet <= quiet + 1'b1;
+
+      if (frame_start) begin
+        frame_active <= 1'b1;
+        frame_first <= now;
+        frame_latency <= setting_latency;
+        frame_mute <= !setting_enable;
+      end else if (gap_event) begin
+        frame_active <= 1'b0;
+      end
+    end
+  end
+
+  // Trigger queue: {first, mute, offset, due}
+  typedef struct packed {
+    logic        first;
+    logic        mute;
+    logic [31:0] offset;
+    logic [31:0] due;
+  } trigger_entry_t;
+
+  trigger_entry_t trigger_queue [TRIGGER_DEPTH];
+  trigger_entry_t entry, incoming;
+  logic [$clog2(TRIGGER_DEPTH):0] trigger_count;
+  logic [$clog2(TRIGGER_DEPTH)-1:0] trigger_write, trigger_read;
+  logic trigger_push, trigger_pop, trigger_overflow;
+
+  assign incoming.first = frame_start;
+  assign incoming.mute = frame_start ? !setting_enable : frame_mute;
+  assign incoming.offset = frame_start ? 32'd0 : now - frame_first;
+  assign incoming.due = now + 32'(DUE_SLACK) +
+                        {16'b0, frame_start ? setting_latency : frame_latency};
+  assign trigger_push = trigger && (frame_start || (frame_active && !gap_event)) &&
+                        trigger_count != ($clog2(TRIGGER_DEPTH)+1)'(TRIGGER_DEPTH);
+  assign trigger_overflow = trigger && (frame_start || (frame_active && !gap_event)) &&
+                            trigger_count == ($clog2(TRIGGER_DEPTH)+1)'(TRIGGER_DEPTH);
+  assign entry = trigger_queue[trigger_read];
+
+  always_ff @(posedge clk) begin
+    if (trigger_push) trigger_queue[trigger_write] <= incoming;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_count <= '0;
+      trigger_write <= '0;
+      trigger_read <= '0;
+    end else begin
+      trigger_write <= trigger_write + trigger_push;
+      trigger_read <= trigger_read + trigger_pop;
+      trigger_count <= trigger_count + trigger_push - trigger_pop;
+    end
+  end
+
+  // Replay stream tokens
+  logic [1:0] head_kind;
+  logic head_frame, head_header, head_data;
+  logic [15:0] head_number;
+  logic [1:0] head_sequence;
+  logic head_last;
+  logic [11:0] head_samples;
+  logic [31:0] head_offset;
+
+  assign head_kind = fifo_read_data[65:64];
+  assign head_frame = fifo_read_valid && head_kind == KIND_FRAME;
+  assign head_header = fifo_read_valid && head_kind == KIND_HEADER;
+  assign head_data = fifo_read_valid && head_kind == KIND_DATA;
+  assign head_number = fifo_read_data[15:0];
+  assign head_sequence = fifo_read_data[17:16];
+  assign head_last = fifo_read_data[55];
+  assign head_samples = fifo_read_data[43:32];
+  assign head_offset = fifo_read_data[31:0];
+
+  // Matching arithmetic
+  logic signed [33:0] twice_distance, twice_after_seek;
+  logic signed [33:0] chirp_span;
+  logic head_matches, head_later, entry_late, after_busy;
+  logic [31:0] seek_offset;
+  logic [31:0] busy_until;
+  logic schedule_busy;
+
+  assign chirp_span = {22'b0, head_samples};
+  assign twice_distance = 34'(signed'({2'b0, entry.offset}) - signed'({2'b0, head_offset})) <<< 1;
+  assign twice_after_seek = 34'(signed'({2'b0, head_offset}) - signed'({2'b0, seek_offset})) <<< 1;
+  assign head_matches = twice_distance < chirp_span && -twice_distance < chirp_span;
+  assign head_later = -twice_distance >= chirp_span;
+  assign entry_late = $signed(entry.due - now) < LEAD;
+  assign after_busy = !schedule_busy || $signed(entry.due - busy_until) > 0;
+
+  // Stream state
+  typedef enum logic [1:0] {HEAD, PUSH, SEEK, DROP} stream_state_t;
+
+  stream_state_t state;
+  logic echo_loaded, echo_exhausted;
+  logic [1:0] echo_sequence;
+  logic [10:0] words_left;
+  logic [11:0] push_left;
+
+  logic close_echo, evaluate, entry_opened;
+  logic play, skip, seek;
+  logic frame_bind;
+
+  logic [4:0] sample_count;
+  logic descriptor_free;
+  logic [1:0] sample_push;
+
+  logic request_new;
+  logic [1:0] request_kind;
+  logic [31:0] request_offset;
+
+  assign close_echo = echo_loaded && (state == HEAD || state == SEEK) &&
+                      ((trigger_count != 0 && entry.first && !entry_opened) ||
+                       (!frame_active && trigger_count == 0));
+  assign evaluate = state == HEAD && !close_echo && trigger_count != 0 && descriptor_free;
+
+  always_comb begin
+    play = 1'b0;
+    skip = 1'b0;
+    seek = 1'b0;
+    frame_bind = 1'b0;
+    trigger_pop = 1'b0;
+    fifo_read_enable = 1'b0;
+    sample_push = 2'd0;
+    request_new = 1'b0;
+    request_kind = REQUEST_SKIP;
+    request_offset = entry.offset;
+
+    if (close_echo) begin
+      if (!echo_exhausted) begin
+        request_new = 1'b1;
+        request_kind = REQUEST_END;
+      end
+    end else begin
+      case (state)
+        HEAD: begin
+          if (fifo_read_valid && !head_frame && (!echo_loaded || head_data)) begin
+            fifo_read_enable = 1'b1;
+          end else if (evaluate) begin
+            if (!echo_loaded) begin
+              if (entry.first && head_frame) begin
+                fifo_read_enable = 1'b1;
+                frame_bind = 1'b1;
+              end else if (!entry.first || entry_late) begin
+                trigger_pop = 1'b1;
+              end
+            end else if (echo_exhausted || head_frame) begin
+              trigger_pop = 1'b1;
+              skip = 1'b1;
+            end else if (!head_header) begin
+              if (entry_late) begin
+                trigger_pop = 1'b1;
+                skip = 1'b1;
+              end
+            end else if (head_matches && !entry_late && after_busy) begin
+              trigger_pop = 1'b1;
+              fifo_read_enable = 1'b1;
+              play = 1'b1;
+            end else if (head_later) begin
+              trigger_pop = 1'b1;
+              skip = 1'b1;
+            end else begin
+              trigger_pop = 1'b1;
+              skip = 1'b1;
+              seek = 1'b1;
+              request_new = 1'b1;
+            end
+          end
+        end
+
+        PUSH: begin
+          if (head_data && sample_count <= 5'(SAMPLE_DEPTH - 2)) begin
+            fifo_read_enable = 1'b1;
+            sample_push = push_left == 12'd1 ? 2'd1 : 2'd2;
+          end
+        end
+
+        SEEK: begin
+          if (head_data || (head_header && twice_after_seek < chirp_span)) fifo_read_enable = 1'b1;
+        end
+
+        DROP: begin
+          if (fifo_read_valid && !head_frame) fifo_read_enable = 1'b1;
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= HEAD;
+      entry_opened <= 1'b0;
+      echo_loaded <= 1'b0;
+      echo_exhausted <= 1'b0;
+      echo_sequence <= '0;
+      words_left <= '0;
+      push_left <= '0;
+      seek_offset <= '0;
+      replay_frame <= '0;
+      frame_replayed <= 1'b0;
+      skipped_chirp <= 1'b0;
+    end else begin
+      frame_replayed <= 1'b0;
+      skipped_chirp <= (skip && !entry.mute) || trigger_overflow;
+
+      if (trigger_pop) entry_opened <= 1'b0;
+      else if (frame_bind) entry_opened <= 1'b1;
+
+      if (close_echo) begin
+        echo_loaded <= 1'b0;
+        echo_exhausted <= 1'b0;
+        if (echo_exhausted) state <= HEAD;
+        else state <= DROP;
+      end else begin
+        case (state)
+          HEAD: begin
+            if (frame_bind) begin
+              echo_loaded <= 1'b1;
+              echo_exhausted <= 1'b0;
+              echo_sequence <= head_sequence;
+              if (!entry.mute) begin
+                replay_frame <= head_number;
+                frame_replayed <= 1'b1;
+              end
+            end
+            if (play) begin
+              state <= PUSH;
+              words_left <= 11'((head_samples + 12'd1) >> 1);
+              push_left <= head_samples;
+              if (head_last) echo_exhausted <= 1'b1;
+            end
+            if (seek) begin
+              state <= SEEK;
+              seek_offset <= entry.offset;
+            end
+          end
+
+          PUSH: begin
+            if (fifo_read_enable) begin
+              words_left <= words_left - 1'b1;
+              push_left <= push_left - 12'(sample_push);
+              if (words_left == 11'd1) state <= HEAD;
+            end else if (fifo_read_valid && !head_data) begin
+              state <= HEAD;
+            end
+          end
+
+          SEEK: begin
+            if (head_header && fifo_read_enable && head_last) echo_exhausted <= 1'b1;
+            if (head_frame) echo_exhausted <= 1'b1;
+            if (head_frame || (head_header && !fifo_read_enable)) state <= HEAD;
+          end
+
+          DROP: begin
+            if (head_frame) state <= HEAD;
+          end
+
+          default: state <= HEAD;
+        endcase
+      end
+    end
+  end
+
+  // Skip and end requests, newest first
+  logic request_pending;
+  logic [35:0] request_pending_data, request_word;
+
+  assign request_word = {request_offset, echo_sequence, request_kind};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_pending <= 1'b0;
+      request_pending_data <= '0;
+      request_valid <= 1'b0;
+      request_data <= '0;
+    end else begin
+      if (request_valid && request_ready) request_valid <= 1'b0;
+
+      if (!request_valid || request_ready) begin
+        if (request_new) begin
+          request_valid <= 1'b1;
+          request_data <= request_word;
+          request_pending <= 1'b0;
+        end else if (request_pending) begin
+          request_valid <= 1'b1;
+          request_data <= request_pending_data;
+          request_pending <= 1'b0;
+        end
+      end else if (request_new) begin
+        request_pending <= 1'b1;
+        request_pending_data <= request_word;
+      end
+    end
+  end
+
+  // Chirp schedule: the chirp being emitted and at most one waiting
+  typedef struct packed {
+    logic        mute;
+    logic [11:0] samples;
+    logic [31:0] due;
+  } chirp_entry_t;
+
+  chirp_entry_t scheduled [2];
+  chirp_entry_t next_chirp;
+  logic [1:0] scheduled_count;
+  logic scheduled_read;
+  logic emitting, emit_mute, emit_start, emit_sample;
+  logic [11:0] emit_left;
+
+  assign next_chirp = scheduled[scheduled_read];
+  assign descriptor_free = scheduled_count != 2'd2;
+  assign emit_start = !emitting && scheduled_count != 0 && $signed(next_chirp.due - now) <= 0;
+  assign emit_sample = emit_start || emitting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scheduled_count <= '0;
+      scheduled_read <= 1'b0;
+      scheduled[0] <= '0;
+      scheduled[1] <= '0;
+      schedule_busy <= 1'b0;
+      busy_until <= '0;
+      emitting <= 1'b0;
+      emit_mute <= 1'b0;
+      emit_left <= '0;
+    end else begin
+      if (play) begin
+        scheduled[scheduled_read ^ scheduled_count[0]] <= {entry.mute, head_samples, entry.due};
+        schedule_busy <= 1'b1;
+        busy_until <= entry.due + {20'b0, head_samples} - 32'd1;
+      end else if (schedule_busy && $signed(busy_until - now) < 0) begin
+        schedule_busy <= 1'b0;
+      end
+      scheduled_count <= scheduled_count + 2'(play) - 2'(emit_start);
+      if (emit_start) scheduled_read <= !scheduled_read;
+
+      if (emit_start) begin
+        emitting <= next_chirp.samples != 12'd1;
+        emit_left <= next_chirp.samples - 12'd1;
+        emit_mute <= next_chirp.mute;
+      end else if (emitting) begin
+        emit_left <= emit_left - 1'b1;
+        if (emit_left == 12'd1) emitting <= 1'b0;
+      end
+    end
+  end
+
+  // Sample queue between the stream and the output
+  logic [27:0] sample_queue [SAMPLE_DEPTH];
+  logic [$clog2(SAMPLE_DEPTH)-1:0] sample_write, sample_read;
+  logic sample_pop, sample_discard;
+  logic [11:0] sample_debt;
+  logic [27:0] word_low, word_high;
+
+  assign word_low = {fifo_read_data[29:16], fifo_read_data[13:0]};
+  assign word_high = {fifo_read_data[61:48], fifo_read_data[45:32]};
+  // A sample that missed its cycle is dropped when it arrives, between chirps
+  assign sample_pop = emit_sample && sample_count != 0;
+  assign sample_discard = !emit_sample && sample_debt != 0 && sample_count != 0;
+
+  always_ff @(posedge clk) begin
+    if (sample_push != 0) sample_queue[sample_write] <= word_low;
+    if (sample_push == 2'd2) sample_queue[sample_write + 1'b1] <= word_high;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_write <= '0;
+      sample_read <= '0;
+      sample_count <= '0;
+      sample_debt <= '0;
+    end else begin
+      sample_write <= sample_write + $clog2(SAMPLE_DEPTH)'(sample_push);
+      sample_read <= sample_read + $clog2(SAMPLE_DEPTH)'(sample_pop || sample_discard);
+      sample_count <= sample_count + 5'(sample_push) - 5'(sample_pop || sample_discard);
+      sample_debt <= sample_debt + 12'(emit_sample && sample_count == 0) - 12'(sample_discard);
+    end
+  end
+
+  // Output registers and DDR cells
+  logic [13:0] out_i, out_q;
+  logic emit_muted;
+
+  assign emit_muted = emit_start ? next_chirp.mute : emit_mute;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+      stream_underrun <= 1'b0;
+    end else begin
+      stream_underrun <= emit_sample && sample_count == 0;
+      if (sample_pop && !emit_muted) begin
+        out_i <= sample_queue[sample_read][13:0];
+        out_q <= sample_queue[sample_read][27:14];
+      end else begin
+        out_i <= '0;
+        out_q <= '0;
+      end
+    end
+  end
+
+  chip_ddr_out #(.WIDTH(14)) data_output (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d_rise(out_i),
+    .d_fall(out_q),
+    .q(dac_data)
+  );
+
+  // The forwarded clock runs through reset, so the DAC stays clocked and shows zero
+  chip_ddr_out #(.WIDTH(1)) clock_output (
+    .clk(clk_90),
+    .rst_n(1'b1),
+    .d_rise(1'b1),
+    .d_fall(1'b0),
+    .q(dac_clk)
+  );
+
+endmodule

@@ -1,0 +1,276 @@
+// Replay reader
+//
+// We ask the sequencer for an echo buffer, announce it with a FRAME token and stream it chirp
+// by chirp into the replay FIFO, a HEADER token from the two header words and then the
+// samples, read in runs that fit the FIFO's free space and never cross a row. The next buffer
+// is asked for once the last chirp is fetched and the frame before has left the FIFO, and
+// skip or end requests from the DAC side stop fetches of chirps that it drops anyway.
+module replay_reader #(
+  parameter int FIFO_ADDRESS_BITS = 9
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  output logic                       ask_valid,
+  input  logic                       ask_ready,
+  input  logic                       grant_valid,
+  output logic                       grant_ready,
+  input  logic [39:0]                grant_data,
+
+  output logic                       read_command_valid,
+  input  logic                       read_command_ready,
+  output logic [20:0]                read_address,
+  output logic [6:0]                 read_length,
+  input  logic                       read_data_valid,
+  input  logic [63:0]                read_data,
+
+  output logic                       fifo_write_valid,
+  input  logic                       fifo_write_ready,
+  output logic [65:0]                fifo_write_data,
+  input  logic [FIFO_ADDRESS_BITS:0] fifo_write_free,
+  input  logic                       fifo_in_reset,
+
+  input  logic                       request_valid,
+  output logic                       request_ready,
+  input  logic [35:0]                request_data
+);
+
+  localparam int FIFO_DEPTH = 1 << FIFO_ADDRESS_BITS;
+  // write_free may show a write one cycle late, so two words are kept in hand
+  localparam int FREE_MARGIN = 2;
+  localparam int RETRY_CYCLES = 255;
+  localparam int ROW_WORDS = 512;
+
+  localparam logic [1:0] KIND_DATA = 2'b00;
+  localparam logic [1:0] KIND_HEADER = 2'b01;
+  localparam logic [1:0] KIND_FRAME = 2'b11;
+  localparam logic [1:0] REQUEST_SKIP = 2'b01;
+  localparam logic [1:0] REQUEST_END = 2'b10;
+
+  typedef enum logic [3:0] {
+    ASK, GRANT_WAIT, RETRY, FRAME_TOKEN, HEADER_READ, HEADER_WAIT, HEADER_TOKEN, SAMPLES,
+    NEXT_CHIRP, FETCHED, BROKEN
+  } state_t;
+
+  state_t state;
+
+  // Frame being read
+  logic [2:0] buffer;
+  logic [15:0] frame_number;
+  logic [11:0] frame_samples;
+  logic [7:0] frame_chirps;
+  logic [1:0] sequence_number;
+  logic [6:0] chirp;
+  logic [31:0] chirp_offset;
+  logic [10:0] word;
+  logic [10:0] words_left;
+  logic header_second;
+  logic [FIFO_ADDRESS_BITS+1:0] frame_words;
+  logic frame_words_full;
+  logic [7:0] retry_count;
+
+  // Skip state from the DAC side
+  logic skip_active, end_requested;
+  logic [31:0] skip_offset;
+  logic chirp_dropped;
+  logic signed [33:0] twice_after_skip;
+
+  assign twice_after_skip = 34'(signed'({2'b0, chirp_offset}) - signed'({2'b0, skip_offset})) <<< 1;
+  assign chirp_dropped = end_requested ||
+                         (skip_active && twice_after_skip < signed'({22'b0, frame_samples}));
+
+  // Room in the FIFO
+  logic [FIFO_ADDRESS_BITS:0] words_in_flight;
+  logic signed [15:0] free_words;
+  logic [6:0] run_length;
+  logic [9:0] row_left;
+  logic frame_in_progress;
+  logic previous_drained;
+
+  assign free_words = 16'(fifo_write_free) - 16'(words_in_flight) - 16'(FREE_MARGIN);
+  assign row_left = 10'(ROW_WORDS) - {1'b0, word[8:0]};
+  assign run_length = words_left >= 11'd64 && row_left >= 10'd64 ? 7'd64 :
+                      ({1'b0, row_left} < words_left ? 7'(row_left) : 7'(words_left));
+  assign frame_words_full = frame_words == '1;
+  assign previous_drained = 16'(FIFO_DEPTH) <= 16'(fifo_write_free) + 16'(frame_words);
+  assign frame_in_progress = state == FRAME_TOKEN || state == HEADER_READ || state == HEADER_WAIT ||
+                             state == HEADER_TOKEN || state == SAMPLES || state == NEXT_CHIRP;
+
+  // Handshakes, refused until the first cycle after reset has passed
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) running <= 1'b0;
+    else running <= 1'b1;
+  end
+
+  assign ask_valid = running && state == ASK;
+  assign grant_ready = state == GRANT_WAIT;
+  assign request_ready = running;
+
+  // Commands
+  always_comb begin
+    read_command_valid = 1'b0;
+    read_address = {buffer, chirp, state == HEADER_READ ? 11'd0 : word};
+    read_length = run_length;
+    if (state == HEADER_READ) begin
+      read_command_valid = !end_requested;
+      read_length = 7'd2;
+    end else if (state == SAMPLES && !chirp_dropped && words_left != 0 &&
+                 free_words >= 16'(run_length)) begin
+      read_command_valid = 1'b1;
+    end
+  end
+
+  // FIFO writes: sample words as they return, tokens only while nothing is in flight
+  logic token_write;
+  logic [65:0] token;
+
+  assign token_write = words_in_flight == 0 && fifo_write_ready && !fifo_in_reset &&
+                       free_words >= 1 &&
+                       (state == FRAME_TOKEN || (state == HEADER_TOKEN && !chirp_dropped));
+  assign token = state == FRAME_TOKEN
+      ? {KIND_FRAME, 8'b0, frame_chirps, 4'b0, frame_samples, 14'b0, sequence_number, frame_number}
+      : {KIND_HEADER, frame_number[7:0], chirp == 7'(frame_chirps - 1'b1), chirp, 4'b0,
+         frame_samples, chirp_offset};
+  assign fifo_write_valid = (read_data_valid && words_in_flight != 0 && !fifo_in_reset &&
+                             state != BROKEN) || token_write;
+  assign fifo_write_data = token_write ? token : {KIND_DATA, read_data};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ASK;
+      buffer <= '0;
+      frame_number <= '0;
+      frame_samples <= '0;
+      frame_chirps <= '0;
+      sequence_number <= '0;
+      chirp <= '0;
+      chirp_offset <= '0;
+      word <= '0;
+      words_left <= '0;
+      header_second <= 1'b0;
+      frame_words <= '0;
+      retry_count <= '0;
+      skip_active <= 1'b0;
+      end_requested <= 1'b0;
+      skip_offset <= '0;
+      words_in_flight <= '0;
+    end else begin
+      // Words in flight and words of this frame in the FIFO
+      words_in_flight <= words_in_flight +
+          (read_command_valid && read_command_ready && state == SAMPLES ?
+           (FIFO_ADDRESS_BITS+1)'(read_length) : '0) -
+          (FIFO_ADDRESS_BITS+1)'(read_data_valid && words_in_flight != 0);
+      if (fifo_write_valid && fifo_write_ready && !frame_words_full) frame_words <= frame_words + 1'b1;
+
+      // Requests for the frame being read
+      if (request_valid && request_ready && frame_in_progress &&
+          request_data[3:2] == sequence_number) begin
+        if (request_data[1:0] == REQUEST_SKIP) begin
+          skip_active <= 1'b1;
+          skip_offset <= request_data[35:4];
+        end else if (request_data[1:0] == REQUEST_END) begin
+          end_requested <= 1'b1;
+        end
+      end
+
+      if (fifo_in_reset && state != ASK && state != GRANT_WAIT && state != RETRY) begin
+        state <= BROKEN;
+      end else begin
+        case (state)
+          ASK: if (ask_valid && ask_ready) state <= GRANT_WAIT;
+
+          GRANT_WAIT: begin
+            if (grant_valid) begin
+              if (grant_data[39]) begin
+                buffer <= grant_data[2:0];
+                frame_number <= grant_data[18:3];
+                frame_samples <= grant_data[30:19];
+                frame_chirps <= grant_data[38:31];
+                sequence_number <= sequence_number + 1'b1;
+                chirp <= '0;
+                skip_active <= 1'b0;
+                end_requested <= 1'b0;
+                state <= FRAME_TOKEN;
+              end else begin
+                retry_count <= 8'(RETRY_CYCLES);
+                state <= RETRY;
+              end
+            end
+          end
+
+          RETRY: begin
+            retry_count <= retry_count - 1'b1;
+            if (retry_count == 0) state <= ASK;
+          end
+
+          FRAME_TOKEN: begin
+            if (token_write) begin
+              frame_words <= 1;
+              state <= HEADER_READ;
+            end
+          end
+
+          HEADER_READ: begin
+            header_second <= 1'b0;
+            if (end_requested) state <= FETCHED;
+            else if (read_command_ready) state <= HEADER_WAIT;
+          end
+
+          HEADER_WAIT: begin
+            if (read_data_valid && words_in_flight == 0) begin
+              header_second <= 1'b1;
+              if (header_second) begin
+                chirp_offset <= read_data[31:0];
+                state <= HEADER_TOKEN;
+              end
+            end
+          end
+
+          HEADER_TOKEN: begin
+            if (chirp_dropped) begin
+              state <= NEXT_CHIRP;
+            end else if (token_write) begin
+              word <= 11'd2;
+              words_left <= 11'((frame_samples + 12'd1) >> 1);
+              state <= SAMPLES;
+            end
+          end
+
+          SAMPLES: begin
+            if (read_command_valid && read_command_ready) begin
+              word <= word + 11'(read_length);
+              words_left <= words_left - 11'(read_length);
+            end
+            if (chirp_dropped || words_left == 0 ||
+                (read_command_valid && read_command_ready && words_left == 11'(read_length))) begin
+              state <= NEXT_CHIRP;
+            end
+          end
+
+          NEXT_CHIRP: begin
+            if (end_requested || chirp == 7'(frame_chirps - 1'b1)) begin
+              state <= FETCHED;
+            end else begin
+              chirp <= chirp + 1'b1;
+              state <= HEADER_READ;
+            end
+          end
+
+          FETCHED: begin
+            if (words_in_flight == 0 && previous_drained) state <= ASK;
+          end
+
+          BROKEN: begin
+            // The FIFO was reset under us, so the frame is given up and the next one asked for
+            if (!fifo_in_reset && words_in_flight == 0) state <= ASK;
+          end
+
+          default: state <= ASK;
+        endcase
+      end
+    end
+  end
+
+endmodule
