@@ -296,6 +296,218 @@ Processing read stream (port 2 to the core)
 Port 2 is a plain read port. The speed bridge asks for runs of up to 64
 words that do not cross a row (512 words) and takes the words back in order.
 
+SDRAM controller
+----------------
+
+The controller keeps at most one row open. A burst activates its row, issues
+one READ or WRITE a cycle for 1 to 64 consecutive columns and precharges the
+bank, and the next burst or a refresh follows after tRP. The mode register
+sets burst length 1, so every column command carries its own column. We
+chose that over full-page bursts because a burst of any length then ends
+without a BURST TERMINATE, and a write port can stop at any word, at the same
+cost of one command a cycle.
+
+Address mapping
+~~~~~~~~~~~~~~~
+
+The four x16 parts share address and command, and part p holds
+``DQ[16p+15:16p]``, so one column of the four parts is one 64-bit word. A
+word address ``{buffer, chirp, word}`` maps as follows.
+
+========  =====================  ===================================================
+SDRAM     Word address bits      Note
+========  =====================  ===================================================
+Column    [8:0]                  512 words, one row
+Bank      [10:9]                 the four rows of a chirp slot lie in the four banks
+Row       {3'b000, [20:11]}      {buffer, chirp}, 640 of the 8,192 rows are used
+========  =====================  ===================================================
+
+For example, word 1,000 of chirp 5 in buffer 3 (address 0xC2BE8) is bank 1,
+row 389, column 488. The buffers take 16 MB of the 128 MB.
+
+Timing parameters
+~~~~~~~~~~~~~~~~~
+
+The figures are assumed from Micron's 256Mb: x4, x8, x16 SDRAM data sheet,
+speed grade -7E at CAS latency 3, section Electrical Specifications, AC
+Operating Conditions. The controller counts whole cycles of 7.5 ns.
+
+==============  ======================  ======  ===================================
+Parameter       Assumed                 Cycles  Use
+==============  ======================  ======  ===================================
+tCK (CL 3)      7.0 ns minimum          1       the clock runs at 7.5 ns
+tAC, tOH        5.4 ns max, 3.0 ns min  --      read capture
+tIS, tIH        1.5 ns, 0.8 ns          --      command, address, DQM and data-in
+tRCD            15 ns                   2       ACTIVE to READ or WRITE
+tRAS            37 ns, 120 us max       6       ACTIVE to PRECHARGE, raised so that
+                                                tRAS and tRP cover tRC
+tRC             60 ns                   8       ACTIVE to ACTIVE or REFRESH
+tRP             15 ns                   2       PRECHARGE to ACTIVE or REFRESH
+tWR             14 ns                   2       last WRITE to PRECHARGE
+tRFC            66 ns                   9       REFRESH to any command
+tMRD            2 tCK                   2       LOAD MODE to any command
+tRRD            14 ns                   --      met by one bank at a time
+Refresh         8,192 in 64 ms          900     one REFRESH every 6.75 us
+                (7.8125 us each)
+Power-up        100 us                  26,667  200 us of NOP
+==============  ======================  ======  ===================================
+
+Power-up and reset
+~~~~~~~~~~~~~~~~~~
+
+After the sdram reset ends, the controller drives CKE high with NOP for
+26,667 cycles, then issues PRECHARGE with A10 set, two REFRESH commands and
+LOAD MODE with 0x030 (burst length 1, sequential, CAS latency 3). DQM stays
+high until then. The ports accept nothing before LOAD MODE, about 200.4 us
+after the reset ends.
+
+A reset of the sdram domain clears every port at once, so no port pops,
+accepts, returns a word or reports an END while it is held. The pin registers
+take a synchronized copy of the reset, two cycles later, so the pins still
+change only at clock edges and up to two commands already in the last stages
+reach the parts. The pins then hold CKE low, COMMAND INHIBIT and DQM high,
+with DQ released. The whole power-up sequence runs again after every reset,
+and a row left open stays open until the sequence's PRECHARGE, past tRAS max.
+The contents are not trusted after an sdram reset (Domain resets).
+
+Bursts, refresh and port order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a burst precharges, the controller chooses the next one. A due refresh
+takes the next activation slot. Otherwise ports are served in the order 0, 1,
+3, 2, and a burst in progress is never cut. The refresh timer runs freely
+once the mode is loaded and raises a request every 900 cycles, so the longest
+interval between two REFRESH commands is 900 cycles plus one burst, about 970
+cycles or 7.27 us.
+
+A write port pops tokens as long as its staging buffer (128 words in one
+``chip_sram_2p``) has room for two more. DATA words go into the buffer. A
+START or END token is held in a register and stops the intake until every
+DATA word before it has been given to a burst. A burst is offered when the
+words to the end of the row, or 64 if fewer, are staged, or when fewer are
+staged and a START or END follows them. No burst therefore waits for data.
+START then sets the next address to word 0 of its slot, and END waits until
+the PRECHARGE of its last burst has reached the pins, tWR after the last
+WRITE, and is reported on ``write_done`` with the token's data. DATA before
+the first START goes to address 0, and kind 11 is dropped.
+
+A read port holds one command, and ``read_command_ready`` is low while it
+does. The words come back one a cycle in order, 11 cycles after each READ
+leaves the command register, so the first word comes at least 15 cycles
+after the command is accepted. A command must not cross a row, because the
+column wraps inside the open row.
+
+Pins and timing budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every pin has its register in the I/O cell (``chip_pad_output`` and
+``chip_pad_bidir``), and all of them run on ``clk``. The command leaves the
+command register through three aligning stages, which wait for the staged
+write word, and a register beside the bottom I/O. Write data, DQ enable and
+DQM pass a register beside the top I/O. Read data is sampled in the DQ I/O
+cell on ``clk``, four cycles after the READ leaves its pad register, and then
+passes a register beside the top I/O, so no path crosses the die in one cycle.
+
+Because the I/O cell's input and output registers share one clock, the read
+data cannot be sampled on a phase-shifted clock. The forwarded SDRAM clock
+takes the phase shift instead. It leaves the bottom bank through a
+``chip_ddr_out`` with ``d_rise`` 1 and ``d_fall`` 0, clocked by a PLL output
+s = 2.8125 ns after ``clk`` (nine steps of 0.3125 ns).
+
+=========================================  =============  =======
+Figure                                     Value          Source
+=========================================  =============  =======
+``clk`` edge to any SDRAM pin (t_out)      3.0 to 5.0 ns  assumed
+Clock against commands, bottom bank        +-0.5 ns       assumed
+Clock against DQ and DQM, top bank         +-1.0 ns       assumed
+SDRAM DQ pin to FPGA I/O cell (t_back)     0.5 to 1.0 ns  assumed
+I/O input register setup and hold          0.5 ns each    assumed
+=========================================  =============  =======
+
+============================  ===================================  ==========
+Path                          Arithmetic                           Margin
+============================  ===================================  ==========
+Command setup                 s - 0.5 - 1.5                        0.81 ns
+Command hold                  7.5 - s - 0.5 - 0.8                  3.39 ns
+Write data and DQM setup      s - 1.0 - 1.5                        0.31 ns
+Write data and DQM hold       7.5 - s - 1.0 - 0.8                  2.89 ns
+Read data setup               15 - (s + 5.0 + 5.4 + 1.0) - 0.5     0.29 ns
+Read data hold                (7.5 + s + 3.0 + 3.0 + 0.5) - 15     1.31 ns
+                              - 0.5
+============================  ===================================  ==========
+
+The read rows count from the ``clk`` edge whose SDRAM edge launches the word.
+The word is sampled two cycles later. Together the rows allow s from 2.5 to
+3.1 ns, and the board must confirm the phase. A READ is followed by a WRITE
+no sooner than five cycles later (PRECHARGE, ACTIVE and tRCD between them),
+so the parts release DQ at least 4 ns before the FPGA drives it.
+
+Efficiency
+~~~~~~~~~~
+
+A write burst of n words takes n + 5 cycles (ACTIVE, tRCD, n WRITEs, tWR,
+PRECHARGE, tRP) and a read burst n + 4, with at least 8 cycles for tRC. A
+refresh takes 9 cycles in 900. A chirp of 2,400 samples is 1,202 words,
+which the port moves in 19 bursts, 8 in each of the first two rows and 64,
+64 and 50 in the third. Writing it takes 1,297 cycles (92.7 %) and reading it
+1,278 cycles (94.1 %).
+
+=========================  ===========  ===============  ==============
+Stream                     Words/s      Cycles per word  Mcycles/s
+=========================  ===========  ===============  ==============
+Capture writes, port 0     30.0 M       1,297 / 1,202    32.4
+Replay reads, port 1       30.0 M       1,278 / 1,202    31.9
+Processing reads, port 2   1.5625 M     68 / 64          1.7
+Echo writes, port 3        1.5625 M     69 / 64          1.7
+Refresh                    --           9 / 900          1.3
+Total                      63.1 M                        68.9 of 133.3
+=========================  ===========  ===============  ==============
+
+The rated load therefore takes 52 % of the cycles, an efficiency of 92 %
+against the 70 % that the requirements assume, and leaves room for almost
+twice the load. At the end of a frame a write port waits for its last burst
+before it takes the next token, which costs about 70 cycles a frame. The
+capture port waits at most for one burst and one refresh (about 80 cycles,
+18 capture words), and the replay port also for one capture burst (about 150
+cycles, 34 words).
+
+Verification
+~~~~~~~~~~~~
+
+``make check-sdram`` lints the RTL and runs the unit testbench in Verilator.
+Its own model of four x16 parts checks every command against the bank state
+and the timing table above, setup and hold at the parts, the power-up
+sequence, the refresh interval and bus contention. Capture-like token streams
+drive port 0 and echo streams port 3, while ports 1 and 2 read finished
+buffers. Every word read is compared with what was written, and at every END
+report every DATA word of the frame must already be in the parts. The test
+runs rated traffic, then each direction saturated, then random traffic with
+three sdram resets in mid-traffic, each with a token and a read command
+presented in the first cycle after the reset. ``make check-sdram-planted``
+plants four bugs and expects the test to fail on each. ``make
+check-sdram-timing`` places the controller out of context at 178 MHz on four
+seeds, with the pad cells' chip bindings standing in for the I/O registers.
+
+=================================================  ===========================
+Result (seed 1 of the testbench)                   Value
+=================================================  ===========================
+Rated traffic, 200,000 cycles                      no overflow or underflow,
+                                                   capture FIFO peak 21 words
+Saturated capture writes                           0.904 of cycles carry a word
+Saturated replay reads                             0.931 of cycles carry a word
+Longest refresh interval                           7.26 us
+Forwarded clock shift s                            passes at 2.0, 2.8125, 3.5
+                                                   and 4.5 ns, fails at 1.5
+                                                   and 5.5 ns
+Planted bugs caught                                4 of 4
+Out-of-context Fmax, seeds 1 to 4                  191.6, 184.2, 191.4,
+                                                   194.9 MHz
+Out-of-context size                                638 LUT4, 1,238 FF, 4 EBR
+=================================================  ===========================
+
+The board delays are not measured, so the phase window and the margins above
+are only as good as the assumed figures.
+
 Chip library cells
 ------------------
 
@@ -352,8 +564,8 @@ A register on ``clk_out`` qualified by ``clk_en`` updates at the rising edge
 of ``clk_in`` that ends a strobe cycle. The chip binding gates the parent
 clock with a copy of ``strobe`` held in a latch that is open while ``clk_in``
 is low. A port between a divided and an undivided block carries ``strobe``,
-and the undivided side takes a word from the divided side only in a strobe
-cycle.
+so the undivided side knows at which edges the divided side samples its
+inputs and changes its outputs.
 
 Single-port SRAM (chip_sram_1p)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,7 +636,10 @@ presented, ``read_data[l][k]`` holds the word at ``read_address[l] - 1 + k``
 (mod DEPTH) for k = 0 to 3, so ``read_data[l][0]`` is the lowest address. A
 read of a word written at the same edge is a design error and reads X in the
 chip binding. The FPGA binding gives each lane its own replica of four
-512 x 36 PDPW16KD, bank b holding the words whose address is b mod 4.
+512 x 36 PDPW16KD, bank b holding the words whose address is b mod 4. The
+bank addresses and the rotation of the bank outputs into tap order cost logic
+outside the block RAMs (1,844 LUT4 and 144 CCU2C for eight lanes in yosys
+synth_ecp5).
 
 Quarter-wave ROM (quarter_sine_rom)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,77 @@
+# SDRAM controller: lint, unit testbench, planted bugs and out-of-context timing
+
+SDRAM_BUILD := $(BUILD)/sdram
+SDRAM_RTL_DIR ?= rtl/io
+SDRAM_SIM_DIR ?= $(SDRAM_BUILD)/sim
+SDRAM_SEED ?= 1
+SDRAM_RTL = $(addprefix rtl/lib/,chip_sram_2p.sv chip_sync.sv chip_pad_output.sv chip_pad_bidir.sv) \
+            $(SDRAM_RTL_DIR)/sdram_write_port.sv $(SDRAM_RTL_DIR)/sdram_controller.sv
+SDRAM_TB := tb/unit/sdram/sdram_part_model.sv tb/unit/sdram/sdram_controller_tb.sv
+SDRAM_VERILATOR_FLAGS := --timescale 1ns/1ps --top-module sdram_controller_tb
+
+.PHONY: check-sdram check-sdram-planted check-sdram-timing
+
+$(SDRAM_SIM_DIR)/sdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram.mk
+	@mkdir -p $(@D)
+	@echo "building the SDRAM testbench in $(@D)"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style $(SDRAM_VERILATOR_FLAGS) \
+	    --build-jobs 4 --Mdir $(@D) -o sdram_tb $(SDRAM_RTL) $(SDRAM_TB) > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; echo "check-sdram: FAIL, the testbench does not build"; exit 1; }
+
+check-sdram:
+	@mkdir -p $(SDRAM_SIM_DIR)
+	@$(VERILATOR) --lint-only -Wall --timescale 1ns/1ps --top-module sdram_controller \
+	    tb/unit/sdram/lint_waivers.vlt $(SDRAM_RTL) \
+	    > $(SDRAM_SIM_DIR)/lint.log 2>&1 \
+	    || { cat $(SDRAM_SIM_DIR)/lint.log; echo "check-sdram: FAIL, lint"; exit 1; }
+	@$(MAKE) --no-print-directory $(SDRAM_SIM_DIR)/sdram_tb
+	@$(SDRAM_SIM_DIR)/sdram_tb +seed=$(SDRAM_SEED) > $(SDRAM_SIM_DIR)/run.log 2>&1; \
+	    status=$$?; grep -v '^- ' $(SDRAM_SIM_DIR)/run.log | tail -25; \
+	    if [ $$status -ne 0 ] || ! grep -q '^check-sdram: PASS' $(SDRAM_SIM_DIR)/run.log; then \
+	        grep -q '^check-sdram: FAIL' $(SDRAM_SIM_DIR)/run.log \
+	            || echo "check-sdram: FAIL, the simulation ended without a verdict"; \
+	        exit 1; fi
+
+# Every planted bug must make check-sdram fail
+check-sdram-planted:
+	@bash tb/unit/sdram/planted_bugs.sh $(SDRAM_BUILD)/planted
+
+# Out of context at a third above 133.3 MHz, on the committed seed and three others.
+# nextpnr places I/O logic only on constrained pins, so the pad cells' chip
+# bindings stand in as fabric registers and the DQ bus closes inside a wrapper.
+SDRAM_OOC := $(SDRAM_BUILD)/ooc
+SDRAM_OOC_SEEDS := 1 2 3 4
+SDRAM_OOC_FREQUENCY := 178
+SDRAM_ECP5_CELLS = $(shell $(YOSYS)-config --datdir)/ecp5/cells_bb.v
+SDRAM_OOC_SOURCES := $(addprefix fpga/lib/,block_ram_array.sv chip_sram_2p.sv chip_sync.sv) \
+                     $(addprefix rtl/lib/,chip_pad_output.sv chip_pad_bidir.sv) \
+                     rtl/io/sdram_write_port.sv rtl/io/sdram_controller.sv \
+                     tb/unit/sdram/sdram_controller_ooc.sv
+
+$(SDRAM_OOC)/sdram_controller.json: $(SDRAM_OOC_SOURCES) mk/sdram.mk
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(@D)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	    read_slang --empty-blackboxes -v $(SDRAM_ECP5_CELLS) --top sdram_controller_ooc \
+	        $(SDRAM_OOC_SOURCES); \
+	    hierarchy -top sdram_controller_ooc; proc; flatten; tribuf -logic; \
+	    synth_ecp5 -top sdram_controller_ooc -json $@.partial; \
+	    tee -q -o $(@D)/utilization.txt stat"
+	mv $@.partial $@
+
+check-sdram-timing: $(SDRAM_OOC)/sdram_controller.json
+	@for seed in $(SDRAM_OOC_SEEDS); do \
+	    $(NEXTPNR) --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	        --freq $(SDRAM_OOC_FREQUENCY) --seed $$seed --json $< \
+	        --report $(SDRAM_OOC)/report_$$seed.json --log $(SDRAM_OOC)/pnr_$$seed.log \
+	        > /dev/null 2>&1 & \
+	done; wait
+	@grep -E '(LUT4|TRELLIS_FF|CCU2C|PDPW16KD|DP16KD)$$' $(SDRAM_OOC)/utilization.txt
+	@failed=0; for seed in $(SDRAM_OOC_SEEDS); do \
+	    line=$$(grep "Max frequency for clock 'clk'" $(SDRAM_OOC)/pnr_$$seed.log | tail -1); \
+	    echo "seed $$seed: $${line#*: }"; \
+	    case "$$line" in *PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	first=$$(echo $(SDRAM_OOC_SEEDS) | cut -d' ' -f1); \
+	if grep "Max frequency for clock 'clk'" $(SDRAM_OOC)/pnr_$$first.log | tail -1 | grep -q PASS; then \
+	    echo "check-sdram-timing: PASS, seed $$first meets $(SDRAM_OOC_FREQUENCY) MHz, $$failed of 4 seeds miss"; \
+	else echo "check-sdram-timing: FAIL, seed $$first misses $(SDRAM_OOC_FREQUENCY) MHz"; exit 1; fi

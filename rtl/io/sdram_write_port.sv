@@ -1,0 +1,146 @@
+// Write-token port of the SDRAM controller
+//
+// The port pops tokens from its crossing FIFO and keeps the DATA words in a
+// staging SRAM, so a burst is offered to the scheduler only once every word
+// of it is at hand. A START or END token is held in a register and stops the
+// intake, which closes the run of words before it. The held token is acted on
+// once every word before it has been granted, and an END is reported only
+// after the bursts that carry those words have been written.
+module sdram_write_port #(
+  parameter int STAGING_BITS = 7
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+
+  input  logic        write_valid,
+  input  logic [65:0] write_token,
+  output logic        write_pop,
+  output logic        write_done,
+  output logic [63:0] write_done_data,
+
+  output logic        request,
+  output logic [20:0] request_address,
+  output logic [6:0]  request_length,
+  input  logic        grant,
+  input  logic        data_read,
+  output logic [63:0] data,
+  input  logic        burst_written
+);
+
+  localparam int DEPTH = 1 << STAGING_BITS;
+  localparam logic [1:0] KIND_DATA = 2'b00;
+  localparam logic [1:0] KIND_START = 2'b01;
+  localparam logic [1:0] KIND_END = 2'b10;
+
+  logic [STAGING_BITS:0] write_pointer;
+  logic [STAGING_BITS:0] read_pointer;
+  logic [STAGING_BITS:0] available;
+  logic                  intake_open;
+  logic                  control_valid;
+  logic [1:0]            control_kind;
+  logic [63:0]           control_data;
+  logic [20:0]           next_address;
+  logic [2:0]            bursts_in_flight;
+
+  logic                  push;
+  logic                  take_control;
+  logic                  control_release;
+  logic                  control_valid_next;
+  logic [STAGING_BITS:0] occupancy;
+  logic [9:0]            row_room;
+  logic [6:0]            wanted;
+  logic                  address_moved;
+
+  // Intake
+  assign write_pop = write_valid && intake_open;
+  assign push = write_pop && write_token[65:64] == KIND_DATA;
+  assign take_control = write_pop && write_token[65:64] != KIND_DATA;
+
+  // A held token goes once all words before it are granted. An END also waits
+  // for their bursts, and no grant can come in the same cycle because the
+  // request register was cleared when available last fell to zero.
+  assign control_release = control_valid && available == 0 &&
+                           (control_kind != KIND_END || bursts_in_flight == 0);
+  assign control_valid_next = (control_valid && !control_release) || take_control;
+
+  assign occupancy = write_pointer - read_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      intake_open <= 1'b0;
+      control_valid <= 1'b0;
+      control_kind <= KIND_DATA;
+    end else begin
+      write_pointer <= write_pointer + (STAGING_BITS + 1)'(push);
+      read_pointer <= read_pointer + (STAGING_BITS + 1)'(data_read);
+
+      // Decided on the present occupancy, which may still grow by one word
+      // before the decision takes effect
+      intake_open <= enable && !control_valid_next &&
+                     occupancy < (STAGING_BITS + 1)'(DEPTH - 2);
+      control_valid <= control_valid_next;
+      if (take_control) control_kind <= write_token[65:64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_control) control_data <= write_token[63:0];
+  end
+
+  // Staging memory
+  chip_sram_2p #(.WIDTH(64), .DEPTH(DEPTH)) staging (
+    .clk(clk),
+    .write_enable(push),
+    .write_address(write_pointer[STAGING_BITS-1:0]),
+    .write_data(write_token[63:0]),
+    .read_enable(data_read),
+    .read_address(read_pointer[STAGING_BITS-1:0]),
+    .read_data(data)
+  );
+
+  // Burst offer
+  assign row_room = 10'd512 - {1'b0, next_address[8:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wanted <= 7'd64;
+      address_moved <= 1'b0;
+      available <= '0;
+      next_address <= '0;
+      bursts_in_flight <= '0;
+      request <= 1'b0;
+      request_address <= '0;
+      request_length <= '0;
+      write_done <= 1'b0;
+    end else begin
+      available <= available + (STAGING_BITS + 1)'(push)
+                   - (grant ? (STAGING_BITS + 1)'(request_length) : '0);
+      bursts_in_flight <= bursts_in_flight + 3'(grant) - 3'(burst_written);
+
+      if (grant) next_address <= next_address + 21'(request_length);
+      else if (control_release && control_kind == KIND_START)
+        next_address <= {control_data[2:0], control_data[9:3], 11'd0};
+
+      // The offer lags the counters by a cycle, which is safe because only a
+      // grant lowers them and a grant clears the offer. The wanted length
+      // lags the address by one more, so the offer is also held off for the
+      // cycle after the address moves.
+      wanted <= row_room >= 10'd64 ? 7'd64 : row_room[6:0];
+      address_moved <= grant || (control_release && control_kind == KIND_START);
+      request <= !grant && !address_moved &&
+                 (available >= (STAGING_BITS + 1)'(wanted) || (control_valid && available != 0));
+      request_address <= next_address;
+      request_length <= available >= (STAGING_BITS + 1)'(wanted) ? wanted : available[6:0];
+
+      write_done <= control_release && control_kind == KIND_END;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_release) write_done_data <= control_data;
+  end
+
+endmodule

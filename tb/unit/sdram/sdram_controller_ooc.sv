@@ -1,0 +1,52 @@
+// Out-of-context top: the DQ bus closes inside, so nextpnr can place the controller alone
+module sdram_controller_ooc (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        port0_write_valid,
+  input  logic [65:0] port0_write_token,
+  output logic        port0_write_pop,
+  output logic        port0_write_done,
+  output logic [63:0] port0_write_done_data,
+
+  input  logic        port1_read_command_valid,
+  output logic        port1_read_command_ready,
+  input  logic [20:0] port1_read_address,
+  input  logic [6:0]  port1_read_length,
+  output logic        port1_read_data_valid,
+  output logic [63:0] port1_read_data,
+
+  input  logic        port2_read_command_valid,
+  output logic        port2_read_command_ready,
+  input  logic [20:0] port2_read_address,
+  input  logic [6:0]  port2_read_length,
+  output logic        port2_read_data_valid,
+  output logic [63:0] port2_read_data,
+
+  input  logic        port3_write_valid,
+  input  logic [65:0] port3_write_token,
+  output logic        port3_write_pop,
+  output logic        port3_write_done,
+  output logic [63:0] port3_write_done_data,
+
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [7:0]  sdram_dqm,
+  input  logic        board_drives,
+  input  logic [63:0] board_data,
+  output logic [63:0] pin_data
+);
+
+  wire [63:0] sdram_dq;
+
+  assign sdram_dq = board_drives ? board_data : 'z;
+  assign pin_data = sdram_dq;
+
+  sdram_controller controller (.*);
+
+endmodule
