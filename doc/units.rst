@@ -433,6 +433,8 @@ events               in   8      core    one-cycle pulses counted into 0x10 to 0
                                          FRAMES_CAPTURED
 replay_frame         in   16     core    REPLAY_FRAME
 timestamp            in   48     core    the latest timestamp to reach the core domain
+adc_spi_csn          out  1      core    the ADC set-up pin, and likewise adc_spi_sclk,
+                                         adc_spi_mosi and the three dac_spi pins
 table_write          out  1      core    ``echo_core``'s table port, and likewise
                                          table_read, table_address, table_write_data and
                                          table_read_data

@@ -1,0 +1,45 @@
+// Event pulse crossing through a toggle. Pulses must be at least three
+// destination cycles apart, or they merge. Reset works as in cdc_fifo.
+module pulse_sync (
+  input  logic source_clk,
+  input  logic source_rst_n,
+  input  logic source_pulse,
+  input  logic destination_clk,
+  input  logic destination_rst_n,
+  output logic destination_pulse
+);
+
+  // Joint reset
+  logic both_rst_n;
+  logic source_active;
+  logic destination_active;
+
+  assign both_rst_n = source_rst_n && destination_rst_n;
+
+  chip_sync source_reset_sync (.clk(source_clk), .rst_n(both_rst_n), .d(1'b1), .q(source_active));
+  chip_sync destination_reset_sync (
+    .clk(destination_clk), .rst_n(both_rst_n), .d(1'b1), .q(destination_active));
+
+  logic toggle;
+  logic toggle_seen;
+  logic toggle_previous;
+
+  always_ff @(posedge source_clk or negedge source_active) begin
+    if (!source_active) toggle <= 1'b0;
+    else if (source_pulse) toggle <= !toggle;
+  end
+
+  chip_sync toggle_sync (
+    .clk(destination_clk), .rst_n(destination_active), .d(toggle), .q(toggle_seen));
+
+  always_ff @(posedge destination_clk or negedge destination_active) begin
+    if (!destination_active) begin
+      toggle_previous <= 1'b0;
+      destination_pulse <= 1'b0;
+    end else begin
+      toggle_previous <= toggle_seen;
+      destination_pulse <= toggle_seen != toggle_previous;
+    end
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+// Clock divider by strobe gating, chip binding
+module chip_clock_divider #(
+  parameter int RATIO = 2
+) (
+  input  logic clk_in,
+  input  logic rst_n,
+  output logic clk_out,
+  output logic clk_en,
+  output logic strobe
+);
+
+  localparam int COUNT_BITS = RATIO > 1 ? $clog2(RATIO) : 1;
+
+  logic [COUNT_BITS-1:0] count;
+  logic strobe_latched;
+
+  always_ff @(posedge clk_in or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      strobe <= 1'b0;
+    end else begin
+      count <= (count == COUNT_BITS'(RATIO - 1)) ? '0 : count + 1'b1;
+      strobe <= (count == '0);
+    end
+  end
+
+  // The divided edge is the parent edge itself, passed by a latch that
+  // holds the strobe through the high phase, so it lands in the same
+  // time step as the parent edge and before any parent register updates.
+  always_latch begin
+    if (!clk_in) strobe_latched = strobe;
+  end
+
+  assign clk_out = clk_in & strobe_latched;
+  assign clk_en = 1'b1;
+
+endmodule

@@ -1,0 +1,18 @@
+# Planted faults: every run here must fail
+CASES = [
+    dict(name="sram_2p_collision", top="sram_tb", files=["tb/unit/lib/sram_tb.sv"],
+         parameters=dict(KIND=1, WIDTH=36, DEPTH=512), defines=["+define+PLANT_COLLISION"],
+         bindings=["chip"]),
+    dict(name="sram_dual_collision", top="sram_tb", files=["tb/unit/lib/sram_tb.sv"],
+         parameters=dict(KIND=2, WIDTH=36, DEPTH=512, SHARED_CLOCK=1), defines=["+define+PLANT_COLLISION"],
+         bindings=["chip"]),
+    dict(name="delay_memory_collision", top="delay_memory_tb", files=["tb/unit/lib/delay_memory_tb.sv"],
+         defines=["+define+PLANT_COLLISION"], bindings=["chip"]),
+    dict(name="delay_memory_tap_order", top="delay_memory_tb", files=["tb/unit/lib/delay_memory_tb.sv"],
+         replace={"fpga/lib/chip_delay_memory.sv": "tests/cases/lib/chip_delay_memory_tap_order.sv"},
+         bindings=["fpga"]),
+    dict(name="clock_divider_late_enable", top="clock_gate_tb", files=["tb/unit/lib/clock_gate_tb.sv"],
+         parameters=dict(RATIO=3),
+         replace={"fpga/lib/chip_clock_divider.sv": "tests/cases/lib/chip_clock_divider_late_enable.sv"},
+         bindings=["fpga"]),
+]

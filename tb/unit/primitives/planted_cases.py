@@ -1,0 +1,7 @@
+# Planted faults in the primitive models: every run here must fail
+CASES = [
+    dict(name="dp16kd_write_through", top="block_ram_tb", files=["tb/unit/primitives/block_ram_tb.sv"],
+         replace={"fpga/sim/DP16KD.sv": "tests/cases/lib/DP16KD_write_through.sv"}, bindings=["sim"]),
+    dict(name="mult18x18d_unsigned_a", top="multiplier_tb", files=["tb/unit/primitives/multiplier_tb.sv"],
+         replace={"fpga/sim/MULT18X18D.sv": "tests/cases/lib/MULT18X18D_unsigned_a.sv"}, bindings=["sim"]),
+]
