@@ -111,6 +111,29 @@ The core takes exactly chirp_samples input samples after each accepted chirp
 and gives exactly chirp_samples echo samples back. It may accept the next
 chirp before the last one's echo has left.
 
+The whole core, the kinematics engine included, runs on the core clock. A
+chirp is accepted while the engine is idle and one of the two halves of the
+parameter memory is free, so at most two evaluated chirps wait behind the one
+in the lanes. The engine takes 1,144 cycles a chirp, the lanes then copy the
+chirp's parameters into their rings in 128 cycles, and every echo sample
+takes one round of 16 cycles. The round for echo sample n starts once input
+sample n + 1 has been taken (or the chirp's last one), and the core takes
+input up to five samples ahead of the round, across chirp boundaries too. The
+input and echo streams must therefore be served independently. Echo samples
+wait in an 8-sample queue, and a round starts only when the queue has room
+for its sample, so ``out_ready`` may stay low for any time. A full frame of
+128 chirps of 2,400 samples thus takes 128 x (2,400 x 16 + 128) + 1,144
+cycles, 98.6 ms.
+
+=======================================  ======
+Figure                                   Cycles
+=======================================  ======
+Kinematics, one chirp                    1,144
+Lane loading, one chirp                  128
+One echo sample (a round)                16
+Round decided to its echo at out_valid   34
+=======================================  ======
+
 SDRAM controller (sdram domain)
 -------------------------------
 

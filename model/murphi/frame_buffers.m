@@ -8,7 +8,7 @@ const
 
   -- Variants, set by mk/murphi.mk
   RESETS: true;           -- domain resets and clock loss may happen
-  CORE_RESETS: true;      -- the core domain may be reset too
+  TABLE_RESETS: true;     -- core and sdram resets, which clear the sequencer table
   DRAIN_RULE: true;       -- a reset outlasts the port's reports in flight
   HOLD_GRANTS: true;      -- no capture grant while the adc reset is still seen
   GRANT_RESET: true;      -- the sequencer resets the grant crossing on an sdram reset
@@ -492,7 +492,7 @@ end;
 
 ruleset d: domain_t do
   rule "domain reset starts"
-    RESETS & !in_reset[d] & (CORE_RESETS | d != CORE)
+    RESETS & !in_reset[d] & (TABLE_RESETS | d = ADC | d = DAC)
   ==>
   begin
     g_new_echo := false;
