@@ -34,6 +34,7 @@ IO_SWAP = {"LVDS": "LVCMOS25", "LVCMOS25": "LVCMOS33", "LVCMOS33": "LVCMOS25"}
 CHECK_FOR = [
     ("rtl/core/echo_", "check-core-echo"),
     ("rtl/core/kinematics_", "check-core-kinematics"),
+    ("rtl/core/scatterer_scheduler", "check-core-echo"),
     ("rtl/core/frame_sequencer", "check-sequencer"),
     ("rtl/core/speed_bridge", "check-sequencer"),
     ("rtl/core/cdc_", "check-crossings"),

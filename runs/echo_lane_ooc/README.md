@@ -1,0 +1,68 @@
+# Echo lane, out-of-context timing
+
+One echo lane with its replica of the delay memory (the FPGA binding of
+`chip_delay_memory` with one lane, four PDPW16KD) was synthesized and placed
+alone at 67 MHz, a third above the 50 MHz core clock, to see whether the lane
+pipeline closes before the eight lanes go into the full design. The harness is
+tb/unit/core/echo_lane_ooc.sv, which registers the write port and the
+parameter load word the way the scheduler and its parameter memory drive them.
+
+`make core-ooc` runs yosys 0.69 (`synth_ecp5 -nowidelut`) and then
+nextpnr-ecp5 0.11.1 with `--85k --package CABGA756 --speed 8 --out-of-context
+--placer static --freq 67` on seeds 1, 2 and 3 side by side. The logs stay in
+build/core/ooc.
+
+## Results
+
+The first run met 67 MHz on every seed with about half the period to spare.
+Its longest path ran from the ring head through the two carry chains of the
+gather window test (n - D - 2 + k against 0 and N) into `gather_tap_valid`,
+7.36 ns on seed 1. No pipelining was needed.
+
+The lane then had 14 multipliers, against 13 in the plan, because the
+rotation used four products. We moved it to three, i (cos + sin) - sin (i + q)
+and i (cos + sin) + cos (q - i). The sum cos + sin needs 19 bits, one more
+than a multiplier port takes, so the lane carries half of it and adds i once
+more when its low bit is set. The results stayed bit-exact with the model
+(`check-core-echo`, both bindings). The pre-adder i + q in front of its
+multiplier is now the longest path:
+
+```
+Info:   clk-to-q  0.40  0.40 Source lane.interpolated_q_TRELLIS_FF_Q.Q
+Info:      logic  0.33  2.53 Source lane.iq_sum_CCU2C_S0$CCU2_COMB0.F
+Info:    routing  1.28  3.82 Net lane.iq_sum[16]
+Info:      logic  3.07  6.88 Source lane.iq_sum_MULT18X18D_B9.P24
+Info:      setup  0.00  7.80 Source lane.sine_sum_TRELLIS_FF_Q_23.M
+Info: Max frequency for clock 'clk': 128.25 MHz (PASS at 67.00 MHz)
+```
+
+| Run | Seed 1 | Seed 2 | Seed 3 | LUT4 + CCU2C | FF | MULT18X18D | Block RAM |
+|---|---|---|---|---|---|---|---|
+| Four-product rotation | 135.78 MHz | 132.29 MHz | 137.93 MHz | 1,121 + 281 | 3,235 | 14 | 4 PDPW16KD, 1 DP16KD |
+| Three-product rotation | 131.41 MHz | 128.25 MHz | 128.57 MHz | 1,060 + 326 | 3,236 | 13 | 4 PDPW16KD, 1 DP16KD |
+
+The 1,584 flip-flops of the parameter ring are half of the lane's registers.
+A yosys run of the whole `echo_core` on the FPGA binding gives 13,455 LUT4,
+3,300 CCU2C, 27,244 flip-flops, 108 MULT18X18D (8 x 13 in the lanes and 4 in
+the kinematics engine) and 107 block RAMs (99 PDPW16KD, 8 DP16KD). It was not
+placed.
+
+## What failed or was not checked
+
+The first synthesis stopped in read_slang with "unknown module 'PDPW16KD'".
+Reading yosys's ECP5 blackboxes with `read_verilog -lib` gave slang the ports
+but not the parameters. The flow now passes `cells_bb.v` to read_slang as a
+library with `--empty-blackboxes`.
+
+A one-multiplier probe placed with `--placer static` was still iterating
+after 40 minutes and was stopped. It was placed with `--placer heap` instead,
+only to confirm that nextpnr times the MULT18X18D as a 3.07 ns combinational
+arc. The lane runs themselves took about two minutes each with the static
+placer.
+
+These runs do not cover the write bus fanning out to the 32 banks of the full
+delay memory, the scheduler, the kinematics engine or hold times, which belong
+to the full-design place and route.
+
+The first run was made on the working tree over commit fde2f74 and the second
+over commit 67cdb33, both with rtl/core and tb/unit/core not yet committed.
