@@ -893,7 +893,14 @@ samples of cycles 105 to 124, and its successor may come in cycle 125 at the
 earliest. After an early trigger the frame takes no further triggers, and
 none of them counts, until the next frame start. Each setting arrives a few
 cycles after it is written (see Settings below), and a domain detects no frame
-until the settings have arrived once after its reset.
+until the settings have arrived once after its reset. The frame rules and
+their counters run whether or not the frame is being captured.
+
+FRAME_GAP should exceed CAPTURE_OFFSET + N. With a smaller setting, a frame
+with all its C chirps lasts until its gap has passed and its last window has
+ended. A trigger that follows a full gap but comes while
+``t - p < CAPTURE_OFFSET + N``, with p the last chirp's trigger, is then an
+extra trigger, not a frame start, and the gap starts again from it.
 
 In the adc domain the synchronized trigger passes one more register, beside
 the register that assembles the sample, so a trigger and the sample that were
@@ -962,13 +969,10 @@ the chirp before it has left the FIFO. It matches the chirp at the head of
 the FIFO when the two offsets differ by less than half the stored samples per
 chirp. The matched chirp's N samples are emitted from the due cycle on, one a
 cycle. A chirp being emitted always finishes, and an unmatched trigger that
-falls inside it does not cut it. When trigger jitter brings a matched chirp's
-due cycle inside the previous chirp's emission, the later chirp starts at its
-due cycle and the earlier one's tail is dropped.
-
-FRAME_GAP should exceed CAPTURE_OFFSET + N. With a smaller setting, a
-trigger that follows a full gap but falls inside the last chirp's window
-counts as an extra trigger, not as a frame start.
+falls inside it does not cut it. When trigger jitter brings a trigger's due
+cycle onto or before the last sample of the chirp matched before it, the
+earlier chirp plays in full and the later trigger is treated as a missed one
+(see DAC side below).
 
 ================  ===============================================================
 Case              Rule
@@ -1014,9 +1018,11 @@ CONTROL[2]          at the next replay frame start (see below)
 ==================  ==========================================================
 
 A replay frame that starts with CONTROL[2] low outputs zero throughout, but it
-takes its echo and drops it as an enabled frame would, so the first frame
-after the replay is enabled again plays a fresh echo. Its triggers are not
-counted as skipped and its frame number is not reported.
+takes its echo and decides its triggers as an enabled frame would, so the
+first frame after the replay is enabled again plays a fresh echo. Its chirps
+still occupy their output cycles for the overlap rule. Its triggers are not
+counted as skipped, except those that find the trigger queue full, and its
+frame number is not reported.
 
 Replay reader
 ~~~~~~~~~~~~~
@@ -1062,25 +1068,30 @@ DAC side
 
 Every trigger of a frame, the frame start included, is queued with its offset
 ``t - t_0`` and its due cycle ``t + REPLAY_LATENCY + 10``, where t is the cycle
-in which the edge is seen. Up to 32 triggers can wait. A trigger that finds
-the queue full gets zero and counts as skipped. The ten cycles give the
-stream time to present the chirp before it is due. They are part of the fixed
-pipeline below.
+in which the edge is seen. Up to 32 triggers can wait, counted at the start
+of the cycle. A trigger that finds 32 waiting gets zero and counts as
+skipped, even in a frame without an echo or with the replay disabled. The ten
+cycles give the stream time to present the chirp before it is due. They are
+part of the fixed pipeline below.
 
 The stream side takes one decision a cycle, always for the trigger at the
-front of the queue, and only after the previous chirp's last word has been
-taken from the FIFO into the 16-sample output queue and fewer than two
+front of the queue and from the cycle after the trigger is seen at the
+earliest. It decides only after the previous chirp's last word has been taken
+from the FIFO into the 16-sample output queue and while fewer than two
 matched chirps wait for their due cycle.
 
 * At a frame's first trigger the frame takes the echo whose FRAME token is at
   the head of the stream, and reports its number in REPLAY_FRAME and a pulse
-  for FRAMES_REPLAYED. If no FRAME token arrives by four cycles before the
-  first trigger's due cycle, the frame has no echo, and its triggers get zero
-  without being counted.
+  for FRAMES_REPLAYED. Taking the echo costs a cycle, and the trigger is
+  decided in the next. The frame takes an echo only if its first trigger
+  reaches the front with a FRAME token at the head at least four cycles
+  before its due cycle. Otherwise the frame has no echo, its triggers get
+  zero without being counted, and a FRAME token that comes later stays at
+  the head for the next frame.
 * A trigger is matched with the HEADER at the head when
   ``2 |o - c| < N``, its due cycle is at least four cycles away, and it falls
-  after the last sample of the chirp before. The chirp's N samples then go out
-  from the due cycle on.
+  after the last sample of the chirp matched before it, in this frame or an
+  earlier one. The chirp's N samples then go out from the due cycle on.
 * When the head's offset is later (``2 (c - o) >= N``) the trigger gets zero
   and the stream is left alone.
 * In every other case (head earlier, or a match that is too late or would
@@ -1092,11 +1103,41 @@ matched chirps wait for their due cycle.
 * When the stream is empty, the trigger waits until four cycles before its due
   cycle and then gets zero.
 
+A frame whose first trigger finds the queue full has no echo either. Its
+other triggers get zero without being counted, and a FRAME token at the head
+is left for the next frame.
+
 A frame's echo is closed when the frame's gap has passed and all its triggers
-have been decided, or when the next frame's first trigger comes to the front.
+have been decided, or when a trigger of a later frame comes to the front.
 If chirps are left, the DAC side sends an end request and drops the stream up
-to the next FRAME token. SKIPPED_CHIRPS counts every trigger of a frame with
-an echo that gets zero.
+to the next FRAME token. While it drops, the next frame's first trigger still
+waits only until four cycles before its due cycle. SKIPPED_CHIRPS counts the
+triggers that find the queue full and every other trigger that gets zero in a
+frame with an echo and the replay enabled. Two such triggers in one cycle
+count twice.
+
+The decisions take the cycles below, which set how long triggers wait. A
+matched chirp stops waiting for its due cycle in that cycle, so a decision
+held up by two waiting chirps comes one cycle after the first one's due cycle.
+
+=================================  ==============================================
+Step                               Cycles
+=================================  ==============================================
+Taking the echo at a FRAME token   1, before the first trigger's decision
+Any decision                       1
+A matched chirp's words            ceil(N / 2), one a cycle while the output
+                                   queue holds at most 14 samples
+A drop after a decision            1 for every token of the dropped chirps,
+                                   then 1 to see the token that stays
+Closing an echo                    1, and 1 more with chirps left
+=================================  ==============================================
+
+For example, take chirps of N = 4 every 20 cycles, REPLAY_LATENCY 800 and a
+frame whose triggers are seen in cycles 100, 120, 140 and so on. The echo is
+taken in cycle 101 and the first two triggers are matched in cycles 102 and
+121. The third must wait for the first chirp's due cycle (910), so it is
+decided in cycle 911. By then the triggers from 140 to 760 fill the 32
+places, and the seven from 780 to 900 get zero and count as skipped.
 
 The outcome is exactly that of the rules as long as every chirp reaches the
 head of the stream four cycles before it is due. Dropped chirps cost one
@@ -1106,7 +1147,10 @@ that the capture would accept. The reader is expected to hand over a new
 frame's first chirp within about 1,000 cycles of the DAC side ending the
 previous one (512 tokens to drop, the grant round trip and the first reads),
 an estimate that has not been measured. A trigger whose chirp is late gets
-zero and counts as skipped.
+zero and counts as skipped. The bit-exact model takes the stream to be in
+time in this sense. It also takes every dropped chirp to be in the FIFO whole
+and the rest of a closed echo to be gone, so its count of waiting triggers
+can differ from the hardware's just after a drop.
 
 The output queue pulses ``stream_underrun`` when a sample is due but has not
 arrived. The sample goes out as zero and the late one is dropped when it

@@ -35,12 +35,15 @@ check-model-tests:
 		|| { tail -n 20 $(MODEL_TESTS_BUILD)/build.log; echo "check-model-tests: FAIL (build)"; exit 1; }
 	@$(call model_tests_verdict,$(MODEL_TESTS_PROGRAM),check-model-tests)
 
-# The planted fault: a trigger in the last cycle of the previous chirp's
-# window no longer counts as early
+# The planted fault: a chirp due on the last sample of the chirp before it
+# plays instead of being skipped. Another fault can be given on the command
+# line, for example the capture's early trigger rule with
+#   MODEL_TESTS_PLANT_REPLACE='} else if (cycle < window_end) {'
+#   MODEL_TESTS_PLANT_WITH='} else if (cycle + 1 < window_end) {'
 MODEL_TESTS_PLANTED := $(MODEL_TESTS_BUILD)/planted
 MODEL_TESTS_PLANT_FILE ?= frames.cpp
-MODEL_TESTS_PLANT_REPLACE ?= } else if (cycle < window_end) {
-MODEL_TESTS_PLANT_WITH ?= } else if (cycle + 1 < window_end) {
+MODEL_TESTS_PLANT_REPLACE ?= entry.due > busy_until
+MODEL_TESTS_PLANT_WITH ?= entry.due >= busy_until
 MODEL_TESTS_PLANTED_SOURCES := $(addprefix $(MODEL_TESTS_PLANTED)/src/,$(notdir $(MODEL_SOURCES)))
 
 check-model-tests-planted:

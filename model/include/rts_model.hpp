@@ -2,7 +2,9 @@
 #pragma once
 
 #include <array>
+#include <cstddef>
 #include <cstdint>
+#include <optional>
 #include <string>
 #include <vector>
 
@@ -87,30 +89,41 @@ int32_t interpolation_coefficient(int tap, int fraction);  // Q2.16
 int32_t quarter_sine(int index);                           // 0 to 1023
 void sine_cosine(uint32_t phase, int32_t& sine, int32_t& cosine);
 
-// Capture rules: triggers and samples seen in the adc domain, one entry per cycle
+// Capture rules in the adc domain, one entry per cycle. A settings change holds
+// from its cycle on, as the domain's own copy after the crossing. Before the
+// first change the domain has no settings and detects no frame.
 struct CaptureSettings {
     int samples_per_chirp = 0;
     int chirps_per_frame = 0;
     int capture_offset = 0;
     int frame_gap = 0;
+    bool enable = true;  // CONTROL[0]
+};
+
+struct CaptureChange {
+    size_t cycle = 0;
+    CaptureSettings settings;
 };
 
 struct CaptureResult {
-    std::vector<Frame> frames;  // complete frames in order
+    std::vector<Frame> frames;  // frames captured whole, in order
     int early_triggers = 0;
     int incomplete_frames = 0;
     int extra_triggers = 0;
+    int capture_overruns = 0;
 };
 
 // trigger[k] is true in the cycle whose timestamp is first_timestamp + k and in
 // which the synchronized trigger's rising edge is seen; samples[k] is the sample
-// of that cycle. Capture is armed from cycle 0 on.
+// of that cycle. The capture is taken to hold a buffer at every frame start,
+// to stay aligned, and to find the capture FIFO always ready.
+CaptureResult capture(const std::vector<CaptureChange>& changes, uint64_t first_timestamp,
+                      const std::vector<bool>& trigger, const std::vector<Sample>& samples);
 CaptureResult capture(const CaptureSettings& settings, uint64_t first_timestamp,
                       const std::vector<bool>& trigger, const std::vector<Sample>& samples);
 
-// Replay rules in the dac domain. Each trigger cycle is a dac cycle with a
-// synchronized rising edge. The echo frames are replayed in the order given,
-// one per radar frame, each starting at a frame start.
+// Replay rules in the dac domain. trigger[k] is true in the dac cycle k in which
+// a synchronized rising edge is seen, counted from the end of the domain's reset.
 struct ReplayFrame {
     int frame_number = 0;
     int samples_per_chirp = 0;
@@ -121,13 +134,36 @@ struct ReplayFrame {
 struct ReplaySettings {
     int frame_gap = 0;
     int replay_latency = 0;
+    bool enable = true;  // CONTROL[2]
+};
+
+struct ReplayChange {
+    size_t cycle = 0;
+    ReplaySettings settings;
 };
 
 struct ReplayResult {
-    std::vector<Sample> output;  // one per dac cycle, at the DAC pins less the fixed pipeline
-    int skipped_chirps = 0;      // triggers answered with zero, as SKIPPED_CHIRPS counts them
+    // One sample per dac cycle: output[k] is on the DAC pins in cycle k + 12,
+    // so a chirp whose trigger is seen in cycle t starts at t + REPLAY_LATENCY
+    std::vector<Sample> output;
+    int skipped_chirps = 0;            // SKIPPED_CHIRPS
+    std::vector<int> frames_replayed;  // REPLAY_FRAME at each FRAMES_REPLAYED pulse
+    int skip_requests = 0;
+    int end_requests = 0;
 };
 
+// echoes[k] is the echo that the k-th frame start takes, or none. The model
+// cannot see the replay stream's timing, so it takes the stream as always in
+// time: the FRAME token of a frame's echo is at the head as soon as the echo
+// before it is closed, a frame without one finds the stream empty, and every
+// chirp is at the head when its trigger is decided. Dropped chirps cost a
+// cycle a token, the leftovers of a closed echo none. The entry of a frame
+// that cannot take its echo, because its first trigger finds the trigger
+// queue full or reaches the front too late, is not used.
+ReplayResult replay(const std::vector<ReplayChange>& changes, const std::vector<bool>& trigger,
+                    const std::vector<std::optional<ReplayFrame>>& echoes);
+
+// One setting for the whole trace, and frames[k] taken by the k-th frame start
 ReplayResult replay(const ReplaySettings& settings, const std::vector<bool>& trigger,
                     const std::vector<ReplayFrame>& frames);
 

@@ -1,6 +1,7 @@
 // Expected values worked out from the specification's text, apart from the model's code
 #include "expected.hpp"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdlib>
 
@@ -188,6 +189,78 @@ rts::ChirpEcho echo(const rts::Scenario& scenario, const rts::Chirp& chirp) {
         sample.q = static_cast<int16_t>(clamp(yq));
         result.samples.push_back(sample);
     }
+    return result;
+}
+
+rts::CaptureResult capture(const std::vector<rts::CaptureChange>& changes, uint64_t first_timestamp,
+                           const std::vector<bool>& trigger, const std::vector<rts::Sample>& samples) {
+    rts::CaptureResult result;
+    const rts::CaptureSettings* settings = nullptr;
+    size_t next_change = 0;
+    const long long length = static_cast<long long>(std::min(trigger.size(), samples.size()));
+
+    long long quiet = 0;
+    bool active = false;
+    bool early = false;
+    long long last = 0;
+    rts::Frame frame;
+    std::vector<long long> accepted;
+
+    // A frame is whole with C chirps and no early trigger once its last window is in the trace
+    auto finish = [&]() {
+        if (!active || early || static_cast<int>(accepted.size()) != frame.chirps_per_frame)
+            return;
+        if (accepted.back() + frame.capture_offset + frame.samples_per_chirp > length)
+            return;
+        for (long long cycle : accepted) {
+            rts::Chirp chirp;
+            chirp.timestamp = (first_timestamp + static_cast<uint64_t>(cycle)) & mask(48);
+            chirp.offset = static_cast<uint32_t>(cycle - accepted.front());
+            for (int n = 0; n < frame.samples_per_chirp; ++n)
+                chirp.samples.push_back(samples[cycle + frame.capture_offset + n]);
+            frame.chirps.push_back(chirp);
+        }
+        result.frames.push_back(frame);
+    };
+
+    for (long long cycle = 0; cycle < length; ++cycle) {
+        while (next_change < changes.size() && static_cast<long long>(changes[next_change].cycle) <= cycle)
+            settings = &changes[next_change++].settings;
+
+        if (trigger[cycle]) {
+            if (settings && quiet >= settings->frame_gap) {
+                finish();
+                active = true;
+                early = false;
+                frame = rts::Frame{};
+                frame.samples_per_chirp = settings->samples_per_chirp;
+                frame.chirps_per_frame = settings->chirps_per_frame;
+                frame.capture_offset = settings->capture_offset;
+                accepted.assign(1, cycle);
+                last = cycle;
+            } else if (active && !early) {
+                if (static_cast<int>(accepted.size()) == frame.chirps_per_frame) {
+                    ++result.extra_triggers;
+                } else if (cycle - last < frame.capture_offset + frame.samples_per_chirp) {
+                    ++result.early_triggers;
+                    early = true;
+                } else {
+                    accepted.push_back(cycle);
+                    last = cycle;
+                }
+            }
+            quiet = 0;
+        } else {
+            ++quiet;
+            if (active && quiet >= settings->frame_gap) {
+                if (!early && static_cast<int>(accepted.size()) < frame.chirps_per_frame)
+                    ++result.incomplete_frames;
+                finish();
+                active = false;
+            }
+        }
+    }
+    finish();
     return result;
 }
 

@@ -32,6 +32,12 @@ void lane_sums(const rts::Scenario& scenario, const rts::Chirp& chirp, std::vect
 
 rts::ChirpEcho echo(const rts::Scenario& scenario, const rts::Chirp& chirp);
 
+// Frame rules of the capture for changes sorted by cycle, each with FRAME_GAP
+// above CAPTURE_OFFSET + N, N of 6 or more and the capture enabled, where no
+// chirp can overrun and a whole frame's last window ends before its gap
+rts::CaptureResult capture(const std::vector<rts::CaptureChange>& changes, uint64_t first_timestamp,
+                           const std::vector<bool>& trigger, const std::vector<rts::Sample>& samples);
+
 // Deterministic pseudo-random numbers for the sweeps
 class Random {
 public:
