@@ -65,6 +65,8 @@ def apply_operator(name, line):
             return None
         new = f"IO_TYPE={IO_SWAP[match.group(1)]}"
     else:
+        if name == "stuck-zero" and re.fullmatch(r"\s*(\d*'[bdh]?0+|'0|0)\s*", match.group(2)):
+            return None
         return line[:match.start()] + replace(match) + line[match.end():]
     start, end = (match.start(1), match.end(1)) if name != "change-io-type" else match.span()
     return line[:start] + new + line[end:]
