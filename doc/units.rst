@@ -211,9 +211,13 @@ samples_per_chirp  in   12     core    SAMPLES_PER_CHIRP
 chirps_per_frame   in   8      core    CHIRPS_PER_FRAME
 capture_offset     in   16     core    CAPTURE_OFFSET
 frame_gap          in   24     core    FRAME_GAP
+sdram_in_reset     in   1      adc     the sdram domain reset, synchronized to ``clk``
+core_in_reset      in   1      adc     the core domain reset, synchronized to ``clk``
 grant_valid        in   1      adc     destination side of the grant ``cdc_handshake``
-grant_ready        out  1      adc     high while out of reset and holding no buffer
+grant_ready        out  1      adc     high while out of reset, holding no buffer and
+                                       seeing neither sdram nor core in reset
 grant_buffer       in   3      adc     granted input buffer
+fifo_rst_n         out  1      adc     ``write_rst_n`` of the capture ``cdc_fifo``
 token_valid        out  1      adc     write side of the capture ``cdc_fifo``
 token_ready        in   1      adc
 token_data         out  66     adc     capture token ``{kind, data}``
@@ -227,6 +231,18 @@ The capture returns its buffer with the END token, and it takes the next
 grant only after that. A reset of the adc domain drops the frame in
 progress without an END token, so the sequencer must reclaim the buffer when
 the capture crossing is reset.
+
+While ``sdram_in_reset`` or ``core_in_reset`` is high, the capture drops its
+buffer and its frame without an END token, discards the tokens it has not
+yet written and refuses grants. ``fifo_rst_n`` is low during the adc reset
+and from the cycle after ``core_in_reset`` rises until the cycle after it
+falls, so a core reset clears the capture FIFO as one unit. It replaces the
+adc domain reset on the FIFO's write side.
+
+The top level makes each in-reset input with a ``chip_sync`` with
+RESET_VALUE 1, clocked and reset by the unit's own clock and domain reset,
+whose ``d`` is the inverted reset of the other domain (``sdram_rst_n`` or
+``core_rst_n`` of ``clock_reset``).
 
 Replay (sdram and dac domains)
 ------------------------------
@@ -262,13 +278,20 @@ fifo_write_ready    in   1      sdram
 fifo_write_data     out  66     sdram
 fifo_write_free     in   10     sdram   ``write_free``
 fifo_in_reset       in   1      sdram   the dac domain reset, synchronized to ``clk``
+core_in_reset       in   1      sdram   the core domain reset, synchronized to ``clk``
 request_valid       in   1      sdram   destination side of the skip ``cdc_handshake``
 request_ready       out  1      sdram   high once out of reset
 request_data        in   36     sdram   skip request, see the specification
 ==================  ===  =====  ======  ==================================================
 
 An ask releases the buffer that the reader held before, because the reader
-asks only once it has read every chirp that it will ever need from it.
+asks only once it has read every chirp that it will ever need from it and
+every word it has read, the two header words included, has come back.
+
+A core reset clears the ask and grant crossings and frees every buffer. While
+``core_in_reset`` is high, the reader stops its frame as for an end request,
+gives up an ask that is waiting for its answer, and holds its next ask until
+the reset has ended. Both in-reset inputs are made as for the capture above.
 
 =================  ===  =====  ======  ===========================================
 dac_output         Dir  Width  Clock   Function

@@ -3,7 +3,8 @@
 // We align the deserializer on the frame clock, rebuild the 14-bit I and Q samples from the
 // two-lane words, and run the frame rules on the synchronized chirp trigger. A frame that
 // starts while we hold a granted buffer is written to the capture FIFO as START, two header
-// words and packed samples per chirp, closed by an END token with the frame descriptor.
+// words and packed samples per chirp, closed by an END token with the frame descriptor. An
+// sdram or core reset makes us drop the buffer and the frame without an END token.
 module adc_capture (
   input  logic            clk,
   input  logic            rst_n,
@@ -25,10 +26,14 @@ module adc_capture (
   input  logic [15:0]     capture_offset,
   input  logic [23:0]     frame_gap,
 
+  input  logic            sdram_in_reset,
+  input  logic            core_in_reset,
+
   input  logic            grant_valid,
   output logic            grant_ready,
   input  logic [2:0]      grant_buffer,
 
+  output logic            fifo_rst_n,
   output logic            token_valid,
   input  logic            token_ready,
   output logic [65:0]     token_data,
@@ -248,8 +253,12 @@ module adc_capture (
   logic have_buffer;
   logic [2:0] buffer;
   logic end_pushed;
+  logic link_reset;
 
-  assign grant_ready = running && !have_buffer;
+  // The sequencer forgets the grant in either reset, and the tokens already in the FIFO
+  // are lost with it, so everything in hand is dropped and no END is sent
+  assign link_reset = sdram_in_reset || core_in_reset;
+  assign grant_ready = running && !have_buffer && !link_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) running <= 1'b0;
@@ -257,9 +266,16 @@ module adc_capture (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) fifo_rst_n <= 1'b0;
+    else fifo_rst_n <= !core_in_reset;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       have_buffer <= 1'b0;
       buffer <= '0;
+    end else if (link_reset) begin
+      have_buffer <= 1'b0;
     end else if (grant_valid && grant_ready) begin
       have_buffer <= 1'b1;
       buffer <= grant_buffer;
@@ -332,6 +348,8 @@ module adc_capture (
     if (!rst_n) begin
       token_valid <= 1'b0;
       token_data <= '0;
+    end else if (link_reset) begin
+      token_valid <= 1'b0;
     end else if (output_load) begin
       token_valid <= emit_word || emit_header || emit_end;
       if (emit_word) token_data <= {KIND_DATA, words[word_read]};
@@ -349,6 +367,10 @@ module adc_capture (
     if (!rst_n) begin
       word_write <= '0;
       word_read <= '0;
+      word_count <= '0;
+      older_words <= '0;
+    end else if (link_reset) begin
+      word_read <= word_write;
       word_count <= '0;
       older_words <= '0;
     end else begin
@@ -381,7 +403,11 @@ module adc_capture (
     end else begin
       capture_overrun <= 1'b0;
 
-      if (!capturing) begin
+      if (link_reset) begin
+        capturing <= 1'b0;
+        aborting <= 1'b0;
+        finishing <= 1'b0;
+      end else if (!capturing) begin
         if (frame_start && have_buffer && setting_enable && aligned) begin
           capturing <= 1'b1;
           aborting <= 1'b0;

@@ -29,6 +29,7 @@ module replay_reader #(
   output logic [65:0]                fifo_write_data,
   input  logic [FIFO_ADDRESS_BITS:0] fifo_write_free,
   input  logic                       fifo_in_reset,
+  input  logic                       core_in_reset,
 
   input  logic                       request_valid,
   output logic                       request_ready,
@@ -65,6 +66,7 @@ module replay_reader #(
   logic [10:0] word;
   logic [10:0] words_left;
   logic header_second;
+  logic [1:0] header_in_flight;
   logic [FIFO_ADDRESS_BITS+1:0] frame_words;
   logic frame_words_full;
   logic [7:0] retry_count;
@@ -104,8 +106,9 @@ module replay_reader #(
     else running <= 1'b1;
   end
 
-  assign ask_valid = running && state == ASK;
-  assign grant_ready = state == GRANT_WAIT;
+  // A core reset clears the ask and grant crossings, so we ask only once it has ended
+  assign ask_valid = running && state == ASK && !core_in_reset;
+  assign grant_ready = state == GRANT_WAIT && !core_in_reset;
   assign request_ready = running;
 
   // Commands
@@ -128,7 +131,8 @@ module replay_reader #(
 
   assign token_write = words_in_flight == 0 && fifo_write_ready && !fifo_in_reset &&
                        free_words >= 1 &&
-                       (state == FRAME_TOKEN || (state == HEADER_TOKEN && !chirp_dropped));
+                       ((state == FRAME_TOKEN && !end_requested) ||
+                        (state == HEADER_TOKEN && !chirp_dropped));
   assign token = state == FRAME_TOKEN
       ? {KIND_FRAME, 8'b0, frame_chirps, 4'b0, frame_samples, 14'b0, sequence_number, frame_number}
       : {KIND_HEADER, frame_number[7:0], chirp == 7'(frame_chirps - 1'b1), chirp, 4'b0,
@@ -150,6 +154,7 @@ module replay_reader #(
       word <= '0;
       words_left <= '0;
       header_second <= 1'b0;
+      header_in_flight <= '0;
       frame_words <= '0;
       retry_count <= '0;
       skip_active <= 1'b0;
@@ -163,9 +168,17 @@ module replay_reader #(
            (FIFO_ADDRESS_BITS+1)'(read_length) : '0) -
           (FIFO_ADDRESS_BITS+1)'(read_data_valid && words_in_flight != 0);
       if (fifo_write_valid && fifo_write_ready && !frame_words_full) frame_words <= frame_words + 1'b1;
+      if (state == HEADER_READ && read_command_valid && read_command_ready) begin
+        header_in_flight <= 2'd2;
+      end else if (read_data_valid && words_in_flight == 0 && header_in_flight != 0) begin
+        header_in_flight <= header_in_flight - 1'b1;
+      end
 
-      // Requests for the frame being read
-      if (request_valid && request_ready && frame_in_progress &&
+      // Requests for the frame being read. A core reset frees its buffer, so the frame
+      // stops as for an end request.
+      if (core_in_reset && frame_in_progress) begin
+        end_requested <= 1'b1;
+      end else if (request_valid && request_ready && frame_in_progress &&
           request_data[3:2] == sequence_number) begin
         if (request_data[1:0] == REQUEST_SKIP) begin
           skip_active <= 1'b1;
@@ -182,7 +195,9 @@ module replay_reader #(
           ASK: if (ask_valid && ask_ready) state <= GRANT_WAIT;
 
           GRANT_WAIT: begin
-            if (grant_valid) begin
+            if (core_in_reset) begin
+              state <= ASK;
+            end else if (grant_valid) begin
               if (grant_data[39]) begin
                 buffer <= grant_data[2:0];
                 frame_number <= grant_data[18:3];
@@ -206,7 +221,9 @@ module replay_reader #(
           end
 
           FRAME_TOKEN: begin
-            if (token_write) begin
+            if (end_requested) begin
+              state <= FETCHED;
+            end else if (token_write) begin
               frame_words <= 1;
               state <= HEADER_READ;
             end
@@ -263,8 +280,9 @@ module replay_reader #(
           end
 
           BROKEN: begin
-            // The FIFO was reset under us, so the frame is given up and the next one asked for
-            if (!fifo_in_reset && words_in_flight == 0) state <= ASK;
+            // The FIFO was reset under us, so the frame is given up and the next one asked
+            // for once the buffer's last reads, header words too, have come back
+            if (!fifo_in_reset && words_in_flight == 0 && header_in_flight == 0) state <= ASK;
           end
 
           default: state <= ASK;

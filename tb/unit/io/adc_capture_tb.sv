@@ -31,8 +31,19 @@ module adc_capture_tb;
   logic token_valid, token_ready;
   logic [65:0] token_data;
   logic early_trigger, incomplete_frame, extra_trigger, capture_overrun;
+  logic sdram_in_reset, core_in_reset, fifo_rst_n;
 
   adc_capture dut (.*);
+
+  // Resets of the sdram and core domains, seen through synchronizers as at the top level
+  logic sdram_rst_n = 1'b1, core_domain_rst_n = 1'b1;
+  logic link_reset;
+
+  chip_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) link_reset_sync (
+    .clk(clk), .rst_n(rst_n), .d({!sdram_rst_n, !core_domain_rst_n}),
+    .q({sdram_in_reset, core_in_reset}));
+
+  assign link_reset = sdram_in_reset || core_in_reset;
 
   // Scenario
   string scenario;
@@ -46,6 +57,9 @@ module adc_capture_tb;
   int enable_changes[int];        // cycle -> capture enable
   int expect_overruns = 0;
   int start_slip = 3;
+  int link_reset_cycles[$];       // sdram or core reset, 160 cycles from each
+  bit link_reset_core = 1'b0;
+  int expect_link_drops = 0;
 
   function automatic void add_frame(int start, int chirps, int interval, int missing_from = -1,
                                     int early_chirp = -1, int early_by = 0, int extra = 0);
@@ -107,6 +121,18 @@ module adc_capture_tb;
         reset_length = 8;
         run_cycles = 2100;
       end
+      "sdram_reset", "core_reset": begin
+        add_frame(400, 4, 40);
+        add_frame(800, 4, 40);                  // reset during chirp 1
+        add_frame(1200, 4, 40);
+        add_frame(1700, 4, 40);                 // reset before it, with the grant held
+        add_frame(2100, 4, 40);
+        link_reset_cycles = '{860, 1450};
+        link_reset_core = scenario == "core_reset";
+        expect_link_drops = 1;
+        ready_percent = 70;
+        run_cycles = 2600;
+      end
       default: $fatal(1, "unknown scenario %s", scenario);
     endcase
   end
@@ -163,13 +189,16 @@ module adc_capture_tb;
   always @(posedge clk) if (grant_valid && grant_ready) grant_buffer_held <= grant_buffer;
 
   // A grant offered during a reset meets the first cycles after it, which must refuse it.
+  // The capture must refuse grants while it sees an sdram or core reset too.
   int grants_in_reset = 0;
+  bit stale_grant = 1'b0;
   always @(posedge clk) begin
     if (grant_valid && grant_ready) begin
-      if (!rst_n) grants_in_reset++;
+      if (!rst_n || link_reset) grants_in_reset++;
       grant_valid <= 1'b0;
       grants++;
-    end else if (!grant_valid && (grant_ready || !rst_n) && cycle > 20) begin
+      stale_grant = 1'b0;
+    end else if (!grant_valid && (grant_ready || !rst_n || link_reset) && cycle > 20) begin
       grant_valid <= 1'b1;
       grant_buffer <= 3'(grants % 2);
     end
@@ -196,6 +225,8 @@ module adc_capture_tb;
   logic [31:0] low_word;
   int setting_delay_samples, setting_delay_enable;
   int samples_history[int], enable_history[int];
+  int frame_index = 0, token_index = 0, starts = 0;
+  int errors = 0, link_drops = 0;
 
   function automatic bit trigger_seen(int c);
     foreach (trigger_cycles[k]) if (trigger_cycles[k] + TRIGGER_CYCLES == c) return 1'b1;
@@ -220,6 +251,17 @@ module adc_capture_tb;
       longint ts;
       int samples_now;
       logic [31:0] word;
+
+      // The frame in hand is dropped without END, and so is all it left in the FIFO
+      if (link_reset) begin
+        if (current >= 0) link_drops++;
+        current = -1;
+        while (frames.size() > frame_index) void'(frames.pop_back());
+        token_index = 0;
+        starts = 0;
+        stale_grant = 1'b1;
+      end
+
       trigger = trigger_seen(cycle);
       gap_event = active && (trigger ? quiet >= int'(frame_gap) : quiet + 1 >= int'(frame_gap));
       frame_start = trigger && quiet >= int'(frame_gap);
@@ -248,8 +290,12 @@ module adc_capture_tb;
           frame_offset = int'(capture_offset);
           frame_first = ts;
           accept = 1'b1;
-          if (!grant_ready && aligned && enable_now) begin
+          if (!grant_ready && !link_reset && aligned && enable_now) begin
             frame_t f;
+            if (stale_grant) begin
+              errors++;
+              $display("cycle %0d: frame captured on a grant from before the reset", cycle);
+            end
             f.aborted = 1'b0;
             f.captured = 1'b1;
             frames.push_back(f);
@@ -307,13 +353,25 @@ module adc_capture_tb;
   end
 
 
-  // FIFO sink
-  int frame_index = 0, token_index = 0, starts = 0;
-  int errors = 0, tokens_received = 0, frames_complete = 0, frames_aborted = 0;
+  // FIFO sink. Its write side is reset by the sdram reset or by fifo_rst_n and, as in
+  // cdc_fifo, takes words again two edges after both are released.
+  int tokens_received = 0, frames_complete = 0, frames_aborted = 0;
+  logic ready_draw, fifo_active;
+
+  chip_sync fifo_reset_sync (
+    .clk(clk), .rst_n(sdram_rst_n && fifo_rst_n), .d(1'b1), .q(fifo_active));
 
   always @(posedge clk) begin
-    token_ready <= !(cycle >= stall_from && cycle < stall_to) && $urandom_range(99) < ready_percent;
+    ready_draw <= !(cycle >= stall_from && cycle < stall_to) && $urandom_range(99) < ready_percent;
   end
+
+  assign token_ready = ready_draw && fifo_active;
+
+  // A core reset must hold the FIFO in reset from the next cycle on
+  logic core_in_reset_before = 1'b0;
+  int fifo_reset_errors = 0;
+  always @(posedge clk) core_in_reset_before <= core_in_reset;
+  always @(negedge clk) if (rst_n && core_in_reset_before && fifo_rst_n) fifo_reset_errors++;
 
   // A reset drops the frame in progress, tokens already received included
   always @(negedge rst_n) begin
@@ -323,7 +381,8 @@ module adc_capture_tb;
   end
 
   always @(posedge clk) begin
-    if (token_valid && token_ready && rst_n) begin
+    // a word taken as the reset is first seen is lost with the FIFO's reset
+    if (token_valid && token_ready && rst_n && !link_reset) begin
       tokens_received++;
       if (frame_index >= frames.size()) begin
         errors++;
@@ -400,6 +459,16 @@ module adc_capture_tb;
       repeat (reset_length) @(posedge clk);
       #2 rst_n = 1'b1;
     end
+    foreach (link_reset_cycles[k]) begin
+      wait (cycle == link_reset_cycles[k]);
+      #3;
+      if (link_reset_core) core_domain_rst_n = 1'b0;
+      else sdram_rst_n = 1'b0;
+      repeat (160) @(posedge clk);
+      #3;
+      core_domain_rst_n = 1'b1;
+      sdram_rst_n = 1'b1;
+    end
     wait (cycle == run_cycles);
     #1;
     // a frame dropped by the reset has only its tokens before the reset
@@ -407,12 +476,14 @@ module adc_capture_tb;
       errors++;
     if (overruns != expect_overruns) errors++;
     if (frame_index != frames.size()) errors++;
-    if (timestamp_errors != 0 || grants_in_reset != 0) errors++;
+    if (timestamp_errors != 0 || grants_in_reset != 0 || fifo_reset_errors != 0) errors++;
+    if (link_drops != expect_link_drops) errors++;
     if (!aligned) errors++;
-    $display("adc_capture %s: %0d tokens, %0d frames complete and %0d aborted of %0d, early %0d (%0d), incomplete %0d (%0d), extra %0d (%0d), overruns %0d, align pulses %0d, timestamp errors %0d",
+    $display("adc_capture %s: %0d tokens, %0d frames complete and %0d aborted of %0d, early %0d (%0d), incomplete %0d (%0d), extra %0d (%0d), overruns %0d, align pulses %0d, timestamp errors %0d, grants %0d (%0d in reset), frames dropped by sdram or core resets %0d (%0d), FIFO reset errors %0d",
              scenario, tokens_received, frames_complete, frames_aborted, frames.size(), early,
              expected_early, incomplete, expected_incomplete, extra, expected_extra, overruns,
-             aligns, timestamp_errors);
+             aligns, timestamp_errors, grants, grants_in_reset, link_drops, expect_link_drops,
+             fifo_reset_errors);
     if (errors == 0 && frames_complete > 0) $display("PASS adc_capture %s", scenario);
     else $display("FAIL adc_capture %s: %0d errors", scenario, errors);
     $finish;

@@ -393,7 +393,8 @@ module dac_output_tb;
     .clk(sdram_clk), .rst_n(1'b1), .ask_valid, .ask_ready, .grant_valid, .grant_ready,
     .grant_data, .read_command_valid, .read_command_ready, .read_address, .read_length,
     .read_data_valid, .read_data, .fifo_write_valid, .fifo_write_ready, .fifo_write_data,
-    .fifo_write_free, .fifo_in_reset, .request_valid(skip_valid), .request_ready(skip_ready),
+    .fifo_write_free, .fifo_in_reset, .core_in_reset(1'b0), .request_valid(skip_valid),
+    .request_ready(skip_ready),
     .request_data(skip_data));
 
   cdc_fifo #(.WIDTH(66), .ADDRESS_BITS(9)) replay_fifo (

@@ -29,7 +29,7 @@ module replay_reader_tb;
   logic fifo_write_valid, fifo_write_ready;
   logic [65:0] fifo_write_data;
   logic [ADDRESS_BITS:0] fifo_write_free;
-  logic fifo_in_reset;
+  logic fifo_in_reset, core_in_reset;
   logic request_valid, request_ready;
   logic [35:0] request_data;
 
@@ -56,6 +56,15 @@ module replay_reader_tb;
 
   chip_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) dac_reset_sync (
     .clk(clk), .rst_n(1'b1), .d(!dac_rst_n), .q(fifo_in_reset));
+
+  // The core reset, which clears the ask and grant crossings and frees every buffer
+  logic core_rst_n = 1'b1;
+  logic core_in_reset_before = 1'b0;
+
+  chip_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) core_reset_sync (
+    .clk(clk), .rst_n(rst_n), .d(!core_rst_n), .q(core_in_reset));
+
+  always @(posedge clk) core_in_reset_before <= core_in_reset;
 
   // Echo buffers: chirp k of buffer b has its offset in word 1 and samples from word 2 on
   function automatic int chirp_offset(int buffer, int chirp);
@@ -99,6 +108,10 @@ module replay_reader_tb;
   int skip_frame = -1, skip_after_chirp = -1, skip_to_chirp = -1;
   int end_frame = -1, end_after_chirp = -1;
   int dac_reset_cycle = -1, sdram_reset_cycle = -1;
+  int core_reset_on_read = -1;       // at the first read command from this cycle on
+  int core_reset_on_ask = -1;        // five cycles after the first ask from this cycle on
+  int slow_header_from = -1;         // the first header read from this cycle on is slow,
+                                     // and the dac domain is reset while it is out
   int pop_percent = 50;
   int run_cycles = 60000;
 
@@ -136,6 +149,17 @@ module replay_reader_tb;
         sdram_reset_cycle = 9000;
         run_cycles = 30000;
       end
+      "core_reset_reading", "core_reset_asking", "dac_reset_header": begin
+        answer(1, 2, 40, 200, 10);
+        answer(1, 3, 41, 200, 10);
+        answer(0);
+        answer(1, 4, 42, 200, 10);
+        answer(1, 2, 43, 200, 10);
+        if (scenario == "core_reset_reading") core_reset_on_read = 1500;
+        if (scenario == "core_reset_asking") core_reset_on_ask = 3000;
+        if (scenario == "dac_reset_header") slow_header_from = 3000;
+        run_cycles = 30000;
+      end
       default: $fatal(1, "unknown scenario %s", scenario);
     endcase
   end
@@ -143,28 +167,38 @@ module replay_reader_tb;
   int answer_index = 0;
   int grant_delay = 0;
 
+  // A core reset loses the ask or grant in flight
+  answer_t offered;
+
   always @(posedge clk) begin
     if (ask_valid && !rst_n) asks_in_reset++;
-    ask_ready <= 1'b1;
+    ask_ready <= core_rst_n;
     if (ask_valid && ask_ready) begin
       asks++;
       held_buffer = -1;     // an ask gives the held buffer back
       grant_delay = 20;
     end
-    if (grant_valid && grant_ready) grant_valid <= 1'b0;
-    if (grant_delay > 0) begin
+    if (grant_valid && grant_ready) begin
+      grant_valid <= 1'b0;
+      if (offered.granted) begin
+        held_buffer = offered.buffer;
+        granted.push_back(offered);
+      end
+    end
+    if (grant_delay > 0 && core_rst_n) begin
       grant_delay--;
       if (grant_delay == 0) begin
-        answer_t a;
-        a.granted = 1'b0;
-        if (answer_index < answers.size()) a = answers[answer_index++];
+        offered.granted = 1'b0;
+        if (answer_index < answers.size()) offered = answers[answer_index++];
         grant_valid <= 1'b1;
-        grant_data <= {a.granted, 8'(a.chirps), 12'(a.samples), 16'(a.number), 3'(a.buffer)};
-        if (a.granted) begin
-          held_buffer = a.buffer;
-          granted.push_back(a);
-        end
+        grant_data <= {offered.granted, 8'(offered.chirps), 12'(offered.samples),
+                       16'(offered.number), 3'(offered.buffer)};
       end
+    end
+    if (!core_rst_n) begin
+      if (grant_valid && !grant_ready) answer_index--;
+      grant_delay = 0;
+      grant_valid <= 1'b0;
     end
   end
 
@@ -177,8 +211,17 @@ module replay_reader_tb;
   pending_word_t returning[$];
   int command_errors = 0, commands = 0;
   int next_due = 0;
+  int slow_header_cycle = -1;
+  int early_asks = 0;
 
   always @(posedge clk) begin
+    // the sequencer freed the buffer at the core reset, and the reader has seen it by now
+    if (core_in_reset_before) held_buffer = -1;
+    // an ask gives the buffer back, so no read of it may still be on its way
+    if (ask_valid && ask_ready && returning.size() != 0) begin
+      early_asks++;
+      $display("cycle %0d: ask with %0d words still to come", cycle, returning.size());
+    end
     read_data_valid <= 1'b0;
     if (returning.size() != 0 && returning[0].due <= cycle) begin
       read_data_valid <= 1'b1;
@@ -196,6 +239,11 @@ module replay_reader_tb;
                  read_address, held_buffer);
       end
       next_due = (next_due > cycle ? next_due : cycle) + $urandom_range(12, 4);
+      if (slow_header_from >= 0 && cycle >= slow_header_from && slow_header_cycle < 0 &&
+          read_length == 7'd2 && read_address[10:0] == 11'd0) begin
+        slow_header_cycle = cycle;
+        next_due += 300;
+      end
       for (int k = 0; k < int'(read_length); k++) begin
         pending_word_t w;
         w.due = next_due + k;
@@ -335,6 +383,27 @@ module replay_reader_tb;
       repeat (6) @(posedge dac_clk);
       #1 dac_rst_n = 1'b1;
     end
+    if (slow_header_from >= 0) begin
+      wait (slow_header_cycle >= 0);
+      #1 dac_rst_n = 1'b0;
+      after_reset = 1;
+      repeat (6) @(posedge dac_clk);
+      #1 dac_rst_n = 1'b1;
+    end
+    if (core_reset_on_read >= 0) begin
+      wait (cycle >= core_reset_on_read && read_command_valid && read_command_ready);
+      #1 core_rst_n = 1'b0;
+      after_reset = 1;
+      repeat (340) @(posedge clk);
+      #1 core_rst_n = 1'b1;
+    end
+    if (core_reset_on_ask >= 0) begin
+      wait (cycle >= core_reset_on_ask && ask_valid && ask_ready);
+      repeat (5) @(posedge clk);
+      #1 core_rst_n = 1'b0;
+      repeat (340) @(posedge clk);
+      #1 core_rst_n = 1'b1;
+    end
     if (sdram_reset_cycle >= 0) begin
       wait (cycle == sdram_reset_cycle);
       #1 rst_n = 1'b0;
@@ -345,15 +414,18 @@ module replay_reader_tb;
     end
     wait (cycle == run_cycles);
     if (command_errors != 0 || overflow_errors != 0 || asks_in_reset != 0) errors++;
+    if (early_asks != 0) errors++;
     if (frame + 1 != granted.size()) errors++;
+    // the replay must have gone on through every scripted answer
+    if (answer_index != answers.size()) errors++;
     // the requests must have saved fetches: chirps 4 to 8 of the skip frame, and all
     // chirps after 5 of the end frame
     if (skip_frame >= 0 && (chirps_in_skip_frame < 0 || chirps_in_skip_frame > 12 - 5)) errors++;
     if (end_frame >= 0 && (chirps_in_end_frame < 0 || chirps_in_end_frame > 6)) errors++;
-    $display("replay_reader %s: %0d commands, %0d tokens, %0d frames of %0d granted (last %0d), %0d full chirps, %0d cut, chirps after skip and end requests %0d and %0d, %0d asks, errors: %0d command, %0d overflow, %0d asks in reset",
+    $display("replay_reader %s: %0d commands, %0d tokens, %0d frames of %0d granted (last %0d), %0d full chirps, %0d cut, chirps after skip and end requests %0d and %0d, %0d asks, %0d of %0d answers given, errors: %0d command, %0d overflow, %0d asks in reset, %0d asks before the reads were back",
              scenario, commands, tokens, frames_seen, granted.size(), frame, chirps_complete,
-             truncated, chirps_in_skip_frame, chirps_in_end_frame, asks, command_errors,
-             overflow_errors, asks_in_reset);
+             truncated, chirps_in_skip_frame, chirps_in_end_frame, asks, answer_index,
+             answers.size(), command_errors, overflow_errors, asks_in_reset, early_asks);
     if (errors == 0 && frames_seen > 0) $display("PASS replay_reader %s", scenario);
     else $display("FAIL replay_reader %s: %0d errors", scenario, errors);
     $finish;

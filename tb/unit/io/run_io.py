@@ -22,7 +22,8 @@ DAC_SCENARIOS = ["basic", "back_to_back", "zero_gap", "missing", "extra", "early
 # name: (testbench, defines, units, other sources, scenarios)
 BENCHES = {
     "adc_capture": ("adc_capture_tb", [], ["adc_capture"], CROSSING,
-                    ["basic", "rules", "tight", "overrun", "settings", "reset"]),
+                    ["basic", "rules", "tight", "overrun", "settings", "reset", "sdram_reset",
+                     "core_reset"]),
     "adc_receiver": ("adc_receiver_tb", [], ["adc_capture"], CROSSING + ["rtl/lib/chip_lvds_rx7.sv"],
                      ["receiver"]),
     "dac_output": ("dac_output_tb", [], ["dac_output"], CROSSING + ["rtl/lib/chip_ddr_out.sv"],
@@ -32,7 +33,8 @@ BENCHES = {
                      CROSSING + FIFO + ["rtl/lib/chip_ddr_out.sv"],
                      DAC_SCENARIOS + ["chirps_128_to_64"]),
     "replay_reader": ("replay_reader_tb", [], ["replay_reader"], CROSSING + FIFO,
-                      ["basic", "skip", "resets"]),
+                      ["basic", "skip", "resets", "core_reset_reading", "core_reset_asking",
+                       "dac_reset_header"]),
 }
 TIMEOUT = 600
 
@@ -43,7 +45,7 @@ def read_plants():
         if not line.strip() or line.startswith("#"):
             continue
         name, unit, old, new = (field.strip() for field in line.split(" | ", 3))
-        plants[name] = (unit, old, new)
+        plants[name] = (unit, old.replace("\\n", "\n"), new.replace("\\n", "\n"))
     return plants
 
 
@@ -76,8 +78,8 @@ def run(command, log, cwd=None):
     return result.returncode == 0
 
 
-def check(build, rtl_dir):
-    """Return (failures, passes) over lint, builds and scenarios."""
+def check(build, rtl_dir, first_failure=False):
+    """Return (failures, passes) over lint, builds and scenarios, or stop at the first failure."""
     failures, passes = [], 0
     build.mkdir(parents=True, exist_ok=True)
 
@@ -100,6 +102,8 @@ def check(build, rtl_dir):
                 passes += 1
             else:
                 failures.append(f"{tool} {unit}, see {build}/lint_{unit}_{tool}.log")
+                if first_failure:
+                    return failures, passes
 
     for bench, (top, defines, units, needs, scenarios) in BENCHES.items():
         sources = ([str(TB / f"{top}.sv")] + [str(rtl_dir / f"{u}.sv") for u in units]
@@ -114,6 +118,8 @@ def check(build, rtl_dir):
                    "-Wno-UNUSED", "--top-module", top, "-Mdir", str(directory)] + defines + sources
         if not run(command, build / f"build_{bench}.log"):
             failures.append(f"build {bench}, see {build}/build_{bench}.log")
+            if first_failure:
+                return failures, passes
             continue
         for scenario in scenarios:
             log = build / f"{bench}_{scenario}.log"
@@ -124,6 +130,8 @@ def check(build, rtl_dir):
                 passes += 1
             else:
                 failures.append(f"{bench} {scenario}, see {log}")
+                if first_failure:
+                    return failures, passes
     return failures, passes
 
 
@@ -143,7 +151,7 @@ def main():
             shutil.rmtree(rtl_dir, ignore_errors=True)
             shutil.copytree(ROOT / "rtl" / "io", rtl_dir)
             plant(rtl_dir, name, plants)
-            failures, _ = check(args.build / name, rtl_dir)
+            failures, _ = check(args.build / name, rtl_dir, first_failure=True)
             print(f"plant {name}: {'caught by ' + failures[0] if failures else 'NOT caught'}")
             if failures:
                 caught.append(name)
