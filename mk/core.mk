@@ -85,7 +85,9 @@ CORE_ECHO_RUNS := \
 	core_delays:+chirps=2+samples=2100+vary=0+stamp_step=3+amplitude=2000 \
 	core_delays:+chirps=3+samples=200+in_gap=95+out_stall=0 \
 	pedestrian:+chirps=3+samples=150+reset_at=2500 \
-	core_random:+chirps=2+samples=100+reset_at=700
+	core_random:+chirps=2+samples=100+reset_at=700 \
+	core_gain_0:+chirps=2+samples=64 \
+	core_gain_47:+chirps=2+samples=64
 
 check-core-echo: $(foreach binding,$(CORE_BINDINGS),$(CORE_BUILD)/$(CORE_TAG)_$(binding)/Vecho_core_tb)
 	@failed=0; runs=0; \
@@ -147,6 +149,8 @@ check-core-cases-current:
 	@mkdir -p $(CORE_BUILD)/cases
 	@$(PYTHON) tb/unit/core/core_scenarios.py --out $(CORE_BUILD)/cases
 	@if cmp -s $(CORE_BUILD)/cases/core_random.scn tests/cases/core_random.scn && \
+		cmp -s $(CORE_BUILD)/cases/core_gain_0.scn tests/cases/core_gain_0.scn && \
+		cmp -s $(CORE_BUILD)/cases/core_gain_47.scn tests/cases/core_gain_47.scn && \
 		cmp -s $(CORE_BUILD)/cases/core_delays.scn tests/cases/core_delays.scn; then \
 		echo "check-core-cases-current: PASS (core scenarios match their generator)"; \
 	else echo "check-core-cases-current: FAIL (run make core-scenarios)"; exit 1; fi

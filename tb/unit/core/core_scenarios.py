@@ -33,9 +33,9 @@ def write(path, title, gain_shift, rate_ratio, t0, objects, tables):
     path.write_text("\n".join(lines) + "\n")
 
 
-def random_scenario(path, seed):
+def random_scenario(path, seed, gain_shift=15):
     """Full-range settings and tables, one disabled object, a silent scatterer
-    and a gain that clamps some samples. Most tables are rotated copies of the
+    and a gain that clamps some samples unless another gain is given. Most tables are rotated copies of the
     first object's, to keep the file short."""
     rng = random.Random(seed)
     objects = []
@@ -61,7 +61,8 @@ def random_scenario(path, seed):
         else:
             tables.append([entry(rng.randrange(-(1 << 17), 1 << 17), rng.randrange(-(1 << 17), 1 << 17))
                            for _ in range(256)])
-    write(path, f"random, seed {seed}", 15, rng.randrange(1 << 22, 1 << 24), rng.randrange(1 << 48),
+    title = f"random, seed {seed}" + ("" if gain_shift == 15 else f", gain shift {gain_shift}")
+    write(path, title, gain_shift, rng.randrange(1 << 22, 1 << 24), rng.randrange(1 << 48),
           objects, tables)
 
 
@@ -89,6 +90,8 @@ def main():
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.out)
     random_scenario(folder / "core_random.scn", 17)
+    random_scenario(folder / "core_gain_0.scn", 17, gain_shift=0)
+    random_scenario(folder / "core_gain_47.scn", 17, gain_shift=47)
     delay_scenario(folder / "core_delays.scn")
 
 
