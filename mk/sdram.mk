@@ -1,4 +1,4 @@
-# SDRAM controller: lint, unit testbench, planted bugs and out-of-context timing
+# SDRAM controller: lint, elaboration, unit testbench, planted bugs and out-of-context timing
 
 SDRAM_BUILD := $(BUILD)/sdram
 SDRAM_RTL_DIR ?= rtl/io
@@ -24,6 +24,10 @@ check-sdram:
 	    tb/unit/sdram/lint_waivers.vlt $(SDRAM_RTL) \
 	    > $(SDRAM_SIM_DIR)/lint.log 2>&1 \
 	    || { cat $(SDRAM_SIM_DIR)/lint.log; echo "check-sdram: FAIL, lint"; exit 1; }
+	@$(YOSYS) -p "read_slang --top sdram_controller $(SDRAM_RTL)" > $(SDRAM_SIM_DIR)/elaborate.log 2>&1 \
+	    || { tail -20 $(SDRAM_SIM_DIR)/elaborate.log; echo "check-sdram: FAIL, elaboration"; exit 1; }
+	@if grep -i "warning:" $(SDRAM_SIM_DIR)/elaborate.log; then \
+	    echo "check-sdram: FAIL, elaboration warnings"; exit 1; fi
 	@$(MAKE) --no-print-directory $(SDRAM_SIM_DIR)/sdram_tb
 	@$(SDRAM_SIM_DIR)/sdram_tb +seed=$(SDRAM_SEED) > $(SDRAM_SIM_DIR)/run.log 2>&1; \
 	    status=$$?; grep -v '^- ' $(SDRAM_SIM_DIR)/run.log | tail -25; \

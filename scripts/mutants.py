@@ -167,7 +167,7 @@ def run(selected, timeout):
     rows = [row for row in read_table() if row["status"] == "active"]
     if selected:
         rows = [row for row in rows if row["id"] in selected]
-    if len(rows) < 3:
+    if not selected and len(rows) < 3:
         print(f"only {len(rows)} active planted faults, at least 3 are needed")
         return 1
     missed = 0
