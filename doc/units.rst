@@ -315,13 +315,21 @@ dac_clk            out  1      dac_90  to the dac_clk port (a ``chip_ddr_out``)
 dac_data           out  14     dac     to the dac_data port (``chip_ddr_out``)
 replay_frame       out  16     dac     REPLAY_FRAME, changes once per frame
 frame_replayed     out  1      dac     pulse, FRAMES_REPLAYED
-skipped_chirp      out  1      dac     pulse, SKIPPED_CHIRPS
+skipped_chirp      out  1      dac     pulse, SKIPPED_CHIRPS, one per skipped trigger
 stream_underrun    out  1      dac     pulse, a sample was due but had not arrived
 =================  ===  =====  ======  ===========================================
 
 ``replay_frame`` changes only at a frame start and is stable for at least a
 frame gap afterwards, so it crosses to the core domain on a handshake
 started by ``frame_replayed``.
+
+Every pulse of ``skipped_chirp`` counts one trigger. When a trigger finds the
+queue full in the same cycle as another trigger gets zero, the second pulse
+follows in the next cycle, so the port stays one bit wide. Pulses can
+therefore come in consecutive dac cycles, and the top level must count each
+of them, for example with a counter in the dac domain whose value crosses to
+the core domain, because a pulse crossing merges pulses that come closer than
+its own round trip.
 
 Processing (core domain)
 ------------------------

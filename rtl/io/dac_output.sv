@@ -1,10 +1,10 @@
 // DAC output
 //
 // We detect frames on our own synchronized trigger and queue each trigger with its frame
-// offset and due cycle. Once the previous chirp has left the replay stream, the trigger is
-// matched against the chirp at its head; a matched chirp is emitted from the due cycle on,
-// and every other trigger gets zero. Unplayable chirps are dropped here, and a skip request
-// only saves the reader their fetches.
+// offset and due cycle. Once the previous chirp has left the replay stream, the trigger at
+// the front is matched against the chirp at the head of the stream. A matched chirp is
+// emitted from the due cycle on, and every other trigger gets zero. Unplayable chirps are
+// dropped here, so a skip or end request only saves the reader their fetches.
 module dac_output (
   input  logic        clk,
   input  logic        clk_90,
@@ -152,9 +152,11 @@ module dac_output (
     end
   end
 
-  // Trigger queue: {first, mute, offset, due}
+  // Trigger queue. A frame whose first trigger overflowed is an orphan, and its other
+  // triggers must neither join the echo before it nor be counted.
   typedef struct packed {
     logic        first;
+    logic        orphan;
     logic        mute;
     logic [31:0] offset;
     logic [31:0] due;
@@ -165,8 +167,10 @@ module dac_output (
   logic [$clog2(TRIGGER_DEPTH):0] trigger_count;
   logic [$clog2(TRIGGER_DEPTH)-1:0] trigger_write, trigger_read;
   logic trigger_push, trigger_pop, trigger_overflow;
+  logic frame_orphan;
 
   assign incoming.first = frame_start;
+  assign incoming.orphan = !frame_start && frame_orphan;
   assign incoming.mute = frame_start ? !setting_enable : frame_mute;
   assign incoming.offset = frame_start ? 32'd0 : now - frame_first;
   assign incoming.due = now + 32'(DUE_SLACK) +
@@ -176,6 +180,11 @@ module dac_output (
   assign trigger_overflow = trigger && (frame_start || (frame_active && !gap_event)) &&
                             trigger_count == ($clog2(TRIGGER_DEPTH)+1)'(TRIGGER_DEPTH);
   assign entry = trigger_queue[trigger_read];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) frame_orphan <= 1'b0;
+    else if (frame_start) frame_orphan <= trigger_overflow;
+  end
 
   always_ff @(posedge clk) begin
     if (trigger_push) trigger_queue[trigger_write] <= incoming;
@@ -237,7 +246,7 @@ module dac_output (
   logic [10:0] words_left;
   logic [11:0] push_left;
 
-  logic close_echo, evaluate, entry_opened;
+  logic close_echo, decide, evaluate, entry_opened, drop_ongoing;
   logic play, skip, seek;
   logic frame_bind;
 
@@ -249,10 +258,13 @@ module dac_output (
   logic [1:0] request_kind;
   logic [31:0] request_offset;
 
+  // The echo closes when the front trigger belongs to a later frame, or with the queue
+  // empty when its frame has ended or a newer frame has started as an orphan
   assign close_echo = echo_loaded && (state == HEAD || state == SEEK) &&
-                      ((trigger_count != 0 && entry.first && !entry_opened) ||
-                       (!frame_active && trigger_count == 0));
-  assign evaluate = state == HEAD && !close_echo && trigger_count != 0 && descriptor_free;
+                      (trigger_count != 0 ? (entry.first && !entry_opened) || entry.orphan
+                                          : !frame_active || frame_orphan);
+  assign decide = !close_echo && trigger_count != 0 && descriptor_free;
+  assign evaluate = state == HEAD && decide;
 
   always_comb begin
     play = 1'b0;
@@ -278,7 +290,7 @@ module dac_output (
             fifo_read_enable = 1'b1;
           end else if (evaluate) begin
             if (!echo_loaded) begin
-              if (entry.first && head_frame) begin
+              if (entry.first && head_frame && !entry_late) begin
                 fifo_read_enable = 1'b1;
                 frame_bind = 1'b1;
               end else if (!entry.first || entry_late) begin
@@ -315,12 +327,21 @@ module dac_output (
           end
         end
 
+        // With the stream empty, triggers still get zero once they are late
         SEEK: begin
-          if (head_data || (head_header && twice_after_seek < chirp_span)) fifo_read_enable = 1'b1;
+          if (head_data || (head_header && twice_after_seek < chirp_span)) begin
+            fifo_read_enable = 1'b1;
+          end else if (decide && !fifo_read_valid && !echo_exhausted && entry_late) begin
+            trigger_pop = 1'b1;
+            skip = 1'b1;
+          end
         end
 
+        // No echo is loaded here, so the next frame's triggers can only be given up. The
+        // first drop cycle takes no decision, as closing with chirps left costs two cycles.
         DROP: begin
           if (fifo_read_valid && !head_frame) fifo_read_enable = 1'b1;
+          if (decide && drop_ongoing && (!entry.first || entry_late)) trigger_pop = 1'b1;
         end
 
         default: ;
@@ -331,6 +352,7 @@ module dac_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HEAD;
+      drop_ongoing <= 1'b0;
       entry_opened <= 1'b0;
       echo_loaded <= 1'b0;
       echo_exhausted <= 1'b0;
@@ -340,10 +362,9 @@ module dac_output (
       seek_offset <= '0;
       replay_frame <= '0;
       frame_replayed <= 1'b0;
-      skipped_chirp <= 1'b0;
     end else begin
       frame_replayed <= 1'b0;
-      skipped_chirp <= (skip && !entry.mute) || trigger_overflow;
+      drop_ongoing <= state == DROP;
 
       if (trigger_pop) entry_opened <= 1'b0;
       else if (frame_bind) entry_opened <= 1'b1;
@@ -390,7 +411,8 @@ module dac_output (
           SEEK: begin
             if (head_header && fifo_read_enable && head_last) echo_exhausted <= 1'b1;
             if (head_frame) echo_exhausted <= 1'b1;
-            if (head_frame || (head_header && !fifo_read_enable)) state <= HEAD;
+            if (head_frame || (head_header && !fifo_read_enable) || (echo_exhausted && !head_data))
+              state <= HEAD;
           end
 
           DROP: begin
@@ -400,6 +422,24 @@ module dac_output (
           default: state <= HEAD;
         endcase
       end
+    end
+  end
+
+  // Skipped chirp count. An overflow and a skip decision in one cycle give a second pulse
+  // in the next cycle. An overflow needs a full queue and trigger edges are at least two
+  // cycles apart, so no more than one pulse is ever owed.
+  logic skip_counted, skip_pending;
+
+  assign skip_counted = skip && !entry.mute;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skipped_chirp <= 1'b0;
+      skip_pending <= 1'b0;
+    end else begin
+      skipped_chirp <= skip_counted || trigger_overflow || skip_pending;
+      skip_pending <= (skip_counted && trigger_overflow) ||
+                      (skip_pending && (skip_counted || trigger_overflow));
     end
   end
 
