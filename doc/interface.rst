@@ -23,7 +23,19 @@ A block write (opcode 0x03) loads tables quickly. Bytes 1 to 3 give the
 first address, bytes 4 and 5 the word count (1 to 65,535), bytes 6 and 7 are
 ignored, and the count's data words follow, four bytes each, most significant
 first, to consecutive addresses. It is answered with one status byte after the
-last word, the first non-zero status of any word or 0x00.
+last word, the first non-zero status of any word or 0x00. A count of zero is
+answered with status 0x05 at once, and no data words follow.
+
+The bridge follows the FIFO chip's synchronous 245 mode on CLKOUT, with every
+pin registered in its I/O cell. It holds OE# low for at least one cycle
+before its first RD# and moves one byte per RD# pulse, a byte being taken at
+a rising edge where RD# and RXF# are both low. It sends a byte with a
+one-cycle WR# pulse, repeats it until an edge finds TXE# low with WR#, and
+pulses SIWU# once after the last byte of each response. It drives the bus
+only from the cycle after OE# has gone high, so the bus is never driven from
+both sides. A pulse is judged from RXF# or TXE# as sampled at the same edge,
+which takes two cycles through the I/O registers, so a byte moves at most
+every third cycle (20 MB/s).
 
 ======  =====================================================================
 Status  Meaning
@@ -80,6 +92,160 @@ usb_oe_n           1      out
 usb_siwu_n         1      out
 =================  =====  =========  ===============================================
 
+Pins and banks
+--------------
+
+The pins follow the board. The ADC sits on the left side and the DAC on the
+right, both at 2.5 V for LVDS, and the SDRAM and USB FIFO use 3.3 V on the
+top and bottom. The design uses 164 of the package's 365 pins (21 LVDS pairs
+and 122 single pins), and bank 8 is left to configuration. Every pin, both
+pins of each pair included, is listed with its bank, side, pair role,
+standard and clock function in fpga/pins.csv, which the LPF follows line by
+line.
+
+=====  ======  =====  =========  ==================================================
+Bank   Side    VCCIO  Pins used  Contents
+=====  ======  =====  =========  ==================================================
+0      top     3.3 V  46 of 56   SDRAM byte lanes 0 to 4, reset button
+1      top     3.3 V  47 of 48   SDRAM byte lanes 5 to 7, USB FIFO, oscillator,
+                                 LEDs
+2      right   2.5 V  17 of 48   DAC data 0 to 6, DAC set-up port
+3      right   2.5 V  16 of 64   DAC clock, DAC data 7 to 13
+4      bottom  3.3 V  22 of 24   SDRAM clocks, address and command
+6      left    --     0 of 64    unused
+7      left    2.5 V  16 of 48   ADC pairs, ADC set-up port, chirp trigger
+8      bottom  --     0 of 13    configuration
+=====  ======  =====  =========  ==================================================
+
+A few placements follow from the device rather than from the board:
+
+* A true LVDS output driver exists only on the A pin of an A/B pair in the
+  left and right banks (2, 3, 6 and 7). The top and bottom banks offer only
+  emulated LVDS, so the DAC's 15 pairs are A/B pairs in banks 2 and 3, with
+  the DAC clock in the middle.
+* An LVDS input is placed on the true pin of its pair (A or C), which is also
+  the only place where the 7:1 input deserializer fits. The ADC pairs use the
+  on-chip 100 ohm termination.
+* The ADC bit clock (DCO) is on PCLKT7_1, a clock pin that reaches both the
+  bank 7 edge clock and the reference of PLL_UL (PLL_ADC). PCLKT7_0 is left
+  free as the alternative site.
+* The oscillator is on URC_GPLL1T_IN, the dedicated input of PLL_UR
+  (PLL_SYS). PLL_FALLBACK takes it over the global network.
+* The USB FIFO's CLKOUT is on PCLKT1_0, which drives a primary clock
+  directly.
+* On this package the bottom side has only bank 4 (24 pins at its right end)
+  besides the configuration bank, so the SDRAM's 22 address, command and clock
+  pins fill it almost completely. A byte lane (8 DQ and their DQM) is never
+  split between banks.
+
+Every SDRAM pin is registered in its I/O cell. The data lanes on the top and
+the address pins on the bottom are the full height of the die apart, so the
+controller keeps a further register stage beside each side.
+
+=================  ========================================================  ==============  ==============
+Port               Pins, bit 0 first                                         Bank            Standard
+=================  ========================================================  ==============  ==============
+osc_clk            B29                                                       1, top          LVCMOS33
+reset_button_n     E16                                                       0, top          LVCMOS33
+led                A28 A29 A30 A31                                           1, top          LVCMOS33
+adc_dco            N6/N7                                                     7, left         LVDS input
+adc_fco            K6/K7                                                     7, left         LVDS input
+adc_data           K5/L4 H6/H5 L2/L3 J4/K4                                   7, left         LVDS input
+adc_spi_csn        K2                                                        7, left         LVCMOS25
+adc_spi_sclk       J1                                                        7, left         LVCMOS25
+adc_spi_mosi       K1                                                        7, left         LVCMOS25
+chirp_trigger      L1                                                        7, left         LVCMOS25
+dac_clk            P28/P29                                                   3, right        LVDS output
+dac_data           H31/H30 K31/J32 L31/L30 H27/H28 K27/K26 N30/N29 N27/N26   2 and 3, right  LVDS output
+                   R27/T27 R29/T28 U29/V29 P31/P30 N32/P32 R32/T31 T32/U32
+dac_spi_csn        F32                                                       2, right        LVCMOS25
+dac_spi_sclk       H32                                                       2, right        LVCMOS25
+dac_spi_mosi       J30                                                       2, right        LVCMOS25
+sdram_clk          AL30 AK31                                                 4, bottom       LVCMOS33
+sdram_cke          AG30                                                      4, bottom       LVCMOS33
+sdram_cs_n         AK29                                                      4, bottom       LVCMOS33
+sdram_ras_n        AK30                                                      4, bottom       LVCMOS33
+sdram_cas_n        AH32                                                      4, bottom       LVCMOS33
+sdram_we_n         AG32                                                      4, bottom       LVCMOS33
+sdram_ba           AH28 AH30                                                 4, bottom       LVCMOS33
+sdram_a            AM28 AM29 AL28 AK28 AK32 AJ32 AM30 AJ31 AM31 AL32 AG28    4, bottom       LVCMOS33
+                   AG29 AJ28
+sdram_dqm          D7 A8 B10 D13 F15 D22 A24 F25                             0 and 1, top    LVCMOS33
+sdram_dq           A2 A3 A4 A5 C7 B7 A7 F8 E8 D8 C8 B8 F9 D9 C9 A9 F10 E10   0 and 1, top    LVCMOS33
+                   D10 C10 A10 F11 E11 D11 C11 B11 A11 F13 C13 A13 F14 E14
+                   D14 C14 B14 A14 D15 C15 A15 F16 F20 A22 B22 C22 E22 F22
+                   A23 B23 C23 D23 E23 F23 C24 D24 F24 A25 B25 C25 D25 E25
+                   A26 B26 C26 D26
+usb_clkout         A18                                                       1, top          LVCMOS33
+usb_data           E17 F17 C18 D18 F18 A19 B19 C19                           1, top          LVCMOS33
+usb_rxf_n          D19                                                       1, top          LVCMOS33
+usb_txe_n          E19                                                       1, top          LVCMOS33
+usb_rd_n           F19                                                       1, top          LVCMOS33
+usb_wr_n           A20                                                       1, top          LVCMOS33
+usb_oe_n           C20                                                       1, top          LVCMOS33
+usb_siwu_n         D20                                                       1, top          LVCMOS33
+=================  ========================================================  ==============  ==============
+
+Clocks and resets
+-----------------
+
+Four clocks enter the device and PLLs make the rest. PLL_SYS (PLL_UR) runs
+from the oscillator with its VCO at 400 MHz and gives the core and SDRAM
+clocks. PLL_ADC (PLL_UL) locks to the ADC bit clock, dividing it by 7 at its
+reference and by 2 in its feedback (VCO 420 MHz), so the DAC clock is
+phase-locked to the ADC. PLL_FALLBACK runs from the oscillator (VCO 600 MHz)
+and stands in for PLL_ADC when the ADC clock is lost. The DAC clock and its
+quarter-period copy, which forwards the clock to the DAC, each pass a
+glitch-free clock mux that selects PLL_ADC or PLL_FALLBACK.
+
+The LPF constrains the four input clocks, and nextpnr derives every other
+clock from them through the PLLs, the edge clock divider and the clock
+muxes.
+
+==========  ======  ============================================  ==============================
+Clock       MHz     Source                                        Constraint
+==========  ======  ============================================  ==============================
+osc         25      board oscillator                              port osc_clk
+core        50      PLL_SYS, VCO / 8                              derived
+sdram       133.33  PLL_SYS, VCO / 3                              derived
+sdram_read  133.33  PLL_SYS, VCO / 3, shifted for read capture    derived
+adc_edge    210     ADC bit clock (DCO) through the edge clock    port adc_dco
+adc         60      adc_edge / 3.5                                derived
+frame       60      ADC frame clock (FCO), deserialized as data   port adc_fco
+dac         60      PLL_ADC or PLL_FALLBACK, VCO / 7 or / 10      derived
+dac_90      60      the same, 90 degrees later                    derived
+usb         60      USB FIFO chip's CLKOUT                        port usb_clkout
+==========  ======  ============================================  ==============================
+
+Resets
+~~~~~~
+
+The board reset comes from reset_button_n and from power-up, when every
+synchronizer starts asserted. It is synchronized in the osc domain and resets
+everything, the configuration registers included.
+
+Each of the five domains (core, sdram, adc, dac, usb) has its own reset. It is
+asserted asynchronously, released synchronously by a two-stage synchronizer
+on the domain's own clock, and held while any of its sources below is
+active. A DOMAIN_RESET write holds the domain for 64 osc cycles, counted in
+the osc domain.
+
+======  ==========================================================================
+Domain  Held in reset by
+======  ==========================================================================
+core    board reset, PLL_SYS unlocked, DOMAIN_RESET[0]
+sdram   board reset, PLL_SYS unlocked, DOMAIN_RESET[1]
+adc     board reset, PLL_ADC unlocked, DOMAIN_RESET[2], the clock-loss monitor
+dac     board reset, PLL_ADC unlocked, DOMAIN_RESET[3], the clock-loss monitor
+usb     board reset
+======  ==========================================================================
+
+The register file runs on the core clock but takes only the board reset, so
+a core reset leaves the registers, counters and host access intact. It
+reports each domain's reset in STATUS and answers an access that needs a
+domain in reset with status 0x03. The clock-loss monitor is not built yet.
+Until it is, the clock muxes stay on PLL_ADC.
+
 Register map
 ------------
 
@@ -120,6 +286,8 @@ Address    Name                Access  Reset   Field and when a write takes effe
 0x000018   REPLAY_FRAME        R       0       [15:0] frame number being replayed
 0x000019   TIMESTAMP_LOW       R       0       timestamp[31:0], sampled at the read
 0x00001A   TIMESTAMP_HIGH      R       0       [15:0] timestamp[47:32], same sample
+0x00001C   ADC_SPI             W       0       [23:0] sent on the ADC set-up port
+0x00001D   DAC_SPI             W       0       [23:0] sent on the DAC set-up port
 0x000040   R0_LOW[o]           RW      0       object o at 0x40 + 8o; R0[31:0]
 0x000041   R0_HIGH[o]          RW      0       R0[55:32]
 0x000042   V[o]                RW      0       V[31:0]
@@ -132,9 +300,23 @@ Address    Name                Access  Reset   Field and when a write takes effe
 =========  ==================  ======  ======  ==============================================
 
 The object settings at 0x40 to 0x7F are processing frame start registers.
-A motion table write is accepted only while processing is disabled and the
-sequencer is idle. A read of either half returns that half of the stored
-entry.
+A motion table access, read or write, is accepted only while processing is
+disabled and the sequencer is idle (status 0x02 otherwise) and the core
+domain is out of reset (status 0x03 otherwise, checked first). A read of
+either half returns that half of the stored entry. A write of the DISP half
+only sets the held DISP, and a write of the AMP half writes the whole entry.
+
+A write to a read-only register, or to an address without a register, is
+answered with 0x04. A write whose value does not fit the register's field,
+or lies outside its stated range, is answered with 0x05 and leaves the
+register unchanged. DOMAIN_RESET, ADC_SPI and DAC_SPI read as zero.
+
+A write to ADC_SPI or DAC_SPI sends its 24 bits on that set-up port, most
+significant first, in SPI mode 0 at 6.25 MHz (core clock / 8). CS# goes low
+one half period before the first rising SCLK and rises one half period
+after the last falling SCLK, and MOSI changes on falling SCLK. The write is
+answered once the word has started, and a second write to a busy port waits
+until the word before it has gone, so words are never lost or overlapped.
 
 Where requests meet
 -------------------

@@ -1,0 +1,82 @@
+# FPGA flow: constraints check, synthesis, pack, place and route
+
+FPGA_BUILD := $(BUILD)/fpga
+LPF := fpga/echo_generator.lpf
+PIN_PLAN := fpga/pins.csv
+NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
+PNR_SEED := $(shell cat runs/pnr/seed 2>/dev/null || echo missing)
+PNR_OTHER_SEEDS := 2 3 4
+
+.PHONY: check-constraints check-constraints-mutants synth check-synth check-pack pnr pnr-seeds bitstream \
+        placement-picture
+
+# Constraints
+check-constraints:
+	$(PYTHON) scripts/check_constraints.py --lpf $(LPF) --pins $(PIN_PLAN)
+
+check-constraints-mutants:
+	$(PYTHON) scripts/check_constraints.py --lpf $(LPF) --pins $(PIN_PLAN) \
+	    --mutants tests/cases/constraints_bad
+
+# Synthesis. read_slang takes the primitives with parameters from cells_bb.v itself, because
+# the blackboxes that read_verilog -lib leaves carry no parameters for it to check against.
+YOSYS_DATDIR := $(shell $(YOSYS)-config --datdir 2>/dev/null)
+
+synth: $(FPGA_BUILD)/fpga_top.json
+
+$(FPGA_BUILD)/fpga_top.json: $(FPGA_SOURCES) mk/fpga.mk mk/top.mk
+	@mkdir -p $(FPGA_BUILD)
+	$(YOSYS) -q -l $(FPGA_BUILD)/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	    read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top fpga_top $(FPGA_SOURCES); \
+	    synth_ecp5 -top fpga_top -json $@.partial; \
+	    tee -q -o $(FPGA_BUILD)/utilization.txt stat"
+	mv $@.partial $@
+	@sed -n '/ cells$$/,$$p' $(FPGA_BUILD)/utilization.txt
+
+# Every primitive class the design must map to: block RAM, multipliers, PLLs, clock muxes,
+# the 7:1 deserializer and the DDR outputs
+SYNTH_REQUIRED_CELLS := DP16KD,PDPW16KD MULT18X18D EHXPLLL DCSC IDDR71B ODDRX1F
+
+check-synth: synth
+	@if grep -E '^ERROR|^Error' $(FPGA_BUILD)/synth.log; then \
+	    echo "check-synth: FAIL, yosys reported errors"; exit 1; fi
+	@missing=""; for cells in $(SYNTH_REQUIRED_CELLS); do \
+	    grep -Eq "^ +[1-9][0-9]* +($$(echo $$cells | tr , '|'))$$" $(FPGA_BUILD)/utilization.txt \
+	        || missing="$$missing $$cells"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "check-synth: FAIL, none of:$$missing"; exit 1; fi
+	@echo "check-synth: PASS, $$(grep -E '^ +[0-9]+ cells$$' $(FPGA_BUILD)/utilization.txt | head -1 | tr -s ' ')"
+
+# Pack only, so CI sees I/O, clock and primitive placement rules without a full run
+check-pack: $(FPGA_BUILD)/fpga_top.json $(LPF)
+	$(PYTHON) scripts/check_constraints.py --lpf $(LPF) --pins $(PIN_PLAN) --netlist $<
+	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --pack-only -q \
+	    --log $(FPGA_BUILD)/pack.log || { echo "check-pack: FAIL, see $(FPGA_BUILD)/pack.log"; exit 1; }
+	@if grep -E '^ERROR' $(FPGA_BUILD)/pack.log; then echo "check-pack: FAIL"; exit 1; fi
+	@echo "check-pack: PASS, $$(grep -c 'Warning' $(FPGA_BUILD)/pack.log) warnings in $(FPGA_BUILD)/pack.log"
+
+# Place and route on the committed seed
+pnr: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
+	$(PYTHON) scripts/pnr_summary.py $(FPGA_BUILD)/seed_$(PNR_SEED)
+	$(PYTHON) scripts/draw_placement.py $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
+	    runs/pnr/placement.png
+
+$(FPGA_BUILD)/seed_%/report.json: $(FPGA_BUILD)/fpga_top.json $(LPF)
+	@mkdir -p $(@D)
+	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
+	    --report $@.partial --write $(@D)/routed.json --textcfg $(@D)/fpga_top.config \
+	    --log $(@D)/nextpnr.log -q
+	mv $@.partial $@
+
+pnr-seeds: $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed)/report.json)
+	$(PYTHON) scripts/pnr_summary.py $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed))
+
+placement-picture: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
+	$(PYTHON) scripts/draw_placement.py $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
+	    runs/pnr/placement.png
+
+# Bitstream of the committed seed, kept under build only
+bitstream: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
+	ecppack --compress --input $(FPGA_BUILD)/seed_$(PNR_SEED)/fpga_top.config \
+	    --bit $(FPGA_BUILD)/seed_$(PNR_SEED)/fpga_top.bit
+	@echo "bitstream: $(FPGA_BUILD)/seed_$(PNR_SEED)/fpga_top.bit"

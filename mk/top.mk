@@ -1,0 +1,76 @@
+# Source lists of the two builds: packages first, then the other files in name order
+
+DESIGN_DIRS := rtl/core rtl/io rtl/top
+sources_of = $(sort $(foreach dir,$(1),$(wildcard $(dir)/*_pkg.sv))) \
+             $(filter-out %_pkg.sv,$(sort $(foreach dir,$(1),$(wildcard $(dir)/*.sv))))
+
+CHIP_SOURCES := $(call sources_of,rtl/lib $(DESIGN_DIRS)) fpga/fpga_top.sv
+FPGA_SOURCES := $(call sources_of,fpga/lib $(DESIGN_DIRS)) fpga/fpga_top.sv
+FPGA_SIM_SOURCES := $(call sources_of,fpga/sim)
+
+.PHONY: top-sources
+top-sources:
+	@echo "CHIP_SOURCES = $(CHIP_SOURCES)"
+	@echo "FPGA_SOURCES = $(FPGA_SOURCES)"
+	@echo "FPGA_SIM_SOURCES = $(FPGA_SIM_SOURCES)"
+
+# Host path testbench: FIFO chip model, host_bridge, both crossings and register_file
+HOST_BUILD := $(BUILD)/host
+HOST_REGISTER_FILE ?= rtl/top/register_file.sv
+HOST_TB_SOURCES = rtl/lib/chip_sync.sv rtl/lib/chip_sram_2p_dual_clock.sv $(wildcard rtl/lib/chip_pad_*.sv) rtl/core/cdc_fifo.sv rtl/top/host_bridge.sv rtl/top/setup_port.sv \
+                  $(HOST_REGISTER_FILE) tb/unit/tb_host.sv
+
+.PHONY: check-host check-host-planted
+check-host:
+	@mkdir -p $(HOST_BUILD)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
+	    -Mdir $(HOST_BUILD)/obj -o tb_host $(HOST_TB_SOURCES) > $(HOST_BUILD)/build.log 2>&1 \
+	    || { tail -20 $(HOST_BUILD)/build.log; echo "check-host: FAIL, build"; exit 1; }
+	$(HOST_BUILD)/obj/tb_host | tee $(HOST_BUILD)/run.log
+	@grep -q "^check-host: PASS" $(HOST_BUILD)/run.log
+
+# The same testbench on a register file that accepts 2,401 samples per chirp must fail
+check-host-planted:
+	@mkdir -p $(HOST_BUILD)/planted
+	sed 's/32.d2400))/32'"'"'d2401))/' rtl/top/register_file.sv > $(HOST_BUILD)/planted/register_file.sv
+	@! cmp -s rtl/top/register_file.sv $(HOST_BUILD)/planted/register_file.sv \
+	    || { echo "check-host-planted: FAIL, the planted change did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory check-host HOST_BUILD=$(HOST_BUILD)/planted \
+	    HOST_REGISTER_FILE=$(HOST_BUILD)/planted/register_file.sv > $(HOST_BUILD)/planted/make.log 2>&1; \
+	then echo "check-host-planted: FAIL, the planted bug was not caught"; exit 1; fi
+	@grep -q "^check-host: FAIL, [0-9]* errors" $(HOST_BUILD)/planted/run.log \
+	    || { echo "check-host-planted: FAIL, the testbench did not run to its verdict"; exit 1; }
+	@grep ERROR $(HOST_BUILD)/planted/run.log | head -3
+	@echo "check-host-planted: PASS, the testbench caught the planted bug"
+
+# clock_reset testbench on the chip binding of the PLL, clock mux and synchronizer
+CLOCK_RESET_BUILD := $(BUILD)/clock_reset
+CLOCK_RESET_SOURCE ?= rtl/top/clock_reset.sv
+CLOCK_RESET_TB_SOURCES = rtl/lib/chip_sync.sv rtl/lib/chip_pll.sv rtl/lib/chip_clock_mux.sv \
+                         $(CLOCK_RESET_SOURCE) tb/unit/tb_clock_reset.sv
+
+.PHONY: check-clock-reset check-clock-reset-planted
+check-clock-reset:
+	@mkdir -p $(CLOCK_RESET_BUILD)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_clock_reset \
+	    -Mdir $(CLOCK_RESET_BUILD)/obj -o tb_clock_reset $(CLOCK_RESET_TB_SOURCES) \
+	    > $(CLOCK_RESET_BUILD)/build.log 2>&1 \
+	    || { tail -20 $(CLOCK_RESET_BUILD)/build.log; echo "check-clock-reset: FAIL, build"; exit 1; }
+	$(CLOCK_RESET_BUILD)/obj/tb_clock_reset | tee $(CLOCK_RESET_BUILD)/run.log
+	@grep -q "^check-clock-reset: PASS" $(CLOCK_RESET_BUILD)/run.log
+
+# A DOMAIN_RESET hold of 16 osc cycles instead of 64 must fail the testbench
+check-clock-reset-planted:
+	@mkdir -p $(CLOCK_RESET_BUILD)/planted
+	sed 's/DOMAIN_RESET_CYCLES = 64/DOMAIN_RESET_CYCLES = 16/' rtl/top/clock_reset.sv \
+	    > $(CLOCK_RESET_BUILD)/planted/clock_reset.sv
+	@! cmp -s rtl/top/clock_reset.sv $(CLOCK_RESET_BUILD)/planted/clock_reset.sv \
+	    || { echo "check-clock-reset-planted: FAIL, the planted change did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory check-clock-reset CLOCK_RESET_BUILD=$(CLOCK_RESET_BUILD)/planted \
+	    CLOCK_RESET_SOURCE=$(CLOCK_RESET_BUILD)/planted/clock_reset.sv \
+	    > $(CLOCK_RESET_BUILD)/planted/make.log 2>&1; \
+	then echo "check-clock-reset-planted: FAIL, the planted bug was not caught"; exit 1; fi
+	@grep -q "^check-clock-reset: FAIL, [0-9]* errors" $(CLOCK_RESET_BUILD)/planted/run.log \
+	    || { echo "check-clock-reset-planted: FAIL, the testbench did not run to its verdict"; exit 1; }
+	@grep ERROR $(CLOCK_RESET_BUILD)/planted/run.log | head -3
+	@echo "check-clock-reset-planted: PASS, the testbench caught the planted bug"

@@ -1,0 +1,201 @@
+// Clocks and per-domain resets.
+// Three PLLs make the core, SDRAM and DAC clocks, and two glitch-free muxes pick the DAC
+// clock from PLL_ADC or PLL_FALLBACK. Every domain reset is held from the osc domain
+// (board reset, PLL lock, a DOMAIN_RESET request for 64 osc cycles, the clock-loss
+// monitor), asserted asynchronously and released by a synchronizer on the domain's clock.
+module clock_reset #(
+  parameter int SDRAM_READ_PHASE = 9,
+  parameter int DOMAIN_RESET_CYCLES = 64
+) (
+  input  logic       osc_clk,
+  input  logic       reset_button_n,
+  input  logic       adc_reference,
+  input  logic       adc_clk,
+  input  logic       usb_clk,
+
+  // one toggle per DOMAIN_RESET request, from the core domain: core, sdram, adc, dac
+  input  logic [3:0] domain_reset_toggle,
+
+  // clock-loss monitor (osc domain): hold adc and dac in reset, run the DAC on the fallback
+  input  logic       loss_hold,
+  input  logic       select_fallback,
+
+  output logic       core_clk,
+  output logic       sdram_clk,
+  output logic       sdram_read_clk,
+  output logic       dac_clk,
+  output logic       dac_clk_90,
+
+  output logic       osc_rst_n,
+  output logic       adc_receiver_rst_n,
+  output logic       adc_board_rst_n,
+  output logic       register_rst_n,
+  output logic       core_rst_n,
+  output logic       sdram_rst_n,
+  output logic       adc_rst_n,
+  output logic       dac_rst_n,
+  output logic       usb_rst_n,
+
+  // core domain: [0] core, [1] sdram, [2] adc, [3] dac, [4] usb held in reset
+  output logic [4:0] domain_in_reset,
+  output logic       adc_pll_lock,
+  output logic       fallback_pll_lock
+);
+
+  localparam int CORE = 0, SDRAM = 1, ADC = 2, DAC = 3, USB = 4;
+
+  // PLLs, with PLL_SYS output 3 and outputs 2 and 3 of the others left open
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] system_clocks, adc_pll_clocks, fallback_clocks;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       system_lock, adc_lock, fallback_lock;
+
+  chip_pll #(
+    .REFERENCE_DIVIDER(1), .FEEDBACK_DIVIDER(2),
+    .OUTPUT_DIVIDER_0(8), .OUTPUT_DIVIDER_1(3), .OUTPUT_DIVIDER_2(3), .OUTPUT_DIVIDER_3(8),
+    .OUTPUT_PHASE_1(0), .OUTPUT_PHASE_2(SDRAM_READ_PHASE), .OUTPUT_PHASE_3(0)
+  ) system_pll (
+    .clk_in(osc_clk), .rst_n(reset_button_n), .clk_out(system_clocks), .lock(system_lock)
+  );
+
+  chip_pll #(
+    .REFERENCE_DIVIDER(7), .FEEDBACK_DIVIDER(2),
+    .OUTPUT_DIVIDER_0(7), .OUTPUT_DIVIDER_1(7), .OUTPUT_DIVIDER_2(7), .OUTPUT_DIVIDER_3(7),
+    .OUTPUT_PHASE_1(14), .OUTPUT_PHASE_2(0), .OUTPUT_PHASE_3(0)
+  ) adc_pll (
+    .clk_in(adc_reference), .rst_n(reset_button_n), .clk_out(adc_pll_clocks), .lock(adc_lock)
+  );
+
+  chip_pll #(
+    .REFERENCE_DIVIDER(5), .FEEDBACK_DIVIDER(12),
+    .OUTPUT_DIVIDER_0(10), .OUTPUT_DIVIDER_1(10), .OUTPUT_DIVIDER_2(10), .OUTPUT_DIVIDER_3(10),
+    .OUTPUT_PHASE_1(20), .OUTPUT_PHASE_2(0), .OUTPUT_PHASE_3(0)
+  ) fallback_pll (
+    .clk_in(osc_clk), .rst_n(reset_button_n), .clk_out(fallback_clocks), .lock(fallback_lock)
+  );
+
+  assign core_clk       = system_clocks[0];
+  assign sdram_clk      = system_clocks[1];
+  assign sdram_read_clk = system_clocks[2];
+
+  // DAC clock muxes
+  logic dac_select;
+
+  chip_clock_mux dac_mux (
+    .clk_0(adc_pll_clocks[0]), .clk_1(fallback_clocks[0]), .select(dac_select), .clk_out(dac_clk)
+  );
+
+  chip_clock_mux dac_90_mux (
+    .clk_0(adc_pll_clocks[1]), .clk_1(fallback_clocks[1]), .select(dac_select), .clk_out(dac_clk_90)
+  );
+
+  // Board reset
+  logic board_rst_n;
+
+  chip_sync #(.WIDTH(1)) board_sync (
+    .clk(osc_clk), .rst_n(reset_button_n), .d(1'b1), .q(board_rst_n)
+  );
+
+  assign osc_rst_n = board_rst_n;
+  assign adc_receiver_rst_n = board_rst_n;
+
+  // Lock and requests into the osc domain
+  logic [1:0] lock_osc;
+  logic [3:0] request_toggle_osc, request_toggle_seen;
+
+  chip_sync #(.WIDTH(2)) lock_sync (
+    .clk(osc_clk), .rst_n(board_rst_n), .d({adc_lock, system_lock}), .q(lock_osc)
+  );
+
+  chip_sync #(.WIDTH(4)) request_sync (
+    .clk(osc_clk), .rst_n(board_rst_n), .d(domain_reset_toggle), .q(request_toggle_osc)
+  );
+
+  assign adc_pll_lock = lock_osc[1];
+  assign fallback_pll_lock = fallback_lock;
+
+  // DOMAIN_RESET hold counters
+  localparam int COUNT_BITS = $clog2(DOMAIN_RESET_CYCLES + 1);
+
+  logic [COUNT_BITS-1:0] request_count [4];
+  logic [3:0]            request_hold;
+
+  always_ff @(posedge osc_clk or negedge board_rst_n) begin
+    if (!board_rst_n) begin
+      request_toggle_seen <= '0;
+      for (int d = 0; d < 4; d++) request_count[d] <= '0;
+    end else begin
+      request_toggle_seen <= request_toggle_osc;
+      for (int d = 0; d < 4; d++) begin
+        if (request_toggle_osc[d] != request_toggle_seen[d])
+          request_count[d] <= COUNT_BITS'(DOMAIN_RESET_CYCLES);
+        else if (request_count[d] != 0)
+          request_count[d] <= request_count[d] - 1'b1;
+      end
+    end
+  end
+
+  always_comb
+    for (int d = 0; d < 4; d++) request_hold[d] = request_count[d] != 0;
+
+  // Reset holds, registered so that no glitch reaches an asynchronous reset
+  logic [4:0] hold;
+  logic       register_hold;
+
+  always_ff @(posedge osc_clk or negedge board_rst_n) begin
+    if (!board_rst_n) begin
+      hold <= '1;
+      register_hold <= 1'b1;
+      dac_select <= 1'b0;
+    end else begin
+      hold[CORE]  <= !lock_osc[0] || request_hold[CORE];
+      hold[SDRAM] <= !lock_osc[0] || request_hold[SDRAM];
+      hold[ADC]   <= !lock_osc[1] || request_hold[ADC] || loss_hold;
+      hold[DAC]   <= !lock_osc[1] || request_hold[DAC] || loss_hold;
+      hold[USB]   <= 1'b0;
+      register_hold <= !lock_osc[0];
+      dac_select  <= select_fallback;
+    end
+  end
+
+  // Release in each domain
+  chip_sync #(.WIDTH(1)) core_release (
+    .clk(core_clk), .rst_n(!hold[CORE]), .d(1'b1), .q(core_rst_n)
+  );
+
+  chip_sync #(.WIDTH(1)) sdram_release (
+    .clk(sdram_clk), .rst_n(!hold[SDRAM]), .d(1'b1), .q(sdram_rst_n)
+  );
+
+  chip_sync #(.WIDTH(1)) adc_release (
+    .clk(adc_clk), .rst_n(!hold[ADC]), .d(1'b1), .q(adc_rst_n)
+  );
+
+  // Board reset alone in the adc domain, for the timestamp counter
+  chip_sync #(.WIDTH(1)) adc_board_release (
+    .clk(adc_clk), .rst_n(board_rst_n), .d(1'b1), .q(adc_board_rst_n)
+  );
+
+  chip_sync #(.WIDTH(1)) dac_release (
+    .clk(dac_clk), .rst_n(!hold[DAC]), .d(1'b1), .q(dac_rst_n)
+  );
+
+  chip_sync #(.WIDTH(1)) usb_release (
+    .clk(usb_clk), .rst_n(!hold[USB]), .d(1'b1), .q(usb_rst_n)
+  );
+
+  // Register file reset: board reset and PLL_SYS lock only
+  chip_sync #(.WIDTH(1)) register_release (
+    .clk(core_clk), .rst_n(!register_hold), .d(1'b1), .q(register_rst_n)
+  );
+
+  // Reset state for STATUS, in the core domain
+  logic [4:0] domain_held;
+
+  assign domain_held = {!usb_rst_n, !dac_rst_n, !adc_rst_n, !sdram_rst_n, !core_rst_n};
+
+  chip_sync #(.WIDTH(5), .RESET_VALUE('1)) status_sync (
+    .clk(core_clk), .rst_n(register_rst_n), .d(domain_held), .q(domain_in_reset)
+  );
+
+endmodule
