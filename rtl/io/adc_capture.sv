@@ -192,11 +192,21 @@ module adc_capture (
   logic [47:0] frame_first;
   logic gap_event, frame_start, chirp_accept, early, extra;
   logic [16:0] window_span;
+  logic [15:0] window_countdown;
+  logic [11:0] window_left;
+  logic [16:0] window_remaining;
+  logic frame_whole, frame_held;
+
+  // A whole frame is held until its last window has ended, even past a full gap. A trigger
+  // inside that window is then an extra one, and the gap starts again from it.
+  assign window_remaining = {1'b0, window_countdown} + {5'b0, window_left};
+  assign frame_whole = frame_active && !frame_dead && chirps_seen == frame_chirps;
+  assign frame_held = frame_whole && window_remaining >= (trigger ? 17'd2 : 17'd3);
 
   assign window_span = {1'b0, frame_offset_setting} + {5'b0, frame_samples};
-  assign gap_event = frame_active &&
+  assign gap_event = frame_active && !frame_held &&
                      (trigger ? quiet >= setting_gap : quiet + 24'd1 >= setting_gap);
-  assign frame_start = trigger && settings_loaded && quiet >= setting_gap;
+  assign frame_start = trigger && settings_loaded && quiet >= setting_gap && !frame_held;
   assign extra = trigger && !frame_start && frame_active && !gap_event && !frame_dead &&
                  chirps_seen == frame_chirps;
   assign early = trigger && !frame_start && frame_active && !gap_event && !frame_dead &&
@@ -296,8 +306,6 @@ module adc_capture (
   logic [6:0] header_chirp;
   logic [47:0] header_timestamp;
   logic [31:0] header_offset;
-  logic [15:0] window_countdown;
-  logic [11:0] window_left;
   logic half_full;
   logic [31:0] half_word;
   logic window_sample, window_last;

@@ -56,6 +56,7 @@ module adc_capture_tb;
   int setting_changes[int];       // cycle -> new SAMPLES_PER_CHIRP
   int enable_changes[int];        // cycle -> capture enable
   int expect_overruns = 0;
+  int expect_extra = -1;
   int start_slip = 3;
   int link_reset_cycles[$];       // sdram or core reset, 160 cycles from each
   bit link_reset_core = 1'b0;
@@ -120,6 +121,19 @@ module adc_capture_tb;
         reset_cycle = 860;
         reset_length = 8;
         run_cycles = 2100;
+      end
+      "in_window": begin
+        // a gap shorter than the window, with full-gap triggers inside the last window
+        chirps_per_frame = 8'd1;
+        frame_gap = 24'd10;
+        add_frame(400, 1, 40);
+        trigger_cycles.push_back(424);          // last cycle of the window, extra
+        trigger_cycles.push_back(430);          // window over, gap restarted at 424, extra
+        add_frame(800, 1, 40);
+        trigger_cycles.push_back(815);          // mid-window, extra
+        add_frame(1200, 1, 40);
+        expect_extra = 3;
+        run_cycles = 1600;
       end
       "sdram_reset", "core_reset": begin
         add_frame(400, 4, 40);
@@ -221,6 +235,7 @@ module adc_capture_tb;
   longint frame_first;
   int current = -1;
   int window_start = 0, window_left = 0;
+  int last_chirp = 0;
   bit half = 1'b0;
   logic [31:0] low_word;
   int setting_delay_samples, setting_delay_enable;
@@ -247,7 +262,7 @@ module adc_capture_tb;
       current = -1;
       window_left = 0;
     end else begin
-      bit trigger, gap_event, frame_start, enable_now, accept;
+      bit trigger, held, gap_event, frame_start, enable_now, accept;
       longint ts;
       int samples_now;
       logic [31:0] word;
@@ -263,8 +278,11 @@ module adc_capture_tb;
       end
 
       trigger = trigger_seen(cycle);
-      gap_event = active && (trigger ? quiet >= int'(frame_gap) : quiet + 1 >= int'(frame_gap));
-      frame_start = trigger && quiet >= int'(frame_gap);
+      held = active && !dead && seen == frame_chirps &&
+             cycle + (trigger ? 0 : 1) - last_chirp < frame_offset + frame_samples;
+      gap_event = active && !held &&
+                  (trigger ? quiet >= int'(frame_gap) : quiet + 1 >= int'(frame_gap));
+      frame_start = trigger && quiet >= int'(frame_gap) && !held;
       ts = longint'(timestamp);
       samples_now = 0;
       enable_now = 1'b0;
@@ -323,6 +341,7 @@ module adc_capture_tb;
           end
           window_start = cycle + frame_offset;
           window_left = frame_samples;
+          last_chirp = cycle;
           half = 1'b0;
           seen++;
         end
@@ -475,6 +494,7 @@ module adc_capture_tb;
     if (early != expected_early || incomplete != expected_incomplete || extra != expected_extra)
       errors++;
     if (overruns != expect_overruns) errors++;
+    if (expect_extra >= 0 && extra != expect_extra) errors++;
     if (frame_index != frames.size()) errors++;
     if (timestamp_errors != 0 || grants_in_reset != 0 || fifo_reset_errors != 0) errors++;
     if (link_drops != expect_link_drops) errors++;
