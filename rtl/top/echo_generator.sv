@@ -116,6 +116,7 @@ module echo_generator (
   );
 
   logic [6:0]  events;
+  logic [7:0]  skipped_chirps_added;
   logic [15:0] replay_frame_core;
   logic [47:0] timestamp_core;
   logic        processing_busy, sequencer_idle;
@@ -459,7 +460,6 @@ module echo_generator (
 
   // Event counters
   logic replayed_core, early_core, incomplete_core, extra_core;
-  logic [7:0] skipped_chirps_added;
 
   pulse_sync frames_replayed_crossing (
     .source_clk(dac_clock), .source_rst_n(dac_rst_n), .source_pulse(frame_replayed),
