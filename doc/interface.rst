@@ -26,16 +26,17 @@ first, to consecutive addresses. It is answered with one status byte after the
 last word, the first non-zero status of any word or 0x00. A count of zero is
 answered with status 0x05 at once, and no data words follow.
 
-The bridge follows the FIFO chip's synchronous 245 mode on CLKOUT, with every
-pin registered in its I/O cell. It holds OE# low for at least one cycle
-before its first RD# and moves one byte per RD# pulse, a byte being taken at
-a rising edge where RD# and RXF# are both low. It sends a byte with a
-one-cycle WR# pulse, repeats it until an edge finds TXE# low with WR#, and
-pulses SIWU# once after the last byte of each response. It drives the bus
-only from the cycle after OE# has gone high, so the bus is never driven from
-both sides. A pulse is judged from RXF# or TXE# as sampled at the same edge,
-which takes two cycles through the I/O registers, so a byte moves at most
-every third cycle (20 MB/s).
+Every pin is registered in its I/O cell, so a strobe reaches the FIFO chip one
+edge after the bridge decides it and its outcome is seen one edge later. The
+bridge holds OE# low at least one cycle before its first RD#, and a byte is
+taken at every rising edge where RD# and RXF# are both low. RD# stays low
+while the command or block still owes bytes and the bridge has room for every
+byte in flight, so reads run at 60 MB/s, stop before the command crossing
+overflows, and never go past the end of a command, so the host may queue
+commands. A response byte goes out with a one-cycle WR# pulse on every other
+edge at most (30 MB/s), repeated until an edge finds TXE# low with WR#, so a
+refused byte is never overtaken. SIWU# pulses once after each response, and
+the bridge drives the bus only from the cycle after OE# has gone high.
 
 ======  =====================================================================
 Status  Meaning
@@ -193,10 +194,11 @@ Four clocks enter the device and PLLs make the rest. PLL_SYS (PLL_UR) runs
 from the oscillator with its VCO at 400 MHz and gives the core and SDRAM
 clocks. PLL_ADC (PLL_UL) locks to the ADC bit clock, dividing it by 7 at its
 reference and by 2 in its feedback (VCO 420 MHz), so the DAC clock is
-phase-locked to the ADC. PLL_FALLBACK runs from the oscillator (VCO 600 MHz)
-and stands in for PLL_ADC when the ADC clock is lost. The DAC clock and its
-quarter-period copy, which forwards the clock to the DAC, each pass a
-glitch-free clock mux that selects PLL_ADC or PLL_FALLBACK.
+phase-locked to the ADC. PLL_FALLBACK (PLL_LR) runs from the oscillator
+(VCO 600 MHz) and stands in for PLL_ADC when the ADC clock is lost. The DAC
+clock and its quarter-period copy, which forwards the clock to the DAC, each
+pass a glitch-free clock mux that selects PLL_ADC or PLL_FALLBACK. nextpnr
+places each PLL next to its reference pin, which gives these sites.
 
 The LPF constrains the four input clocks, and nextpnr derives every other
 clock from them through the PLLs, the edge clock divider and the clock

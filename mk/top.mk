@@ -17,11 +17,13 @@ top-sources:
 # Host path testbench: FIFO chip model, host_bridge, both crossings and register_file
 HOST_BUILD := $(BUILD)/host
 HOST_REGISTER_FILE ?= rtl/top/register_file.sv
-HOST_TB_SOURCES = rtl/lib/chip_sync.sv rtl/lib/chip_sram_2p_dual_clock.sv $(wildcard rtl/lib/chip_pad_*.sv) rtl/core/cdc_fifo.sv rtl/top/host_bridge.sv rtl/top/setup_port.sv \
+HOST_BRIDGE ?= rtl/top/host_bridge.sv
+HOST_TB_SOURCES = rtl/lib/chip_sync.sv rtl/lib/chip_sram_2p_dual_clock.sv $(wildcard rtl/lib/chip_pad_*.sv) rtl/core/cdc_fifo.sv $(HOST_BRIDGE) rtl/top/setup_port.sv \
                   $(HOST_REGISTER_FILE) tb/unit/tb_host.sv
 
 .PHONY: check-host check-host-planted
 check-host:
+	@rm -rf $(HOST_BUILD)/obj
 	@mkdir -p $(HOST_BUILD)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
 	    -Mdir $(HOST_BUILD)/obj -o tb_host $(HOST_TB_SOURCES) > $(HOST_BUILD)/build.log 2>&1 \
@@ -29,19 +31,30 @@ check-host:
 	$(HOST_BUILD)/obj/tb_host | tee $(HOST_BUILD)/run.log
 	@grep -q "^check-host: PASS" $(HOST_BUILD)/run.log
 
-# The same testbench on a register file that accepts 2,401 samples per chirp must fail
+# The same testbench must fail on each planted bug: a register file that accepts 2,401 samples
+# per chirp, a bridge that reads past its room at a full crossing, and one that reads every other edge
+HOST_PLANTS := $(HOST_BUILD)/planted/register_file/register_file.sv:HOST_REGISTER_FILE \
+               $(HOST_BUILD)/planted/room/host_bridge.sv:HOST_BRIDGE \
+               $(HOST_BUILD)/planted/rate/host_bridge.sv:HOST_BRIDGE
+
 check-host-planted:
-	@mkdir -p $(HOST_BUILD)/planted
-	sed 's/32.d2400))/32'"'"'d2401))/' rtl/top/register_file.sv > $(HOST_BUILD)/planted/register_file.sv
-	@! cmp -s rtl/top/register_file.sv $(HOST_BUILD)/planted/register_file.sv \
-	    || { echo "check-host-planted: FAIL, the planted change did not apply"; exit 1; }
-	@if $(MAKE) --no-print-directory check-host HOST_BUILD=$(HOST_BUILD)/planted \
-	    HOST_REGISTER_FILE=$(HOST_BUILD)/planted/register_file.sv > $(HOST_BUILD)/planted/make.log 2>&1; \
-	then echo "check-host-planted: FAIL, the planted bug was not caught"; exit 1; fi
-	@grep -q "^check-host: FAIL, [0-9]* errors" $(HOST_BUILD)/planted/run.log \
-	    || { echo "check-host-planted: FAIL, the testbench did not run to its verdict"; exit 1; }
-	@grep ERROR $(HOST_BUILD)/planted/run.log | head -3
-	@echo "check-host-planted: PASS, the testbench caught the planted bug"
+	@mkdir -p $(HOST_BUILD)/planted/register_file $(HOST_BUILD)/planted/room $(HOST_BUILD)/planted/rate
+	sed 's/32.d2400))/32'"'"'d2401))/' rtl/top/register_file.sv > $(HOST_BUILD)/planted/register_file/register_file.sv
+	sed 's/assign read_room *= .*/assign read_room = 1'"'"'b1;/' rtl/top/host_bridge.sv \
+	    > $(HOST_BUILD)/planted/room/host_bridge.sv
+	sed 's/rd_n *= !(receiving && oe_on_pin/& \&\& !read_pulse[0]/' rtl/top/host_bridge.sv \
+	    > $(HOST_BUILD)/planted/rate/host_bridge.sv
+	@for plant in $(HOST_PLANTS); do \
+	    file=$${plant%%:*}; variable=$${plant##*:}; build=$$(dirname $$file); \
+	    ! cmp -s rtl/top/$$(basename $$file) $$file \
+	        || { echo "check-host-planted: FAIL, the plant in $$build did not apply"; exit 1; }; \
+	    if $(MAKE) --no-print-directory check-host HOST_BUILD=$$build $$variable=$$file > $$build/make.log 2>&1; \
+	    then echo "check-host-planted: FAIL, the bug planted in $$build was not caught"; exit 1; fi; \
+	    grep -q "^check-host: FAIL, [0-9]* errors" $$build/run.log \
+	        || { echo "check-host-planted: FAIL, the testbench in $$build did not run to its verdict"; exit 1; }; \
+	    echo "$$(basename $$build): $$(grep -m1 ERROR $$build/run.log)"; \
+	done
+	@echo "check-host-planted: PASS, the testbench caught all three planted bugs"
 
 # clock_reset testbench on the chip binding of the PLL, clock mux and synchronizer
 CLOCK_RESET_BUILD := $(BUILD)/clock_reset
@@ -51,6 +64,7 @@ CLOCK_RESET_TB_SOURCES = rtl/lib/chip_sync.sv rtl/lib/chip_pll.sv rtl/lib/chip_c
 
 .PHONY: check-clock-reset check-clock-reset-planted
 check-clock-reset:
+	@rm -rf $(CLOCK_RESET_BUILD)/obj
 	@mkdir -p $(CLOCK_RESET_BUILD)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_clock_reset \
 	    -Mdir $(CLOCK_RESET_BUILD)/obj -o tb_clock_reset $(CLOCK_RESET_TB_SOURCES) \

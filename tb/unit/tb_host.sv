@@ -4,9 +4,10 @@
 module tb_host;
 
   // Clocks
-  logic usb_clk = 0, core_clk = 0;
+  logic    usb_clk = 0, core_clk = 0;
+  realtime core_half_period = 10.0;
   always #8.333 usb_clk = !usb_clk;
-  always #10.0 core_clk = !core_clk;
+  always #(core_half_period) core_clk = !core_clk;
 
   logic usb_rst_n = 0, core_rst_n = 0;
 
@@ -99,24 +100,42 @@ module tb_host;
 
   int errors = 0;
 
-  // FIFO chip model: a byte moves at a rising edge where RD# (WR#) and RXF# (TXE#) are low
-  logic [7:0]  to_device [$], from_device [$];
-  int          room_pattern = 0;
-  int          cycle = 0;
+  // FIFO chip model, with the timing of the top-level USB FIFO model: a byte moves at a rising
+  // edge where RD#, OE# and RXF# (WR# and TXE#) are low, and the flags and read data change
+  // shortly after the edge
+  logic [7:0] to_device [$], from_device [$];
+  int         read_cycles [$], write_cycles [$];
+  int         bytes_queued = 0;
+  int         room_pattern = 0, rx_gap_percent = 0, tx_stall_percent = 0;
+  int         cycle = 0;
+  bit         rx_ready, tx_ready;
 
   always @(posedge usb_clk) begin
     cycle <= cycle + 1;
-    if (!usb_rd_n && !usb_rxf_n) void'(to_device.pop_front());
-    if (!usb_wr_n && !usb_txe_n) from_device.push_back(usb_data);
-    if (usb_rst_n && !usb_oe_n && !usb_wr_n) begin
-      $display("ERROR: OE# and WR# low together");
+    if (usb_rst_n && !usb_rd_n && usb_oe_n) begin
+      $display("ERROR: RD# low without OE# at cycle %0d", cycle);
       errors++;
     end
+    if (usb_rst_n && !usb_oe_n && !usb_wr_n) begin
+      $display("ERROR: OE# and WR# low together at cycle %0d", cycle);
+      errors++;
+    end
+    if (!usb_rd_n && !usb_oe_n && !usb_rxf_n) begin
+      void'(to_device.pop_front());
+      read_cycles.push_back(cycle);
+    end
+    if (!usb_wr_n && !usb_txe_n) begin
+      from_device.push_back(usb_data);
+      write_cycles.push_back(cycle);
+    end
+    rx_ready = to_device.size() != 0 && (rx_gap_percent == 0 || $urandom_range(99) >= rx_gap_percent);
+    tx_ready = (room_pattern == 0 || (cycle % room_pattern) >= room_pattern / 2) &&
+               (tx_stall_percent == 0 || $urandom_range(99) >= tx_stall_percent);
     #1;
-    usb_rxf_n   <= to_device.size() == 0;
+    usb_rxf_n   <= !rx_ready;
+    usb_txe_n   <= !tx_ready;
     chip_drives <= !usb_oe_n;
     chip_drive  <= to_device.size() != 0 ? to_device[0] : 8'hXX;
-    usb_txe_n   <= room_pattern != 0 && (cycle % room_pattern) < room_pattern / 2;
   end
 
   // Contention check: the bridge drives only while OE# is high
@@ -126,17 +145,31 @@ module tb_host;
       errors++;
     end
 
+  // Command crossing monitors: a word waiting at a full crossing, and the chip holding bytes
+  // that the bridge does not ask for
+  int crossing_full_cycles = 0, throttled_cycles = 0;
+
+  always @(posedge usb_clk) begin
+    if (command_valid && !command_ready) crossing_full_cycles++;
+    if (!usb_rxf_n && !usb_oe_n && usb_rd_n) throttled_cycles++;
+  end
+
   // Host operations
+
+  task automatic send_byte(input logic [7:0] value);
+    to_device.push_back(value);
+    bytes_queued++;
+  endtask
 
   task automatic send_command(input logic [7:0] opcode, input logic [23:0] address,
                               input logic [31:0] data);
     logic [63:0] command;
     command = {opcode, address, data};
-    for (int i = 7; i >= 0; i--) to_device.push_back(command[8 * i +: 8]);
+    for (int i = 7; i >= 0; i--) send_byte(command[8 * i +: 8]);
   endtask
 
   task automatic send_word(input logic [31:0] word);
-    for (int i = 3; i >= 0; i--) to_device.push_back(word[8 * i +: 8]);
+    for (int i = 3; i >= 0; i--) send_byte(word[8 * i +: 8]);
   endtask
 
   task automatic take_bytes(input int count, output logic [39:0] data);
@@ -154,22 +187,18 @@ module tb_host;
       data = {data[31:0], from_device.size() != 0 ? from_device.pop_front() : 8'hEE};
   endtask
 
-  task automatic write_register(input logic [23:0] address, input logic [31:0] value,
-                                input logic [7:0] expected);
+  task automatic expect_status(input logic [7:0] expected, input string what);
     logic [39:0] reply;
-    send_command(8'h01, address, value);
     take_bytes(1, reply);
     if (reply[7:0] !== expected) begin
-      $display("ERROR: write 0x%06x = 0x%08x: status 0x%02x, expected 0x%02x", address, value,
-               reply[7:0], expected);
+      $display("ERROR: %s: status 0x%02x, expected 0x%02x", what, reply[7:0], expected);
       errors++;
     end
   endtask
 
-  task automatic read_register(input logic [23:0] address, input logic [7:0] expected_status,
-                               input logic [31:0] expected_value);
+  task automatic expect_read(input logic [23:0] address, input logic [7:0] expected_status,
+                             input logic [31:0] expected_value);
     logic [39:0] reply;
-    send_command(8'h02, address, 32'd0);
     take_bytes(5, reply);
     if (reply !== {expected_status, expected_value}) begin
       $display("ERROR: read 0x%06x: status 0x%02x value 0x%08x, expected 0x%02x 0x%08x", address,
@@ -178,21 +207,82 @@ module tb_host;
     end
   endtask
 
+  task automatic write_register(input logic [23:0] address, input logic [31:0] value,
+                                input logic [7:0] expected);
+    send_command(8'h01, address, value);
+    expect_status(expected, $sformatf("write 0x%06x = 0x%08x", address, value));
+  endtask
+
+  task automatic read_register(input logic [23:0] address, input logic [7:0] expected_status,
+                               input logic [31:0] expected_value);
+    send_command(8'h02, address, 32'd0);
+    expect_read(address, expected_status, expected_value);
+  endtask
+
   task automatic block_write(input logic [23:0] address, input int count, input logic [31:0] first,
                              input logic [7:0] expected);
-    logic [39:0] reply;
     send_command(8'h03, address, {count[15:0], 16'd0});
     for (int i = 0; i < count; i++) send_word(first + i);
-    take_bytes(1, reply);
-    if (reply[7:0] !== expected) begin
-      $display("ERROR: block write at 0x%06x: status 0x%02x, expected 0x%02x", address, reply[7:0],
-               expected);
+    expect_status(expected, $sformatf("block write at 0x%06x", address));
+  endtask
+
+  // Streamed table loads: random words queued without waiting, checked in the table memory
+  typedef logic [31:0] words_t [$];
+
+  function automatic words_t random_words(input int count);
+    words_t words;
+    for (int i = 0; i < count; i++) words.push_back({14'd0, 18'($urandom)});
+    return words;
+  endfunction
+
+  task automatic queue_block(input logic [23:0] address, input words_t words, output int first_byte);
+    first_byte = bytes_queued;
+    send_command(8'h03, address, {16'(words.size()), 16'd0});
+    foreach (words[i]) send_word(words[i]);
+  endtask
+
+  task automatic check_table(input logic [23:0] address, input words_t words, input string what);
+    int wrong = 0;
+    for (int i = 0; i + 1 < words.size(); i += 2)
+      if (motion_table[address[15:1] + 15'(i / 2)] !== {words[i][17:0], words[i + 1][17:0]}) wrong++;
+    if (wrong != 0) begin
+      $display("ERROR: %s: %0d of %0d table entries wrong", what, wrong, words.size() / 2);
       errors++;
     end
   endtask
 
+  // Rates over the edges that moved a run of bytes, first to last
+  function automatic real read_rate(input int first_byte, input int count);
+    return real'(count) / real'(read_cycles[first_byte + count - 1] - read_cycles[first_byte] + 1);
+  endfunction
+
+  // A block is timed from its first command byte to its status byte
+  function automatic real block_rate(input int first_byte, input int count, input int status_byte);
+    return real'(8 + 4 * count) / real'(write_cycles[status_byte] - read_cycles[first_byte] + 1);
+  endfunction
+
+  localparam real MINIMUM_BLOCK_RATE = 0.9;
+
+  task automatic check_block_rate(input int first_byte, input int count, input int status_byte,
+                                  input string what);
+    real data_rate, whole_rate;
+    data_rate  = read_rate(first_byte + 8, 4 * count);
+    whole_rate = block_rate(first_byte, count, status_byte);
+    $display("%s: %0d words, data %.3f bytes per cycle, command to status %.3f bytes per cycle", what,
+             count, data_rate, whole_rate);
+    if (whole_rate < MINIMUM_BLOCK_RATE) begin
+      $display("ERROR: %s ran at %.3f bytes per cycle, below %.2f", what, whole_rate,
+               MINIMUM_BLOCK_RATE);
+      errors++;
+    end
+  endtask
+
+  localparam logic [23:0] TABLE_BASE = 24'h100000;
+
   initial begin
     logic [39:0] reply;
+    words_t      first_table, second_table, gap_table, slow_table, dropped_table;
+    int          first_byte, second_byte, status_byte, bytes_before;
 
     repeat (5) @(posedge core_clk);
     core_rst_n = 1;
@@ -219,11 +309,7 @@ module tb_host;
 
     // Unknown opcode, then a normal command right after it
     send_command(8'h07, 24'd0, 32'd0);
-    take_bytes(1, reply);
-    if (reply[7:0] !== 8'h01) begin
-      $display("ERROR: unknown opcode answered 0x%02x", reply[7:0]);
-      errors++;
-    end
+    expect_status(8'h01, "unknown opcode");
     read_register(24'h000000, 8'h00, 32'h4A52);
 
     // Counters
@@ -243,15 +329,15 @@ module tb_host;
 
     // Motion tables: DISP then AMP, read back both halves, with the host pausing the FIFO
     room_pattern = 7;
-    write_register(24'h100000 + 512 * 3 + 2 * 9, 32'h0002_1234, 8'h00);
-    write_register(24'h100000 + 512 * 3 + 2 * 9 + 1, 32'h0001_5678, 8'h00);
-    read_register(24'h100000 + 512 * 3 + 2 * 9, 8'h00, 32'h0002_1234);
-    read_register(24'h100000 + 512 * 3 + 2 * 9 + 1, 8'h00, 32'h0001_5678);
+    write_register(TABLE_BASE + 512 * 3 + 2 * 9, 32'h0002_1234, 8'h00);
+    write_register(TABLE_BASE + 512 * 3 + 2 * 9 + 1, 32'h0001_5678, 8'h00);
+    read_register(TABLE_BASE + 512 * 3 + 2 * 9, 8'h00, 32'h0002_1234);
+    read_register(TABLE_BASE + 512 * 3 + 2 * 9 + 1, 8'h00, 32'h0001_5678);
 
     // Block write of a table, two entries
-    block_write(24'h100000 + 512 * 127 + 2 * 255 - 2, 4, 32'h11, 8'h00);
-    read_register(24'h100000 + 512 * 127 + 2 * 255, 8'h00, 32'h13);
-    read_register(24'h100000 + 512 * 127 + 2 * 255 + 1, 8'h00, 32'h14);
+    block_write(TABLE_BASE + 512 * 127 + 2 * 255 - 2, 4, 32'h11, 8'h00);
+    read_register(TABLE_BASE + 512 * 127 + 2 * 255, 8'h00, 32'h13);
+    read_register(TABLE_BASE + 512 * 127 + 2 * 255 + 1, 8'h00, 32'h14);
     room_pattern = 0;
 
     // Table refused while processing runs, in reset, or while the sequencer is busy
@@ -266,7 +352,7 @@ module tb_host;
     write_register(24'h100001, 32'h1, 8'h03);
     read_register(24'h000002, 8'h00, 32'h1);
     domain_in_reset = '0;
-    read_register(24'h100000 + 512 * 3 + 2 * 9 + 1, 8'h00, 32'h0001_5678);
+    read_register(TABLE_BASE + 512 * 3 + 2 * 9 + 1, 8'h00, 32'h0001_5678);
 
     // Set-up words: two back to back on the DAC port, one on the ADC port
     write_register(24'h00001D, 32'h00_1234, 8'h00);
@@ -284,22 +370,118 @@ module tb_host;
 
     // A block write of zero words
     send_command(8'h03, 24'h000003, 32'd0);
-    take_bytes(1, reply);
-    if (reply[7:0] !== 8'h05) begin
-      $display("ERROR: empty block answered 0x%02x", reply[7:0]);
+    expect_status(8'h05, "empty block");
+
+    // Two full tables back to back, the second queued before the first is answered
+    first_table  = random_words(512);
+    second_table = random_words(512);
+    status_byte  = write_cycles.size();
+    queue_block(TABLE_BASE + 512 * 20, first_table, first_byte);
+    queue_block(TABLE_BASE + 512 * 21, second_table, second_byte);
+    expect_status(8'h00, "first streamed table");
+    expect_status(8'h00, "second streamed table");
+    check_table(TABLE_BASE + 512 * 20, first_table, "first streamed table");
+    check_table(TABLE_BASE + 512 * 21, second_table, "second streamed table");
+    check_block_rate(first_byte, 512, status_byte, "first streamed table");
+    check_block_rate(second_byte, 512, status_byte + 1, "second streamed table");
+    $display("gap between the tables: %0d cycles",
+             read_cycles[second_byte] - read_cycles[first_byte + 8 + 4 * 512 - 1] - 1);
+
+    // RXF# high in the middle of commands: split after every byte, for one to four edges
+    for (int split = 1; split < 8; split++) begin
+      logic [63:0] command;
+      command = {8'h02, TABLE_BASE + 24'(512 * 20 + split), 32'd0};
+      bytes_before = bytes_queued;
+      for (int i = 7; i >= 8 - split; i--) send_byte(command[8 * i +: 8]);
+      wait (read_cycles.size() == bytes_before + split);
+      repeat (split % 4) @(posedge usb_clk);
+      for (int i = 7 - split; i >= 0; i--) send_byte(command[8 * i +: 8]);
+      expect_read(command[55:32], 8'h00, first_table[split]);
+    end
+
+    // RXF# dropping at random edges through a table load
+    gap_table = random_words(512);
+    rx_gap_percent = 30;
+    queue_block(TABLE_BASE + 512 * 22, gap_table, first_byte);
+    expect_status(8'h00, "table with RXF# gaps");
+    rx_gap_percent = 0;
+    check_table(TABLE_BASE + 512 * 22, gap_table, "table with RXF# gaps");
+    $display("table with RXF# gaps: data %.3f bytes per cycle", read_rate(first_byte + 8, 4 * 512));
+
+    // A slow core fills the command crossing, with RXF# gaps on top
+    slow_table = random_words(160);
+    core_half_period = 200.0;
+    rx_gap_percent = 10;
+    crossing_full_cycles = 0;
+    throttled_cycles = 0;
+    queue_block(TABLE_BASE + 512 * 23, slow_table, first_byte);
+    expect_status(8'h00, "table through a full crossing");
+    rx_gap_percent = 0;
+    core_half_period = 10.0;
+    check_table(TABLE_BASE + 512 * 23, slow_table, "table through a full crossing");
+    $display("full crossing: %0d cycles with a word waiting, %0d edges with RD# held back",
+             crossing_full_cycles, throttled_cycles);
+    if (crossing_full_cycles < 100 || throttled_cycles < 100) begin
+      $display("ERROR: the slow core did not fill the command crossing");
       errors++;
     end
 
+    // Reads queued back to back, answered while TXE# toggles
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      int first_write;
+      room_pattern     = pattern == 1 ? 2 : pattern == 2 ? 3 : 0;
+      tx_stall_percent = pattern == 3 ? 50 : 0;
+      first_write      = write_cycles.size();
+      for (int i = 0; i < 12; i++) send_command(8'h02, TABLE_BASE + 24'(512 * 21 + 40 * pattern + i), 32'd0);
+      for (int i = 0; i < 12; i++)
+        expect_read(TABLE_BASE + 24'(512 * 21 + 40 * pattern + i), 8'h00, second_table[40 * pattern + i]);
+
+      // With TXE# low, the five bytes of a read answer take nine edges
+      if (pattern == 0) begin
+        int longest = 0;
+        for (int i = 0; i < 12; i++) begin
+          int span;
+          span = write_cycles[first_write + 5 * i + 4] - write_cycles[first_write + 5 * i] + 1;
+          if (span > longest) longest = span;
+        end
+        $display("read answers with TXE# low: five bytes in at most %0d edges", longest);
+        if (longest > 9) begin
+          $display("ERROR: a read answer took %0d edges", longest);
+          errors++;
+        end
+      end
+    end
+    room_pattern = 0;
+    tx_stall_percent = 0;
+
     // A usb reset in the middle of a command drops it, and the next command works
-    to_device.push_back(8'h01);
-    to_device.push_back(8'h00);
-    to_device.push_back(8'h00);
+    send_byte(8'h01);
+    send_byte(8'h00);
+    send_byte(8'h00);
     repeat (40) @(posedge usb_clk);
     usb_rst_n = 0;
     repeat (3) @(posedge usb_clk);
     usb_rst_n = 1;
     read_register(24'h000003, 8'h00, 1200);
 
+    // The same in the middle of a table load, while the register file holds an answer, and the
+    // host then purges its FIFO
+    dropped_table = random_words(512);
+    bytes_before = read_cycles.size();
+    queue_block(TABLE_BASE + 512 * 24, dropped_table, first_byte);
+    wait (read_cycles.size() > bytes_before + 700);
+    do begin
+      @(posedge core_clk);
+      #1;
+    end while (!core_response_valid);
+    usb_rst_n = 0;
+    repeat (3) @(posedge usb_clk);
+    to_device.delete();
+    usb_rst_n = 1;
+    read_register(24'h000003, 8'h00, 1200);
+    read_register(TABLE_BASE + 512 * 20 + 7, 8'h00, first_table[7]);
+
+    repeat (50) @(posedge usb_clk);
     if (from_device.size() != 0) begin $display("ERROR: %0d stray bytes from the bridge", from_device.size()); errors++; end
     if (errors == 0) $display("check-host: PASS");
     else $display("check-host: FAIL, %0d errors", errors);
