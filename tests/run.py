@@ -23,7 +23,24 @@ def read_list(path):
     return entries
 
 
-def run_check(target, timeout, log_dir):
+def needs_of(entries):
+    """A check line may end in 'needs A,B' (it runs after A and B and fails if they
+    did) or 'after A,B' (it only waits for them)."""
+    needs = {}
+    for name, rest, number in entries:
+        for word, required in (("needs ", True), ("after ", False)):
+            if rest.startswith(word):
+                items = rest[len(word):].replace(",", " ").split()
+                needs[name] = [(item, required) for item in items]
+    return needs
+
+
+def run_check(target, timeout, log_dir, waits=()):
+    for name, required, future in waits:
+        if future.result()[1] != "pass" and required:
+            log_path = log_dir / f"{target}.log"
+            log_path.write_text(f"not run: {name} failed\n")
+            return target, f"not run, {name} failed", 0.0, log_path
     log_path = log_dir / f"{target}.log"
     start = time.monotonic()
     with open(log_path, "w") as log:
@@ -56,9 +73,31 @@ def main():
     log_dir = ROOT / "build" / "tests"
     log_dir.mkdir(parents=True, exist_ok=True)
 
+    needs = needs_of(checks)
+    for name, wanted in needs.items():
+        missing = [item for item, _ in wanted if item not in {c for c, _, _ in checks}]
+        if missing:
+            sys.exit(f"checks.txt: {name} needs unlisted checks: {' '.join(missing)}")
+
     passed, failed, unexpected = [], [], []
+    # Checks that others wait for are started first, so a waiting check never holds
+    # every worker while the check it needs is still queued
+    ordered = sorted(targets, key=lambda name: name in needs)
+    waiting_pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(needs)))
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run_check, target, arguments.timeout, log_dir) for target in targets]
+        submitted = {}
+        futures = []
+        for target in ordered:
+            if target in needs:
+                waits = [(name, required, submitted[name]) for name, required in needs[target]
+                         if name in submitted]
+                gate = waiting_pool.submit(lambda w=waits: [f.result() for _, _, f in w])
+                future = pool.submit(lambda t=target, w=waits, g=gate: (g.result(), run_check(
+                    t, arguments.timeout, log_dir, w))[1])
+            else:
+                future = pool.submit(run_check, target, arguments.timeout, log_dir)
+            submitted[target] = future
+            futures.append(future)
         for future in concurrent.futures.as_completed(futures):
             target, status, seconds, log_path = future.result()
             if status == "pass":

@@ -1,0 +1,206 @@
+Echo generator test plan
+========================
+
+The top-level testbench drives the fpga_top pins with models of the devices
+on the board and compares what the design writes to the SDRAM and sends to
+the DAC with the bit-exact model. The same tests run on the chip build
+(rtl/lib behavioural cells, Verilator with ``--x-assign unique`` and
+``--x-initial unique``) and on the FPGA build (fpga/lib and the primitive
+models in fpga/sim). Frames are short (one to four chirps of 48 to 64
+samples), so a test simulates a few milliseconds.
+
+Testbench
+---------
+
+Device models
+~~~~~~~~~~~~~
+
+=================  ==========================================================================
+Model              What it does and checks
+=================  ==========================================================================
+ADC                Dual 14-bit, two-lane LVDS output: DCO at 210 MHz with its edges in the
+                   middle of each bit, FCO reading 1111000, lane 0 carrying I[13], I[11] to
+                   I[1] and lane 1 the even bits, lanes 2 and 3 the same for Q. Frame n
+                   carries stimulus sample n. Clock offset in ppm with a sinusoidal walk, a
+                   stop, and a restart in its power-on mode (no SPI set-up since power-up),
+                   which is recorded for the recovery tests.
+DAC                Takes I on the rising and Q on the falling edge of dac_clk and records one
+                   I/Q pair per DAC cycle with its time. Setup and hold of 1 ns each
+                   (assumed), and data must change half-way between dac_clk edges.
+SDRAM              Four 256 Mbit x16 parts on one command bus, the -7E figures of the
+                   specification's SDRAM timing table. Every command is checked against the
+                   state of its bank and tRCD, tRP, tRAS (minimum and maximum), tRC, tRRD,
+                   tWR, tRFC and tMRD, the 100 us power-up wait, the initialization order,
+                   the mode register (CAS latency 3 only), refresh (at most 8 owed, and every
+                   row within 64 ms) and input setup and hold. Any violation stops the run.
+                   Read data is valid from tAC after one edge to tOH after the next and is
+                   driven inverted in between. A backdoor reads any word.
+USB host           FT232H synchronous 245 FIFO: 60 MHz CLKOUT, flags and read data 7.15 ns
+                   after the rising edge, 8 ns setup on RD#, WR#, OE# and data, 1 KB buffers.
+                   Tasks write_register, read_register and block_write check the status byte
+                   of every response.
+Trigger source     Triggers placed on the ADC's frame grid at a bit boundary (1.19 ns from
+                   every DCO edge) and at least 500 ps from every internal DAC clock edge,
+                   with jitter in whole samples and in phase, missing, extra and early
+                   triggers and frame gaps.
+=================  ==========================================================================
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard follows the SDRAM bus at the pins. When processing starts on
+an input buffer it reads the whole frame through the backdoor and compares
+it with the model's capture (``rts::capture``) of the triggers and ADC
+samples: headers, offsets, samples and padding. The trigger timestamps must
+be the ADC frame number plus one constant, plus one where the trigger's
+phase lies beyond the adc clock edge, so the capture latency is held to the
+sample. The delay between the ADC's sample count and the timestamps is found
+once from the first chirp and then held.
+
+When the replay first reads an echo buffer, every sample in it is compared
+with the model's echo of the captured chirp (``rts::echo_chirp`` with the
+scenario read from tests/cases/<name>.scn), and the grant is checked against
+the selection rule: the echo must be complete before the replay's first read
+of it, and no newer echo may have been complete when the replay finished
+fetching its previous frame.
+
+At the end of a test every DAC cycle is compared with the model's replay
+(``rts::replay``). The DAC-side frames are found from the triggers with the
+frame-gap rule, each trigger's DAC cycle is computed from the dac_clk edges at
+the pins, and each frame is compared with the model playing the replay
+sessions fetched before its start, in order, or no echo. The fixed DAC
+pipeline is found at the first echo and must hold for the rest of the run.
+Register writes are kept with their times, and each frame uses the settings
+in force at its start.
+
+Tests
+-----
+
+Every test runs on both builds. A test passes only if every check above
+holds, the counters match what the test provoked, and the number of DAC
+frames that played an echo reaches the test's minimum.
+
+=====================  ===================================================  ===============
+pedestrian, cyclist,   Six frames of 4 x 64 samples with all 128            spec: echo,
+wheels                 scatterers active, the scenario and motion tables    kinematics,
+                       loaded over USB, the ADC carrying the scenario's     capture, replay
+                       chirp waveform. Two or more frames replayed
+                       exactly.
+trigger_jitter         Chirp intervals jittered by up to 8 samples and the  fixed latency
+                       trigger's phase moved across all seven bit slots.
+                       Capture and DAC latency must stay constant.
+missing_extra          A frame with a missing trigger, one with an extra    R7
+                       trigger after C chirps and one with too few chirps.
+                       INCOMPLETE_FRAMES and EXTRA_TRIGGERS count, the
+                       replayed frames stay exact.
+early_trigger          A trigger inside the previous chirp's window.        early rule
+                       EARLY_TRIGGERS counts and the frame is not
+                       captured.
+one_chirp_arbitration  Sixteen one-chirp frames. REPLAY_LATENCY steps by 3  R4
+                       cycles from frame to frame, which moves the
+                       replay's read burst (it follows the DAC draining
+                       the replay FIFO) across the end of the capture, and
+                       the frame spacing sweeps the refresh period in 0.48
+                       us steps. The capture's last burst must have waited
+                       behind another port or a refresh at least once and
+                       gone straight at least once, and every word that
+                       processing reads must have been written by the
+                       current capture.
+grant_point            Twelve frames at varied spacing. An echo must        R1
+                       complete within 50 us before the grant that takes
+                       it and another within 50 us after a grant that
+                       passes it over, and the selection rule holds at
+                       every grant.
+shape_change           SAMPLES_PER_CHIRP, CHIRPS_PER_FRAME, CAPTURE_OFFSET  R9
+                       and REPLAY_LATENCY written in the middle of a
+                       frame, then frames of the new shape.
+reset_core,            The domain held in reset by DOMAIN_RESET in the      R6, domain
+reset_sdram,           middle of a frame. STATUS is polled until the        reset rules
+reset_adc, reset_dac   domain is out and a register that needs the domain
+                       is read at once. Later frames must be exact.
+frame_gap_leftover     CHIRPS_PER_FRAME halved while four-chirp echoes are  frame-gap rule
+                       being replayed, so each frame leaves chirps behind.
+latency_back_to_back   Chirps six samples apart after their windows, with   trigger queue
+                       REPLAY_LATENCY 100.
+=====================  ===================================================  ===============
+pedestrian, cyclist,   Six frames of 4 x 64 samples with all 128            spec: echo,
+wheels                 scatterers active, the scenario and motion tables    kinematics,
+                       loaded over USB, the ADC carrying the scenario's     capture, replay
+                       chirp waveform. Two or more frames replayed
+                       exactly.
+trigger_jitter         Chirp intervals jittered by up to 8 samples and the
+                       fixed latency trigger's phase moved across all
+                       seven bit slots. Capture and DAC latency must stay
+                       constant.
+missing_extra          A frame with a missing trigger, one with an extra
+                       R7 trigger after C chirps and one with too few
+                       chirps. INCOMPLETE_FRAMES and EXTRA_TRIGGERS count,
+                       the replayed frames stay exact.
+early_trigger          A trigger inside the previous chirp's window.        early rule
+                       EARLY_TRIGGERS counts and the frame is not
+                       captured.
+one_chirp_arbitration  Sixteen one-chirp frames. REPLAY_LATENCY steps by 3
+                       R4 cycles from frame to frame, which moves the
+                       replay's read burst (it follows the DAC draining
+                       the replay FIFO) across the end of the capture, and
+                       the frame spacing sweeps the refresh period in 0.48
+                       us steps. The capture's last burst must have waited
+                       behind another port or a refresh at least once and
+                       gone straight at least once, and every word that
+                       processing reads must have been written by the
+                       current capture.
+grant_point            Twelve frames at varied spacing. An echo must
+                       R1 complete within 50 us before the grant that
+                       takes it and another within 50 us after a grant
+                       that passes it over, and the selection rule holds
+                       at every grant.
+shape_change           SAMPLES_PER_CHIRP, CHIRPS_PER_FRAME, CAPTURE_OFFSET
+                       R9 and REPLAY_LATENCY written in the middle of a
+                       frame, then frames of the new shape.
+reset_core,            The domain held in reset by DOMAIN_RESET in the      R6, domain
+reset_sdram,           middle of a frame. STATUS is polled until the        reset rules
+reset_adc, reset_dac   domain is out and a register that needs the domain
+                       is read at once. Later frames must be exact.
+frame_gap_leftover     CHIRPS_PER_FRAME halved while four-chirp echoes are
+                       frame-gap rule being replayed, so each frame leaves
+                       chirps behind.
+latency_back_to_back   Chirps six samples apart after their windows, with   trigger queue
+                       REPLAY_LATENCY 100.
+=====================  ===================================================  ===============
+
+The scoreboard itself is checked by ``make check-tb-plant``, which holds DAC
+data bit 5 high at the pins and passes only if the trigger_jitter test then
+fails on a DAC sample. ``make check-tb-builds`` compares a digest of the DAC
+stream of every test between the two builds, which must be identical.
+
+Running
+-------
+
+``make check-tb-chip`` and ``make check-tb-fpga`` build the simulator and run
+every test, four at a time, printing one PASS or FAIL line per test. TESTS
+selects a subset (``make check-tb-chip TESTS="pedestrian reset_dac"``) and
+``TB_DUT=stub`` runs the tests against the behavioural stand-in in tb/stub.
+``+SDRAM_CLOCK_DELAY_PS`` and ``+SDRAM_DATA_DELAY_PS`` (TB_RUN_FLAGS) add a
+board delay to the SDRAM clock and to the read data, both zero by default.
+
+``+TB_VERBOSE`` prints the DAC samples next to the model's for a frame that
+matches no echo, and the timing of each capture's last burst.
+
+Simulation runs at about 60 us of simulated time per second on the chip build
+and 40 us/s on the FPGA build. Loading one object (6 registers and 16 motion
+tables, 33 KB) over the USB FIFO takes 1.9 ms of simulated time, and the full
+scenario of the three scenario tests (263 KB) takes 15.4 ms, about 4.5
+minutes of the 5 minutes that each of them runs. The host bridge moves one
+byte every three or four USB cycles. A bridge that streams a byte every cycle
+would bring the load to about 4.5 ms; until then the other tests enable one
+object and load its 16 tables only.
+
+Not yet covered
+---------------
+
+The clock-loss tests (R5, R8 and R10: a processed frame never replayed, the
+clock returning at a wrong rate, the ADC returning in its power-on mode, and
+ranges and phases after a loss) wait for the clock-loss monitor. The ADC
+model already stops, drifts and records its power-on mode for them. The SPI
+set-up words sent to the ADC and the DAC are recorded but not yet compared
+with a specification, which does not give them yet.

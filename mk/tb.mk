@@ -1,0 +1,99 @@
+# Top-level testbench, the same tests on the chip build and the FPGA build
+
+TB_BUILD := $(BUILD)/tb
+TB_DUT ?= rtl
+TB_JOBS ?= 4
+TB_TESTS_ALL := pedestrian cyclist wheels trigger_jitter missing_extra early_trigger one_chirp_arbitration \
+	grant_point shape_change reset_core reset_sdram reset_adc reset_dac frame_gap_leftover latency_back_to_back
+TESTS ?= $(TB_TESTS_ALL)
+TB_PLANT_TEST ?= trigger_jitter
+TB_TIMEOUT_US ?= 50000
+
+TB_SOURCES := tb/tb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/tb_top.sv
+TB_INCLUDES := tb/scoreboard.svh tb/tests.svh
+TB_CPP = $(abspath tb/dpi/tb_support.cpp) $(MODEL_SOURCES)
+TB_VERILATOR_FLAGS = --binary --timing --timescale 1ps/1ps -j 8 --top-module tb_top -Itb -Imodel/include \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign unique --x-initial unique \
+	-CFLAGS "$(MODEL_CFLAGS) -O1" -O2 --output-split 20000
+# The read data comes back later than the clock and commands by the FPGA's output
+# delay plus the board's return delay, 4.5 ns in all, from the assumed figures of
+# the spec's SDRAM timing budget. The clock and the commands share the output delay.
+TB_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+7 +SDRAM_DATA_DELAY_PS=4500
+
+# The source lists come from mk/top.mk, read after this file, so they are
+# expanded late
+ifeq ($(TB_DUT),stub)
+TB_DEFINES = +define+TB_STUB
+TB_CHIP_DUT = tb/stub/fpga_top.sv
+TB_FPGA_DUT = tb/stub/fpga_top.sv
+TB_DUT_CPP = $(abspath tb/stub/stub_support.cpp)
+else
+TB_CHIP_DUT = $(CHIP_SOURCES)
+TB_FPGA_DUT = $(FPGA_SIM_SOURCES) $(FPGA_SOURCES)
+TB_DUT_CPP =
+endif
+
+TB_CHIP_BIN := $(TB_BUILD)/$(TB_DUT)_chip/Vtb_top
+TB_FPGA_BIN := $(TB_BUILD)/$(TB_DUT)_fpga/Vtb_top
+
+.PHONY: tb-chip tb-fpga check-tb-chip check-tb-fpga check-tb-plant check-tb-builds
+
+tb-chip: $(TB_CHIP_BIN)
+tb-fpga: $(TB_FPGA_BIN)
+
+# A missing design file makes the build fail, never skip
+define tb_build
+	@for file in $(1) $(TB_SOURCES) $(TB_INCLUDES) $(MODEL_LIBRARY_SOURCES); do \
+	    test -f $$file || { echo "$(2): missing $$file"; exit 1; }; done
+	@mkdir -p $(dir $@)
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) $(TB_DEFINES) -Mdir $(dir $@) -o Vtb_top $(1) $(TB_SOURCES) $(TB_CPP) $(TB_DUT_CPP) \
+	    > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; echo "$(2): build FAIL"; exit 1; }
+endef
+
+.SECONDEXPANSION:
+$(TB_CHIP_BIN): $$(TB_CHIP_DUT) $(TB_SOURCES) $(TB_INCLUDES) $(TB_CPP) $$(TB_DUT_CPP) mk/tb.mk
+	$(call tb_build,$(TB_CHIP_DUT),tb-chip)
+
+$(TB_FPGA_BIN): $$(TB_FPGA_DUT) $(TB_SOURCES) $(TB_INCLUDES) $(TB_CPP) $$(TB_DUT_CPP) mk/tb.mk
+	$(call tb_build,$(TB_FPGA_DUT),tb-fpga)
+
+check-tb-chip: $(TB_CHIP_BIN)
+	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_chip/logs $(TB_JOBS) "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" \
+	    $(TESTS)
+
+check-tb-fpga: $(TB_FPGA_BIN)
+	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_fpga/logs $(TB_JOBS) "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" \
+	    $(TESTS)
+
+# The scoreboard itself: a DAC data bit stuck high at the pins must fail the test
+check-tb-plant: $(TB_CHIP_BIN)
+	@mkdir -p $(TB_BUILD)/$(TB_DUT)_chip/logs
+	@$< $(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US) +TEST=$(TB_PLANT_TEST) +PLANT_DAC_BIT \
+	    > $(TB_BUILD)/$(TB_DUT)_chip/logs/plant.log 2>&1; \
+	if grep -q "^FAIL $(TB_PLANT_TEST)" $(TB_BUILD)/$(TB_DUT)_chip/logs/plant.log && \
+	   grep -q "ERROR DAC cycle" $(TB_BUILD)/$(TB_DUT)_chip/logs/plant.log; then \
+	    echo "check-tb-plant: PASS (stuck dac_data[5] caught: $$(grep -m1 'ERROR DAC cycle' \
+	        $(TB_BUILD)/$(TB_DUT)_chip/logs/plant.log | cut -c1-100))"; \
+	else \
+	    tail -5 $(TB_BUILD)/$(TB_DUT)_chip/logs/plant.log; \
+	    echo "check-tb-plant: FAIL (the scoreboard did not catch a stuck DAC bit)"; exit 1; \
+	fi
+
+# The two builds must give the same DAC stream in every test that both ran
+check-tb-builds:
+	@chip=$(TB_BUILD)/$(TB_DUT)_chip/logs; fpga=$(TB_BUILD)/$(TB_DUT)_fpga/logs; compared=0; differ=0; \
+	for test in $(TESTS); do \
+	    a=$$(grep -h "^DAC stream digest $$test:" $$chip/$$test.log 2>/dev/null); \
+	    b=$$(grep -h "^DAC stream digest $$test:" $$fpga/$$test.log 2>/dev/null); \
+	    if [ -z "$$a" ] || [ -z "$$b" ]; then echo "FAIL $$test: no digest from both builds"; differ=$$((differ + 1)); \
+	    elif [ "$$a" != "$$b" ]; then echo "FAIL $$test: chip $$a, fpga $$b"; differ=$$((differ + 1)); \
+	    else echo "PASS $$test: $${a#*: }"; compared=$$((compared + 1)); fi; \
+	done; \
+	echo "$$compared passed, $$differ failed"; [ $$differ -eq 0 ]
+
+# One test on one build, for the check list
+check-tb-chip-%: $(TB_CHIP_BIN)
+	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_chip/logs 1 "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $*
+
+check-tb-fpga-%: $(TB_FPGA_BIN)
+	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_fpga/logs 1 "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $*

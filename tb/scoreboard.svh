@@ -1,0 +1,798 @@
+// Scoreboard, included in tb_top
+
+// Register defaults and history
+localparam int REG_SAMPLES_PER_CHIRP = 'h03;
+localparam int REG_CHIRPS_PER_FRAME = 'h04;
+localparam int REG_CAPTURE_OFFSET = 'h05;
+localparam int REG_FRAME_GAP = 'h06;
+localparam int REG_REPLAY_LATENCY = 'h07;
+
+typedef struct {
+    longint time_ps;
+    int address;
+    longint value;
+} setting_t;
+setting_t setting_history[$];
+localparam longint SETTING_SETTLE = 1_000_000;   // crossing time allowed after a write response
+
+function automatic longint setting_default(input int address);
+    case (address)
+        REG_SAMPLES_PER_CHIRP: return 2400;
+        REG_CHIRPS_PER_FRAME: return 128;
+        REG_FRAME_GAP: return 6000;
+        'h08: return 17;
+        default: return 0;
+    endcase
+endfunction
+
+// The value a unit latched at time t. A write whose response came within the
+// settling time before t could go either way, so it is reported.
+function automatic longint setting_at(input int address, input longint t, input string what = "");
+    longint value = setting_default(address);
+    foreach (setting_history[k]) begin
+        if (setting_history[k].address != address) continue;
+        if (setting_history[k].time_ps <= t - SETTING_SETTLE) value = setting_history[k].value;
+        else if (setting_history[k].time_ps <= t + 200_000 && what != "")
+            tb_error($sformatf("test wrote register 0x%02h too close to %s", address, what));
+    end
+    return value;
+endfunction
+
+// Host accesses go through one process, so that the USB tasks are expanded once
+typedef struct {
+    int operation;      // 0 write, 1 read, 2 block write
+    int address;
+    logic [31:0] value;
+    byte unsigned expected;
+} host_request_t;
+host_request_t host_requests[$];
+logic [31:0] host_block_words[$];
+logic [31:0] host_result;
+int host_requested = 0;
+int host_completed = 0;
+
+initial begin
+    forever begin
+        host_request_t request;
+        wait (host_requested > host_completed);
+        request = host_requests.pop_front();
+        case (request.operation)
+            0: usb.write_register(24'(request.address), request.value, request.expected);
+            1: usb.read_register(24'(request.address), host_result, request.expected);
+            default: usb.block_write(24'(request.address), host_block_words, request.expected);
+        endcase
+        host_completed++;
+    end
+end
+
+task automatic host_access(input int operation, input int address, input logic [31:0] value,
+                           input byte unsigned expected);
+    host_requests.push_back('{operation, address, value, expected});
+    host_requested++;
+    wait (host_completed == host_requested);
+endtask
+
+task automatic set_register(input int address, input longint value, input byte unsigned expected = 0);
+    host_access(0, address, 32'(value), expected);
+    if (expected == 0) setting_history.push_back('{$time, address, value});
+endtask
+
+task automatic get_register(input int address, output logic [31:0] value, input byte unsigned expected = 0);
+    host_access(1, address, 0, expected);
+    value = host_result;
+endtask
+
+// SDRAM address mapping and backdoor: word address {buffer, chirp, word},
+// column = address[8:0], bank = address[10:9], row = address[20:11]
+function automatic int logical_address(input int bank, input int row, input int column);
+    return (row << 11) | (bank << 9) | column;
+endfunction
+
+function automatic logic [63:0] memory_word(input int address);
+    int bank = (address >> 9) & 3;
+    int row = address >> 11;
+    int column = address & 511;
+    return {sdram3.peek(bank, row, column), sdram2.peek(bank, row, column),
+            sdram1.peek(bank, row, column), sdram0.peek(bank, row, column)};
+endfunction
+
+function automatic int slot_address(input int buffer, input int chirp, input int word);
+    return (buffer << 18) | (chirp << 11) | word;
+endfunction
+
+function automatic logic [31:0] packed_sample(input int i, input int q);
+    logic [15:0] i16 = 16'(i);
+    logic [15:0] q16 = 16'(q);
+    return {q16, i16};
+endfunction
+
+// Trigger bookkeeping: adc timestamps and dac cycles of fired triggers
+longint slot_offset [7] = '{default: 0};   // DUT timestamp minus ADC frame, by slot
+bit slot_known [7] = '{default: 0};
+longint anchor_offset = 0;        // coarse timestamp minus frame, from a TIMESTAMP read
+bit anchor_valid = 0;
+longint sample_delay = 0;         // DUT timestamp minus stimulus index of the same sample
+bit sample_delay_known = 0;
+longint dac_cycle_of[$];          // by fired trigger
+int dac_resolved = 0;
+
+always @(posedge dac_clk) begin
+    while (dac_resolved < trig.fired.size() &&
+           $time - dac.period / 4 > trig.fired[dac_resolved].time_ps) begin
+        dac_cycle_of.push_back(dac.cycle);
+        dac_resolved++;
+    end
+end
+
+task automatic anchor_timestamp();
+    logic [31:0] low, high;
+    longint frame;
+    get_register('h19, low);
+    frame = adc.frame_index;
+    get_register('h1A, high);
+    anchor_offset = longint'({high[15:0], low}) - frame;
+    anchor_valid = 1;
+    tb_note($sformatf("timestamp anchor: DUT timestamp - ADC frame = %0d (to about 100)", anchor_offset));
+endtask
+
+function automatic void check_slot_offsets();
+    longint low = 64'h7fffffffffffffff, high = -64'h7fffffffffffffff;
+    longint previous = -64'h7fffffffffffffff;
+    for (int s = 0; s < 7; s++)
+        if (slot_known[s]) begin
+            if (slot_offset[s] < low) low = slot_offset[s];
+            if (slot_offset[s] > high) high = slot_offset[s];
+            if (slot_offset[s] < previous)
+                tb_error($sformatf("trigger timestamps are not monotonic in the trigger's phase (slot %0d)", s));
+            previous = slot_offset[s];
+        end
+    if (high - low > 1) tb_error("trigger-to-timestamp latency varies by more than one sample");
+endfunction
+
+// DUT timestamp of fired trigger j, learning the slot's offset on first use
+function automatic longint trigger_timestamp(input int j, input longint seen, input bit learn);
+    int slot = trig.fired[j].slot;
+    if (!slot_known[slot] && learn) begin
+        slot_offset[slot] = seen - trig.fired[j].frame;
+        slot_known[slot] = 1;
+        tb_note($sformatf("trigger phase slot %0d: timestamp = ADC frame + %0d", slot, slot_offset[slot]));
+        check_slot_offsets();
+    end
+    return trig.fired[j].frame + slot_offset[slot];
+endfunction
+
+// Fired trigger that opened the frame whose first timestamp is t0
+function automatic int find_frame_start(input longint t0);
+    int found = -1;
+    for (int j = 0; j < trig.fired.size(); j++) begin
+        longint difference;
+        if (slot_known[trig.fired[j].slot]) difference = trig.fired[j].frame + slot_offset[trig.fired[j].slot] - t0;
+        else if (anchor_valid) begin
+            bit any_known = 0;
+            for (int s = 0; s < 7; s++) any_known |= slot_known[s];
+            difference = trig.fired[j].frame + anchor_offset - t0;
+            if (any_known) begin
+                for (int s = 0; s < 7; s++)
+                    if (slot_known[s]) difference = trig.fired[j].frame + slot_offset[s] - t0;
+                if (difference < -1 || difference > 1) continue;
+                difference = 0;
+            end else if (difference < -200 || difference > 200) continue;
+            else difference = 0;
+        end else continue;
+        if (difference != 0) continue;
+        if (j > 0 && trig.fired[j].frame - trig.fired[j - 1].frame - 2 <
+                     setting_at(REG_FRAME_GAP, trig.fired[j].time_ps)) continue;
+        if (found >= 0) begin
+            tb_error($sformatf("timestamp %0d matches more than one trigger", t0));
+            return found;
+        end
+        found = j;
+    end
+    return found;
+endfunction
+
+// Captured frames, keyed by the first chirp's timestamp
+typedef struct {
+    int samples;
+    int chirps;
+    int offset;
+    int buffer;
+    longint verify_time;
+    longint timestamps[$];
+    int offsets[$];
+    longint first_index[$];     // stimulus index of each chirp's first sample
+} captured_t;
+captured_t captured[longint];
+int captures_verified = 0;
+
+function automatic void verify_capture(input int buffer, input longint now);
+    logic [63:0] word0 = memory_word(slot_address(buffer, 0, 0));
+    longint t0 = longint'(word0[47:0]);
+    int first;
+    longint frame_time;
+    int n, c, co, gap;
+    captured_t record;
+    int frames;
+    longint span_start;
+    int span;
+
+    first = find_frame_start(t0);
+    if (first < 0) begin
+        tb_error($sformatf("input buffer %0d holds a frame at timestamp %0d that no trigger explains", buffer, t0));
+        return;
+    end
+    frame_time = trig.fired[first].time_ps;
+    n = int'(setting_at(REG_SAMPLES_PER_CHIRP, frame_time, "a capture frame start"));
+    c = int'(setting_at(REG_CHIRPS_PER_FRAME, frame_time, "a capture frame start"));
+    co = int'(setting_at(REG_CAPTURE_OFFSET, frame_time, "a capture frame start"));
+    gap = int'(setting_at(REG_FRAME_GAP, frame_time));
+    void'(trigger_timestamp(first, t0, 1));
+
+    // timestamps of the following triggers as the DUT stored them
+    for (int k = 0; k < c && first + k < trig.fired.size(); k++) begin
+        logic [63:0] header = memory_word(slot_address(buffer, k, 0));
+        void'(trigger_timestamp(first + k, longint'(header[47:0]), 1));
+    end
+
+    // ADC pipeline: find it once from the first chirp's samples
+    if (!sample_delay_known) begin
+        int match_count = 0;
+        longint around = slot_offset[trig.fired[first].slot];
+        for (longint d = around - 40; d <= around + 40; d++) begin
+            bit ok = 1;
+            for (int k = 0; k < n && ok; k++) begin
+                logic [63:0] word = memory_word(slot_address(buffer, 0, 2 + k / 2));
+                logic [31:0] stored = k % 2 == 0 ? word[31:0] : word[63:32];
+                int i, q;
+                tb_stimulus(t0 + co + k - d, i, q);
+                if (stored != packed_sample(i, q)) ok = 0;
+            end
+            if (ok) begin
+                match_count++;
+                sample_delay = d;
+            end
+        end
+        if (match_count != 1) begin
+            tb_error($sformatf("first captured chirp matches the ADC stream at %0d delays, expected exactly one", match_count));
+            return;
+        end
+        sample_delay_known = 1;
+        tb_note($sformatf("ADC sample to timestamp delay: %0d", sample_delay));
+    end
+
+    // the model's capture of these triggers and samples
+    span_start = t0 - gap - 2;
+    span = gap + 2 + 1;
+    for (int j = first; j < trig.fired.size(); j++) begin
+        longint t = trigger_timestamp(j, 0, 0);
+        if (!slot_known[trig.fired[j].slot]) break;
+        if (t - span_start + co + n + 2 > span) span = int'(t - span_start + co + n + 2);
+        if (j > first && t - trigger_timestamp(j - 1, 0, 0) > gap + 1) break;
+    end
+    tb_capture_begin(span, span_start, sample_delay);
+    for (int j = first; j < trig.fired.size(); j++) begin
+        if (!slot_known[trig.fired[j].slot]) break;
+        if (trigger_timestamp(j, 0, 0) - span_start >= span) break;
+        tb_capture_trigger(int'(trigger_timestamp(j, 0, 0) - span_start));
+    end
+    frames = tb_capture_run(n, c, co, gap);
+    if (frames < 1 || tb_capture_first(0) != t0) begin
+        tb_error($sformatf("input buffer %0d holds frame %0d, which the model aborts or does not start", buffer, t0));
+        return;
+    end
+
+    record.samples = n;
+    record.chirps = c;
+    record.offset = co;
+    record.buffer = buffer;
+    record.verify_time = now;
+    for (int k = 0; k < c; k++) begin
+        longint t;
+        int offset;
+        logic [63:0] header0, header1;
+        tb_capture_chirp(0, k, t, offset);
+        record.timestamps.push_back(t);
+        record.offsets.push_back(offset);
+        record.first_index.push_back(t + co - sample_delay);
+        header0 = memory_word(slot_address(buffer, k, 0));
+        header1 = memory_word(slot_address(buffer, k, 1));
+        if (header0 != {9'b0, 7'(k), t[47:0]})
+            tb_error($sformatf("input buffer %0d chirp %0d header 0 is %h, expected chirp %0d at %0d", buffer, k,
+                               header0, k, t));
+        if (header1 != {20'b0, 12'(n), 32'(offset)})
+            tb_error($sformatf("input buffer %0d chirp %0d header 1 is %h, expected N %0d offset %0d", buffer, k,
+                               header1, n, offset));
+        for (int s = 0; s < n; s++) begin
+            logic [63:0] word = memory_word(slot_address(buffer, k, 2 + s / 2));
+            logic [31:0] stored = s % 2 == 0 ? word[31:0] : word[63:32];
+            int i, q;
+            tb_stimulus(t + co + s - sample_delay, i, q);
+            if (stored != packed_sample(i, q)) begin
+                tb_error($sformatf("input buffer %0d chirp %0d sample %0d is %h, expected %h", buffer, k, s, stored,
+                                   packed_sample(i, q)));
+                break;
+            end
+        end
+        if (n % 2 == 1) begin
+            logic [63:0] word = memory_word(slot_address(buffer, k, 2 + n / 2));
+            if (word[63:32] != 0) tb_error($sformatf("input buffer %0d chirp %0d pad is not zero", buffer, k));
+        end
+    end
+    begin
+        int last_chirp = first + c - 1;
+        int last_word = slot_address(buffer, c - 1, 1 + (n + 1) / 2);
+        longint window_end = trig.fired[last_chirp].time_ps +
+                             (slot_offset[trig.fired[last_chirp].slot] - sample_delay + co + n) * 16_667;
+        if (word_written.exists(last_word)) classify_last_burst(window_end, word_written[last_word]);
+    end
+    captured[t0] = record;
+    captures_verified++;
+    tb_note($sformatf("capture at %0d in input buffer %0d verified (%0d x %0d, offset %0d)", t0, buffer, c, n, co));
+endfunction
+
+bit dpi_cross_check_allowed = 0;
+
+// Echo frames, in the order their buffers were written
+typedef struct {
+    int buffer;
+    longint t0;
+    longint start_time;
+    longint complete_time;
+    bit complete;
+    bit verified;
+} echo_t;
+echo_t echoes[$];
+int echo_open [5] = '{-1, -1, -1, -1, -1};
+
+// The unit testbenches' DPI path must give the same echo as the calls used here
+bit dpi_cross_checked = 0;
+function automatic void cross_check_dpi(input longint timestamp, input int samples, input longint first_index);
+    rts_dpi_echo_begin(timestamp, samples);
+    for (int k = 0; k < samples; k++) begin
+        int i, q;
+        tb_stimulus(first_index + k, i, q);
+        rts_dpi_echo_input(k, i, q);
+    end
+    void'(rts_dpi_echo_run());
+    for (int k = 0; k < samples; k++) begin
+        int i, q, model_i, model_q;
+        rts_dpi_echo_output(k, i, q);
+        void'(tb_echo_sample(timestamp, samples, first_index, k, model_i, model_q));
+        if (i != model_i || q != model_q) begin
+            tb_error($sformatf("rts_dpi echo sample %0d is %0d %0d, the testbench's model call gives %0d %0d", k, i, q,
+                               model_i, model_q));
+            return;
+        end
+    end
+    dpi_cross_checked = 1;
+endfunction
+
+function automatic bit verify_echo(input int index);
+    int buffer = echoes[index].buffer;
+    longint t0 = echoes[index].t0;
+    captured_t record;
+    if (!captured.exists(t0)) begin
+        tb_error($sformatf("echo buffer %0d holds frame %0d, which was never seen captured", buffer, t0));
+        return 0;
+    end
+    record = captured[t0];
+    if (!dpi_cross_checked && dpi_cross_check_allowed)
+        cross_check_dpi(record.timestamps[0], record.samples, record.first_index[0]);
+    for (int k = 0; k < record.chirps; k++) begin
+        logic [63:0] header0 = memory_word(slot_address(buffer, k, 0));
+        logic [63:0] header1 = memory_word(slot_address(buffer, k, 1));
+        if (header0 != {9'b0, 7'(k), record.timestamps[k][47:0]})
+            tb_error($sformatf("echo buffer %0d chirp %0d header 0 is %h", buffer, k, header0));
+        if (header1 != {20'b0, 12'(record.samples), 32'(record.offsets[k])})
+            tb_error($sformatf("echo buffer %0d chirp %0d header 1 is %h", buffer, k, header1));
+        for (int s = 0; s < record.samples; s++) begin
+            logic [63:0] word = memory_word(slot_address(buffer, k, 2 + s / 2));
+            logic [31:0] stored = s % 2 == 0 ? word[31:0] : word[63:32];
+            int i, q;
+            void'(tb_echo_sample(record.timestamps[k], record.samples, record.first_index[k], s, i, q));
+            if (stored != packed_sample(i, q)) begin
+                tb_error($sformatf("echo buffer %0d chirp %0d sample %0d is %h, model %h (frame %0d)", buffer, k, s,
+                                   stored, packed_sample(i, q), t0));
+                return 0;
+            end
+        end
+    end
+    echoes[index].verified = 1;
+    tb_note($sformatf("echo of frame %0d in buffer %0d matches the model", t0, buffer));
+    return 1;
+endfunction
+
+// Replay sessions: one per granted frame, seen as the read of chirp 0's header
+typedef struct {
+    int echo;
+    longint start_time;
+    longint last_read_time;
+    bit fetched;
+} session_t;
+session_t sessions[$];
+int selection_checked = 0;
+longint grant_margin_before = -1;   // closest completion before a grant, ps
+longint grant_margin_after = -1;    // closest completion after a grant, ps
+
+function automatic void check_selection(input int index);
+    longint ask_time = index > 0 ? sessions[index - 1].last_read_time : sessions[index].start_time - 2_000_000;
+    longint grant_time = sessions[index].start_time;
+    int chosen = sessions[index].echo;
+    int newest_at_ask = -1;
+    for (int e = 0; e < echoes.size(); e++)
+        if (echoes[e].complete && echoes[e].complete_time <= ask_time) newest_at_ask = e;
+    if (!echoes[chosen].complete || echoes[chosen].complete_time > grant_time)
+        tb_error($sformatf("replay fetched echo %0d before it was complete", echoes[chosen].t0));
+    else if (chosen < newest_at_ask)
+        tb_error($sformatf("replay was granted echo %0d, but the newer echo %0d was complete at the ask",
+                           echoes[chosen].t0, echoes[newest_at_ask].t0));
+    selection_checked++;
+endfunction
+
+// How close echo completions came to grants, for the R1 test: a newly chosen
+// echo completing just before its grant (the replay's first read of it), and
+// a newer echo completing just after a grant and so waiting for the next one
+function automatic void grant_coverage();
+    for (int index = 0; index < sessions.size(); index++) begin
+        longint grant_time = sessions[index].start_time;
+        int chosen = sessions[index].echo;
+        if (echoes[chosen].complete && (index == 0 || sessions[index - 1].echo != chosen)) begin
+            longint distance = grant_time - echoes[chosen].complete_time;
+            if (grant_margin_before < 0 || distance < grant_margin_before) grant_margin_before = distance;
+        end
+        for (int e = chosen + 1; e < echoes.size(); e++)
+            if (echoes[e].complete && echoes[e].complete_time > grant_time) begin
+                longint distance = echoes[e].complete_time - grant_time;
+                if (grant_margin_after < 0 || distance < grant_margin_after) grant_margin_after = distance;
+                break;
+            end
+    end
+endfunction
+
+// Processing reads must see only words written by the current capture
+longint input_capture_start [2] = '{default: 0};
+longint word_written [int];
+int stale_reads = 0;
+longint beats_seen = 0;
+longint read_beat_times[$];
+
+// R4: whether the capture's last burst waited behind a refresh or a read
+// burst after the last sample left the ADC
+int last_burst_delayed = 0, last_burst_direct = 0;
+
+function automatic void classify_last_burst(input longint window_end, input longint last_write);
+    bit delayed = 0;
+    foreach (sdram0.refresh_log[k])
+        if (sdram0.refresh_log[k] > window_end && sdram0.refresh_log[k] < last_write) delayed = 1;
+    foreach (read_beat_times[k])
+        if (read_beat_times[k] > window_end && read_beat_times[k] < last_write) delayed = 1;
+    if (delayed) last_burst_delayed++;
+    else last_burst_direct++;
+    if ($test$plusargs("TB_VERBOSE")) begin
+        longint nearest = -1;
+        foreach (read_beat_times[k])
+            if (nearest < 0 || (read_beat_times[k] - last_write) ** 2 < (nearest - last_write) ** 2)
+                nearest = read_beat_times[k];
+        tb_note($sformatf("  capture end %0t, last write %0d ps after, nearest read %0d ps from it, delayed %0d", window_end,
+                          last_write - window_end, nearest - last_write, delayed));
+    end
+endfunction
+
+function automatic void process_beats();
+    while (sdram0.beat_log.size() > 0) begin
+        sdram_beat_t beat = sdram0.beat_log.pop_front();
+        int address = logical_address(beat.bank, beat.row, beat.column);
+        int buffer = address >> 18;
+        int chirp = (address >> 11) & 127;
+        int word = address & 2047;
+        beats_seen++;
+        if (buffer > 4) begin
+            tb_error($sformatf("SDRAM access outside the five buffers (word address %h)", address));
+            continue;
+        end
+        if (beat.write) begin
+            if (buffer < 2) begin
+                word_written[address] = beat.time_ps;
+                if (chirp == 0 && word == 0) input_capture_start[buffer] = beat.time_ps;
+            end else begin
+                if (chirp == 0 && word == 0) begin
+                    echoes.push_back('{buffer, longint'(memory_word(address)[47:0]), beat.time_ps, 0, 0, 0});
+                    echo_open[buffer] = echoes.size() - 1;
+                end
+                if (echo_open[buffer] >= 0) begin
+                    int e = echo_open[buffer];
+                    if (captured.exists(echoes[e].t0)) begin
+                        captured_t record = captured[echoes[e].t0];
+                        if (chirp == record.chirps - 1 && word == 1 + (record.samples + 1) / 2) begin
+                            echoes[e].complete = 1;
+                            echoes[e].complete_time = beat.time_ps;
+                            echo_open[buffer] = -1;
+                        end
+                    end
+                end
+            end
+        end else begin
+            read_beat_times.push_back(beat.time_ps);
+            if (buffer < 2) begin
+                if (!word_written.exists(address) || word_written[address] < input_capture_start[buffer]) begin
+                    stale_reads++;
+                    if (stale_reads <= 3)
+                        tb_error($sformatf("processing read word %h before the capture wrote it", address));
+                end
+                if (chirp == 0 && word == 0) verify_capture(buffer, beat.time_ps);
+            end else begin
+                if (chirp == 0 && word == 0) begin
+                    int e = -1;
+                    longint t0 = longint'(memory_word(address)[47:0]);
+                    for (int k = echoes.size() - 1; k >= 0 && e < 0; k--)
+                        if (echoes[k].buffer == buffer && echoes[k].t0 == t0) e = k;
+                    if (e < 0) tb_error($sformatf("replay read echo buffer %0d, which holds no echo", buffer));
+                    else begin
+                        if (!echoes[e].verified) void'(verify_echo(e));
+                        sessions.push_back('{e, beat.time_ps, beat.time_ps, 0});
+                        check_selection(sessions.size() - 1);
+                    end
+                end else if (sessions.size() > 0) begin
+                    sessions[$].last_read_time = beat.time_ps;
+                end
+            end
+        end
+    end
+endfunction
+
+initial begin
+    forever begin
+        #500_000;
+        process_beats();
+    end
+end
+
+// Frame number the DAC side reports (REPLAY_FRAME), followed through the
+// hierarchy: dac_output sits at the same path in both builds
+typedef struct {
+    longint time_ps;
+    int number;
+} reported_t;
+reported_t reported_frames[$];
+`ifndef TB_STUB
+always @(dut.chip.replay.replay_frame) reported_frames.push_back('{$time, int'(dut.chip.replay.replay_frame)});
+`endif
+
+function automatic int reported_at(input longint t);
+    int number = -1;
+    foreach (reported_frames[k])
+        if (reported_frames[k].time_ps <= t) number = reported_frames[k].number;
+    return number;
+endfunction
+
+// Capture order of an echo's frame, which the frame numbers follow
+function automatic int capture_index(input longint t0);
+    int index = 0;
+    foreach (captured[key])
+        if (key < t0) index++;
+    return index;
+endfunction
+
+int frame_number_base = -1000000;
+int frame_numbers_checked = 0;
+bit frame_numbers_reset = 0;    // a core or sdram reset drops captured frames and their numbers
+
+// DAC check, run at the end of a test
+int dac_frames_checked = 0;
+int dac_frames_with_echo = 0;
+int dac_frames_zero_after_echo = 0;
+bit silent_frames_allowed = 0;
+longint dac_pipeline = -1;
+int samples_compared = 0;
+longint dac_mismatches = 0;
+typedef struct {
+    longint start_time;
+    longint end_time;
+    string domain;
+} reset_window_t;
+reset_window_t reset_windows[$];
+
+function automatic longint dac_record_index(input longint cycle);
+    if (dac.records.size() == 0) return -1;
+    return cycle - dac.records[0].cycle;
+endfunction
+
+function automatic bit in_reset_window(input longint t);
+    foreach (reset_windows[k])
+        if (t >= reset_windows[k].start_time && t <= reset_windows[k].end_time + 20_000_000) return 1;
+    return 0;
+endfunction
+
+// Model output of one dac frame played from a session (or none), one sample
+// per dac cycle from first_cycle on
+function automatic int model_frame(input int first_trigger, input int last_trigger, input int session,
+                                   input longint first_cycle, input int length, input int gap, input int latency);
+    int base = gap + 1;
+    tb_replay_begin(base + length);
+    for (int j = first_trigger; j <= last_trigger; j++)
+        tb_replay_trigger(int'(dac_cycle_of[j] - first_cycle) + base);
+    if (session >= 0) begin
+        captured_t record = captured[echoes[sessions[session].echo].t0];
+        tb_replay_frame(session, record.samples);
+        for (int k = 0; k < record.chirps; k++)
+            tb_replay_chirp(record.timestamps[k], record.samples, record.first_index[k], record.offsets[k]);
+    end
+    void'(tb_replay_run(gap, latency));
+    return base;
+endfunction
+
+function automatic bit frame_matches(input longint first_cycle, input int length, input int base,
+                                     input longint pipeline, input bit report, input longint reset_after);
+    for (int k = 0; k < length; k++) begin
+        longint index = dac_record_index(first_cycle + k + pipeline);
+        int i, q;
+        logic [13:0] seen_i, seen_q;
+        if (index < 0 || index >= dac.records.size()) return 1;
+        tb_replay_output(base + k, i, q);
+        seen_i = dac.records[index].i;
+        seen_q = dac.records[index].q;
+        if (seen_i != 14'(i) || seen_q != 14'(q)) begin
+            if (reset_after >= 0 && dac.records[index].time_ps >= reset_after && seen_i == 0 && seen_q == 0)
+                continue;
+            if (report) begin
+                dac_mismatches++;
+                if (dac_mismatches <= 5)
+                    tb_error($sformatf("DAC cycle %0d (%0t ps): I %0d Q %0d, model I %0d Q %0d",
+                                       first_cycle + k + pipeline, dac.records[index].time_ps, $signed(seen_i),
+                                       $signed(seen_q), i, q));
+            end
+            return 0;
+        end
+        if (report) samples_compared++;
+    end
+    return 1;
+endfunction
+
+// Nonzero DAC samples of a frame next to the model's, for diagnosis
+function automatic void dump_frame(input longint first_cycle, input int length, input int base);
+    int shown = 0;
+    for (int k = 0; k < length && shown < 12; k++) begin
+        longint index = dac_record_index(first_cycle + k + dac_pipeline);
+        int i, q;
+        if (index < 0 || index >= dac.records.size()) break;
+        tb_replay_output(base + k, i, q);
+        if (dac.records[index].i != 0 || dac.records[index].q != 0 || i != 0 || q != 0) begin
+            tb_note($sformatf("  cycle +%0d: DAC %0d %0d, model %0d %0d", k, $signed(dac.records[index].i),
+                              $signed(dac.records[index].q), i, q));
+            shown++;
+        end
+    end
+endfunction
+
+function automatic void check_dac();
+    int first = 0;
+    int next_session = 0;
+    bit echo_seen = 0;
+    while (first < dac_cycle_of.size()) begin
+        int last = first;
+        int gap = int'(setting_at(REG_FRAME_GAP, trig.fired[first].time_ps));
+        int latency = int'(setting_at(REG_REPLAY_LATENCY, trig.fired[first].time_ps, "a replay frame start"));
+        longint start_time = trig.fired[first].time_ps;
+        longint first_cycle = dac_cycle_of[first];
+        longint end_cycle;
+        int length;
+        int chosen = -2;
+        int base;
+        longint reset_after = -1;
+        while (last + 1 < dac_cycle_of.size() && dac_cycle_of[last + 1] - dac_cycle_of[last] - 1 < gap) last++;
+        end_cycle = last + 1 < dac_cycle_of.size() ? dac_cycle_of[last + 1] : dac.records[$].cycle;
+        length = int'(end_cycle - first_cycle);
+        foreach (reset_windows[k])
+            if ((reset_windows[k].domain == "core" || reset_windows[k].domain == "sdram") &&
+                reset_windows[k].start_time < start_time && reset_windows[k].start_time > start_time - 200_000_000)
+                frame_numbers_reset = 1;
+        foreach (reset_windows[k])
+            if (reset_windows[k].start_time >= start_time && reset_windows[k].start_time < start_time + 2_000_000_000 &&
+                (last + 1 >= trig.fired.size() || reset_windows[k].start_time < trig.fired[last + 1].time_ps))
+                reset_after = reset_windows[k].start_time;
+        if (in_reset_window(start_time)) begin
+            first = last + 1;
+            continue;
+        end
+
+        // candidates: each session fetched before this frame start, in order, then none
+        for (int s = next_session; s <= sessions.size() && chosen == -2; s++) begin
+            int session = s < sessions.size() ? s : -1;
+            if (session >= 0 && sessions[session].start_time > start_time) session = -1;
+            base = model_frame(first, last, session, first_cycle, length, gap, latency);
+            if (dac_pipeline < 0) begin
+                if (session < 0) begin
+                    if (frame_matches(first_cycle, length, base, 0, 0, reset_after)) chosen = -1;
+                end else begin
+                    for (longint p = 0; p < 64 && chosen == -2; p++)
+                        if (frame_matches(first_cycle, length, base, p, 0, reset_after)) begin
+                            dac_pipeline = p;
+                            chosen = session;
+                            tb_note($sformatf("DAC pipeline after REPLAY_LATENCY: %0d cycles", p));
+                        end
+                end
+            end else if (frame_matches(first_cycle, length, base, dac_pipeline, 0, reset_after)) begin
+                chosen = session;
+            end
+            if (session < 0) break;
+        end
+
+        if (chosen == -2) begin
+            int expected = -1;
+            for (int k = next_session; k < sessions.size(); k++)
+                if (sessions[k].start_time <= start_time) expected = k;
+            tb_error($sformatf("dac frame at %0t ps (%0d triggers) matches no fetched echo; against %s:", start_time,
+                               last - first + 1, expected >= 0 ? $sformatf("echo %0d", echoes[sessions[expected].echo].t0)
+                               : "no echo"));
+            for (int k = next_session; k < sessions.size(); k++) begin
+                base = model_frame(first, last, k, first_cycle, length, gap, latency);
+                if (frame_matches(first_cycle, length, base, dac_pipeline < 0 ? 0 : dac_pipeline, 0, reset_after))
+                    tb_note($sformatf("  it matches echo %0d fetched at %0t ps, after the frame start",
+                                      echoes[sessions[k].echo].t0, sessions[k].start_time));
+            end
+            base = model_frame(first, last, expected, first_cycle, length, gap, latency);
+            void'(frame_matches(first_cycle, length, base, dac_pipeline < 0 ? 0 : dac_pipeline, 1, reset_after));
+            if ($test$plusargs("TB_VERBOSE")) dump_frame(first_cycle, length, base);
+        end else begin
+            void'(frame_matches(first_cycle, length, base, dac_pipeline < 0 ? 0 : dac_pipeline, 1, reset_after));
+            if (chosen >= 0) begin
+`ifndef TB_STUB
+                int number = reported_at(start_time + 2_000_000);
+                int expected_base = number - capture_index(echoes[sessions[chosen].echo].t0);
+                if (frame_number_base == -1000000 || frame_numbers_reset) begin
+                    frame_number_base = expected_base;
+                    frame_numbers_reset = 0;
+                end else if (expected_base != frame_number_base) begin
+                    tb_error($sformatf("dac frame at %0t ps reports frame %0d for the echo of capture %0d", start_time,
+                                       number, capture_index(echoes[sessions[chosen].echo].t0)));
+                end
+                frame_numbers_checked++;
+`endif
+                next_session = chosen + 1;
+                dac_frames_with_echo++;
+                echo_seen = 1;
+                tb_note($sformatf("dac frame at %0t ps played echo %0d exactly", start_time,
+                                  echoes[sessions[chosen].echo].t0));
+            end else begin
+                if (echo_seen && reset_after < 0) dac_frames_zero_after_echo++;
+                tb_note($sformatf("dac frame at %0t ps played no echo", start_time));
+            end
+        end
+        dac_frames_checked++;
+        first = last + 1;
+    end
+endfunction
+
+// Digest of the DAC stream from the first trigger on, so that runs of the two
+// builds can be compared
+function automatic void dac_digest();
+    longint unsigned hash = 64'hcbf29ce484222325;
+    longint first = dac_cycle_of.size() > 0 ? dac_record_index(dac_cycle_of[0]) : 0;
+    longint count = 0;
+    for (longint k = first < 0 ? 0 : first; k < dac.records.size(); k++) begin
+        hash = (hash ^ longint'({dac.records[k].i, dac.records[k].q})) * 64'h100000001b3;
+        count++;
+    end
+    $display("DAC stream digest %s: %016h over %0d cycles", test_name, hash, count);
+endfunction
+
+// Verdict
+function automatic void final_checks(input int minimum_echo_frames);
+    process_beats();
+    check_dac();
+    dac_digest();
+    grant_coverage();
+    check_slot_offsets();
+    if (captures_verified == 0) tb_error("no capture was verified");
+    if (dac_frames_zero_after_echo > 0 && !silent_frames_allowed)
+        tb_error($sformatf("%0d dac frames played no echo after the first one had", dac_frames_zero_after_echo));
+    if (dac_frames_with_echo < minimum_echo_frames)
+        tb_error($sformatf("only %0d dac frames played an echo, the test needs %0d", dac_frames_with_echo,
+                           minimum_echo_frames));
+    tb_note($sformatf("summary: %0d captures, %0d echoes, %0d grants checked, %0d dac frames (%0d with echo, %0d frame numbers checked), %0d samples compared, last capture burst %0d delayed %0d direct",
+                      captures_verified, echoes.size(), selection_checked, dac_frames_checked, dac_frames_with_echo,
+                      frame_numbers_checked, samples_compared, last_burst_delayed, last_burst_direct));
+`ifndef TB_STUB
+    if (dac_frames_with_echo > 0 && frame_numbers_checked == 0) tb_error("no reported frame number was checked");
+`endif
+endfunction
