@@ -27,14 +27,14 @@ First review
      - The replay asks for its next buffer once it has fetched the last
        chirp of its frame, or when idle, and gets the newest complete echo at
        that moment. A later echo waits one frame.
-     - planned: testbench grant-point tests
+     - grant_point on both builds, and the grant rule in the Murphi model
    * - R2
      - The yosys ECP5 library has port lists only for the hard blocks, so the
        FPGA build has no clocks or memory contents in simulation.
      - high
      - Cycle models of every primitive used, in fpga/sim, each with a
        directed test.
-     - planned: check-primitives, both testbench builds
+     - check-primitives, check-lib-cells, every testbench test on the FPGA build
    * - R3
      - A divided clock made by a flop ticks after the parent-clock flops in
        the same time step, so the chip build's kinematics sees core data one
@@ -42,32 +42,32 @@ First review
      - high
      - The chip divider gates the parent clock with a latch-held strobe, and
        no clock in the cell library comes from a flop.
-     - planned: check-clock-lint, both testbench builds
+     - check-clock-lint (seen to fail on a planted flop divider), check-lib-cells, check-tb-builds
    * - R4
      - A one-chirp frame of 100 samples fits in the write FIFO, so its
        completion can reach the core while its words are still unwritten.
      - high
      - An END marker rides through each write FIFO and completion is the
        port's last-burst-written report.
-     - planned: check-sdram, testbench one-chirp tests
+     - check-sdram (END report order), one_chirp_arbitration on both builds
    * - R5
      - With phase and range integrated from chirp to chirp, a frame that was
        processed but never replayed changes every later echo.
      - high
      - The kinematics evaluates each chirp from its own trigger timestamp.
-     - planned: check-core-kinematics, testbench clock-loss test
+     - check-core-kinematics; the clock-loss test waits for the monitor
    * - R6
      - A reset of one side of a dual-clock FIFO leaves the other side's
        pointers, and stale words reach the radar until a board reset.
      - high
      - Every crossing is reset as one unit from either side.
-     - planned: check-crossings, testbench domain-reset tests
+     - check-crossings, reset_core, reset_adc and reset_dac on both builds; reset_sdram fails (known issue)
    * - R7
      - A missed trigger shifts every later chirp by one without an error.
      - high
      - Chirp headers carry the chirp number and captured offset, and the DAC
        side matches them to its own trigger offsets.
-     - planned: check-io, testbench trigger tests
+     - check-io, check-dac-model-compare, missing_extra and early_trigger on both builds
    * - R8
      - An ADC that returns at a wrong rate or in its power-on mode passes a
        toggle-and-lock test.
@@ -81,35 +81,35 @@ First review
      - high
      - The capture stores the shape with the buffer, and REPLAY_LATENCY is
        latched at each replay frame start.
-     - planned: testbench mid-frame register write test
+     - shape_change on both builds, model tests of settings latched at frame start
    * - R10
      - The loss reset cleared the timestamp counter, so objects jumped after
        a loss.
      - high
      - Only the board reset clears the timestamp counter and frame numbers.
-     - planned: testbench clock-loss test
+     - not built yet: the timestamp counter has the board reset only (check-io), the loss test waits for the monitor
    * - R11
      - The frame clock cannot feed both a PLL and its deserializer.
      - high
      - PLL_ADC locks to DCO, and FCO feeds only its IDDR71B.
-     - planned: check-pack
+     - check-pack
    * - R12
      - A planted constraints fault passes lint, simulation, synthesis and
        pack.
      - medium
      - A constraints check compares every LPF line with the pin plan, the
        clock table and the device database.
-     - planned: check-constraints-mutants
+     - check-constraints-mutants (twelve mutated LPFs rejected)
    * - R13
      - A quarter-wave table in LUTs costs about 2,200 LUTs a lane.
      - medium
      - One block RAM per lane holds the table.
-     - planned: first place-and-route record
+     - check-synth (8 DP16KD for the tables); the place-and-route record
    * - R14
      - The oscillator pin in bank 0 reaches only the PLL that the ADC needs.
      - high
      - The oscillator moves to URC_GPLL1T_IN and feeds PLL_SYS directly.
-     - planned: check-constraints, first place-and-route record
+     - check-constraints (oscillator on URC_GPLL1T_IN); the place-and-route record
 
 Second review
 -------------
@@ -132,7 +132,7 @@ Second review
      - When FRAME_GAP passes with chirps of the current frame left, the DAC
        side flushes them and ends the frame, so the replay asks for its next
        buffer.
-     - planned: check-io, testbench frame-gap test
+     - check-io replay chain, model tests, frame_gap_leftover on both builds
    * - S2
      - An ADC that wakes in one-lane mode runs its bit clock at twice the
        rate, so a monitor that resends the set-up only once the rate is right
@@ -156,4 +156,80 @@ Second review
      - high
      - Triggers are queued with their offset and due cycle, and a trigger is
        matched only after the previous chirp has left the FIFO.
-     - planned: check-io, testbench back-to-back test
+     - check-io replay chain at full size, latency_back_to_back on both builds
+
+Found during design
+-------------------
+
+These faults were found while the spec, the model and the RTL were written,
+by model runs, the Murphi model, unit tests and the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With an 8-bit motion-table fraction the wheels scenario's
+       quantization error was -27.7 dB, because a rim moves up to 0.016
+       carrier cycles within one fraction step.
+     - medium
+     - The fraction is 16 bits (theta[31:16]), which gives -44.3 dB.
+     - the model figures run record, check-model-tests
+   * - D2
+     - Flushing the replay FIFO and rewinding the reader on a missed trigger
+       races the DAC side's reads, and the reader may already be on the next
+       buffer, so chirps of the old frame are lost.
+     - high
+     - The DAC side drops unplayable chirps itself, and skip and end
+       requests only save fetches.
+     - check-io, check-dac-model-compare
+   * - D3
+     - A port 0 END report that outlives a core or adc reset passes for a
+       new frame's report (Murphi trace stale_capture_report).
+     - high
+     - A reset outlasts the port's report latency, and the sequencer drops a
+       report that matches no open grant.
+     - make model (murphi-counterexamples), check-sequencer
+   * - D4
+     - The sequencer granted a capture buffer before it had seen the adc
+       reset end (Murphi trace early_capture_grant).
+     - high
+     - No capture grant until the adc reset is seen to end.
+     - make model, check-sequencer
+   * - D5
+     - An sdram reset met a replay grant still in its crossing (Murphi trace
+       grant_in_flight).
+     - high
+     - The grant crossing is held in reset during an sdram reset.
+     - make model, check-sequencer
+   * - D6
+     - After a core reset the replay reader waited for a grant that never
+       came.
+     - high
+     - The reader asks again after a core reset.
+     - check-io (core_reset_asking)
+   * - D7
+     - A trigger that followed a full gap but fell inside the last window
+       started a frame, where the frame rules count an extra trigger.
+     - medium
+     - A whole frame is held until its last window ends.
+     - check-capture-model-compare, check-io (in_window)
+   * - D8
+     - The DAC side can skip a chirp every cycle, and pulse_sync merges
+       pulses closer than three core cycles, so SKIPPED_CHIRPS undercounted.
+     - low
+     - The dac domain counts skips and sends each count across.
+     - check-dac-model-compare counts the pulses; no top-level test reads
+       SKIPPED_CHIRPS after a burst of skips
+   * - D9
+     - The forwarded SDRAM clock switched in the same instant as the
+       command pads, so the parts saw no setup time.
+     - high
+     - The clock is forwarded from the PLL copy 2.8 ns behind the
+       controller's clock.
+     - every testbench test, through the SDRAM model's timing checks
