@@ -1160,6 +1160,14 @@ After a reset of the dac domain the outputs are zero at once, the queue and
 the stream state are empty, and the replay FIFO is reset as one unit. The
 first frame start needs a full FRAME_GAP after the reset ends.
 
+An sdram reset also resets the replay FIFO, but the dac domain keeps running.
+The DAC side sees the reset through a synchronizer and then drops the frame
+being replayed: the chirps waiting for their due cycle and the one being
+emitted stop, the output is zero, and no end request is sent because the
+reader starts again anyway. The frame's remaining triggers get zero without
+being counted as skipped. Frame detection is untouched, so the next frame
+start takes the first FRAME token that the reader writes after the reset.
+
 Fixed latency
 ~~~~~~~~~~~~~
 
@@ -1488,6 +1496,32 @@ FRAME_GAP, so a frame already under way is never joined halfway.
 
 The monitor is not built yet. The rules above are its specification, and the
 test plan lists its tests.
+
+Errors and counters
+-------------------
+
+Every error the design can see is counted in a register of the interface's
+register map, and none of them stops the design. The counters are cleared
+only by the board reset and wrap at 2^32.
+
+==================  ==============================================================
+Counter             Counts
+==================  ==============================================================
+FRAMES_CAPTURED     frames whose END report came back without the abort bit
+FRAMES_PROCESSED    echoes whose END report came back from port 3
+FRAMES_REPLAYED     replay frames that took an echo
+EARLY_TRIGGERS      triggers inside the previous chirp's window
+INCOMPLETE_FRAMES   frames that lost their triggers before C chirps
+EXTRA_TRIGGERS      triggers after C chirps and before the next gap
+SATURATED_SAMPLES   echo samples whose I or Q clamped in the combiner
+SKIPPED_CHIRPS      triggers of frames with an echo that were answered with zero
+==================  ==============================================================
+
+The host also sees the in-reset bit of each domain in STATUS, status 0x03 for
+an access that needs a domain in reset, status 0x02 for a refused motion
+table write and status 0x05 for a setting out of range. A capture overrun and
+a replay stream underrun are counted by neither register yet (see the known
+issues).
 
 Model files
 -----------
