@@ -308,6 +308,7 @@ replay_latency     in   16     core    REPLAY_LATENCY
 fifo_read_valid    in   1      dac     read side of the replay ``cdc_fifo``
 fifo_read_enable   out  1      dac
 fifo_read_data     in   66     dac
+fifo_in_reset      in   1      dac     the sdram domain reset, synchronized to ``clk``
 request_valid      out  1      dac     source side of the skip ``cdc_handshake``
 request_ready      in   1      dac
 request_data       out  36     dac
@@ -318,6 +319,12 @@ frame_replayed     out  1      dac     pulse, FRAMES_REPLAYED
 skipped_chirp      out  1      dac     pulse, SKIPPED_CHIRPS, one per skipped trigger
 stream_underrun    out  1      dac     pulse, a sample was due but had not arrived
 =================  ===  =====  ======  ===========================================
+
+An sdram reset clears the replay FIFO from its write side, and the rest of
+a chirp being fetched never arrives. While ``fifo_in_reset`` is high the unit
+takes no decision, reads nothing from the FIFO and sends no request. It drops
+its echo, its waiting chirps and its output queue, so a sample lost with the
+FIFO is never owed to a later chirp.
 
 ``replay_frame`` changes only at a frame start and is stable for at least a
 frame gap afterwards, so it crosses to the core domain on a handshake

@@ -24,6 +24,7 @@ module dac_output (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [65:0] fifo_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        fifo_in_reset,
 
   output logic        request_valid,
   input  logic        request_ready,
@@ -202,7 +203,9 @@ module dac_output (
     end
   end
 
-  // Replay stream tokens
+  // Replay stream tokens. An sdram reset empties the replay FIFO under us, so the stream
+  // counts as empty until we have seen the reset end.
+  logic stream_valid;
   logic [1:0] head_kind;
   logic head_frame, head_header, head_data;
   logic [15:0] head_number;
@@ -211,10 +214,11 @@ module dac_output (
   logic [11:0] head_samples;
   logic [31:0] head_offset;
 
+  assign stream_valid = fifo_read_valid && !fifo_in_reset;
   assign head_kind = fifo_read_data[65:64];
-  assign head_frame = fifo_read_valid && head_kind == KIND_FRAME;
-  assign head_header = fifo_read_valid && head_kind == KIND_HEADER;
-  assign head_data = fifo_read_valid && head_kind == KIND_DATA;
+  assign head_frame = stream_valid && head_kind == KIND_FRAME;
+  assign head_header = stream_valid && head_kind == KIND_HEADER;
+  assign head_data = stream_valid && head_kind == KIND_DATA;
   assign head_number = fifo_read_data[15:0];
   assign head_sequence = fifo_read_data[17:16];
   assign head_last = fifo_read_data[55];
@@ -260,10 +264,10 @@ module dac_output (
 
   // The echo closes when the front trigger belongs to a later frame, or with the queue
   // empty when its frame has ended or a newer frame has started as an orphan
-  assign close_echo = echo_loaded && (state == HEAD || state == SEEK) &&
+  assign close_echo = !fifo_in_reset && echo_loaded && (state == HEAD || state == SEEK) &&
                       (trigger_count != 0 ? (entry.first && !entry_opened) || entry.orphan
                                           : !frame_active || frame_orphan);
-  assign decide = !close_echo && trigger_count != 0 && descriptor_free;
+  assign decide = !fifo_in_reset && !close_echo && trigger_count != 0 && descriptor_free;
   assign evaluate = state == HEAD && decide;
 
   always_comb begin
@@ -286,7 +290,7 @@ module dac_output (
     end else begin
       case (state)
         HEAD: begin
-          if (fifo_read_valid && !head_frame && (!echo_loaded || head_data)) begin
+          if (stream_valid && !head_frame && (!echo_loaded || head_data)) begin
             fifo_read_enable = 1'b1;
           end else if (evaluate) begin
             if (!echo_loaded) begin
@@ -331,7 +335,7 @@ module dac_output (
         SEEK: begin
           if (head_data || (head_header && twice_after_seek < chirp_span)) begin
             fifo_read_enable = 1'b1;
-          end else if (decide && !fifo_read_valid && !echo_exhausted && entry_late) begin
+          end else if (decide && !stream_valid && !echo_exhausted && entry_late) begin
             trigger_pop = 1'b1;
             skip = 1'b1;
           end
@@ -340,7 +344,7 @@ module dac_output (
         // No echo is loaded here, so the next frame's triggers can only be given up. The
         // first drop cycle takes no decision, as closing with chirps left costs two cycles.
         DROP: begin
-          if (fifo_read_valid && !head_frame) fifo_read_enable = 1'b1;
+          if (stream_valid && !head_frame) fifo_read_enable = 1'b1;
           if (decide && drop_ongoing && (!entry.first || entry_late)) trigger_pop = 1'b1;
         end
 
@@ -369,7 +373,13 @@ module dac_output (
       if (trigger_pop) entry_opened <= 1'b0;
       else if (frame_bind) entry_opened <= 1'b1;
 
-      if (close_echo) begin
+      // The reader starts again after an sdram reset, so the echo is dropped without an end
+      // request and the stream waits for the next FRAME token
+      if (fifo_in_reset) begin
+        echo_loaded <= 1'b0;
+        echo_exhausted <= 1'b0;
+        state <= HEAD;
+      end else if (close_echo) begin
         echo_loaded <= 1'b0;
         echo_exhausted <= 1'b0;
         if (echo_exhausted) state <= HEAD;
@@ -403,7 +413,7 @@ module dac_output (
               words_left <= words_left - 1'b1;
               push_left <= push_left - 12'(sample_push);
               if (words_left == 11'd1) state <= HEAD;
-            end else if (fifo_read_valid && !head_data) begin
+            end else if (stream_valid && !head_data) begin
               state <= HEAD;
             end
           end
@@ -455,6 +465,9 @@ module dac_output (
       request_pending_data <= '0;
       request_valid <= 1'b0;
       request_data <= '0;
+    end else if (fifo_in_reset) begin
+      request_pending <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
       if (request_valid && request_ready) request_valid <= 1'b0;
 
@@ -505,6 +518,10 @@ module dac_output (
       emitting <= 1'b0;
       emit_mute <= 1'b0;
       emit_left <= '0;
+    end else if (fifo_in_reset) begin
+      scheduled_count <= '0;
+      schedule_busy <= 1'b0;
+      emitting <= 1'b0;
     end else begin
       if (play) begin
         scheduled[scheduled_read ^ scheduled_count[0]] <= {entry.mute, head_samples, entry.due};
@@ -547,6 +564,12 @@ module dac_output (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_write <= '0;
+      sample_read <= '0;
+      sample_count <= '0;
+      sample_debt <= '0;
+    end else if (fifo_in_reset) begin
+      // The rest of the chirp being fetched was lost with the FIFO, so nothing is owed
       sample_write <= '0;
       sample_read <= '0;
       sample_count <= '0;

@@ -423,6 +423,12 @@ module echo_generator (
     .destination_data(skip_sdram)
   );
 
+  logic sdram_in_reset_dac;
+
+  chip_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) sdram_reset_into_dac (
+    .clk(dac_clock), .rst_n(dac_rst_n), .d(!sdram_rst_n), .q(sdram_in_reset_dac)
+  );
+
   logic [15:0] replay_frame;
   logic        frame_replayed, skipped_chirp;
 
@@ -431,7 +437,7 @@ module echo_generator (
     .core_clk(core_clock), .core_rst_n(register_rst_n), .replay_enable, .frame_gap,
     .replay_latency,
     .fifo_read_valid(replay_fifo_valid), .fifo_read_enable(replay_fifo_read),
-    .fifo_read_data(replay_fifo_data),
+    .fifo_read_data(replay_fifo_data), .fifo_in_reset(sdram_in_reset_dac),
     .request_valid(skip_valid_dac), .request_ready(skip_ready_dac), .request_data(skip_dac),
     .dac_clk, .dac_data, .replay_frame, .frame_replayed, .skipped_chirp, .stream_underrun()
   );

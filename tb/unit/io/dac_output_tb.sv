@@ -35,8 +35,13 @@ module dac_output_tb;
   logic [13:0] dac_data;
   logic [15:0] replay_frame;
   logic frame_replayed, skipped_chirp, stream_underrun;
+  logic sdram_rst_n = 1'b1;
+  logic fifo_in_reset;
 
   dac_output dut (.*);
+
+  chip_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) sdram_reset_sync (
+    .clk(clk), .rst_n(rst_n), .d(!sdram_rst_n), .q(fifo_in_reset));
 
   // Scenario
   typedef struct {
@@ -52,6 +57,7 @@ module dac_output_tb;
   int enable_changes[int];     // cycle -> new replay enable
   int reset_cycle = -1, reset_length = 0;
   int core_reset_cycle = -1;
+  int sdram_reset_cycle = -1, sdram_reset_length = 0;
   int run_cycles;
   int bubble_percent = 0;
   int request_ready_percent = 100;
@@ -203,6 +209,21 @@ module dac_output_tb;
         reset_length = 10;                                   // chirp 2's pin rises as it ends
         run_cycles = 2500;
       end
+      "sdram_reset": begin
+        // the replay FIFO is reset from the SDRAM side while chirp 1 of the second frame
+        // is still being fetched, and the echo after the reset must play exactly
+        add_echo(1, 60, 4, 100);
+        add_echo(2, 60, 4, 100);
+        add_echo(3, 60, 4, 100, 1500);
+        add_echo(4, 60, 4, 100, 1500);
+        add_frame_triggers(300, 4, 100);
+        add_frame_triggers(1000, 4, 100);
+        add_frame_triggers(1700, 4, 100);
+        add_frame_triggers(2300, 4, 100);
+        sdram_reset_cycle = 1160;
+        sdram_reset_length = 40;
+        run_cycles = 2900;
+      end
       default: $fatal(1, "unknown scenario %s", scenario);
     endcase
   end
@@ -215,6 +236,7 @@ module dac_output_tb;
   int expected_skip_requests = 0;
   int expected_end_requests = 0;
 
+  bit zero_allowed[int];
   bit pin_high[int];
   bit seen[int];
 
@@ -257,6 +279,15 @@ module dac_output_tb;
         while (next_echo < echoes.size() && echoes[next_echo].available <= reset_cycle) next_echo++;
         busy_end = -1;
         continue;
+      end
+
+      if (c == sdram_reset_cycle) begin
+        // the frame under way loses its echo, and what was scheduled may go out as zero
+        for (int k = c; k <= busy_end; k++) zero_allowed[k] = 1'b1;
+        current = -1;
+        busy_end = -1;
+        while (next_echo < echoes.size() && echoes[next_echo].available <= sdram_reset_cycle)
+          next_echo++;
       end
 
       if (!is_trigger_seen(c)) begin
@@ -341,8 +372,8 @@ module dac_output_tb;
     foreach (echoes[k]) if (echoes[k].available == cycle) push_echo(k);
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge rst_n or negedge sdram_rst_n) begin
+    if (!rst_n || !sdram_rst_n) begin
       tokens.delete();
       fifo_read_valid <= 1'b0;
       fifo_read_data <= '0;
@@ -385,20 +416,20 @@ module dac_output_tb;
   logic fifo_write_valid, fifo_write_ready;
   logic [65:0] fifo_write_data;
   logic [9:0] fifo_write_free, fifo_read_level;
-  logic fifo_in_reset;
+  logic dac_in_reset;
   logic skip_valid, skip_ready;
   logic [35:0] skip_data;
 
   replay_reader #(.FIFO_ADDRESS_BITS(9)) reader (
-    .clk(sdram_clk), .rst_n(1'b1), .ask_valid, .ask_ready, .grant_valid, .grant_ready,
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .ask_valid, .ask_ready, .grant_valid, .grant_ready,
     .grant_data, .read_command_valid, .read_command_ready, .read_address, .read_length,
     .read_data_valid, .read_data, .fifo_write_valid, .fifo_write_ready, .fifo_write_data,
-    .fifo_write_free, .fifo_in_reset, .core_in_reset(1'b0), .request_valid(skip_valid),
+    .fifo_write_free, .fifo_in_reset(dac_in_reset), .core_in_reset(1'b0), .request_valid(skip_valid),
     .request_ready(skip_ready),
     .request_data(skip_data));
 
   cdc_fifo #(.WIDTH(66), .ADDRESS_BITS(9)) replay_fifo (
-    .write_clk(sdram_clk), .write_rst_n(1'b1), .write_valid(fifo_write_valid),
+    .write_clk(sdram_clk), .write_rst_n(sdram_rst_n), .write_valid(fifo_write_valid),
     .write_data(fifo_write_data), .write_ready(fifo_write_ready), .write_free(fifo_write_free),
     .read_clk(clk), .read_rst_n(rst_n), .read_enable(fifo_read_enable),
     .read_valid(fifo_read_valid), .read_data(fifo_read_data), .read_level(fifo_read_level));
@@ -406,11 +437,11 @@ module dac_output_tb;
   cdc_handshake #(.WIDTH(36)) skip_crossing (
     .source_clk(clk), .source_rst_n(rst_n), .source_valid(request_valid),
     .source_data(request_data), .source_ready(request_ready),
-    .destination_clk(sdram_clk), .destination_rst_n(1'b1), .destination_ready(skip_ready),
+    .destination_clk(sdram_clk), .destination_rst_n(sdram_rst_n), .destination_ready(skip_ready),
     .destination_valid(skip_valid), .destination_data(skip_data));
 
   chip_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) dac_reset_sync (
-    .clk(sdram_clk), .rst_n(1'b1), .d(!rst_n), .q(fifo_in_reset));
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .d(!rst_n), .q(dac_in_reset));
 
   // Sequencer stand-in: each echo is granted once, when it is available
   int granted_echoes = 0;
@@ -419,6 +450,11 @@ module dac_output_tb;
   int echo_of_buffer[int];
 
   always @(posedge sdram_clk) begin
+    if (!sdram_rst_n) begin
+      ask_pending = 1'b0;
+      grant_wait = 0;
+      grant_valid <= 1'b0;
+    end
     ask_ready <= 1'b1;
     if (grant_valid && grant_ready) grant_valid <= 1'b0;
     if (ask_valid && ask_ready) begin
@@ -431,6 +467,8 @@ module dac_output_tb;
       grant_valid <= 1'b1;
       while (granted_echoes < echoes.size() && reset_cycle >= 0 && cycle >= reset_cycle &&
              echoes[granted_echoes].available <= reset_cycle) granted_echoes++;
+      while (granted_echoes < echoes.size() && sdram_reset_cycle >= 0 && cycle >= sdram_reset_cycle &&
+             echoes[granted_echoes].available <= sdram_reset_cycle) granted_echoes++;
       if (granted_echoes < echoes.size() && echoes[granted_echoes].available <= cycle) begin
         echo_of_buffer[2 + granted_echoes % 3] = granted_echoes;
         grant_data <= {1'b1, 8'(echoes[granted_echoes].offsets.size()),
@@ -467,6 +505,10 @@ module dac_output_tb;
   always @(posedge sdram_clk) begin
     sdram_cycle++;
     read_data_valid <= 1'b0;
+    if (!sdram_rst_n) begin
+      returning.delete();
+      returning_due.delete();
+    end
     if (returning.size() != 0 && returning_due[0] <= sdram_cycle) begin
       read_data_valid <= 1'b1;
       read_data <= echo_word(returning.pop_front());
@@ -480,7 +522,7 @@ module dac_output_tb;
       end
       next_due += int'(read_length);
     end
-    read_command_ready <= $urandom_range(99) < 80 && returning.size() < 200;
+    read_command_ready <= sdram_rst_n && $urandom_range(99) < 80 && returning.size() < 200;
   end
 
   int skip_requests = 0, end_requests = 0;
@@ -527,7 +569,8 @@ module dac_output_tb;
     if (cycle >= 0 && cycle < run_cycles) begin
       compared++;
       if (want_i != 0 || want_q != 0) nonzero++;
-      if (got_i !== want_i || dac_data !== want_q) begin
+      if ((got_i !== want_i || dac_data !== want_q) &&
+          !(zero_allowed.exists(cycle) && got_i === 14'd0 && dac_data === 14'd0)) begin
         errors++;
         if (errors <= 10)
           $display("cycle %0d: got %h/%h, expected %h/%h", cycle, got_i, dac_data, want_i, want_q);
@@ -540,7 +583,9 @@ module dac_output_tb;
   int frames[$];
   always @(posedge clk) begin
     if (skipped_chirp) skips++;
-    if (stream_underrun) underruns++;
+    // a sample lost with the replay FIFO may be missed before the loss is seen
+    if (stream_underrun && !(sdram_reset_cycle >= 0 && cycle >= sdram_reset_cycle &&
+                             cycle < sdram_reset_cycle + 4)) underruns++;
     if (frame_replayed) frames.push_back(int'(replay_frame));
   end
 
@@ -568,6 +613,15 @@ module dac_output_tb;
       #1 rst_n = 1'b0;
       repeat (reset_length) @(posedge clk);
       #2 rst_n = 1'b1;
+    end
+    if (sdram_reset_cycle >= 0) begin
+      wait (cycle == sdram_reset_cycle);
+      #1 sdram_rst_n = 1'b0;
+      repeat (sdram_reset_length) @(posedge clk);
+`ifdef CHAIN
+      @(posedge sdram_clk);
+`endif
+      #1 sdram_rst_n = 1'b1;
     end
     wait (cycle == run_cycles);
     #1;

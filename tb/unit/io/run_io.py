@@ -18,7 +18,7 @@ UNITS = {
 }
 FIFO = ["rtl/core/cdc_fifo.sv", "rtl/lib/chip_sram_2p_dual_clock.sv"]
 DAC_SCENARIOS = ["basic", "back_to_back", "zero_gap", "missing", "extra", "early", "short_frame",
-                 "no_echo", "settings", "reset"]
+                 "no_echo", "settings", "reset", "sdram_reset"]
 # name: (testbench, defines, units, other sources, scenarios)
 BENCHES = {
     "adc_capture": ("adc_capture_tb", [], ["adc_capture"], CROSSING,
