@@ -964,7 +964,8 @@ frame start, and latches REPLAY_LATENCY there.
 
 At each trigger inside a frame the DAC side measures its own offset from the
 frame's first trigger and queues the trigger with that offset and its due
-cycle, ``trigger + REPLAY_LATENCY``. A queued trigger is matched only once
+cycle, REPLAY_LATENCY plus a fixed lead after the trigger (the DAC side
+subsection gives the exact count). A queued trigger is matched only once
 the chirp before it has left the FIFO. It matches the chirp at the head of
 the FIFO when the two offsets differ by less than half the stored samples per
 chirp. The matched chirp's N samples are emitted from the due cycle on, one a
