@@ -1040,8 +1040,9 @@ cycles later.
 For a granted frame it writes a FRAME token and then reads each chirp. It
 reads the two header words, writes a HEADER token, and reads the samples in
 runs of at most 64 words that never cross a 512-word row. It issues a run only
-when ``write_free`` minus the words still in flight exceeds the run by two, so
-the FIFO always has room for read data, which cannot wait.
+when ``write_free`` minus the words asked for and not yet written exceeds the
+run by two, so the FIFO always has room for read data, which cannot wait.
+Every token leaves the reader from a register.
 
 The DAC side sends two kinds of request through the skip crossing, a
 ``cdc_handshake #(36)``. Both name the frame by its sequence number, and the

@@ -45,8 +45,15 @@ FIFO of ``2^ADDRESS_BITS`` words with Gray-coded pointers::
 ``write_free`` and ``read_level`` are zero in reset. ``read_level`` is zero
 while ``read_valid`` is low, and when it is n, n words can be popped in n
 consecutive cycles. A word written at a write edge raises ``read_valid``
-after four to five read edges. Both counts are conservative, because each
+after five to six read edges. Both counts are conservative, because each
 side sees the other's pointer through a two-stage synchronizer.
+
+The read side moves every word from the SRAM into a two-word output queue
+before it is offered, so ``read_data`` comes from a register, and the SRAM
+read enable depends only on the queue and never on ``read_enable``. The
+consumer's pop decision therefore never reaches the block RAM, and one pop a
+cycle is sustained. ``write_ready`` is a register too, so it may stay low for
+one cycle after a read has made room.
 
 ``cdc_handshake #(WIDTH)``, a request and acknowledge crossing whose data is
 held stable while the request is open::

@@ -164,10 +164,12 @@ module dac_output (
   } trigger_entry_t;
 
   trigger_entry_t trigger_queue [TRIGGER_DEPTH];
-  trigger_entry_t entry, incoming;
+  trigger_entry_t entry, incoming, following;
   logic [$clog2(TRIGGER_DEPTH):0] trigger_count;
   logic [$clog2(TRIGGER_DEPTH)-1:0] trigger_write, trigger_read;
+  logic [$clog2(TRIGGER_DEPTH):0] count_pushed;
   logic trigger_push, trigger_pop, trigger_overflow;
+  logic entry_late, entry_late_next, following_late;
   logic frame_orphan;
 
   assign incoming.first = frame_start;
@@ -180,15 +182,31 @@ module dac_output (
                         trigger_count != ($clog2(TRIGGER_DEPTH)+1)'(TRIGGER_DEPTH);
   assign trigger_overflow = trigger && (frame_start || (frame_active && !gap_event)) &&
                             trigger_count == ($clog2(TRIGGER_DEPTH)+1)'(TRIGGER_DEPTH);
-  assign entry = trigger_queue[trigger_read];
+  assign following = trigger_queue[trigger_read + 1'b1];
+  assign count_pushed = trigger_count + ($clog2(TRIGGER_DEPTH)+1)'(trigger_push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) frame_orphan <= 1'b0;
     else if (frame_start) frame_orphan <= trigger_overflow;
   end
 
+  // The front entry and whether it is late are kept in registers, so every decision starts
+  // from a flop. A new trigger is never late in its first cycle at the front, because its due
+  // cycle lies at least nine cycles ahead then.
+  assign entry_late_next = $signed(entry.due - now - 32'd1) < LEAD;
+  assign following_late = $signed(following.due - now - 32'd1) < LEAD;
+
   always_ff @(posedge clk) begin
     if (trigger_push) trigger_queue[trigger_write] <= incoming;
+    if (trigger_pop) begin
+      entry <= trigger_count == 1 ? incoming : following;
+      entry_late <= trigger_count != 1 && following_late;
+    end else if (trigger_count == 0) begin
+      entry <= incoming;
+      entry_late <= 1'b0;
+    end else begin
+      entry_late <= entry_late_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -198,8 +216,8 @@ module dac_output (
       trigger_read <= '0;
     end else begin
       trigger_write <= trigger_write + trigger_push;
-      trigger_read <= trigger_read + trigger_pop;
-      trigger_count <= trigger_count + trigger_push - trigger_pop;
+      if (trigger_pop) trigger_read <= trigger_read + 1'b1;
+      trigger_count <= trigger_pop ? count_pushed - 1'b1 : count_pushed;
     end
   end
 
@@ -225,20 +243,25 @@ module dac_output (
   assign head_samples = fifo_read_data[43:32];
   assign head_offset = fifo_read_data[31:0];
 
-  // Matching arithmetic
-  logic signed [33:0] twice_distance, twice_after_seek;
-  logic signed [33:0] chirp_span;
-  logic head_matches, head_later, entry_late, after_busy;
+  // Matching arithmetic. Twice a difference is compared with N through the difference's low
+  // twelve bits, which keeps the compare to a short carry chain after the subtraction.
+  function automatic logic twice_below(logic [32:0] difference, logic [11:0] span);
+    return difference[32] || (difference[31:12] == '0 && {difference[11:0], 1'b0} < {1'b0, span});
+  endfunction
+
+  logic [32:0] head_after_entry, entry_after_head, head_after_seek;
+  logic head_matches, head_later, head_sought, after_busy;
   logic [31:0] seek_offset;
   logic [31:0] busy_until;
   logic schedule_busy;
 
-  assign chirp_span = {22'b0, head_samples};
-  assign twice_distance = 34'(signed'({2'b0, entry.offset}) - signed'({2'b0, head_offset})) <<< 1;
-  assign twice_after_seek = 34'(signed'({2'b0, head_offset}) - signed'({2'b0, seek_offset})) <<< 1;
-  assign head_matches = twice_distance < chirp_span && -twice_distance < chirp_span;
-  assign head_later = -twice_distance >= chirp_span;
-  assign entry_late = $signed(entry.due - now) < LEAD;
+  assign head_after_entry = {1'b0, head_offset} - {1'b0, entry.offset};
+  assign entry_after_head = {1'b0, entry.offset} - {1'b0, head_offset};
+  assign head_after_seek = {1'b0, head_offset} - {1'b0, seek_offset};
+  assign head_matches = twice_below(entry_after_head, head_samples) &&
+                        twice_below(head_after_entry, head_samples);
+  assign head_later = !twice_below(head_after_entry, head_samples);
+  assign head_sought = twice_below(head_after_seek, head_samples);
   assign after_busy = !schedule_busy || $signed(entry.due - busy_until) > 0;
 
   // Stream state
@@ -333,7 +356,7 @@ module dac_output (
 
         // With the stream empty, triggers still get zero once they are late
         SEEK: begin
-          if (head_data || (head_header && twice_after_seek < chirp_span)) begin
+          if (head_data || (head_header && head_sought)) begin
             fifo_read_enable = 1'b1;
           end else if (decide && !stream_valid && !echo_exhausted && entry_late) begin
             trigger_pop = 1'b1;

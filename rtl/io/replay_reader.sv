@@ -4,7 +4,9 @@
 // by chirp into the replay FIFO, a HEADER token from the two header words and then the
 // samples, read in runs that fit the FIFO's free space and never cross a row. The next buffer
 // is asked for once the last chirp is fetched and the frame before has left the FIFO, and
-// skip or end requests from the DAC side stop fetches of chirps that it drops anyway.
+// skip or end requests from the DAC side stop fetches of chirps that it drops anyway. Every
+// FIFO word leaves from a register, and the room and skip arithmetic runs in register stages
+// ahead of the decisions, so each decision waits three cycles after anything it depends on.
 module replay_reader #(
   parameter int FIFO_ADDRESS_BITS = 9
 ) (
@@ -37,10 +39,9 @@ module replay_reader #(
 );
 
   localparam int FIFO_DEPTH = 1 << FIFO_ADDRESS_BITS;
-  // write_free may show a write one cycle late, so two words are kept in hand
+  // Words kept in hand beyond those owed
   localparam int FREE_MARGIN = 2;
   localparam int RETRY_CYCLES = 255;
-  localparam int ROW_WORDS = 512;
 
   localparam logic [1:0] KIND_DATA = 2'b00;
   localparam logic [1:0] KIND_HEADER = 2'b01;
@@ -71,32 +72,86 @@ module replay_reader #(
   logic frame_words_full;
   logic [7:0] retry_count;
 
-  // Skip state from the DAC side
-  logic skip_active, end_requested;
+  // Skip state from the DAC side. The test runs in two register stages, and skip_seen
+  // follows skip_active by a cycle so a new skip never meets the offset before it.
+  logic skip_active, skip_seen, end_requested;
   logic [31:0] skip_offset;
-  logic chirp_dropped;
-  logic signed [33:0] twice_after_skip;
+  logic chirp_dropped, skip_drops_chirp;
+  logic signed [33:0] after_skip;
 
-  assign twice_after_skip = 34'(signed'({2'b0, chirp_offset}) - signed'({2'b0, skip_offset})) <<< 1;
-  assign chirp_dropped = end_requested ||
-                         (skip_active && twice_after_skip < signed'({22'b0, frame_samples}));
+  assign chirp_dropped = end_requested || skip_drops_chirp;
 
-  // Room in the FIFO
-  logic [FIFO_ADDRESS_BITS:0] words_in_flight;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_skip <= '0;
+      skip_seen <= 1'b0;
+      skip_drops_chirp <= 1'b0;
+    end else begin
+      after_skip <= 34'(signed'({2'b0, chirp_offset}) - signed'({2'b0, skip_offset}));
+      skip_seen <= skip_active;
+      skip_drops_chirp <= skip_seen && (after_skip <<< 1) < signed'({22'b0, frame_samples});
+    end
+  end
+
+  // Room in the FIFO. Words owed are those asked for or staged and not yet written, and
+  // free_words is write_free less the words owed. Each sum takes its own register stage, so
+  // a decision waits three cycles after a command or a token, and the margin is added to the
+  // run beforehand.
+  logic [FIFO_ADDRESS_BITS+1:0] words_issued, words_returned, words_owed;
+  logic [6:0] command_length;
+  logic token_added;
+  logic [1:0] words_removed;
+  logic words_in_flight, word_returning, last_in_flight;
   logic signed [15:0] free_words;
-  logic [6:0] run_length;
-  logic [9:0] row_left;
+  logic [6:0] run_length, run_wanted;
+  logic [7:0] run_needed;
+  logic run_fits, token_fits, nothing_owed;
+  logic [2:0] settling;
+  logic settled;
+  logic row_short, chirp_short;
+  logic [6:0] row_left;
+  logic [15:0] drained_sum;
   logic frame_in_progress;
   logic previous_drained;
 
-  assign free_words = 16'(fifo_write_free) - 16'(words_in_flight) - 16'(FREE_MARGIN);
-  assign row_left = 10'(ROW_WORDS) - {1'b0, word[8:0]};
-  assign run_length = words_left >= 11'd64 && row_left >= 10'd64 ? 7'd64 :
-                      ({1'b0, row_left} < words_left ? 7'(row_left) : 7'(words_left));
+  assign word_returning = read_data_valid && words_in_flight;
+  assign last_in_flight = words_issued == words_returned + 1'b1;
+  // A run is 64 words, or less at the end of the chirp or of the row. The row has fewer than
+  // 64 words left only in its last 64 words, and then 64 - word[5:0] of them.
+  assign row_short = word[8:6] == 3'b111 && word[5:0] != 0;
+  assign chirp_short = words_left < 11'd64;
+  assign row_left = 7'd64 - 7'(word[5:0]);
+  assign run_wanted = !row_short ? (chirp_short ? 7'(words_left) : 7'd64)
+                    : !chirp_short || row_left < 7'(words_left) ? row_left : 7'(words_left);
   assign frame_words_full = frame_words == '1;
-  assign previous_drained = 16'(FIFO_DEPTH) <= 16'(fifo_write_free) + 16'(frame_words);
+  assign settled = settling == '0;
   assign frame_in_progress = state == FRAME_TOKEN || state == HEADER_READ || state == HEADER_WAIT ||
                              state == HEADER_TOKEN || state == SAMPLES || state == NEXT_CHIRP;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_owed <= '0;
+      free_words <= '0;
+      run_length <= '0;
+      run_needed <= '0;
+      run_fits <= 1'b0;
+      token_fits <= 1'b0;
+      nothing_owed <= 1'b0;
+      drained_sum <= '0;
+      previous_drained <= 1'b0;
+    end else begin
+      words_owed <= words_owed + (FIFO_ADDRESS_BITS+2)'(command_length) +
+                    (FIFO_ADDRESS_BITS+2)'(token_added) - (FIFO_ADDRESS_BITS+2)'(words_removed);
+      free_words <= 16'(fifo_write_free) - 16'(words_owed);
+      run_length <= run_wanted;
+      run_needed <= 8'(run_length) + 8'(FREE_MARGIN);
+      run_fits <= free_words >= signed'({8'b0, run_needed});
+      token_fits <= free_words > signed'(16'(FREE_MARGIN));
+      nothing_owed <= words_owed == 0;
+      drained_sum <= 16'(fifo_write_free) + 16'(frame_words);
+      previous_drained <= drained_sum >= 16'(FIFO_DEPTH);
+    end
+  end
 
   // Handshakes, refused until the first cycle after reset has passed
   logic running;
@@ -119,27 +174,52 @@ module replay_reader #(
     if (state == HEADER_READ) begin
       read_command_valid = !end_requested;
       read_length = 7'd2;
-    end else if (state == SAMPLES && !chirp_dropped && words_left != 0 &&
-                 free_words >= 16'(run_length)) begin
+    end else if (state == SAMPLES && settled && !chirp_dropped && words_left != 0 && run_fits) begin
       read_command_valid = 1'b1;
     end
   end
 
-  // FIFO writes: sample words as they return, tokens only while nothing is in flight
-  logic token_write;
+  // FIFO writes: sample words as they return, tokens only while nothing is in flight, each
+  // through the write register. The room test stands in for fifo_write_ready, which only
+  // counts the FIFO's own words.
+  logic token_write, data_write, data_dropped, command_taken;
   logic [65:0] token;
 
-  assign token_write = words_in_flight == 0 && fifo_write_ready && !fifo_in_reset &&
-                       free_words >= 1 &&
+  assign token_write = nothing_owed && settled && !fifo_in_reset && token_fits &&
                        ((state == FRAME_TOKEN && !end_requested) ||
                         (state == HEADER_TOKEN && !chirp_dropped));
   assign token = state == FRAME_TOKEN
       ? {KIND_FRAME, 8'b0, frame_chirps, 4'b0, frame_samples, 14'b0, sequence_number, frame_number}
       : {KIND_HEADER, frame_number[7:0], chirp == 7'(frame_chirps - 1'b1), chirp, 4'b0,
          frame_samples, chirp_offset};
-  assign fifo_write_valid = (read_data_valid && words_in_flight != 0 && !fifo_in_reset &&
-                             state != BROKEN) || token_write;
-  assign fifo_write_data = token_write ? token : {KIND_DATA, read_data};
+  assign data_write = word_returning && !fifo_in_reset && state != BROKEN;
+  assign data_dropped = word_returning && !data_write;
+  assign command_taken = read_command_valid && read_command_ready && state == SAMPLES;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write_valid <= 1'b0;
+      fifo_write_data <= '0;
+      command_length <= '0;
+      token_added <= 1'b0;
+      words_removed <= '0;
+      words_issued <= '0;
+      words_returned <= '0;
+      words_in_flight <= 1'b0;
+      settling <= '0;
+    end else begin
+      fifo_write_valid <= data_write || token_write;
+      fifo_write_data <= token_write ? token : {KIND_DATA, read_data};
+      command_length <= command_taken ? read_length : '0;
+      token_added <= token_write;
+      words_removed <= 2'(fifo_write_valid) + 2'(data_dropped);
+      words_issued <= words_issued + (FIFO_ADDRESS_BITS+2)'(command_length);
+      if (word_returning) words_returned <= words_returned + 1'b1;
+      words_in_flight <= command_taken || command_length != 0 ||
+                         (words_in_flight && !(word_returning && last_in_flight));
+      settling <= {settling[1:0], command_taken || token_write || state == HEADER_WAIT};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,17 +240,12 @@ module replay_reader #(
       skip_active <= 1'b0;
       end_requested <= 1'b0;
       skip_offset <= '0;
-      words_in_flight <= '0;
     end else begin
-      // Words in flight and words of this frame in the FIFO
-      words_in_flight <= words_in_flight +
-          (read_command_valid && read_command_ready && state == SAMPLES ?
-           (FIFO_ADDRESS_BITS+1)'(read_length) : '0) -
-          (FIFO_ADDRESS_BITS+1)'(read_data_valid && words_in_flight != 0);
+      // Words of this frame in the FIFO
       if (fifo_write_valid && fifo_write_ready && !frame_words_full) frame_words <= frame_words + 1'b1;
       if (state == HEADER_READ && read_command_valid && read_command_ready) begin
         header_in_flight <= 2'd2;
-      end else if (read_data_valid && words_in_flight == 0 && header_in_flight != 0) begin
+      end else if (read_data_valid && !words_in_flight && header_in_flight != 0) begin
         header_in_flight <= header_in_flight - 1'b1;
       end
 
@@ -224,7 +299,7 @@ module replay_reader #(
             if (end_requested) begin
               state <= FETCHED;
             end else if (token_write) begin
-              frame_words <= 1;
+              frame_words <= '0;
               state <= HEADER_READ;
             end
           end
@@ -236,7 +311,7 @@ module replay_reader #(
           end
 
           HEADER_WAIT: begin
-            if (read_data_valid && words_in_flight == 0) begin
+            if (read_data_valid && !words_in_flight) begin
               header_second <= 1'b1;
               if (header_second) begin
                 chirp_offset <= read_data[31:0];
@@ -246,7 +321,7 @@ module replay_reader #(
           end
 
           HEADER_TOKEN: begin
-            if (chirp_dropped) begin
+            if (settled && chirp_dropped) begin
               state <= NEXT_CHIRP;
             end else if (token_write) begin
               word <= 11'd2;
@@ -276,13 +351,13 @@ module replay_reader #(
           end
 
           FETCHED: begin
-            if (words_in_flight == 0 && previous_drained) state <= ASK;
+            if (nothing_owed && settled && previous_drained) state <= ASK;
           end
 
           BROKEN: begin
             // The FIFO was reset under us, so the frame is given up and the next one asked
             // for once the buffer's last reads, header words too, have come back
-            if (!fifo_in_reset && words_in_flight == 0 && header_in_flight == 0) state <= ASK;
+            if (!fifo_in_reset && settled && nothing_owed && header_in_flight == 0) state <= ASK;
           end
 
           default: state <= ASK;

@@ -79,15 +79,21 @@ module register_file (
                           COUNTERS = 24'h10, REPLAY_FRAME = 24'h18, TIMESTAMP_LOW = 24'h19,
                           TIMESTAMP_HIGH = 24'h1A, ADC_SPI = 24'h1C, DAC_SPI = 24'h1D;
 
+  // Command register, loaded only when empty, so the decode below starts from a flop
+  logic        held_valid;
+  logic [57:0] held_command;
+
+  assign command_pop = command_valid && !held_valid;
+
   // Command fields
   logic        is_write, is_read;
   logic [23:0] address;
   logic [31:0] value;
 
-  assign is_write = command_data[57:56] == 2'b01;
-  assign is_read  = command_data[57:56] == 2'b10;
-  assign address  = command_data[55:32];
-  assign value    = command_data[31:0];
+  assign is_write = held_command[57:56] == 2'b01;
+  assign is_read  = held_command[57:56] == 2'b10;
+  assign address  = held_command[55:32];
+  assign value    = held_command[31:0];
 
   // Address decode
   logic       is_object, is_table;
@@ -212,15 +218,27 @@ module register_file (
     .spi_csn(dac_spi_csn), .spi_sclk(dac_spi_sclk), .spi_mosi(dac_spi_mosi)
   );
 
-  // Command handling: one command is taken when the last response has gone, and a set-up
+  // Command handling: the held command starts when the last response has gone, and a set-up
   // write waits until its port has finished the word before
   logic start, table_read_pending, table_read_half;
 
   assign setup_wait  = is_write && ((address == ADC_SPI && adc_setup_busy) ||
                                     (address == DAC_SPI && dac_setup_busy));
-  assign start       = command_valid && (!response_valid || response_ready) && !table_read_pending &&
+  assign start       = held_valid && (!response_valid || response_ready) && !table_read_pending &&
                        !setup_wait;
-  assign command_pop = start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid   <= 1'b0;
+      held_command <= '0;
+    end else if (command_pop) begin
+      held_valid   <= 1'b1;
+      held_command <= command_data;
+    end else if (start) begin
+      held_valid   <= 1'b0;
+    end
+  end
+
   assign adc_setup_start = start && is_write && address == ADC_SPI && plain_status == DONE;
   assign dac_setup_start = start && is_write && address == DAC_SPI && plain_status == DONE;
 
