@@ -210,7 +210,7 @@ Clock       MHz     Source                                        Constraint
 osc         25      board oscillator                              port osc_clk
 core        50      PLL_SYS, VCO / 8                              derived
 sdram       133.33  PLL_SYS, VCO / 3                              derived
-sdram_read  133.33  PLL_SYS, VCO / 3, shifted for read capture    derived
+sdram_pin   133.33  PLL_SYS, VCO / 3, 2.8 ns later, to sdram_clk  derived
 adc_edge    210     ADC bit clock (DCO) through the edge clock    port adc_dco
 adc         60      adc_edge / 3.5                                derived
 frame       60      ADC frame clock (FCO), deserialized as data   port adc_fco

@@ -55,7 +55,9 @@ check-pack: $(FPGA_BUILD)/fpga_top.json $(LPF)
 	@if grep -E '^ERROR' $(FPGA_BUILD)/pack.log; then echo "check-pack: FAIL"; exit 1; fi
 	@echo "check-pack: PASS, $$(grep -c 'Warning' $(FPGA_BUILD)/pack.log) warnings in $(FPGA_BUILD)/pack.log"
 
-# Place and route on the committed seed
+# Place and route on the committed seed. nextpnr stops with an error when a clock misses its
+# frequency, after writing its report, so each run keeps its report and exit status and the
+# summary decides.
 pnr: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
 	$(PYTHON) scripts/pnr_summary.py $(FPGA_BUILD)/seed_$(PNR_SEED)
 	$(PYTHON) scripts/draw_placement.py $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
@@ -63,9 +65,11 @@ pnr: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
 
 $(FPGA_BUILD)/seed_%/report.json: $(FPGA_BUILD)/fpga_top.json $(LPF)
 	@mkdir -p $(@D)
+	rm -f $@.partial
 	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
 	    --report $@.partial --write $(@D)/routed.json --textcfg $(@D)/fpga_top.config \
-	    --log $(@D)/nextpnr.log -q
+	    --log $(@D)/nextpnr.log -q; echo $$? > $(@D)/exit_status
+	@test -s $@.partial || { echo "pnr: seed $* wrote no report"; exit 1; }
 	mv $@.partial $@
 
 pnr-seeds: $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed)/report.json)

@@ -6,6 +6,11 @@ import pathlib
 import re
 import sys
 
+def clock_name(net):
+    """The clock's net without nextpnr's global buffer decoration."""
+    return re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", net)
+
+
 UTILIZATION = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "DCSC", "TRELLIS_IO"]
 
 
@@ -21,8 +26,9 @@ def main():
             return 1
         reports[run.name] = json.loads(path.read_text())
 
-    clocks = sorted({clock for report in reports.values() for clock in report["fmax"]})
-    width = max(len(clock) for clock in clocks)
+    clocks = sorted({clock for report in reports.values() for clock in report["fmax"]},
+                    key=clock_name)
+    width = max(len(clock_name(clock)) for clock in clocks)
     print(f"{'clock':<{width}}  {'MHz':>7}  " + "  ".join(f"{name:>10}" for name in reports))
     failed = set()
     for clock in clocks:
@@ -39,7 +45,7 @@ def main():
             if achieved < target:
                 failed.add(name)
             cells.append(f"{achieved:>9.1f}{mark}")
-        print(f"{clock:<{width}}  {target:>7.2f}  " + "  ".join(cells))
+        print(f"{clock_name(clock):<{width}}  {target:>7.2f}  " + "  ".join(cells))
 
     print()
     for kind in UTILIZATION:
@@ -49,16 +55,18 @@ def main():
             row.append(f"{use['used']:>6}/{use['available']:<6}" if use else f"{'--':>13}")
         print(f"{kind:<14}" + "  ".join(row))
 
-    # Hold and other timing failures appear only in the log
+    # Hold violations and errors appear only in the log
     for run in runs:
         log = run / "nextpnr.log"
         text = log.read_text(errors="replace") if log.is_file() else ""
         problems = [line for line in text.splitlines()
-                    if re.search(r"hold|FAIL at|ERROR", line, re.I) and "Info: Slack" not in line]
-        if not text or problems:
+                    if re.search(r"Hold/min time violation|^ERROR", line)]
+        if not text or "Program finished normally" not in text and not problems:
+            problems.append("the log does not end normally")
+        if problems:
             failed.add(run.name)
-            for line in problems[:10]:
-                print(f"{run.name}: {line}")
+            for line in problems[:8]:
+                print(f"{run.name}: {line.strip()}")
 
     passing = [name for name in reports if name not in failed]
     print(f"pnr: {len(passing)} of {len(reports)} runs meet every clock"
