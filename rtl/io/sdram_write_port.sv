@@ -42,6 +42,8 @@ module sdram_write_port #(
   logic [63:0]           control_data;
   logic [20:0]           next_address;
   logic [2:0]            bursts_in_flight;
+  logic                  grant_pending;
+  logic [6:0]            granted_length;
 
   logic                  push;
   logic                  take_control;
@@ -60,7 +62,7 @@ module sdram_write_port #(
   // A held token goes once all words before it are granted. An END also waits
   // for their bursts, and no grant can come in the same cycle because the
   // request register was cleared when available last fell to zero.
-  assign control_release = control_valid && available == 0 &&
+  assign control_release = control_valid && available == 0 && !grant_pending &&
                            (control_kind != KIND_END || bursts_in_flight == 0);
   assign control_valid_next = (control_valid && !control_release) || take_control;
 
@@ -109,6 +111,8 @@ module sdram_write_port #(
       wanted <= 7'd64;
       address_moved <= 1'b0;
       available <= '0;
+      grant_pending <= 1'b0;
+      granted_length <= '0;
       next_address <= '0;
       bursts_in_flight <= '0;
       request <= 1'b0;
@@ -116,8 +120,14 @@ module sdram_write_port #(
       request_length <= '0;
       write_done <= 1'b0;
     end else begin
+      // The grant comes late in the cycle from the controller's port choice,
+      // so we take its length off available a cycle later. The stale count is
+      // never acted on, because the offer is held off for two cycles after a
+      // grant and a held token also waits for grant_pending to clear.
+      grant_pending <= grant;
+      granted_length <= request_length;
       available <= available + (STAGING_BITS + 1)'(push)
-                   - (grant ? (STAGING_BITS + 1)'(request_length) : '0);
+                   - (grant_pending ? (STAGING_BITS + 1)'(granted_length) : '0);
       bursts_in_flight <= bursts_in_flight + 3'(grant) - 3'(burst_written);
 
       if (grant) next_address <= next_address + 21'(request_length);

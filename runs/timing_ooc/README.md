@@ -55,6 +55,7 @@ Routed maximum frequency in MHz, seeds 1 / 2 / 3.
 | dac side, replay FIFO write clock | 178 | 138.52 / 132.10 / 120.34 | 237.19 / 223.21 / 228.62 |
 | sdram side, sdram clock | 178 | 71.77 / 70.68 / 70.29 | 177.24 / 170.85 / 178.00 |
 | core side, core clock | 67 | 69.43 / 67.54 / 70.49 | 113.58 / 104.99 / 109.48 |
+| sdram side, write port grant taken a cycle later | 178 | 177.24 / 172.83 / 178.00 | 179.92 / 169.58 / 179.44 |
 
 | Harness | LUT4 + CCU2C before | after | FF before | after |
 |---|---|---|---|---|
