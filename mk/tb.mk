@@ -4,7 +4,9 @@ TB_BUILD := $(BUILD)/tb
 TB_DUT ?= rtl
 TB_JOBS ?= 4
 TB_TESTS_ALL := pedestrian cyclist wheels trigger_jitter missing_extra early_trigger one_chirp_arbitration \
-	grant_point shape_change reset_core reset_sdram reset_adc reset_dac frame_gap_leftover latency_back_to_back
+	grant_point shape_change reset_core reset_sdram reset_adc reset_dac frame_gap_leftover latency_back_to_back \
+	report_across_core_reset report_across_adc_reset grant_after_adc_reset grant_in_flight_sdram_reset \
+	replay_holds_echo protocol_grant_point core_reset_while_asking sdram_reset_clears
 TESTS ?= $(TB_TESTS_ALL)
 TB_PLANT_TEST ?= trigger_jitter
 TB_TIMEOUT_US ?= 50000
@@ -36,7 +38,7 @@ endif
 TB_CHIP_BIN := $(TB_BUILD)/$(TB_DUT)_chip/Vtb_top
 TB_FPGA_BIN := $(TB_BUILD)/$(TB_DUT)_fpga/Vtb_top
 
-.PHONY: tb-chip tb-fpga check-tb-chip check-tb-fpga check-tb-plant check-tb-builds
+.PHONY: tb-chip tb-fpga check-tb-chip check-tb-fpga check-tb-plant check-tb-builds check-tb-protocol-plants
 
 tb-chip: $(TB_CHIP_BIN)
 tb-fpga: $(TB_FPGA_BIN)
@@ -79,6 +81,12 @@ check-tb-plant: $(TB_CHIP_BIN)
 	    echo "check-tb-plant: FAIL (the scoreboard did not catch a stuck DAC bit)"; exit 1; \
 	fi
 
+# Every protocol test must fail on a copy of the chip build carrying the fault it targets;
+# TB_FAULTS names some of them
+TB_FAULTS ?=
+check-tb-protocol-plants:
+	@tb/protocol_plants.sh $(TB_BUILD)/protocol_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $(TB_FAULTS)
+
 # The two builds must give the same DAC stream in every test that both ran
 check-tb-builds:
 	@chip=$(TB_BUILD)/$(TB_DUT)_chip/logs; fpga=$(TB_BUILD)/$(TB_DUT)_fpga/logs; compared=0; differ=0; \
@@ -97,3 +105,9 @@ check-tb-chip-%: $(TB_CHIP_BIN)
 
 check-tb-fpga-%: $(TB_FPGA_BIN)
 	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_fpga/logs 1 "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $*
+
+# reset_core with the one-holder check on: every SDRAM access must come from the
+# buffer's owner in the sequencer's table
+check-tb-chip-reset_core_holder: $(TB_CHIP_BIN)
+	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_chip/logs_holder 1 \
+	    "$(TB_RUN_FLAGS) +HOLDER_CHECK +TIMEOUT_US=$(TB_TIMEOUT_US)" reset_core

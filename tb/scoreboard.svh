@@ -48,6 +48,8 @@ typedef struct {
 host_request_t host_requests[$];
 logic [31:0] host_block_words[$];
 logic [31:0] host_result;
+int pair_address;
+logic [31:0] pair_value;
 int host_requested = 0;
 int host_completed = 0;
 
@@ -59,6 +61,18 @@ initial begin
         case (request.operation)
             0: usb.write_register(24'(request.address), request.value, request.expected);
             1: usb.read_register(24'(request.address), host_result, request.expected);
+            // two writes in one USB transfer, so their spacing in the design is fixed
+            3: begin
+                byte unsigned first_status, second_status;
+                usb.acquire();
+                usb.send_command(8'h01, 24'(request.address), request.value);
+                usb.send_command(8'h01, 24'(pair_address), pair_value);
+                usb.receive(first_status, "the first write of a pair");
+                usb.receive(second_status, "the second write of a pair");
+                usb.busy = 0;
+                usb.check_status(first_status, 0, "the first write of a pair");
+                usb.check_status(second_status, 0, "the second write of a pair");
+            end
             default: usb.block_write(24'(request.address), host_block_words, request.expected);
         endcase
         host_completed++;
@@ -75,6 +89,15 @@ endtask
 task automatic set_register(input int address, input longint value, input byte unsigned expected = 0);
     host_access(0, address, 32'(value), expected);
     if (expected == 0) setting_history.push_back('{$time, address, value});
+endtask
+
+task automatic write_pair(input int first_address, input longint first_value, input int second_address,
+                          input longint second_value);
+    pair_address = second_address;
+    pair_value = 32'(second_value);
+    host_access(3, first_address, 32'(first_value), 0);
+    setting_history.push_back('{$time, first_address, first_value});
+    setting_history.push_back('{$time, second_address, second_value});
 endtask
 
 task automatic get_register(input int address, output logic [31:0] value, input byte unsigned expected = 0);
@@ -201,6 +224,7 @@ typedef struct {
     longint timestamps[$];
     int offsets[$];
     longint first_index[$];     // stimulus index of each chirp's first sample
+    int first_trigger;
 } captured_t;
 captured_t captured[longint];
 int captures_verified = 0;
@@ -286,6 +310,7 @@ function automatic void verify_capture(input int buffer, input longint now);
     record.offset = co;
     record.buffer = buffer;
     record.verify_time = now;
+    record.first_trigger = first;
     for (int k = 0; k < c; k++) begin
         longint t;
         int offset;
@@ -490,6 +515,9 @@ function automatic void process_beats();
             tb_error($sformatf("SDRAM access outside the five buffers (word address %h)", address));
             continue;
         end
+`ifndef TB_STUB
+        check_holder(beat, buffer);
+`endif
         if (beat.write) begin
             if (buffer < 2) begin
                 word_written[address] = beat.time_ps;
@@ -574,6 +602,24 @@ function automatic int capture_index(input longint t0);
 endfunction
 
 int frame_number_base = -1000000;
+longint played_echo [longint];   // first chirp's timestamp of each echo played, and the dac frame's start
+
+// Frame numbers never fall, and a different echo carries a higher one
+int last_number = -1;
+longint last_number_echo = -1;
+function automatic void check_number_rises(input longint start_time, input int number, input longint t0);
+    if (last_number >= 0) begin
+        logic [15:0] step = 16'(number - last_number);
+        if (t0 == last_number_echo && step != 0)
+            tb_error($sformatf("dac frame at %0t ps replays echo %0d as frame %0d, earlier as %0d", start_time, t0,
+                               number, last_number));
+        if (t0 != last_number_echo && (step == 0 || step[15]))
+            tb_error($sformatf("dac frame at %0t ps reports frame %0d after frame %0d", start_time, number,
+                               last_number));
+    end
+    last_number = number;
+    last_number_echo = t0;
+endfunction
 int frame_numbers_checked = 0;
 bit frame_numbers_reset = 0;    // a core or sdram reset drops captured frames and their numbers
 
@@ -746,8 +792,10 @@ function automatic void check_dac();
                     tb_error($sformatf("dac frame at %0t ps reports frame %0d for the echo of capture %0d", start_time,
                                        number, capture_index(echoes[sessions[chosen].echo].t0)));
                 end
+                check_number_rises(start_time, number, echoes[sessions[chosen].echo].t0);
                 frame_numbers_checked++;
 `endif
+                played_echo[echoes[sessions[chosen].echo].t0] = start_time;
                 next_session = chosen + 1;
                 dac_frames_with_echo++;
                 echo_seen = 1;
@@ -789,6 +837,9 @@ function automatic void final_checks(input int minimum_echo_frames);
     if (dac_frames_with_echo < minimum_echo_frames)
         tb_error($sformatf("only %0d dac frames played an echo, the test needs %0d", dac_frames_with_echo,
                            minimum_echo_frames));
+`ifndef TB_STUB
+    if ($test$plusargs("TB_VERBOSE")) dump_protocol_events();
+`endif
     tb_note($sformatf("summary: %0d captures, %0d echoes, %0d grants checked, %0d dac frames (%0d with echo, %0d frame numbers checked), %0d samples compared, last capture burst %0d delayed %0d direct",
                       captures_verified, echoes.size(), selection_checked, dac_frames_checked, dac_frames_with_echo,
                       frame_numbers_checked, samples_compared, last_burst_delayed, last_burst_direct));
@@ -796,3 +847,355 @@ function automatic void final_checks(input int minimum_echo_frames);
     if (dac_frames_with_echo > 0 && frame_numbers_checked == 0) tb_error("no reported frame number was checked");
 `endif
 endfunction
+
+// Frame buffer protocol, followed through echo_generator's nets and the
+// sequencer's table, which have the same paths in both builds
+`ifndef TB_STUB
+localparam int DOMAIN_CORE = 0, DOMAIN_SDRAM = 1, DOMAIN_ADC = 2, DOMAIN_DAC = 3;
+string domain_names [4] = '{"core", "sdram", "adc", "dac"};
+localparam logic [1:0] TOKEN_START = 2'b01, TOKEN_END = 2'b10;
+localparam int HOLDER_SEQUENCER = 0, HOLDER_CAPTURE = 1, HOLDER_BRIDGE = 2, HOLDER_REPLAY = 3;
+localparam longint CAPTURE_REACTION = 70_000;   // four adc cycles for the capture to see another domain's reset
+
+longint core_cycle = 0;
+int protocol_errors = 0;
+
+function automatic void protocol_fault(input string message);
+    protocol_errors++;
+    if (protocol_errors <= 10) tb_error(message);
+endfunction
+
+// What each unit was doing when a domain reset began
+typedef struct {
+    int domain;
+    longint start_time;
+    longint end_time;           // rst_n released, -1 while held
+    longint seen_start_cycle;   // first core cycle with domain_in_reset set
+    longint seen_start_time;    // the core clock edge that ends that cycle
+    longint seen_end_time;      // domain_in_reset falls
+    bit capture_waiting;        // the capture held a grant and waited for a frame start
+    bit reader_waiting;         // the replay reader had asked and had no grant yet
+    bit processing;
+    bit port0_holding_end;      // port 0 had popped an END and not yet reported it
+} domain_reset_t;
+domain_reset_t domain_resets[$];
+int domain_reset_count = 0;
+
+wire [3:0] domain_rst_n = {dut.chip.dac_rst_n, dut.chip.adc_rst_n, dut.chip.sdram_rst_n, dut.chip.core_rst_n};
+bit capture_waiting_now = 0;
+bit reader_waiting = 0;
+bit processing_now = 0;
+longint end_pop_time [4] = '{default: -1};
+
+function automatic int last_reset(input int domain);
+    for (int k = domain_resets.size() - 1; k >= 0; k--)
+        if (domain_resets[k].domain == domain) return k;
+    return -1;
+endfunction
+
+for (genvar d = 0; d < 4; d++) begin : reset_monitor
+    always @(negedge domain_rst_n[d]) begin
+        if (usb.running) begin
+            domain_resets.push_back('{d, $time, -1, -1, -1, -1, capture_waiting_now, reader_waiting, processing_now,
+                                      end_pop_time[0] >= 0});
+            domain_reset_count++;
+        end
+    end
+
+    always @(posedge domain_rst_n[d]) begin
+        int k;
+        k = last_reset(d);
+        if (k >= 0 && domain_resets[k].end_time < 0) domain_resets[k].end_time = $time;
+    end
+end
+
+// Core side: resets as the sequencer sees them, grants, reports and asks
+typedef struct {
+    longint time_ps;
+    longint cycle;
+} core_event_t;
+core_event_t grant_entries[$];
+core_event_t ask_arrivals[$], echo_arrivals[$];
+bit [3:0] seen_previous = 0;
+bit capture_report_pending = 0, echo_report_pending = 0, ask_pending = 0;
+int reference_newest = -1;
+int expected_answers[$];
+int answers_checked = 0;
+
+always @(posedge dut.chip.core_clock) begin
+    logic [4:0] seen;
+    seen = dut.chip.domain_in_reset;
+    core_cycle++;
+    processing_now = dut.chip.processing_busy;
+
+    for (int d = 0; d < 4; d++) begin
+        int k;
+        k = last_reset(d);
+        if (k < 0) continue;
+        if (seen[d] && !seen_previous[d] && domain_resets[k].seen_start_cycle < 0) begin
+            domain_resets[k].seen_start_cycle = core_cycle;
+            domain_resets[k].seen_start_time = $time;
+        end
+        if (!seen[d] && seen_previous[d] && domain_resets[k].seen_end_time < 0) begin
+            domain_resets[k].seen_end_time = $time;
+            // the capture drops a grant that the reset voided
+            if ((d == DOMAIN_SDRAM) && dut.chip.capture.have_buffer)
+                protocol_fault($sformatf("the capture still holds a grant as the sequencer sees the sdram reset end"));
+        end
+    end
+
+    if (dut.chip.core_rst_n) begin
+        // capture grant offers
+        if (dut.chip.sequencer_grant_valid && (seen[DOMAIN_ADC] || seen_previous[DOMAIN_ADC]))
+            protocol_fault("capture grant offered while the sequencer sees the adc reset or in the cycle it ends");
+        if (dut.chip.sequencer_grant_valid && seen[DOMAIN_SDRAM])
+            protocol_fault("capture grant offered while the sequencer sees the sdram reset");
+        if (seen[DOMAIN_SDRAM] && seen_previous[DOMAIN_SDRAM] && dut.chip.grant_rst_n)
+            protocol_fault("capture grant crossing out of reset while the sequencer sees the sdram reset");
+        if (dut.chip.sequencer_grant_valid && dut.chip.sequencer_grant_ready)
+            grant_entries.push_back('{$time, core_cycle});
+
+        // reports
+        if (dut.chip.capture_report_valid && !capture_report_pending) report_arrived(0, dut.chip.capture_report);
+        if (dut.chip.echo_report_valid && !echo_report_pending) begin
+            report_arrived(3, dut.chip.echo_report);
+            echo_arrivals.push_back('{$time, core_cycle});
+        end
+        if (dut.chip.ask_valid_core && !ask_pending) ask_arrivals.push_back('{$time, core_cycle});
+
+        // event order: reports before an ask, and an ask with nothing ahead of it taken at once
+        if (dut.chip.ask_ready_core && (dut.chip.echo_report_valid || dut.chip.capture_report_valid))
+            protocol_fault("replay ask taken ahead of a waiting report");
+        if (dut.chip.ask_valid_core && !ask_pending && !dut.chip.ask_ready_core && !dut.chip.echo_report_valid &&
+            !dut.chip.capture_report_valid && !seen[DOMAIN_SDRAM] && !(seen_previous[DOMAIN_ADC] && !seen[DOMAIN_ADC]) &&
+            expected_answers.size() == 0)
+            protocol_fault("replay ask not taken in the cycle it arrives, with no earlier event in that cycle");
+
+        // the newest complete echo at each ask
+        if (seen[DOMAIN_SDRAM]) begin
+            reference_newest = -1;
+            expected_answers.delete();
+        end else begin
+            if (dut.chip.echo_report_valid && dut.chip.echo_report_ready) reference_newest = dut.chip.echo_report[3:1];
+            if (dut.chip.ask_valid_core && dut.chip.ask_ready_core)
+                expected_answers.push_back(dut.chip.replay_enable ? reference_newest : -1);
+            if (dut.chip.replay_grant_valid_core && dut.chip.replay_grant_ready_core) begin
+                int answer, expected;
+                answer = dut.chip.replay_grant_core[39] ? int'(dut.chip.replay_grant_core[2:0]) : -1;
+                if (expected_answers.size() == 0) protocol_fault("replay grant without an ask");
+                else begin
+                    expected = expected_answers.pop_front();
+                    if (answer != expected)
+                        protocol_fault($sformatf("replay ask answered with buffer %0d, the newest complete echo is %0d",
+                                                 answer, expected));
+                    answers_checked++;
+                end
+            end
+        end
+        if (dut.chip.sequencer.protocol_error) protocol_fault("the sequencer signals protocol_error");
+    end else begin
+        reference_newest = -1;
+        expected_answers.delete();
+    end
+    capture_report_pending = dut.chip.capture_report_valid && !dut.chip.capture_report_ready && dut.chip.core_rst_n;
+    echo_report_pending = dut.chip.echo_report_valid && !dut.chip.echo_report_ready && dut.chip.core_rst_n;
+    ask_pending = dut.chip.ask_valid_core && !dut.chip.ask_ready_core && dut.chip.core_rst_n;
+    seen_previous = seen[3:0];
+end
+
+// Port 0 and port 3: END tokens popped and reported
+typedef struct {
+    int port;
+    longint pop_time;
+    longint done_time;
+    logic [63:0] data;
+    bit arrived;
+} end_report_t;
+end_report_t end_reports[$];
+
+typedef struct {
+    longint time_ps;
+    int buffer;
+    int chirp;
+} echo_start_t;
+echo_start_t echo_starts[$];
+
+// Replay reader: asks, grants and the buffer it holds
+longint reader_asks[$], reader_grants[$];
+bit reader_holding = 0;
+int reader_buffer = -1;
+
+always @(posedge dut.chip.sdram_clock) begin
+    if (!dut.chip.sdram_rst_n) begin
+        end_pop_time = '{default: -1};
+        reader_waiting = 0;
+        reader_holding = 0;
+    end else begin
+        if (dut.chip.port0_valid && dut.chip.port0_pop && dut.chip.port0_token[65:64] == TOKEN_END)
+            end_pop_time[0] = $time;
+        if (dut.chip.port3_valid && dut.chip.port3_pop && dut.chip.port3_token[65:64] == TOKEN_END)
+            end_pop_time[3] = $time;
+        if (dut.chip.port0_done && usb.running) begin
+            end_reports.push_back('{0, end_pop_time[0], $time, dut.chip.port0_done_data, 0});
+            end_pop_time[0] = -1;
+        end
+        if (dut.chip.port3_done && usb.running) begin
+            end_reports.push_back('{3, end_pop_time[3], $time, dut.chip.port3_done_data, 0});
+            end_pop_time[3] = -1;
+        end
+
+        // the echo buffer that the replay holds is never started into
+        if (dut.chip.port3_valid && dut.chip.port3_pop && dut.chip.port3_token[65:64] == TOKEN_START) begin
+            echo_starts.push_back('{$time, int'(dut.chip.port3_token[2:0]), int'(dut.chip.port3_token[9:3])});
+            if (reader_holding && dut.chip.port3_token[2:0] == 3'(reader_buffer))
+                protocol_fault($sformatf("processing starts into echo buffer %0d, which the replay holds", reader_buffer));
+        end
+
+        if (dut.chip.ask_valid && dut.chip.ask_ready) begin
+            reader_asks.push_back($time);
+            reader_waiting = 1;
+            reader_holding = 0;
+        end
+        if (dut.chip.replay_grant_valid && dut.chip.replay_grant_ready) begin
+            reader_grants.push_back($time);
+            reader_waiting = 0;
+            reader_holding = dut.chip.replay_grant[39];
+            reader_buffer = dut.chip.replay_grant[2:0];
+        end
+    end
+end
+
+// A report reaching the sequencer belongs to the latest END of its port with
+// the same descriptor. The END must not predate a core reset (either port) or
+// an adc reset (port 0) whose end the sequencer has already seen.
+function automatic void report_arrived(input int port, input logic [63:0] data);
+    int found = -1;
+    for (int k = end_reports.size() - 1; k >= 0 && found < 0; k--)
+        if (end_reports[k].port == port && end_reports[k].data == data && !end_reports[k].arrived) found = k;
+    if (found < 0) begin
+        protocol_fault($sformatf("port %0d report %h reaches the sequencer, but the port wrote no such END", port, data));
+        return;
+    end
+    for (int k = 0; k <= found; k++)
+        if (end_reports[k].port == port) end_reports[k].arrived = 1;
+    foreach (domain_resets[k]) begin
+        longint seen_end = domain_resets[k].domain == DOMAIN_CORE ? domain_resets[k].end_time :
+                           domain_resets[k].domain == DOMAIN_ADC && port == 0 ? domain_resets[k].seen_end_time : -1;
+        if (seen_end >= 0 && end_reports[found].pop_time < domain_resets[k].start_time && $time > seen_end)
+            protocol_fault($sformatf("port %0d report of an END popped at %0t ps reaches the sequencer after the %s reset of %0t ps ended",
+                                     port, end_reports[found].pop_time,
+                                     domain_resets[k].domain == DOMAIN_CORE ? "core" : "adc", domain_resets[k].start_time));
+    end
+endfunction
+
+// Capture side: a grant taken after the capture has seen an sdram reset must
+// have been offered after the sequencer saw that reset end
+longint grants_taken[$];
+
+always @(posedge dut.chip.adc_clock) begin
+    if (dut.chip.adc_rst_n) begin
+        capture_waiting_now = dut.chip.capture.have_buffer && !dut.chip.capture.capturing;
+        if (dut.chip.capture_grant_valid && dut.chip.capture_grant_ready) begin
+            int k;
+            longint seen_end;
+            k = last_reset(DOMAIN_SDRAM);
+            grants_taken.push_back($time);
+            if (k >= 0 && $time > domain_resets[k].start_time + CAPTURE_REACTION) begin
+                seen_end = domain_resets[k].seen_end_time;
+                if (seen_end < 0 || grant_entries.size() == 0 || grant_entries[$].time_ps < seen_end)
+                    protocol_fault($sformatf("the capture takes a grant offered before the sdram reset of %0t ps",
+                                             domain_resets[k].start_time));
+            end
+        end
+    end else begin
+        capture_waiting_now = 0;
+    end
+end
+
+// One holder a buffer: every SDRAM access at the pins comes from the unit
+// that the sequencer's table names, except while the sequencer is in reset
+typedef struct {
+    longint time_ps;
+    int holders;
+    bit core_reset;
+} holders_t;
+holders_t holder_history[$];
+int holder_index = 0;
+int holder_violations = 0;
+
+function automatic int table_holders();
+    int code = 0;
+    for (int b = 0; b < 2; b++) begin
+        int state = int'(dut.chip.sequencer.input_state[b]);
+        int holder = state == 1 ? HOLDER_CAPTURE : state == 3 ? HOLDER_BRIDGE : HOLDER_SEQUENCER;
+        code |= holder << (2 * b);
+    end
+    for (int e = 0; e < 3; e++) begin
+        int state = int'(dut.chip.sequencer.echo_state[e]);
+        int holder = state == 1 ? HOLDER_BRIDGE :
+                     state == 2 && dut.chip.sequencer.replay_valid && dut.chip.sequencer.replay_index == 2'(e) ?
+                     HOLDER_REPLAY : HOLDER_SEQUENCER;
+        code |= holder << (2 * (e + 2));
+    end
+    return code;
+endfunction
+
+always @(negedge dut.chip.core_clock) begin
+    int code;
+    bit core_reset;
+    code = table_holders();
+    core_reset = !dut.chip.core_rst_n;
+    if (holder_history.size() == 0 || holder_history[$].holders != code || holder_history[$].core_reset != core_reset)
+        holder_history.push_back('{$time, code, core_reset});
+end
+
+bit holder_check = 0;
+
+function automatic void check_holder(input sdram_beat_t beat, input int buffer);
+    int unit = beat.write ? (buffer < 2 ? HOLDER_CAPTURE : HOLDER_BRIDGE) : (buffer < 2 ? HOLDER_BRIDGE : HOLDER_REPLAY);
+    int holder;
+    if (!holder_check) return;
+    while (holder_index + 1 < holder_history.size() && holder_history[holder_index + 1].time_ps <= beat.time_ps)
+        holder_index++;
+    if (holder_history.size() == 0 || holder_history[holder_index].time_ps > beat.time_ps) return;
+    if (holder_history[holder_index].core_reset) return;
+    holder = (holder_history[holder_index].holders >> (2 * buffer)) & 3;
+    if (holder != unit) begin
+        string names [4] = '{"the sequencer", "the capture", "the bridge", "the replay"};
+        string access = beat.write ? "writes" : "reads";
+        holder_violations++;
+        if (holder_violations <= 5)
+            protocol_fault($sformatf("%s %s buffer %0d at %0t ps, which %s holds", names[unit], access, buffer,
+                                     beat.time_ps, names[holder]));
+    end
+endfunction
+
+// Grant point: echo reports arriving one cycle before, in the same cycle as
+// and one cycle after an ask
+function automatic void grant_point_cases(output int ahead, output int together, output int behind);
+    ahead = 0;
+    together = 0;
+    behind = 0;
+    foreach (ask_arrivals[a])
+        foreach (echo_arrivals[e]) begin
+            longint difference = echo_arrivals[e].cycle - ask_arrivals[a].cycle;
+            if (difference == -1) ahead++;
+            if (difference == 0) together++;
+            if (difference == 1) behind++;
+        end
+endfunction
+
+// Protocol events, for +TB_VERBOSE
+function automatic void dump_protocol_events();
+    foreach (domain_resets[k])
+        tb_note($sformatf("  %s reset %0t to %0t ps, seen from cycle %0d to %0t ps", domain_names[domain_resets[k].domain],
+                          domain_resets[k].start_time, domain_resets[k].end_time, domain_resets[k].seen_start_cycle,
+                          domain_resets[k].seen_end_time));
+    foreach (end_reports[k])
+        tb_note($sformatf("  port %0d END %h popped %0t, reported %0t ps", end_reports[k].port, end_reports[k].data,
+                          end_reports[k].pop_time, end_reports[k].done_time));
+    foreach (echo_starts[k])
+        if (echo_starts[k].chirp == 0) tb_note($sformatf("  echo start in buffer %0d at %0t ps", echo_starts[k].buffer,
+                                                         echo_starts[k].time_ps));
+endfunction
+`endif

@@ -20,6 +20,8 @@ bit expect_early = 0, expect_incomplete = 0, expect_extra = 0;
 string middle_action = "";
 int reset_bit = 0;
 string reset_domain = "";
+int frame_period = 6000;
+bit aim_resets = 0;
 
 function automatic bit configure(input string name);
     case (name)
@@ -74,6 +76,38 @@ function automatic bit configure(input string name);
             shape_latency = 100;
             chirp_interval = shape_samples + 6;
         end
+
+        // frame buffer protocol, with short frames because processing takes
+        // 22 us a chirp and 0.36 us a sample
+        "report_across_core_reset", "report_across_adc_reset": begin
+            shape_samples = 100;
+            shape_chirps = 1;
+            aim_resets = 1;
+            silent_frames_allowed = 1;
+            minimum_echo_frames = 3;
+        end
+        "grant_after_adc_reset", "grant_in_flight_sdram_reset", "core_reset_while_asking", "sdram_reset_clears": begin
+            shape_samples = 32;
+            shape_chirps = 2;
+            aim_resets = name != "grant_after_adc_reset";
+            silent_frames_allowed = name != "grant_after_adc_reset";
+            minimum_echo_frames = 3;
+            adc.ppm_offset = 0.0;
+        end
+        "replay_holds_echo": begin
+            shape_samples = 16;
+            shape_chirps = 2;
+            shape_gap = 15000;
+            frame_period = 16000;
+            minimum_echo_frames = 4;
+        end
+        "protocol_grant_point": begin
+            shape_samples = 32;
+            shape_chirps = 1;
+            shape_gap = 1000;
+            frame_period = 4000;
+            minimum_echo_frames = 4;
+        end
         default: return 0;
     endcase
     return 1;
@@ -125,8 +159,11 @@ function automatic void plan_first(input string name);
         // the frame end also sweeps the 6.75 us refresh period in 0.48 us steps
         "one_chirp_arbitration": for (int k = 0; k < 16; k++) radar_frame(1, chirp_interval, 0, 0, -1, 0, 2700 + 29 * k);
         "grant_point": for (int k = 0; k < 12; k++) radar_frame(shape_chirps, chirp_interval, 0, 0, -1, 0, 4200 + 450 * (k % 5));
-        "shape_change", "reset_core", "reset_sdram", "reset_adc", "reset_dac", "frame_gap_leftover":
+        "shape_change", "reset_core", "reset_sdram", "reset_adc", "reset_dac", "frame_gap_leftover",
+        "grant_after_adc_reset", "grant_in_flight_sdram_reset", "sdram_reset_clears",
+        "report_across_core_reset", "report_across_adc_reset", "core_reset_while_asking":
             repeat (3) radar_frame(shape_chirps, chirp_interval);
+        "replay_holds_echo", "protocol_grant_point": repeat (2) radar_frame(shape_chirps, chirp_interval, 0, 0, -1, 0, frame_period);
         default: repeat (6) radar_frame(shape_chirps, chirp_interval);
     endcase
 endfunction
@@ -136,6 +173,11 @@ function automatic void plan_second(input string name);
         "shape_change": repeat (4) radar_frame(3, chirp_interval);
         "reset_core", "reset_sdram", "reset_adc", "reset_dac": repeat (5) radar_frame(shape_chirps, chirp_interval);
         "frame_gap_leftover": repeat (4) radar_frame(shape_chirps / 2, chirp_interval);
+        "report_across_core_reset", "report_across_adc_reset", "grant_after_adc_reset", "grant_in_flight_sdram_reset",
+        "sdram_reset_clears":
+            repeat (4) radar_frame(shape_chirps, chirp_interval);
+        "core_reset_while_asking": repeat (3) radar_frame(shape_chirps, chirp_interval);
+        "replay_holds_echo": repeat (3) radar_frame(shape_chirps, chirp_interval, 0, 0, -1, 0, frame_period);
         default: ;
     endcase
 endfunction
@@ -199,8 +241,509 @@ task automatic check_counters();
     if (expect_extra != (extra != 0)) tb_error($sformatf("EXTRA_TRIGGERS is %0d", extra));
 endtask
 
+// Frame buffer protocol tests
+function automatic bit is_protocol_test(input string name);
+    case (name)
+        "report_across_core_reset", "report_across_adc_reset", "grant_after_adc_reset", "grant_in_flight_sdram_reset",
+        "replay_holds_echo", "protocol_grant_point", "core_reset_while_asking", "sdram_reset_clears": return 1;
+        default: return 0;
+    endcase
+endfunction
+
+bit protocol_window_hit = 0;
+int protocol_reset = -1;          // the domain reset that hit the test's window
+longint protocol_frame = -1;      // first chirp's timestamp of the frame the test follows
+
+`ifndef TB_STUB
+// DOMAIN_RESET timing. The usb, osc and core clocks line up every 200 ns, so
+// a write issued at the same phase of that period reaches the reset after the
+// same delay. The delay is measured at ten phases on the dac domain before any
+// traffic, and a reset is then aimed by picking the phase and period that land
+// it closest to the target.
+localparam longint PHASE_PERIOD = 200_000;
+localparam longint PHASE_ORIGIN = 100_000;
+localparam int PHASES = 10;
+longint reset_delay [PHASES];
+
+function automatic int reset_after(input int count, input int domain);
+    for (int k = count; k < domain_resets.size(); k++)
+        if (domain_resets[k].domain == domain) return k;
+    return -1;
+endfunction
+
+task automatic wait_reset(input int count, input int domain, output int index);
+    index = reset_after(count, domain);
+    for (int polls = 0; polls < 1000 && index < 0; polls++) begin
+        #10_000;
+        index = reset_after(count, domain);
+    end
+    if (index < 0) begin
+        tb_error($sformatf("DOMAIN_RESET of the %s domain was not applied", domain_names[domain]));
+        return;
+    end
+    while (domain_resets[index].end_time < 0 || domain_resets[index].seen_end_time < 0) #100_000;
+    reset_windows.push_back('{domain_resets[index].start_time, domain_resets[index].end_time, domain_names[domain]});
+endtask
+
+longint seen_delay = -1;          // from a reset's start to the core edge that first sees it
+longint start_phases[$];          // phases of the 200 ns period on which resets can begin
+
+task automatic calibrate_reset_delay();
+    dac.checks_enabled = 0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+        int count = domain_reset_count;
+        int index;
+        longint start_phase;
+        longint issue = PHASE_ORIGIN + PHASE_PERIOD * (($time - PHASE_ORIGIN) / PHASE_PERIOD + 2) + phase * 20_000;
+        #(issue - $time);
+        set_register('h0D, 1 << DOMAIN_DAC);
+        wait_reset(count, DOMAIN_DAC, index);
+        if (index < 0) return;
+        reset_delay[phase] = domain_resets[index].start_time - issue;
+        start_phase = (domain_resets[index].start_time - PHASE_ORIGIN) % PHASE_PERIOD;
+        if (!(start_phase inside {start_phases})) start_phases.push_back(start_phase);
+        if (seen_delay >= 0 && domain_resets[index].seen_start_time - domain_resets[index].start_time != seen_delay)
+            tb_note("the in-reset bit follows the reset by a delay that depends on its phase");
+        seen_delay = domain_resets[index].seen_start_time - domain_resets[index].start_time;
+        #1_000_000;
+    end
+    reset_windows.delete();
+    dac.checks_enabled = 1;
+    tb_note($sformatf("DOMAIN_RESET delay by 20 ns phase: %p ps, seen %0d ps later", reset_delay, seen_delay));
+endtask
+
+// Issue time for a DOMAIN_RESET write whose reset begins as close to target
+// as the clocks allow
+function automatic longint aim(input longint target, output longint miss);
+    longint best_issue = -1;
+    miss = 0;
+    for (int phase = 0; phase < PHASES; phase++)
+        for (int step = 0; step < 2; step++) begin
+            longint period = (target - reset_delay[phase] - PHASE_ORIGIN - phase * 20_000) / PHASE_PERIOD + step;
+            longint issue = PHASE_ORIGIN + period * PHASE_PERIOD + phase * 20_000;
+            longint error = issue + reset_delay[phase] - target;
+            if (error < 0) error = -error;
+            if (issue > $time + 1_000 && (best_issue < 0 || error < miss)) begin
+                best_issue = issue;
+                miss = error;
+            end
+        end
+    return best_issue;
+endfunction
+
+// Write DOMAIN_RESET at the time aim() gives; count is the reset count before
+task automatic aimed_write(input int domain, input longint target, output int count);
+    longint miss;
+    longint issue = aim(target, miss);
+    count = domain_reset_count;
+    if (issue < 0) begin
+        tb_error($sformatf("no time is left to aim a reset at %0t ps", target));
+        return;
+    end
+    #(issue - $time);
+    count = domain_reset_count;
+    set_register('h0D, 1 << domain);
+endtask
+
+task automatic aimed_reset(input int domain, input longint target, output int index);
+    int count;
+    aimed_write(domain, target, count);
+    wait_reset(count, domain, index);
+    if (index >= 0)
+        tb_note($sformatf("%s reset aimed at %0t ps began at %0t ps", domain_names[domain], target,
+                          domain_resets[index].start_time));
+endtask
+
+// Port 0 timing of the latest frame: its END popped this long after the
+// frame's last trigger and held this long
+function automatic bit end_timing(output longint pop_delay, output longint hold);
+    for (int k = end_reports.size() - 1; k >= 0; k--) begin
+        if (end_reports[k].port != 0 || end_reports[k].pop_time < 0) continue;
+        for (int j = trig.fired.size() - 1; j >= 0; j--)
+            if (trig.fired[j].time_ps < end_reports[k].pop_time) begin
+                pop_delay = end_reports[k].pop_time - trig.fired[j].time_ps;
+                hold = end_reports[k].done_time - end_reports[k].pop_time;
+                return 1;
+            end
+    end
+    return 0;
+endfunction
+
+// Reset of the core or adc domain while port 0 holds a popped END
+task automatic reset_across_report(input int domain);
+    longint pop_delay, hold;
+    wait (trig.consumed == trig.planned);
+    #20_000_000;
+    if (!end_timing(pop_delay, hold)) begin
+        tb_error("port 0 reported no END before the reset");
+        return;
+    end
+    for (int attempt = 0; attempt < 4 && !protocol_window_hit; attempt++) begin
+        int fired = trig.fired.size();
+        int index;
+        longint start;
+        radar_frame(shape_chirps, chirp_interval, 0, 0, -1, 0, frame_period);
+        while (trig.fired.size() == fired) #100_000;
+        tb_note($sformatf("port 0 pops an END %0d ns after the trigger and holds it %0d ns", pop_delay / 1000,
+                          hold / 1000));
+        aimed_reset(domain, trig.fired[fired].time_ps + pop_delay + hold / 2, index);
+        if (index < 0) return;
+        #10_000_000;
+        start = domain_resets[index].start_time;
+        foreach (end_reports[k])
+            if (end_reports[k].port == 0 && end_reports[k].pop_time >= 0 && end_reports[k].pop_time < start &&
+                end_reports[k].done_time > start) begin
+                protocol_window_hit = 1;
+                protocol_reset = index;
+                protocol_frame = longint'(memory_word(slot_address(int'(end_reports[k].data[3:1]), 0, 0))[47:0]);
+                tb_note($sformatf("the reset began %0d ns after port 0 popped the END of frame %0d, %0d ns before it reported it",
+                                  (start - end_reports[k].pop_time) / 1000, protocol_frame,
+                                  (end_reports[k].done_time - start) / 1000));
+            end
+        if (!protocol_window_hit) begin
+            tb_note("the reset missed port 0's END, trying the next frame");
+            void'(end_timing(pop_delay, hold));
+        end
+    end
+endtask
+
+// Adc reset while the capture holds a grant and waits for a frame start
+task automatic adc_reset_while_waiting();
+    int count, index;
+    wait (trig.consumed == trig.planned);
+    #20_000_000;
+    for (int polls = 0; polls < 5000 && !capture_waiting_now; polls++) #100_000;
+    count = domain_reset_count;
+    set_register('h0D, 1 << DOMAIN_ADC);
+    wait_reset(count, DOMAIN_ADC, index);
+    if (index < 0) return;
+    protocol_window_hit = domain_resets[index].capture_waiting;
+    protocol_reset = index;
+endtask
+
+// Sdram reset in the cycle after a capture grant enters its crossing. An adc
+// reset frees the open grant when the sequencer sees it end, and the grant is
+// offered again two cycles later. With the ADC at its nominal rate every
+// clock repeats each 200 ns, so for each phase on which the adc reset can
+// begin, the new grant enters a fixed time after it. A first pass learns
+// those times, and later passes aim the sdram reset at the cycle after.
+task automatic sdram_reset_on_grant();
+    longint grant_delay [$];
+    wait (trig.consumed == trig.planned);
+    #20_000_000;
+    foreach (start_phases[p]) grant_delay.push_back(-1);
+    for (int attempt = 0; attempt < 4 * start_phases.size() && !protocol_window_hit; attempt++) begin
+        int phase = attempt % start_phases.size();
+        int adc_count, adc_index, sdram_count, sdram_index, entries;
+        longint adc_target, adc_start, sdram_target, grant_time = -1, miss;
+        bit aimed = 0;
+        for (int polls = 0; polls < 5000 && !capture_waiting_now; polls++) #100_000;
+        adc_target = PHASE_ORIGIN + PHASE_PERIOD * (($time - PHASE_ORIGIN) / PHASE_PERIOD + 15) + start_phases[phase];
+        entries = grant_entries.size();
+        aimed_write(DOMAIN_ADC, adc_target, adc_count);
+        while (reset_after(adc_count, DOMAIN_ADC) < 0) #10_000;
+        adc_index = reset_after(adc_count, DOMAIN_ADC);
+        adc_start = domain_resets[adc_index].start_time;
+        if (grant_delay[phase] >= 0) begin
+            sdram_target = adc_start + grant_delay[phase] + 20_000 - seen_delay;
+            if (aim(sdram_target, miss) >= 0 && miss < 1_000) begin
+                aimed_write(DOMAIN_SDRAM, sdram_target, sdram_count);
+                aimed = 1;
+            end
+        end
+        wait_reset(adc_count, DOMAIN_ADC, adc_index);
+        for (int polls = 0; polls < 100 && grant_time < 0; polls++) begin
+            foreach (grant_entries[k])
+                if (grant_time < 0 && k >= entries && grant_entries[k].time_ps > domain_resets[adc_index].seen_end_time)
+                    grant_time = grant_entries[k].time_ps;
+            #100_000;
+        end
+        if (grant_time < 0) begin
+            tb_note("no capture grant followed the adc reset");
+            continue;
+        end
+        if (grant_delay[phase] >= 0 && grant_delay[phase] != grant_time - adc_start && !aimed)
+            tb_note("the grant after an adc reset does not come at a fixed time for its phase");
+        if (grant_delay[phase] < 0) grant_delay[phase] = grant_time - adc_start;
+        if (!aimed) continue;
+
+        wait_reset(sdram_count, DOMAIN_SDRAM, sdram_index);
+        if (sdram_index < 0) return;
+        foreach (grant_entries[k])
+            if (k >= entries && domain_resets[sdram_index].seen_start_cycle - grant_entries[k].cycle == 1) begin
+                protocol_window_hit = 1;
+                protocol_reset = sdram_index;
+            end
+        tb_note($sformatf("phase %0d: the grant entered at %0t ps, the sequencer saw the sdram reset at %0t ps", phase,
+                          grant_time, domain_resets[sdram_index].seen_start_time));
+        while (sdram0.reinitializing) #1_000_000;
+        #5_000_000;
+    end
+endtask
+
+// The replay holds an echo through a pause in its frame while two frames are
+// processed. Processing is held off while those two are captured, and the
+// pause is shorter than FRAME_GAP.
+task automatic pause_in_replayed_frame();
+    longint start, enabled, resumed, pause_time, processing_time = 0;
+    int fired, asks, starts = 0;
+    bit holding;
+    int pause = shape_gap - 1200;
+    wait (trig.consumed == trig.planned);
+    #30_000_000;
+    set_register('h01, 5);
+    repeat (2) radar_frame(shape_chirps, chirp_interval, 0, 0, -1, 0, frame_period);
+    wait (trig.consumed == trig.planned);
+    for (int polls = 0; polls < 2000 && !(dut.chip.sequencer.input_state[0] == 2 &&
+                                          dut.chip.sequencer.input_state[1] == 2); polls++)
+        #100_000;
+
+    start = next_frame_start;
+    if (start < adc.frame_index + 300) start = adc.frame_index + 300;
+    fired = trig.fired.size();
+    trig.at(start, 3);
+    trig.at(start + chirp_interval + pause, 3);
+    next_frame_start = start + frame_period + pause;
+    while (trig.fired.size() < fired + 1) #100_000;
+    #((shape_offset + shape_samples + shape_latency + 100) * 16_667);
+
+    enabled = $time;
+    holding = reader_holding;
+    asks = reader_asks.size();
+    set_register('h01, 7);
+    while (trig.fired.size() < fired + 2) #100_000;
+    resumed = trig.fired[fired + 1].time_ps;
+    pause_time = resumed - trig.fired[fired].time_ps;
+
+    // echoes started while the replay held its buffer, and the longest processing
+    foreach (echo_starts[k])
+        if (echo_starts[k].chirp == 0 && echo_starts[k].time_ps > enabled && echo_starts[k].time_ps < resumed) begin
+            longint done = -1;
+            starts++;
+            foreach (end_reports[r])
+                if (done < 0 && end_reports[r].port == 3 && end_reports[r].pop_time > echo_starts[k].time_ps)
+                    done = end_reports[r].done_time;
+            if (done < 0 || done > resumed) processing_time = pause_time;
+            else if (done - echo_starts[k].time_ps > processing_time) processing_time = done - echo_starts[k].time_ps;
+        end
+    tb_note($sformatf("pause of %0d us: the replay held buffer %0d (%0d), asked %0d times, %0d echoes were started, each processed within %0d us",
+                      pause_time / 1_000_000, reader_buffer, holding, reader_asks.size() - asks, starts,
+                      processing_time / 1_000_000));
+    protocol_window_hit = holding && reader_asks.size() == asks && starts >= 2 && pause_time > 3 * processing_time;
+endtask
+
+// Echo reports one cycle before, in the same cycle as and one cycle after
+// the replay's ask. REPLAY_LATENCY moves the ask, which follows the DAC's
+// reading of the frame before, by 16.7 ns a step against the echo. Frames
+// 4,000 samples apart meet the clocks in three phases that repeat, and the
+// distance depends on the phase as well, so each phase is steered on its own
+// from what its previous frame showed, towards a case not yet seen.
+task automatic steer_ask_against_echo();
+    int latency = shape_latency;
+    int lane_latency [3] = '{-1, -1, -1};
+    longint lane_difference [3];
+    int goals [3] = '{0, -1, 1};
+    wait (trig.consumed == trig.planned);
+    #20_000_000;
+    for (int frame = 0; frame < 30 && !protocol_window_hit; frame++) begin
+        int fired = trig.fired.size();
+        int lane = frame % 3, next = (frame + 1) % 3;
+        int cases [3];      // echo reports one cycle before, in and one cycle after the ask's cycle
+        int goal = 0;
+        longint trigger_time, echo_cycle = -1, ask_cycle = -1, difference;
+        radar_frame(shape_chirps, chirp_interval, 0, 0, -1, 0, frame_period);
+        while (trig.fired.size() == fired) #100_000;
+        trigger_time = trig.fired[fired].time_ps;
+        for (int polls = 0; polls < 600 && (echo_cycle < 0 || ask_cycle < 0); polls++) begin
+            #100_000;
+            foreach (echo_arrivals[k])
+                if (echo_cycle < 0 && echo_arrivals[k].time_ps > trigger_time) echo_cycle = echo_arrivals[k].cycle;
+            foreach (ask_arrivals[k])
+                if (ask_cycle < 0 && ask_arrivals[k].time_ps > trigger_time) ask_cycle = ask_arrivals[k].cycle;
+        end
+        #2_000_000;
+        grant_point_cases(cases[0], cases[1], cases[2]);
+        protocol_window_hit = cases[0] > 0 && cases[1] > 0 && cases[2] > 0;
+        if (echo_cycle < 0 || ask_cycle < 0) begin
+            tb_note("no echo report or no ask after the frame's trigger");
+            continue;
+        end
+        difference = echo_cycle - ask_cycle;
+        lane_latency[lane] = latency;
+        lane_difference[lane] = difference;
+
+        // the next frame's phase aims at the first case not yet seen, counted from its own
+        for (int k = 2; k >= 0; k--)
+            if (cases[goals[(next + k) % 3] + 1] == 0) goal = goals[(next + k) % 3];
+        if (lane_latency[next] >= 0) latency = lane_latency[next] + int'((lane_difference[next] - goal) * 6 / 5);
+        else latency += int'((difference - goal) * 6 / 5);
+        if (latency < 0) latency = 0;
+        tb_note($sformatf("echo report %0d cycles after the ask; next REPLAY_LATENCY %0d aims at %0d (cases %0d %0d %0d)",
+                          difference, latency, goal, cases[0], cases[1], cases[2]));
+        set_register(REG_REPLAY_LATENCY, latency);
+    end
+endtask
+
+// Core reset while the replay reader waits for its grant. The reader asks
+// once a frame, when the DAC has read the frame before, and with the ADC at
+// its nominal rate and frames 100 us apart it asks at the same time after
+// each frame's first trigger, so the previous frame shows when to aim.
+task automatic core_reset_while_asking();
+    wait (trig.consumed == trig.planned);
+    #20_000_000;
+    for (int attempt = 0; attempt < 4 && !protocol_window_hit; attempt++) begin
+        int fired = trig.fired.size();
+        int index;
+        longint ask_delay = -1, answer = -1, trigger_time;
+        for (int j = fired - 1; j >= 0 && ask_delay < 0; j--)
+            if (j == 0 || trig.fired[j].time_ps - trig.fired[j - 1].time_ps > 1_000_000 * 5)
+                foreach (reader_asks[k])
+                    if (ask_delay < 0 && reader_asks[k] > trig.fired[j].time_ps) begin
+                        ask_delay = reader_asks[k] - trig.fired[j].time_ps;
+                        foreach (reader_grants[g])
+                            if (answer < 0 && reader_grants[g] > reader_asks[k]) answer = reader_grants[g] - reader_asks[k];
+                    end
+        if (ask_delay < 0 || answer < 0) begin
+            tb_error("the replay reader asked for no frame before the reset");
+            return;
+        end
+        tb_note($sformatf("the reader asks %0d ns after a frame's first trigger and is answered %0d ns later",
+                          ask_delay / 1000, answer / 1000));
+        radar_frame(shape_chirps, chirp_interval);
+        while (trig.fired.size() == fired) #100_000;
+        trigger_time = trig.fired[fired].time_ps;
+        aimed_reset(DOMAIN_CORE, trigger_time + ask_delay + answer / 2, index);
+        if (index < 0) return;
+        if (domain_resets[index].reader_waiting) begin
+            protocol_window_hit = 1;
+            protocol_reset = index;
+        end
+        wait (trig.consumed == trig.planned);
+        #20_000_000;
+    end
+endtask
+
+// Sdram reset while one frame is processed and the DAC replays another. The
+// second frame follows the first closely, so it starts while the first is
+// still being processed.
+task automatic sdram_reset_in_replay();
+    int first_of_second, index;
+    longint start, second_start;
+    bit echo_playing = 0;
+    wait (trig.consumed == trig.planned);
+    #20_000_000;
+    first_of_second = trig.fired.size() + shape_chirps;
+    radar_frame(shape_chirps, chirp_interval, 0, 0, -1, 0, (shape_chirps - 1) * chirp_interval + shape_gap + 60);
+    radar_frame(shape_chirps, chirp_interval);
+    while (trig.fired.size() <= first_of_second) #100_000;
+    second_start = trig.fired[first_of_second].time_ps;
+    aimed_reset(DOMAIN_SDRAM, second_start + 2_000_000, index);
+    if (index < 0) return;
+    start = domain_resets[index].start_time;
+    foreach (dac.records[k])
+        if (dac.records[k].time_ps > second_start && dac.records[k].time_ps < start &&
+            (dac.records[k].i != 0 || dac.records[k].q != 0)) echo_playing = 1;
+    tb_note($sformatf("at the sdram reset processing was %0s and the DAC %0s an echo",
+                      domain_resets[index].processing ? "busy" : "idle", echo_playing ? "was playing" : "played no"));
+    protocol_window_hit = domain_resets[index].processing && echo_playing;
+    protocol_reset = index;
+endtask
+`endif
+
+task automatic protocol_stimulus(input string name);
+`ifdef TB_STUB
+    tb_error("the protocol tests follow the design's hierarchy, which the stand-in does not have");
+`else
+    case (name)
+        "report_across_core_reset": reset_across_report(DOMAIN_CORE);
+        "report_across_adc_reset": reset_across_report(DOMAIN_ADC);
+        "grant_after_adc_reset": adc_reset_while_waiting();
+        "grant_in_flight_sdram_reset": sdram_reset_on_grant();
+        "replay_holds_echo": pause_in_replayed_frame();
+        "protocol_grant_point": steer_ask_against_echo();
+        "core_reset_while_asking": core_reset_while_asking();
+        "sdram_reset_clears": sdram_reset_in_replay();
+        default: ;
+    endcase
+`endif
+endtask
+
+// The frame opened by the first trigger after t, captured and replayed
+function automatic bit next_frame_replayed(input longint t, input bit next_only);
+    for (int j = 0; j < trig.fired.size(); j++) begin
+        if (trig.fired[j].time_ps <= t) continue;
+        foreach (captured[key])
+            if (captured[key].first_trigger == j) begin
+                tb_note($sformatf("frame %0d, the first captured after %0t ps, was %0s", key, t,
+                                  played_echo.exists(key) ? "replayed" : "never replayed"));
+                return played_echo.exists(key);
+            end
+        if (next_only) begin
+            tb_note($sformatf("the frame of trigger %0d at %0t ps was not captured", j, trig.fired[j].time_ps));
+            return 0;
+        end
+    end
+    return 0;
+endfunction
+
+task automatic protocol_verdict(input string name);
+`ifndef TB_STUB
+    string windows [string] = '{
+        "report_across_core_reset": "the core reset never began while port 0 held a popped END",
+        "report_across_adc_reset": "the adc reset never began while port 0 held a popped END",
+        "grant_after_adc_reset": "the adc reset did not find the capture holding a grant and waiting",
+        "grant_in_flight_sdram_reset": "the sequencer never saw the sdram reset in the cycle after a grant entered",
+        "replay_holds_echo": "two echoes were not started while the replay held one through the pause",
+        "protocol_grant_point": "echo reports did not meet asks one cycle before, in and after their cycle",
+        "core_reset_while_asking": "the core reset never found the reader waiting for its grant",
+        "sdram_reset_clears": "the sdram reset did not find a frame processed and another replayed"};
+    tb_note($sformatf("protocol: %0d replay answers checked, %0d capture grants entered, %0d taken", answers_checked,
+                      grant_entries.size(), grants_taken.size()));
+    if (!protocol_window_hit) tb_error({"window never hit: ", windows[name]});
+    if (answers_checked == 0) tb_error("no replay answer was checked");
+    if (!protocol_window_hit || protocol_reset < 0) return;
+    case (name)
+        "report_across_adc_reset":
+            if (!captured.exists(protocol_frame) || !played_echo.exists(protocol_frame))
+                tb_error($sformatf("frame %0d, whose END port 0 held at the adc reset, was not captured and replayed",
+                                   protocol_frame));
+        "grant_after_adc_reset":
+            if (!next_frame_replayed(domain_resets[protocol_reset].seen_end_time, 1))
+                tb_error("the next frame after the adc reset was not captured and replayed");
+        "grant_in_flight_sdram_reset":
+            if (!next_frame_replayed(domain_resets[protocol_reset].seen_end_time, 0))
+                tb_error("no frame captured after the sdram reset was replayed");
+        "core_reset_while_asking": begin
+            bit asked = 0;
+            foreach (reader_asks[k]) if (reader_asks[k] > domain_resets[protocol_reset].end_time) asked = 1;
+            if (!asked) tb_error("the replay reader never asked again after the core reset");
+        end
+        "sdram_reset_clears": begin
+            // the DAC side sees the reset through its synchronizer and its output pipeline
+            longint quiet_from = domain_resets[protocol_reset].start_time + (dac_pipeline + 8) * 16_667;
+            longint quiet_until = -1;
+            int loud = 0;
+            foreach (echoes[e])
+                if (quiet_until < 0 && echoes[e].start_time > domain_resets[protocol_reset].end_time && echoes[e].complete)
+                    quiet_until = echoes[e].complete_time;
+            if (quiet_until < 0) tb_error("no frame captured after the sdram reset was processed");
+            foreach (dac.records[k])
+                if (dac.records[k].time_ps > quiet_from && dac.records[k].time_ps < quiet_until &&
+                    (dac.records[k].i != 0 || dac.records[k].q != 0)) loud++;
+            tb_note($sformatf("DAC from %0t to %0t ps: %0d nonzero samples", quiet_from, quiet_until, loud));
+            if (loud > 0) tb_error($sformatf("the DAC played %0d nonzero samples after the sdram reset", loud));
+        end
+        default: ;
+    endcase
+`endif
+endtask
+
 // Action in the middle of traffic
 task automatic middle(input string name);
+    if (is_protocol_test(name)) begin
+        protocol_stimulus(name);
+        return;
+    end
     if (middle_action == "") return;
     if (middle_action == "sweep_latency") begin
         // R4: REPLAY_LATENCY moves the replay's read burst, which follows the
@@ -286,6 +829,9 @@ initial begin
         $display("FAIL %s (unknown test)", name);
         $finish;
     end
+`ifndef TB_STUB
+    holder_check = is_protocol_test(name) || $test$plusargs("HOLDER_CHECK");
+`endif
 
     // set-up
     tb_stimulus_select(stimulus_kind, frames_path);
@@ -306,6 +852,9 @@ initial begin
     set_register(REG_CAPTURE_OFFSET, shape_offset);
     set_register(REG_FRAME_GAP, shape_gap);
     set_register(REG_REPLAY_LATENCY, shape_latency);
+`ifndef TB_STUB
+    if (aim_resets) calibrate_reset_delay();
+`endif
     load_scenario();
     set_register('h01, 7);
     started = $time;
@@ -335,7 +884,7 @@ initial begin
             if (grant_margin_after < 0 || grant_margin_after > 50_000_000)
                 tb_error("no echo completed within 50 us after a grant that passed it over");
         end
-        default: ;
+        default: if (is_protocol_test(name)) protocol_verdict(name);
     endcase
     tb_note($sformatf("simulated %0d us, traffic %0d us", $time / 1_000_000, ($time - started) / 1_000_000));
     if (error_count == 0) $display("PASS %s", name);
