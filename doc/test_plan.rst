@@ -298,10 +298,31 @@ object and load its 16 tables only.
 Not yet covered
 ---------------
 
-The clock-loss tests wait for the clock-loss monitor. They are
-tb_protocol_clock_loss_keeps_echoes and those of R5, R8 and R10 (a processed
-frame never replayed, the clock returning at a wrong rate, the ADC returning
-in its power-on mode, and ranges and phases after a loss). The ADC
-model already stops, drifts and records its power-on mode for them. The SPI
+The clock-loss tests wait for the clock-loss monitor, and the spec's lost
+clock section is their specification. They are:
+
+=========================  =====================================================  ==========
+Test                       What it provokes and checks                            Covers
+=========================  =====================================================  ==========
+clock_loss_keeps_echoes    tb_protocol_clock_loss_keeps_echoes of the spec.       protocol
+loss_unreplayed_frame      A loss during which a processed frame is never         R5
+                           replayed. The next replayed frame matches the model.
+loss_wrong_rate            The ADC clock returns 0.5 % fast. The DAC stays on     R8
+                           the fallback clock and outputs zero, and an error is
+                           counted.
+loss_power_on_mode         The ADC returns in its power-on mode, one-lane with    R8, S2
+                           its bit clock at 420 MHz, and keeps it until set up
+                           again. Replay resumes without host action, because
+                           the set-up is resent during the loss whatever the
+                           rate.
+loss_ranges_after          A loss in mid-scenario. Ranges and phases of the       R10
+                           frames after it match the model, with the timestamp
+                           counter stopped during the loss.
+loss_stale_lock            The ADC clock stops while PLL_ADC's lock output        S3
+                           holds high. The DAC output is zero within 2 us of
+                           the last adc edge, before the rate window ends.
+=========================  =====================================================  ==========
+
+The ADC model already stops, drifts and records its power-on mode for them. The SPI
 set-up words sent to the ADC and the DAC are recorded but not yet compared
 with a specification, which does not give them yet.
