@@ -71,3 +71,42 @@ device's own rows of them.
 Unchecked so far: no run meets every clock, so the release condition (every clock and hold
 met on the committed seed and on one other, all four seeds reported) is open. It has to be
 checked again with `make pnr-seeds` on the pipelined netlist.
+
+## Pipelined netlist, seeds 1 to 3
+
+After the first runs, the replay FIFO read side, the replay reader, the DAC
+output and the register file were pipelined (see the timing run record made
+out of context). Their netlist, from the RTL of commit 9d10562, was synthesized
+with `make check-synth` and placed and routed with the same command line on
+seeds 1, 2 and 3 side by side. Seed 2 finished in 50 min (router1 32 min):
+
+    Info: Max frequency for clock '$glbnet$chip.core_clock': 65.69 MHz (PASS at 50.00 MHz)
+    Info: Max frequency for clock 'chip.dac_clock': 88.87 MHz (PASS at 60.01 MHz)
+    ERROR: Max frequency for clock '$glbnet$chip.sdram_clock': 124.35 MHz (FAIL at 133.33 MHz)
+
+| Clock | Target MHz | First run | Pipelined, seed 2 | Worst path now |
+|---|---|---|---|---|
+| adc | 60.0 | 92.2 | 95.9 | capture window test into the grant crossing's data enable |
+| core | 50.0 | 60.6 | 65.7 | scheduler write position into the speed bridge's read length, 5.4 ns logic and 9.8 ns routing |
+| dac | 60.0 | 53.4 | 88.9 | dac_output state decode, 4.0 ns logic and 7.2 ns routing |
+| sdram | 133.3 | 62.6 | 124.3 | ten LUT levels from the replay grant crossing through the reader's port 1 length and the skip crossing back to the grant crossing's acknowledge, 2.2 ns logic and 5.8 ns routing |
+| osc | 25.0 | 271.6 | 293.1 | |
+| usb | 60.0 | 136.1 | 86.3 | flag pad input register to the strobe pad output register |
+
+Utilization of seed 2: 31,054 TRELLIS_COMB (37 %), 35,542 FF (42 %), 127 of
+208 block RAMs (119 PDPW16KD and 8 DP16KD), 108 of 156 MULT18X18D, 3 of 4
+PLLs, 2 of 2 DCSC and 143 of 365 I/O. Against the plan's estimates this is
+31,054 of 44,400 LUTs (trace capture and the clock-loss monitor, about 3,000
+LUTs and 16 block RAMs, are not built), 127 of 144 block RAMs and 108 of 108
+multipliers. The placement picture is of seed 2.
+
+The sdram clock still fails. Its path is logic depth inside the replay
+reader's decision, with every cell within a few tiles, so the fix is another
+register stage between the reader's handshakes and its port 1 command, not
+placement. Out of context the same logic reached 169.6 to 179.9 MHz, which
+shows that a third of margin out of context is not enough for this path. The
+write port change that followed (commit after 9d10562) is not in this netlist.
+
+nextpnr reports no hold analysis for the ECP5 in this flow, so hold is
+unchecked. The last edit to rtl/io/replay_reader.sv before the run was a
+header comment, so the netlist matches the RTL of commit 9d10562.
