@@ -55,3 +55,77 @@ Full-size runs are outside CI:
 | tb | top-level testbench and device models; tb/unit the unit testbenches |
 | tests/cases | test inputs written by the project |
 | scripts | constraints, clock, documents and planted-fault checks, place-and-route summary |
+
+## Status
+
+Each figure below names the run record that holds it. The place-and-route
+figures come from the netlist of commit 9d10562, and the test results from
+the check list run on the commit that last changed this README.
+
+Met:
+
+- The bit-exact model, its float reference, the three scenario generators
+  and the spectra. The quantization error is -43.8 dB (pedestrian), -43.9 dB
+  (cyclist) and -44.3 dB (wheels) (the model figures run record).
+- Both builds match the model sample for sample in all 23 top-level tests,
+  and their DAC streams are identical in each (check-tb-builds).
+- The RTL matches the model's capture and DAC-side rules cycle for cycle on
+  400 random seeds each (check-capture-model-compare, check-dac-model-compare).
+- The Murphi model of the frame-buffer protocol passes with every domain
+  reset, 1.3 M states in under a minute (the Murphi run record).
+- The echo lane meets 67 MHz out of context with its delay memory, 128 to
+  131 MHz on three seeds (the echo lane run record).
+- Full-size place and route with the real pins: the adc, core, dac, usb and
+  osc clocks meet their frequencies on seed 2 (95.9, 65.7, 88.9, 86.3 and
+  293.1 MHz), with 31,054 LUTs, 35,542 FFs, 127 block RAMs, 108 multipliers,
+  3 PLLs, 2 DCSCs and 143 I/O (the place-and-route run record).
+- Every LPF line is checked against the pin plan, the clock table and
+  iodb.json, and twelve mutated LPFs are rejected (check-constraints-mutants).
+- Every planted fault of the committed table is caught or shown equivalent
+  (check-mutants).
+
+Open: the known issues below.
+
+## Known issues
+
+1. The sdram clock fails at full size: 124.35 MHz against 133.33 MHz on
+   seed 2 of the pipelined netlist (the place-and-route run record). The worst
+   path is ten LUT levels inside the replay reader's decision. The next step
+   is a register stage between the reader's handshakes and its port 1
+   command. Seeds 1 and 3 of that netlist had not finished routing when this
+   was written, so the sign-off's four reported seeds are not met.
+2. Hold is unchecked, because nextpnr reports no hold analysis for the ECP5
+   in this flow.
+3. The clock-loss monitor is not built (review rows R8, R10, S2 and S3). The
+   spec gives its rules and the test plan its tests. The DAC clock mux is in
+   place but never switches, and the ADC set-up words are not stored for a
+   resend.
+4. Trace capture is not built.
+5. When a core reset cancels an echo in mid-write, port 3 keeps its staged
+   words and writes them into the freed buffer at the next START. reset_core
+   with the one-holder check shows it (check-tb-chip-reset_core_holder, a
+   listed known miss). Port 0 has the same structure.
+6. A capture overrun and a replay stream underrun are not counted in any
+   register.
+7. The SDRAM pin timing margins are about 0.3 ns and rest on assumed board
+   and part figures (the spec's SDRAM controller section). The testbench
+   models a 4.5 ns read data return, from the same assumed figures.
+8. The host bridge sends response bytes at most every other USB cycle, and it
+   holds RD# low while the FIFO chip is empty, which relies on the chip
+   ignoring RD# then. A stale answer after a usb reset is dropped only when
+   it arrives within about 11 USB cycles.
+9. No top-level test reads SKIPPED_CHIRPS after a burst of skips, so the dac
+   domain's skip count crossing is covered only by the unit comparison of the
+   skip pulses.
+10. The PLL models lock after 9 reference periods, far sooner than the
+    device, and the DCSC model follows one reading of its select semantics.
+11. Release items not yet run: full-length Verilator runs at the stated
+    rates, line coverage, the netlist smoke test, the Icarus four-state run of
+    the whole design (the echo core has one), the crossing report with routed
+    delays and a release from a clean checkout. ecppack was run on an earlier
+    netlist only.
+12. The Murphi model reacts to resets in other domains at once and names
+    buffers where the design uses sequence numbers. An adc or core reset must
+    outlast a port's END report latency (2.56 us against about 1.54 us by
+    arithmetic), and no testbench assertion checks that.
+13. The later change (pedaling-leg tables for cyclists) is not started.

@@ -105,7 +105,7 @@ reader's decision, with every cell within a few tiles, so the fix is another
 register stage between the reader's handshakes and its port 1 command, not
 placement. Out of context the same logic reached 169.6 to 179.9 MHz, which
 shows that a third of margin out of context is not enough for this path. The
-write port change that followed (commit after 9d10562) is not in this netlist.
+write port change of commit 26dee4e came later and is not in this netlist.
 
 nextpnr reports no hold analysis for the ECP5 in this flow, so hold is
 unchecked. The last edit to rtl/io/replay_reader.sv before the run was a
