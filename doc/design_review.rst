@@ -233,3 +233,12 @@ by model runs, the Murphi model, unit tests and the top-level testbench.
      - The clock is forwarded from the PLL copy 2.8 ns behind the
        controller's clock.
      - every testbench test, through the SDRAM model's timing checks
+   * - D10
+     - A core reset that cancels an echo in mid-write left port 3's staged
+       words in the SDRAM controller, and the next START wrote them into the
+       buffer the sequencer had freed.
+     - high
+     - A write port is flushed while the write side of its token FIFO is in
+       reset. A granted burst and a held END still finish.
+     - check-sdram (flush phase), reset_core with the one-holder check on
+       both builds

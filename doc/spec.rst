@@ -391,6 +391,18 @@ the PRECHARGE of its last burst has reached the pins, tWR after the last
 WRITE, and is reported on ``write_done`` with the token's data. DATA before
 the first START goes to address 0, and kind 11 is dropped.
 
+A write port is flushed while the write side of its token FIFO is in reset
+(port 0 for an adc reset or a core reset as the capture sees it, port 3 for
+a core reset), because the buffer of a frame it has not finished is free by
+then. While flushed, the port pops nothing, offers no burst, drops a held
+START and lets a burst it was already granted finish. Once that burst is
+written, it discards the words left in its staging buffer and sets the next
+address to 0, so it starts afresh on the next START, as after an sdram reset.
+A held END is the exception. Its frame arrived whole, so the port still
+writes the words before it and reports it, and the flush takes effect
+afterwards. For example, a frame whose END port 0 took just before an adc
+reset is still captured.
+
 A read port holds one command, and ``read_command_ready`` is low while it
 does. The words come back one a cycle in order, 11 cycles after each READ
 leaves the command register, so the first word comes at least 15 cycles

@@ -161,6 +161,8 @@ portP_write_pop            out  1      to ``read_enable``
 portP_write_done           out  1      one-cycle pulse, an END token's words are
                                        written
 portP_write_done_data      out  64     that END token's data
+portP_flush                in   1      P = 0, 3: drop an unfinished frame's
+                                       staged words (SDRAM controller)
 portP_read_command_valid   in   1      P = 1, 2
 portP_read_command_ready   out  1
 portP_read_address         in   21     first word address
@@ -182,6 +184,11 @@ with ``d_rise`` 1 and ``d_fall`` 0 clocked by a PLL output 2.8125 ns after
 ``clk`` (``sdram_read_clk`` with SDRAM_READ_PHASE = 9). The controller does
 not read the token FIFO's level, because each write port counts the words in
 its own staging buffer.
+
+The flush inputs come from a ``chip_sync`` with RESET_VALUE 1 on ``clk``,
+reset by the sdram domain reset. Its ``d`` is the inverted write reset of the
+port's token FIFO: ``fifo_rst_n`` of the capture for port 0 and ``core_rst_n``
+for port 3. The flush therefore rises two cycles after the FIFO has emptied.
 
 Port 0 has the highest priority, then port 1, then port 3, then port 2.
 Refresh goes ahead of all of them when due.

@@ -111,3 +111,7 @@ check-tb-fpga-%: $(TB_FPGA_BIN)
 check-tb-chip-reset_core_holder: $(TB_CHIP_BIN)
 	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_chip/logs_holder 1 \
 	    "$(TB_RUN_FLAGS) +HOLDER_CHECK +TIMEOUT_US=$(TB_TIMEOUT_US)" reset_core
+
+check-tb-fpga-reset_core_holder: $(TB_FPGA_BIN)
+	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_fpga/logs_holder 1 \
+	    "$(TB_RUN_FLAGS) +HOLDER_CHECK +TIMEOUT_US=$(TB_TIMEOUT_US)" reset_core

@@ -19,6 +19,7 @@ module sdram_controller #(
   output logic        port0_write_pop,
   output logic        port0_write_done,
   output logic [63:0] port0_write_done_data,
+  input  logic        port0_flush,
 
   input  logic        port1_read_command_valid,
   output logic        port1_read_command_ready,
@@ -39,6 +40,7 @@ module sdram_controller #(
   output logic        port3_write_pop,
   output logic        port3_write_done,
   output logic [63:0] port3_write_done_data,
+  input  logic        port3_flush,
 
   output logic        sdram_cke,
   output logic        sdram_cs_n,
@@ -128,7 +130,7 @@ module sdram_controller #(
 
   // Write ports
   sdram_write_port port0 (
-    .clk(clk), .rst_n(rst_n), .enable(running),
+    .clk(clk), .rst_n(rst_n), .enable(running), .flush(port0_flush),
     .write_valid(port0_write_valid), .write_token(port0_write_token),
     .write_pop(port0_write_pop), .write_done(port0_write_done),
     .write_done_data(port0_write_done_data),
@@ -138,7 +140,7 @@ module sdram_controller #(
   );
 
   sdram_write_port port3 (
-    .clk(clk), .rst_n(rst_n), .enable(running),
+    .clk(clk), .rst_n(rst_n), .enable(running), .flush(port3_flush),
     .write_valid(port3_write_valid), .write_token(port3_write_token),
     .write_pop(port3_write_pop), .write_done(port3_write_done),
     .write_done_data(port3_write_done_data),

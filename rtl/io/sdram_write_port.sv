@@ -5,13 +5,16 @@
 // of it is at hand. A START or END token is held in a register and stops the
 // intake, which closes the run of words before it. The held token is acted on
 // once every word before it has been granted, and an END is reported only
-// after the bursts that carry those words have been written.
+// after the bursts that carry those words have been written. A flush drops the
+// staged words and a held START once the port's granted bursts are done, but
+// a held END closes a complete frame and is finished as usual.
 module sdram_write_port #(
   parameter int STAGING_BITS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
+  input  logic        flush,
 
   input  logic        write_valid,
   input  logic [65:0] write_token,
@@ -53,6 +56,19 @@ module sdram_write_port #(
   logic [9:0]            row_room;
   logic [6:0]            wanted;
   logic                  address_moved;
+  logic                  flushing;
+  logic                  flushed;
+  logic                  dropping;
+  logic                  quiet;
+  logic                  realign;
+
+  // Flush. A granted burst still reads its words from the staging memory, so
+  // we move the read pointer past the dropped words only once no burst of
+  // this port is granted or in flight.
+  assign flushed = flush || flushing;
+  assign dropping = flushed && !(control_valid && control_kind == KIND_END);
+  assign quiet = bursts_in_flight == 0 && !grant_pending && !grant;
+  assign realign = dropping && quiet;
 
   // Intake
   assign write_pop = write_valid && intake_open;
@@ -62,9 +78,9 @@ module sdram_write_port #(
   // A held token goes once all words before it are granted. An END also waits
   // for their bursts, and no grant can come in the same cycle because the
   // request register was cleared when available last fell to zero.
-  assign control_release = control_valid && available == 0 && !grant_pending &&
+  assign control_release = !dropping && control_valid && available == 0 && !grant_pending &&
                            (control_kind != KIND_END || bursts_in_flight == 0);
-  assign control_valid_next = (control_valid && !control_release) || take_control;
+  assign control_valid_next = !dropping && ((control_valid && !control_release) || take_control);
 
   assign occupancy = write_pointer - read_pointer;
 
@@ -75,13 +91,16 @@ module sdram_write_port #(
       intake_open <= 1'b0;
       control_valid <= 1'b0;
       control_kind <= KIND_DATA;
+      flushing <= 1'b0;
     end else begin
       write_pointer <= write_pointer + (STAGING_BITS + 1)'(push);
-      read_pointer <= read_pointer + (STAGING_BITS + 1)'(data_read);
+      if (realign) read_pointer <= write_pointer + (STAGING_BITS + 1)'(push);
+      else read_pointer <= read_pointer + (STAGING_BITS + 1)'(data_read);
+      flushing <= flush || (flushing && !realign);
 
       // Decided on the present occupancy, which may still grow by one word
       // before the decision takes effect
-      intake_open <= enable && !control_valid_next &&
+      intake_open <= enable && !flushed && !control_valid_next &&
                      occupancy < (STAGING_BITS + 1)'(DEPTH - 2);
       control_valid <= control_valid_next;
       if (take_control) control_kind <= write_token[65:64];
@@ -126,11 +145,13 @@ module sdram_write_port #(
       // grant and a held token also waits for grant_pending to clear.
       grant_pending <= grant;
       granted_length <= request_length;
-      available <= available + (STAGING_BITS + 1)'(push)
-                   - (grant_pending ? (STAGING_BITS + 1)'(granted_length) : '0);
+      if (realign) available <= '0;
+      else available <= available + (STAGING_BITS + 1)'(push)
+                        - (grant_pending ? (STAGING_BITS + 1)'(granted_length) : '0);
       bursts_in_flight <= bursts_in_flight + 3'(grant) - 3'(burst_written);
 
-      if (grant) next_address <= next_address + 21'(request_length);
+      if (realign) next_address <= '0;
+      else if (grant) next_address <= next_address + 21'(request_length);
       else if (control_release && control_kind == KIND_START)
         next_address <= {control_data[2:0], control_data[9:3], 11'd0};
 
@@ -139,8 +160,8 @@ module sdram_write_port #(
       // lags the address by one more, so the offer is also held off for the
       // cycle after the address moves.
       wanted <= row_room >= 10'd64 ? 7'd64 : row_room[6:0];
-      address_moved <= grant || (control_release && control_kind == KIND_START);
-      request <= !grant && !address_moved &&
+      address_moved <= grant || realign || (control_release && control_kind == KIND_START);
+      request <= !dropping && !grant && !address_moved &&
                  (available >= (STAGING_BITS + 1)'(wanted) || (control_valid && available != 0));
       request_address <= next_address;
       request_length <= available >= (STAGING_BITS + 1)'(wanted) ? wanted : available[6:0];

@@ -260,11 +260,20 @@ module echo_generator (
   logic [65:0] port3_token;
   logic [63:0] port3_done_data;
 
+  // Each write port drops its staged words while the write side of its token
+  // FIFO is in reset, because the buffer they belong to has been freed
+  logic sdram_sees_capture_reset, sdram_sees_core_reset;
+
+  chip_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) resets_into_sdram (
+    .clk(sdram_clock), .rst_n(sdram_rst_n), .d({!capture_fifo_rst_n, !core_rst_n}),
+    .q({sdram_sees_capture_reset, sdram_sees_core_reset})
+  );
+
   sdram_controller memory (
     .clk(sdram_clock), .rst_n(sdram_rst_n),
     .port0_write_valid(port0_valid), .port0_write_token(port0_token),
     .port0_write_pop(port0_pop), .port0_write_done(port0_done),
-    .port0_write_done_data(port0_done_data),
+    .port0_write_done_data(port0_done_data), .port0_flush(sdram_sees_capture_reset),
     .port1_read_command_valid(port1_command_valid),
     .port1_read_command_ready(port1_command_ready),
     .port1_read_address(port1_address), .port1_read_length(port1_length),
@@ -275,7 +284,7 @@ module echo_generator (
     .port2_read_data_valid(port2_data_valid), .port2_read_data(port2_data),
     .port3_write_valid(port3_valid), .port3_write_token(port3_token),
     .port3_write_pop(port3_pop), .port3_write_done(port3_done),
-    .port3_write_done_data(port3_done_data),
+    .port3_write_done_data(port3_done_data), .port3_flush(sdram_sees_core_reset),
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
     .sdram_dqm, .sdram_dq
   );
@@ -368,12 +377,6 @@ module echo_generator (
 
   chip_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) dac_reset_into_sdram (
     .clk(sdram_clock), .rst_n(sdram_rst_n), .d(!dac_rst_n), .q(dac_in_reset_sdram)
-  );
-
-  logic sdram_sees_core_reset;
-
-  chip_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) core_reset_into_sdram (
-    .clk(sdram_clock), .rst_n(sdram_rst_n), .d(!core_rst_n), .q(sdram_sees_core_reset)
   );
 
   replay_reader #(.FIFO_ADDRESS_BITS(REPLAY_FIFO_BITS)) reader (

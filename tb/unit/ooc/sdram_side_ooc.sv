@@ -141,7 +141,7 @@ module sdram_side_ooc (
 
   sdram_controller memory (
     .clk, .rst_n,
-    .port0_write_valid(port0_valid_q), .port0_write_token(port0_token_q),
+    .port0_write_valid(port0_valid_q), .port0_write_token(port0_token_q), .port0_flush(1'b0), .port3_flush(1'b0),
     .port0_write_pop(port0_pop_d), .port0_write_done(port0_done_d),
     .port0_write_done_data(port0_done_data_d),
     .port1_read_command_valid(command_valid), .port1_read_command_ready(command_ready),

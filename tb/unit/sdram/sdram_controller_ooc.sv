@@ -8,6 +8,7 @@ module sdram_controller_ooc (
   output logic        port0_write_pop,
   output logic        port0_write_done,
   output logic [63:0] port0_write_done_data,
+  input  logic        port0_flush,
 
   input  logic        port1_read_command_valid,
   output logic        port1_read_command_ready,
@@ -28,6 +29,7 @@ module sdram_controller_ooc (
   output logic        port3_write_pop,
   output logic        port3_write_done,
   output logic [63:0] port3_write_done_data,
+  input  logic        port3_flush,
 
   output logic        sdram_cke,
   output logic        sdram_cs_n,

@@ -48,6 +48,7 @@ module sdram_controller_tb;
 
   // Device under test
   logic        write_valid [2];
+  logic        flush [2];
   logic [65:0] write_token [2];
   logic        write_pop [2];
   logic        write_done [2];
@@ -73,7 +74,7 @@ module sdram_controller_tb;
     .clk(clk), .rst_n(rst_n),
     .port0_write_valid(write_valid[0]), .port0_write_token(write_token[0]),
     .port0_write_pop(write_pop[0]), .port0_write_done(write_done[0]),
-    .port0_write_done_data(write_done_data[0]),
+    .port0_write_done_data(write_done_data[0]), .port0_flush(flush[0]),
     .port1_read_command_valid(command_valid[0]), .port1_read_command_ready(command_ready[0]),
     .port1_read_address(command_address[0]), .port1_read_length(command_length[0]),
     .port1_read_data_valid(read_valid[0]), .port1_read_data(read_data[0]),
@@ -82,7 +83,7 @@ module sdram_controller_tb;
     .port2_read_data_valid(read_valid[1]), .port2_read_data(read_data[1]),
     .port3_write_valid(write_valid[1]), .port3_write_token(write_token[1]),
     .port3_write_pop(write_pop[1]), .port3_write_done(write_done[1]),
-    .port3_write_done_data(write_done_data[1]),
+    .port3_write_done_data(write_done_data[1]), .port3_flush(flush[1]),
     .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
     .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
     .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
@@ -146,6 +147,7 @@ module sdram_controller_tb;
   // Scoreboard: words of frames whose END came back, and the state of each buffer
   logic [63:0] expected [int unsigned];
   bit          buffer_complete [5];
+  bit          buffer_open [5];
   int          buffer_generation [5];
   int          buffer_chirps [5];
   int          buffer_words [5];
@@ -238,6 +240,7 @@ module sdram_controller_tb;
     words_in_frame[agent] = 0;
     buffer_complete[buffer] = 1'b0;
     buffer_generation[buffer]++;
+    buffer_open[buffer] = 1'b1;
   endfunction
 
   // The next token of a capture-like stream: START, the chirp's words, and END
@@ -324,7 +327,10 @@ module sdram_controller_tb;
                        agent, address));
       expected[address] = word;
     end
-    if (buffer_generation[buffer] == generation) buffer_complete[buffer] = 1'b1;
+    if (buffer_generation[buffer] == generation) begin
+      buffer_complete[buffer] = 1'b1;
+      buffer_open[buffer] = 1'b0;
+    end
     ends_reported[agent]++;
   endfunction
 
@@ -488,6 +494,7 @@ module sdram_controller_tb;
     for (int agent = 0; agent < 2; agent++) begin
       frame_active[agent] = 1'b0;
       write_credit[agent] = 0.0;
+      ends_held[agent] = 0;
       in_flight[agent] = 0;
       sink_level[agent] = 0;
       sink_started[agent] = 1'b0;
@@ -548,14 +555,20 @@ module sdram_controller_tb;
             logic [65:0] head;
             head = fifo_head(agent);
             if (head[65:64] == KIND_DATA) data_words_popped[agent]++;
+            if (head[65:64] == KIND_END) ends_held[agent]++;
             fifo_pop(agent);
           end
         end
-        if (write_done[agent]) end_reported(agent, write_done_data[agent]);
+        if (write_done[agent]) begin
+          if (flush[agent]) reports_in_flush[agent]++;
+          ends_held[agent]--;
+          end_reported(agent, write_done_data[agent]);
+        end
+        if (flush[agent] && write_pop[agent]) fail($sformatf("agent %0d: a pop while flushed", agent));
 
         write_credit[agent] += write_rate[agent];
         while (write_credit[agent] >= 1.0) begin
-          if (stop_frames && !frame_active[agent]) begin
+          if (flush[agent] || (stop_frames && !frame_active[agent])) begin
             write_credit[agent] = 0.0;
             break;
           end
@@ -575,6 +588,8 @@ module sdram_controller_tb;
         if (fifo_size(agent) > fifo_peak[agent]) fifo_peak[agent] = fifo_size(agent);
         write_valid[agent] <= fifo_size(agent) != 0;
         write_token[agent] <= fifo_size(agent) != 0 ? fifo_head(agent) : '0;
+        if (flush_wanted[agent] && !flush[agent]) flush_agent(agent);
+        flush[agent] <= flush_wanted[agent];
 
         // Reads
         if (read_valid[agent]) word_returned(agent, read_data[agent]);
@@ -615,6 +630,89 @@ module sdram_controller_tb;
             end
             if (sink_level[agent] < sink_low[agent]) sink_low[agent] = sink_level[agent];
           end
+        end
+      end
+    end
+  end
+
+  // Flush of a write port, as when the domain feeding its token FIFO is
+  // reset: the FIFO empties at once, and the frames whose END the port has
+  // not taken are dropped and their buffers freed. A frame whose END it holds
+  // is still written and reported. After a grace time for the burst already
+  // granted, no WRITE may reach a freed buffer.
+  localparam int FLUSH_GRACE = 150;
+
+  bit          flush_check = 1'b0;
+  bit          flush_wanted [2];
+  longint      flush_cycle [2];
+  int          reports_in_flush [2];
+  int          ends_held [2];
+  int          ends_kept [2];
+  int          flushed_writes = 0;
+  logic [12:0] open_row [4];
+
+  function automatic void flush_agent(int agent);
+    int kept_words;
+    bit kept_buffer [5];
+    kept_words = 0;
+    for (int frame = 0; frame < ends_held[agent]; frame++) begin
+      logic [63:0] descriptor;
+      descriptor = agent == 0 ? awaiting_end0[frame] : awaiting_end1[frame];
+      kept_words += agent == 0 ? awaiting_words0[frame] : awaiting_words1[frame];
+      kept_buffer[descriptor[3:1]] = 1'b1;
+    end
+    if (agent == 0) begin
+      fifo0.delete();
+      while (word_address0.size() > kept_words) begin
+        void'(word_address0.pop_back());
+        void'(word_data0.pop_back());
+      end
+      while (awaiting_end0.size() > ends_held[0]) begin
+        void'(awaiting_words0.pop_back());
+        void'(awaiting_end0.pop_back());
+        void'(awaiting_generation0.pop_back());
+      end
+    end else begin
+      fifo1.delete();
+      while (word_address1.size() > kept_words) begin
+        void'(word_address1.pop_back());
+        void'(word_data1.pop_back());
+      end
+      while (awaiting_end1.size() > ends_held[1]) begin
+        void'(awaiting_words1.pop_back());
+        void'(awaiting_end1.pop_back());
+        void'(awaiting_generation1.pop_back());
+      end
+    end
+    if (ends_held[agent] != 0) ends_kept[agent]++;
+    for (int buffer = agent == 0 ? 0 : 2; buffer < (agent == 0 ? 2 : 5); buffer++)
+      if (buffer_open[buffer] && !kept_buffer[buffer]) begin
+        buffer_open[buffer] = 1'b0;
+        buffer_complete[buffer] = 1'b0;
+        buffer_generation[buffer]++;
+      end
+    frame_active[agent] = 1'b0;
+    write_credit[agent] = 0.0;
+    write_valid[agent] <= 1'b0;
+    flush_cycle[agent] = cycle;
+  endfunction
+
+  always @(posedge part_clock) begin
+    logic [3:0] command;
+    command = part_command[18:15];
+    if (part_command[19]) begin
+      if (command == 4'b0011) open_row[part_command[14:13]] = part_command[12:0];
+      if (command == 4'b0100 && flush_check) begin
+        int unsigned address;
+        int buffer;
+        int agent;
+        address = {open_row[part_command[14:13]][9:0], part_command[14:13], part_command[8:0]};
+        buffer = int'(address[20:18]);
+        agent = buffer < 2 ? 0 : 1;
+        if (buffer < 5 && !buffer_open[buffer] && cycle > flush_cycle[agent] + FLUSH_GRACE) begin
+          flushed_writes++;
+          fail($sformatf("agent %0d: WRITE to word %h of freed buffer %0d, %0d cycles after its flush",
+                         agent, address, buffer, cycle - flush_cycle[agent]));
         end
       end
     end
@@ -677,6 +775,8 @@ module sdram_controller_tb;
     for (int agent = 0; agent < 2; agent++) begin
       write_valid[agent] = 1'b0;
       write_token[agent] = '0;
+      flush[agent] = 1'b0;
+      flush_wanted[agent] = 1'b0;
       command_valid[agent] = 1'b0;
       command_address[agent] = '0;
       command_length[agent] = 7'd1;
@@ -732,9 +832,60 @@ module sdram_controller_tb;
     measure_efficiency("replay reads", 60_000);
     wait_idle("read saturation");
 
+    // Flushes in mid-frame, of one port or both, short and long, with
+    // traffic resuming at once or after a pause
+    begin
+      int ends_before [2];
+      longint popped_after_flush [2];
+      bit flushed [2];
+      ends_before = ends_reported;
+      random_shapes = 1'b1;
+      random_reads = 1'b1;
+      flush_check = 1'b1;
+      for (int round = 0; round < 16; round++) begin
+        int which;
+        set_rates($urandom_range(5, 60) / 100.0, $urandom_range(5, 60) / 100.0,
+                  $urandom_range(5, 100) / 100.0, $urandom_range(5, 100) / 100.0);
+        wait_cycles($urandom_range(1_000, 6_000));
+        which = round % 3;
+        for (int agent = 0; agent < 2; agent++)
+          if (flushed[agent] && data_words_popped[agent] == popped_after_flush[agent])
+            fail($sformatf("agent %0d: no word taken since the flush of round %0d", agent, round - 1));
+
+        // Half of the flushes come while the port's burst reads its words,
+        // a quarter while it holds an END
+        if (round % 4 < 2)
+          for (int limit = 0; limit < 20_000; limit++) begin
+            if (which == 0 ? dut.data_read_port0 : dut.data_read_port3) break;
+            @(posedge clk);
+          end
+        else if (round % 4 == 2)
+          for (int limit = 0; limit < 20_000; limit++) begin
+            if (ends_held[which == 0 ? 0 : 1] != 0) break;
+            @(posedge clk);
+          end
+
+        for (int agent = 0; agent < 2; agent++)
+          flush_wanted[agent] = which == 2 || which == agent;
+        flushed = flush_wanted;
+        wait_cycles(round % 2 == 0 ? $urandom_range(1, 20) : $urandom_range(200, 600));
+        flush_wanted[0] = 1'b0;
+        flush_wanted[1] = 1'b0;
+        popped_after_flush = data_words_popped;
+        wait_cycles($urandom_range(0, 1) == 0 ? $urandom_range(0, 10) : $urandom_range(200, 400));
+      end
+      set_rates(0.5, 0.5, 1.0, 1.0);
+      wait_idle("flushes");
+      wait_cycles(FLUSH_GRACE);
+      flush_check = 1'b0;
+      $display("flushes: %0d and %0d END reports, %0d made during a flush, %0d flushes with an END held, %0d writes to freed buffers",
+               ends_reported[0] - ends_before[0], ends_reported[1] - ends_before[1],
+               reports_in_flush[0] + reports_in_flush[1], ends_kept[0] + ends_kept[1], flushed_writes);
+      if (ends_reported[0] == ends_before[0] || ends_reported[1] == ends_before[1])
+        fail("flushes: a port reported no END afterwards");
+    end
+
     // Random traffic with resets in mid-traffic
-    random_shapes = 1'b1;
-    random_reads = 1'b1;
     for (int round = 0; round < 4; round++) begin
       for (int step = 0; step < 6; step++) begin
         set_rates($urandom_range(0, 100) / 100.0, $urandom_range(0, 100) / 100.0,

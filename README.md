@@ -93,7 +93,10 @@ Open: the known issues below.
    path is ten LUT levels inside the replay reader's decision. The next step
    is a register stage between the reader's handshakes and its port 1
    command. Seeds 1 and 3 of that netlist had not finished routing when this
-   was written, so the sign-off's four reported seeds are not met.
+   was written, so the sign-off's four reported seeds are not met. The
+   place-and-route figures also predate two later changes in the SDRAM write
+   ports, the grant timing of commit 26dee4e (checked in simulation and out of
+   context) and the flush after a reset (checked in simulation).
 2. Hold is unchecked, because nextpnr reports no hold analysis for the ECP5
    in this flow.
 3. The clock-loss monitor is not built (review rows R8, R10, S2 and S3). The
@@ -101,31 +104,27 @@ Open: the known issues below.
    place but never switches, and the ADC set-up words are not stored for a
    resend.
 4. Trace capture is not built.
-5. When a core reset cancels an echo in mid-write, port 3 keeps its staged
-   words and writes them into the freed buffer at the next START. reset_core
-   with the one-holder check shows it (check-tb-chip-reset_core_holder, a
-   listed known miss). Port 0 has the same structure.
-6. A capture overrun and a replay stream underrun are not counted in any
+5. A capture overrun and a replay stream underrun are not counted in any
    register.
-7. The SDRAM pin timing margins are about 0.3 ns and rest on assumed board
+6. The SDRAM pin timing margins are about 0.3 ns and rest on assumed board
    and part figures (the spec's SDRAM controller section). The testbench
    models a 4.5 ns read data return, from the same assumed figures.
-8. The host bridge sends response bytes at most every other USB cycle, and it
+7. The host bridge sends response bytes at most every other USB cycle, and it
    holds RD# low while the FIFO chip is empty, which relies on the chip
    ignoring RD# then. A stale answer after a usb reset is dropped only when
    it arrives within about 11 USB cycles.
-9. No top-level test reads SKIPPED_CHIRPS after a burst of skips, so the dac
+8. No top-level test reads SKIPPED_CHIRPS after a burst of skips, so the dac
    domain's skip count crossing is covered only by the unit comparison of the
    skip pulses.
-10. The PLL models lock after 9 reference periods, far sooner than the
+9. The PLL models lock after 9 reference periods, far sooner than the
     device, and the DCSC model follows one reading of its select semantics.
-11. Release items not yet run: full-length Verilator runs at the stated
+10. Release items not yet run: full-length Verilator runs at the stated
     rates, line coverage, the netlist smoke test, the Icarus four-state run of
     the whole design (the echo core has one), the crossing report with routed
     delays and a release from a clean checkout. ecppack was run on an earlier
     netlist only.
-12. The Murphi model reacts to resets in other domains at once and names
+11. The Murphi model reacts to resets in other domains at once and names
     buffers where the design uses sequence numbers. An adc or core reset must
     outlast a port's END report latency (2.56 us against about 1.54 us by
     arithmetic), and no testbench assertion checks that.
-13. The later change (pedaling-leg tables for cyclists) is not started.
+12. The later change (pedaling-leg tables for cyclists) is not started.
