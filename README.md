@@ -76,8 +76,8 @@ Met:
 - The echo lane meets 67 MHz out of context with its delay memory, 128 to
   131 MHz on three seeds (the echo lane run record).
 - Full-size place and route with the real pins: the adc, core, dac, usb and
-  osc clocks meet their frequencies on seed 2 (95.9, 65.7, 88.9, 86.3 and
-  293.1 MHz), with 31,054 LUTs, 35,542 FFs, 127 block RAMs, 108 multipliers,
+  osc clocks meet their frequencies on seeds 1 and 2 (core 66.7 and 65.7 MHz,
+  dac 79.3 and 88.9 MHz), with 31,054 LUTs, 35,542 FFs, 127 block RAMs, 108 multipliers,
   3 PLLs, 2 DCSCs and 143 I/O (the place-and-route run record).
 - Every LPF line is checked against the pin plan, the clock table and
   iodb.json, and twelve mutated LPFs are rejected (check-constraints-mutants).
@@ -88,12 +88,13 @@ Open: the known issues below.
 
 ## Known issues
 
-1. The sdram clock fails at full size: 124.35 MHz against 133.33 MHz on
-   seed 2 of the pipelined netlist (the place-and-route run record). The worst
+1. The sdram clock fails at full size: 130.3 MHz on the committed seed 1 and
+   124.3 MHz on seed 2 against 133.33 MHz, on the pipelined netlist (the
+   place-and-route run record). The worst
    path is ten LUT levels inside the replay reader's decision. The next step
    is a register stage between the reader's handshakes and its port 1
-   command. Seeds 1 and 3 of that netlist had not finished routing when this
-   was written, so the sign-off's four reported seeds are not met. The
+   command. Seed 3 of that netlist had not finished routing when this was
+   written, so the sign-off's four reported seeds are not met. The
    place-and-route figures also predate two later changes in the SDRAM write
    ports, the grant timing of commit 26dee4e (checked in simulation and out of
    context) and the flush after a reset (checked in simulation).

@@ -78,20 +78,24 @@ After the first runs, the replay FIFO read side, the replay reader, the DAC
 output and the register file were pipelined (see the timing run record made
 out of context). Their netlist, from the RTL of commit 9d10562, was synthesized
 with `make check-synth` and placed and routed with the same command line on
-seeds 1, 2 and 3 side by side. Seed 2 finished in 50 min (router1 32 min):
+seeds 1, 2 and 3 side by side. Seed 2 finished in 50 min (router1 32 min)
+and seed 1, the committed seed, in 59 min (router1 43 min). From seed 2:
 
     Info: Max frequency for clock '$glbnet$chip.core_clock': 65.69 MHz (PASS at 50.00 MHz)
     Info: Max frequency for clock 'chip.dac_clock': 88.87 MHz (PASS at 60.01 MHz)
     ERROR: Max frequency for clock '$glbnet$chip.sdram_clock': 124.35 MHz (FAIL at 133.33 MHz)
 
-| Clock | Target MHz | First run | Pipelined, seed 2 | Worst path now |
-|---|---|---|---|---|
-| adc | 60.0 | 92.2 | 95.9 | capture window test into the grant crossing's data enable |
-| core | 50.0 | 60.6 | 65.7 | scheduler write position into the speed bridge's read length, 5.4 ns logic and 9.8 ns routing |
-| dac | 60.0 | 53.4 | 88.9 | dac_output state decode, 4.0 ns logic and 7.2 ns routing |
-| sdram | 133.3 | 62.6 | 124.3 | ten LUT levels from the replay grant crossing through the reader's port 1 length and the skip crossing back to the grant crossing's acknowledge, 2.2 ns logic and 5.8 ns routing |
-| osc | 25.0 | 271.6 | 293.1 | |
-| usb | 60.0 | 136.1 | 86.3 | flag pad input register to the strobe pad output register |
+| Clock | Target MHz | First run | Pipelined, seed 1 | Pipelined, seed 2 | Worst path on seed 2 |
+|---|---|---|---|---|---|
+| adc | 60.0 | 92.2 | 97.7 | 95.9 | capture window test into the grant crossing's data enable |
+| core | 50.0 | 60.6 | 66.7 | 65.7 | scheduler write position into the speed bridge's read length, 5.4 ns logic and 9.8 ns routing |
+| dac | 60.0 | 53.4 | 79.3 | 88.9 | dac_output state decode, 4.0 ns logic and 7.2 ns routing |
+| sdram | 133.3 | 62.6 | 130.3 | 124.3 | ten LUT levels from the replay grant crossing through the reader's port 1 length and the skip crossing back to the grant crossing's acknowledge, 2.2 ns logic and 5.8 ns routing |
+| osc | 25.0 | 271.6 | 221.5 | 293.1 | |
+| usb | 60.0 | 136.1 | 77.8 | 86.3 | flag pad input register to the strobe pad output register |
+
+Seed 1's worst sdram path is the same one, with 2.21 ns of logic and 5.47 ns
+of routing.
 
 Utilization of seed 2: 31,054 TRELLIS_COMB (37 %), 35,542 FF (42 %), 127 of
 208 block RAMs (119 PDPW16KD and 8 DP16KD), 108 of 156 MULT18X18D, 3 of 4
