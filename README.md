@@ -64,6 +64,9 @@ the check list run on the commit that last changed this README.
 
 Met:
 
+- `bash .ci/run` on a clean clone of commit a9698aa passed all 99 checks in
+  15 min 40 s on this machine. Later commits change documents and run
+  records only.
 - The bit-exact model, its float reference, the three scenario generators
   and the spectra. The quantization error is -43.8 dB (pedestrian), -43.9 dB
   (cyclist) and -44.3 dB (wheels) (the model figures run record).
