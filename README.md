@@ -58,9 +58,8 @@ Full-size runs are outside CI:
 
 ## Status
 
-Each figure below names the run record that holds it. The place-and-route
-figures come from the netlist of commit 9d10562, and the test results from
-the check list run on the commit that last changed this README.
+Each figure below names the run record or check that holds it. The
+place-and-route figures come from the netlist of commit 9d10562.
 
 Met:
 
@@ -79,9 +78,10 @@ Met:
 - The echo lane meets 67 MHz out of context with its delay memory, 128 to
   131 MHz on three seeds (the echo lane run record).
 - Full-size place and route with the real pins: the adc, core, dac, usb and
-  osc clocks meet their frequencies on seeds 1 and 2 (core 66.7 and 65.7 MHz,
-  dac 79.3 and 88.9 MHz), with 31,054 LUTs, 35,542 FFs, 127 block RAMs, 108 multipliers,
-  3 PLLs, 2 DCSCs and 143 I/O (the place-and-route run record).
+  osc clocks meet their frequencies on seeds 1 and 2 (core 66.7 and
+  65.7 MHz, dac 79.3 and 88.9 MHz), with 31,054 LUTs, 35,542 FFs, 127 block
+  RAMs, 108 multipliers, 3 PLLs, 2 DCSCs and 143 I/O (the place-and-route
+  run record).
 - Every LPF line is checked against the pin plan, the clock table and
   iodb.json, and twelve mutated LPFs are rejected (check-constraints-mutants).
 - Every planted fault of the committed table is caught or shown equivalent
@@ -93,8 +93,8 @@ Open: the known issues below.
 
 1. The sdram clock fails at full size: 130.3 MHz on the committed seed 1 and
    124.3 MHz on seed 2 against 133.33 MHz, on the pipelined netlist (the
-   place-and-route run record). The worst
-   path is ten LUT levels inside the replay reader's decision. The next step
+   place-and-route run record). The worst path is ten LUT levels inside the
+   replay reader's decision. The next step
    is a register stage between the reader's handshakes and its port 1
    command. Seed 3 of that netlist had not finished routing when this was
    written, so the sign-off's four reported seeds are not met. The
@@ -121,7 +121,7 @@ Open: the known issues below.
    domain's skip count crossing is covered only by the unit comparison of the
    skip pulses.
 9. The PLL models lock after 9 reference periods, far sooner than the
-    device, and the DCSC model follows one reading of its select semantics.
+   device, and the DCSC model follows one reading of its select semantics.
 10. Release items not yet run: full-length Verilator runs at the stated
     rates, line coverage, the netlist smoke test, the Icarus four-state run of
     the whole design (the echo core has one), the crossing report with routed
