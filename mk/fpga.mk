@@ -78,12 +78,14 @@ pnr: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
 	$(PYTHON) scripts/draw_placement.py $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
 	    runs/pnr/placement.png
 
-$(FPGA_BUILD)/seed_%/report.json: $(FPGA_BUILD)/fpga_top.json $(LPF)
+FLOORPLAN := fpga/floorplan.py
+
+$(FPGA_BUILD)/seed_%/report.json: $(FPGA_BUILD)/fpga_top.json $(LPF) $(FLOORPLAN)
 	@mkdir -p $(@D)
 	rm -f $@.partial
-	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-	    --report $@.partial --write $(@D)/routed.json --textcfg $(@D)/fpga_top.config \
-	    --log $(@D)/nextpnr.log -q; echo $$? > $(@D)/exit_status
+	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) --placer static --seed $* \
+	    --report $@.partial --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/fpga_top.config \
+	    --log $(@D)/nextpnr.log -q > $(@D)/floorplan.log 2>&1; echo $$? > $(@D)/exit_status
 	@test -s $@.partial || { echo "pnr: seed $* wrote no report"; exit 1; }
 	mv $@.partial $@
 

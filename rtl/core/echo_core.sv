@@ -116,6 +116,7 @@ module echo_core
   logic [LANES-1:0]      lane_load;
   scatterer_params_t     lane_load_params;
   logic [LANES-1:0]      lane_active;
+  logic [LANES-1:0]      lane_active_next;
   logic                  delay_write_enable;
   logic [RING_BITS-1:0]  delay_write_address;
   logic [SAMPLE_BITS-1:0] delay_write_data;
@@ -154,6 +155,7 @@ module echo_core
     .lane_load            (lane_load),
     .lane_load_params     (lane_load_params),
     .lane_active          (lane_active),
+    .lane_active_next     (lane_active_next),
     .delay_write_enable   (delay_write_enable),
     .delay_write_address  (delay_write_address),
     .delay_write_data     (delay_write_data),
@@ -164,9 +166,26 @@ module echo_core
 
   assign busy = scheduler_busy || kinematics_busy;
 
-  // Lane clocks
+  // Lane clocks. Each gate enable is a register of its own, which holds
+  // exactly lane_active && frame_object_enable, so in the FPGA binding the
+  // clock enable of a whole lane leaves from a flip-flop that can sit among
+  // the lane's registers.
   logic [LANES-1:0] lane_clk;
   logic [LANES-1:0] lane_clk_en;
+  logic [LANES-1:0] lane_gate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lane_gate <= '0;
+    else lane_gate <= lane_active_next & (frame_start ? object_enable : frame_object_enable);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && lane_gate != (lane_active & frame_object_enable))
+      $error("%m: lane gate %b where the lanes' activity gives %b", lane_gate,
+             lane_active & frame_object_enable);
+  end
+`endif
 
   // Delay memory and lanes
   logic [LANES-1:0][RING_BITS-1:0]            read_address;
@@ -196,7 +215,7 @@ module echo_core
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     chip_icg gate (
       .clk_in  (clk),
-      .enable  (lane_active[lane] && frame_object_enable[lane]),
+      .enable  (lane_gate[lane]),
       .clk_out (lane_clk[lane]),
       .clk_en  (lane_clk_en[lane])
     );

@@ -42,6 +42,7 @@ module scatterer_scheduler
   output logic [LANES-1:0]       lane_load,
   output scatterer_params_t      lane_load_params,
   output logic [LANES-1:0]       lane_active,
+  output logic [LANES-1:0]       lane_active_next,
 
   output logic                   delay_write_enable,
   output logic [RING_BITS-1:0]   delay_write_address,
@@ -207,19 +208,25 @@ module scatterer_scheduler
   // empties its pipeline.
   logic [LANES-1:0] lane_work;
   logic [LANES-1:0] lane_work_before;
+  logic [LANES-1:0] round_work;
+
+  assign round_work = {LANES{round_start}} |
+                      ((lane_state == LANES_LOADING) ? LANES'(1) << load_count[6:4] : '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_work <= '0;
       lane_work_before <= '0;
     end else if (next_slot == 4'd0) begin
-      lane_work <= {LANES{round_start}} |
-                   ((lane_state == LANES_LOADING) ? LANES'(1) << load_count[6:4] : '0);
+      lane_work <= round_work;
       lane_work_before <= lane_work;
     end
   end
 
+  // The enables of the next cycle, so the core can take its gate enables
+  // straight from registers
   assign lane_active = lane_work | lane_work_before;
+  assign lane_active_next = (next_slot == 4'd0) ? (round_work | lane_work) : lane_active;
 
   // Between rounds the lanes read far from the write position, because the
   // delay memory is read in every cycle and must never read a word as it is

@@ -1,0 +1,80 @@
+# Floorplan of fpga_top on the LFE5U-85F, run by nextpnr-ecp5 --pre-place
+#
+# We keep each echo lane in a quarter of one multiplier row with the block RAM
+# row beside it, so its clock enable and its multiplier buses stay inside one
+# region instead of crossing the device. The kinematics unit takes the bottom
+# band with two block RAM rows for its motion tables, and the SDRAM
+# controller's last command stages sit beside the address pins at the bottom.
+# Coordinates are nextpnr's tile grid (x 0 to 126, y 0 to 95, y = 0 at the
+# top edge). Multipliers are in rows 10, 34 and 58, block RAMs in rows 22, 46,
+# 70 and 82.
+
+import re
+
+# Lane quarters, each holding 13 multiplier and 13 block RAM columns
+LANE_COLUMNS = [(1, 31), (32, 60), (61, 91), (92, 125)]
+LANE_ROWS = [(23, 46), (47, 70)]
+
+REGIONS = {}
+
+
+def region(name, x0, y0, x1, y1):
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    REGIONS[name] = (x0, y0, x1, y1)
+    return name
+
+
+lane_regions = []
+for lane in range(8):
+    x0, x1 = LANE_COLUMNS[lane % 4]
+    y0, y1 = LANE_ROWS[lane // 4]
+    lane_regions.append(region(f"lane{lane}", x0, y0, x1, y1))
+
+kinematics_region = region("kinematics", 1, 71, 125, 94)
+command_region = region("sdram_command", 90, 86, 125, 94)
+command_middle_region = region("sdram_command_middle", 88, 71, 125, 85)
+
+LANE_CELL = re.compile(r"chip\.core\.(lanes|delay_memory\.lane_replica)\[(\d)\]\.")
+KINEMATICS_CELL = re.compile(r"chip\.core\.kinematics\.")
+MULTIPLIER_CELL = re.compile(r"_multiplier\.")
+COMMAND_CELL = re.compile(r"chip\.memory\.bottom_")
+COMMAND_MIDDLE_CELL = re.compile(r"chip\.memory\.aligned_[a-z]+\[2\]")
+
+counts = {}
+
+
+def constrain(cell_name, region_name):
+    ctx.constrainCellToRegion(cell_name, region_name)
+    counts[region_name] = counts.get(region_name, 0) + 1
+
+
+for name, cell in ctx.cells:
+    lane = LANE_CELL.match(name)
+    if lane:
+        constrain(name, lane_regions[int(lane.group(2))])
+        # A lane's gate enable register drives the clock enable of the whole
+        # lane, so it must be among them
+        output = cell.ports["Q"].net if cell.type == "TRELLIS_FF" and "Q" in cell.ports else None
+        if output is not None and len(output.users) > 2000:
+            counts["gates"] = counts.get("gates", 0) + 1
+        continue
+
+    # The kinematics multipliers stay free, because every multiplier row
+    # between the kinematics band and the lanes is taken by the lanes
+    if KINEMATICS_CELL.match(name) and cell.type != "MULT18X18D" and not MULTIPLIER_CELL.search(name):
+        constrain(name, kinematics_region)
+        continue
+
+    if cell.type == "TRELLIS_FF" and COMMAND_CELL.match(name):
+        constrain(name, command_region)
+    elif cell.type == "TRELLIS_FF" and COMMAND_MIDDLE_CELL.match(name):
+        constrain(name, command_middle_region)
+
+print(f"floorplan: {counts.get('gates', 0)} lane gate registers placed with their lanes")
+if counts.get("gates", 0) != 8:
+    raise SystemExit("floorplan: expected one gate register a lane")
+
+for region_name in REGIONS:
+    print(f"floorplan: {counts.get(region_name, 0)} cells in {region_name} {REGIONS[region_name]}")
+    if counts.get(region_name, 0) == 0:
+        raise SystemExit(f"floorplan: no cell matched region {region_name}")
