@@ -1,0 +1,280 @@
+Echo generator clock and reset plan
+===================================
+
+Four clocks enter the device: the 25 MHz board oscillator, the ADC's bit and
+frame clocks and the USB FIFO chip's CLKOUT. Three PLLs make the rest.
+PLL_SYS runs from the oscillator and gives the core and SDRAM clocks.
+PLL_ADC locks to the ADC bit clock and gives the DAC clock, so every echo
+sample leaves phase-locked to the samples it was made from. PLL_FALLBACK runs
+from the oscillator and stands in for PLL_ADC while the ADC clock is lost, so
+the DAC is always clocked. Two clock muxes choose between PLL_ADC and
+PLL_FALLBACK for the DAC clock and its quarter-period copy.
+
+Every domain has its own reset. All of them are held from the osc domain,
+asserted asynchronously and released by a two-stage synchronizer on the
+domain's own clock, so a domain can be reset alone while its clock runs. What
+a domain's reset does to the design is in the specification (Echo generator
+specification, Domain resets). This document gives where each clock and
+reset comes from and how long a reset lasts.
+
+Clocks
+------
+
+===========  ==========  ==================================================  ==========================================
+Clock        MHz         Source                                              Units and cells
+===========  ==========  ==================================================  ==========================================
+osc          25          osc_clk pin                                         clock_reset, clock_monitor, the PLL_SYS and
+                                                                             PLL_FALLBACK references
+core         50          PLL_SYS CLKOP                                       echo_core, speed_bridge, frame_sequencer,
+                                                                             register_file, the core side of every
+                                                                             crossing to the core
+core / 2     25          chip_clock_divider (RATIO 2) on core, in            kinematics engine
+                         kinematics_unit
+sdram        133.33      PLL_SYS CLKOS                                       sdram_controller, replay_reader, the sdram
+                                                                             side of their crossings
+sdram_pin    133.33      PLL_SYS CLKOS2, 2.8125 ns after sdram               the two DDR outputs of sdram_clk only
+adc_edge     210         adc_dco pin through ECLKSYNCB                       the five IDDR71B of the ADC receiver only
+adc          60          CLKDIVF (DIV 3.5) on adc_edge                       adc_capture, adc_clock_probe, adc_trace
+dac          60          dac mux: PLL_ADC CLKOP or PLL_FALLBACK CLKOP        dac_output, dac_trace, the read side of
+                                                                             the replay FIFO
+dac_90       60          dac_90 mux: PLL_ADC CLKOS or PLL_FALLBACK CLKOS,    the DDR output of dac_clk only
+                         a quarter period after dac
+usb          60          usb_clkout pin                                      host_bridge, the usb side of the command
+                                                                             and response crossings
+===========  ==========  ==================================================  ==========================================
+
+The ADC frame clock is not a clock inside the device. It is deserialized as a
+fifth data lane, and its word (1111000 when the boundary is right) sets the
+word alignment (Echo generator specification, Word alignment).
+
+The LPF constrains the four input clocks, and nextpnr derives every other
+clock through the PLLs, the edge clock divider and the clock muxes, so the
+LPF has no FREQUENCY NET line (Echo generator interface, Clocks and resets).
+The pin of each input clock and the PLL and DCSC sites are in the pin plan
+(Echo generator pin and bank plan, Clock inputs and PLLs and clock muxes).
+
+PLLs
+----
+
+Each PLL is a ``chip_pll``, whose FPGA binding is one EHXPLLL with its
+feedback from CLKOP. CLKOP runs at ``f_in x CLKFB_DIV / CLKI_DIV`` and the
+VCO at CLKOP_DIV times that. The binding sets each output's coarse phase to
+``DIV - 1 + phase / 8`` and its fine phase to ``phase mod 8``, with the phase
+in eighths of a VCO period, so a phase of zero is ``CPHASE = DIV - 1``. RST is
+the reset button itself, so the PLLs restart with every board reset.
+
+=============  =====  ========  =======  =======  ==========  ==================  ==============  ====================
+PLL            Input  CLKI_DIV  CLKFB    VCO      Output      DIV                 CPHASE, FPHASE  Result
+                                _DIV
+=============  =====  ========  =======  =======  ==========  ==================  ==============  ====================
+PLL_SYS        25     1         2        400      CLKOP       8                   7, 0            core, 50 MHz
+                                                  CLKOS       3                   2, 0            sdram, 133.33 MHz
+                                                  CLKOS2      3                   3, 1            sdram_pin, 9/8 VCO
+                                                                                                  periods later
+                                                  CLKOS3      8                   7, 0            50 MHz, unused
+PLL_ADC        210    7         2        420      CLKOP       7                   6, 0            dac (PLL_ADC side),
+                                                                                                  60 MHz
+                                                  CLKOS       7                   7, 6            dac_90, 14/8 VCO
+                                                                                                  periods later
+                                                  CLKOS2, 3   7                   6, 0            60 MHz, unused
+PLL_FALLBACK   25     5         12       600      CLKOP       10                  9, 0            dac (fallback side),
+                                                                                                  60 MHz
+                                                  CLKOS       10                  11, 4           dac_90, 20/8 VCO
+                                                                                                  periods later
+                                                  CLKOS2, 3   10                  9, 0            60 MHz, unused
+=============  =====  ========  =======  =======  ==========  ==================  ==============  ====================
+
+The frequencies are in MHz. The phase shifts work out as follows.
+
+* sdram_pin: one VCO period of PLL_SYS is 2.5 ns, so nine eighths are
+  2.8125 ns. This centres the forwarded SDRAM clock on the command and data
+  windows (Echo generator specification, SDRAM controller, Pins and timing
+  budget), and ``SDRAM_READ_PHASE`` of ``clock_reset`` sets it.
+* dac_90 from PLL_ADC: 14/8 of a 2.381 ns VCO period is 4.167 ns, a quarter of
+  the 16.667 ns DAC period.
+* dac_90 from PLL_FALLBACK: 20/8 of a 1.667 ns VCO period is also 4.167 ns.
+
+PLL_ADC divides its 210 MHz reference by 7 and multiplies by 2 in its
+feedback. We do not lock it to the 60 MHz frame clock, because the frame clock
+may feed nothing but its own IDDR71B. PLL_ADC holds lock for a bit clock well
+away from 210 MHz, so its lock alone does not prove the ADC's rate, and the
+clock-loss monitor counts the rate itself (Echo generator specification, Lost
+clock, Detection).
+
+The behaviour of both bindings, with the lock time (10 us in CI, the data
+sheet's 15 ms assumed and run outside CI), is in the specification (Chip
+library cells, PLL).
+
+Clock muxes
+-----------
+
+The dac and dac_90 muxes are ``chip_clock_mux`` cells in ``clock_reset``, each
+a DCSC in mode NEG in the FPGA binding, with ``select`` on both SEL inputs and
+``immediate`` on MODESEL. Input 0 is PLL_ADC and input 1 is PLL_FALLBACK. Both
+muxes take the same ``select`` and ``immediate``, from registers in the osc
+domain driven by the clock-loss monitor.
+
+========================  ==========  ===========  ============================================
+Monitor state             select      immediate    dac domain
+========================  ==========  ===========  ============================================
+board reset, start, loss  fallback    high         held
+recovery steps 1 and 2    fallback    high         held
+recovery step 3           PLL_ADC     high         held
+recovery step 4           PLL_ADC     low          held
+running (step 5)          PLL_ADC     low          released
+========================  ==========  ===========  ============================================
+
+Both inputs change only while the dac domain is held, so no register on the
+DAC clocks sees the pulse that a switch can make, and the DAC pins are zero
+throughout. The switch to the fallback uses ``immediate`` because PLL_ADC may
+have stopped. The steps, their lengths and the reading of MODESEL that this
+relies on are in the specification (Lost clock, Loss and Recovery, and Chip
+library cells, Clock mux).
+
+Gates and divider
+-----------------
+
+The chip's clock gates and its one clock divider are ``chip_icg`` and
+``chip_clock_divider`` cells. In the chip binding they gate or divide the
+clock. In the FPGA binding the parent clock runs free and the cell's
+``clk_en`` gates every register on the made clock, so the FPGA has no gated
+fabric clock and no multicycle path.
+
+=========================  ==========  =============================================
+Cell                       Parent      Open while
+=========================  ==========  =============================================
+lanes[l].gate, l 0 to 7    core        lane l has work in this or the last round and
+                                       its object is enabled
+combiner_gate              core        a lane sum is due or the combiner is busy
+kinematics.divider         core        always (core / 2)
+kinematics.gate            core / 2    the engine is asked to start, busy or done
+record_gate (adc_trace)    adc         the side records, or an arm arrives
+record_gate (dac_trace)    dac         the same, for the DAC side
+=========================  ==========  =============================================
+
+The enables in full, and which ports carry the divider's strobe, are in the
+units document (Echo generator units, Clocks inside the core, and Trace
+capture).
+
+Resets
+------
+
+``clock_reset`` makes every reset. In the osc domain it registers one hold a
+domain, each the OR of that domain's sources, so no glitch reaches an
+asynchronous reset. Each hold resets a ``chip_sync`` on the domain's own clock
+whose input is tied high. The domain's reset therefore asserts as soon as its
+hold register rises, without a clock, and releases at the second rising edge
+of the domain clock after the hold falls.
+
+===================  ======  ===================================================  ==================================
+Reset                Clock   Held by                                              Units
+===================  ======  ===================================================  ==================================
+osc_rst_n            osc     board reset                                          clock_monitor, the osc side of
+                                                                                  its crossings
+register_rst_n       core    board reset, PLL_SYS unlocked                        register_file, the core side of
+                                                                                  the host, trace, settings and
+                                                                                  counter crossings, the frame
+                                                                                  counter
+core_rst_n           core    board reset, PLL_SYS unlocked, DOMAIN_RESET[0]       echo_core, speed_bridge,
+                                                                                  frame_sequencer
+sdram_rst_n          sdram   board reset, PLL_SYS unlocked, DOMAIN_RESET[1]       sdram_controller, replay_reader
+adc_rst_n            adc     board reset, PLL_ADC unlocked, DOMAIN_RESET[2],      adc_capture, adc_trace
+                             the monitor's adc hold
+adc_board_rst_n      adc     board reset                                          the timestamp counter and its
+                                                                                  crossing, adc_clock_probe
+adc_receiver_rst_n   osc     board reset (not synchronized to adc_edge)           CLKDIVF and IDDR71B of the ADC
+                                                                                  receiver
+dac_rst_n            dac     board reset, PLL_ADC unlocked, DOMAIN_RESET[3],      dac_output, dac_trace
+                             the monitor's dac hold
+usb_rst_n            usb     board reset                                          host_bridge
+===================  ======  ===================================================  ==================================
+
+The board reset is the reset button (reset_button_n, pulled up) through a
+``chip_sync`` on the oscillator, and power-up, because every synchronizer
+starts in reset. It clears everything, the configuration registers, counters,
+timestamp counter and frame numbers included. The forwarded DAC clock's DDR
+output has no reset, so dac_clk keeps toggling through every dac reset.
+
+Length of each reset
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==============================================================
+Cause                  How long the domain stays in reset
+=====================  ==============================================================
+Reset button           while the button is held, then until the PLLs have locked
+                       again (their RST is the button)
+PLL_SYS or PLL_ADC     until lock returns, plus two osc cycles of lock synchronizer,
+unlocked               one of the hold register and the release synchronizer
+DOMAIN_RESET write     64 osc cycles (2.56 us) of hold, plus the release
+                       synchronizer. A second write to the same bit while the
+                       domain is held starts the 64 cycles again.
+Clock-loss monitor     at least 262,144 osc cycles (10.49 ms), four rate windows
+=====================  ==============================================================
+
+A DOMAIN_RESET write reaches the osc domain as a toggle of one bit of
+``domain_reset_toggle``, a register of the register file, through a two-stage
+synchronizer. The osc domain sees the change, loads a count of 64 at the next
+edge and raises the hold at the edge after that, within four osc cycles
+(160 ns) of the write, and the hold falls exactly 64 osc cycles after it
+rose.
+A reset of the adc or core domain must outlast an END report that its port
+has already popped (1,845 ns at most for port 0), which DOMAIN_RESET does by
+about 0.7 us and a clock-loss hold by far. The bound and the check that every
+test makes of it are in the test plan (Echo generator test plan, Protocol
+checks).
+
+Seen from other domains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A unit that must act on another domain's reset sees it through a
+``chip_sync`` of its own, clocked and reset by its own domain, with its
+RESET_VALUE at "in reset". The reset of a crossing is the joint reset of its
+two sides (Echo generator units, Crossings).
+
+===========================  =========  =========================  ==========================================
+Synchronizer or net          Clock      Carries                    Used by
+===========================  =========  =========================  ==========================================
+status_sync                  core       all five domain resets     STATUS[4:0], the sequencer (sdram, adc),
+                                                                   the trace sides (adc, dac), the motion
+                                                                   table and TRACE_CONTROL refusals
+resets_into_adc              adc        sdram and core resets      the capture drops its grant and frame
+resets_into_sdram            sdram      the capture FIFO's write   write port flushes of ports 0 and 3, the
+                                        reset, the core reset      replay reader
+dac_reset_into_sdram         sdram      dac reset                  the replay reader
+sdram_reset_into_dac         dac        sdram reset                the DAC side drops its frame
+register_reset_into_usb      usb        register file reset        the host bridge's tag counter
+grant_rst_n                  core       sdram reset, as the        the capture grant, replay ask and replay
+                                        sequencer sees it          grant crossings
+capture_fifo_rst_n           adc        adc reset, or the core     the write side of the capture FIFO
+                                        reset as the capture
+                                        sees it
+===========================  =========  =========================  ==========================================
+
+Sequencing
+~~~~~~~~~~
+
+No domain waits for another to leave reset. Each crossing keeps both of its
+sides refusing transfers until both are out of reset, and the units that need
+a partner wait for it through the synchronizers above. After power-up or the
+reset button the order is set by the clocks:
+
+1. The osc domain leaves reset two oscillator edges after the button is
+   released. The usb domain follows once CLKOUT runs.
+2. PLL_SYS locks, and the core and sdram domains and the register file leave
+   reset. The SDRAM controller then runs its 200 us power-up sequence and its
+   ports accept nothing until the mode register is loaded (Echo generator
+   specification, SDRAM controller, Power-up and reset).
+3. PLL_ADC locks once the ADC's bit clock runs. The monitor releases the adc
+   domain, the capture aligns its words on the frame clock, the muxes move to
+   PLL_ADC and the dac domain is released last (Echo generator specification,
+   Lost clock, Start-up). With the 10 us lock time of CI this takes about
+   31 us from the board reset (the clock_monitor testbench).
+
+The clock_reset testbench (``make check-clock-reset``) checks the clock
+rates, that every reset releases at an edge of its own clock, the 64-cycle
+DOMAIN_RESET hold of one domain alone, two domains held at once, the loss
+holds while PLL_ADC's lock stays high, and the board reset taking every
+domain. ``make check-clock-reset-planted`` shows it failing with a 16-cycle
+hold. Nothing here has run on a board, and the lock time and the DCSC's
+MODESEL behaviour are assumed readings of Lattice's documents (Echo generator
+specification, Chip library cells).
