@@ -214,9 +214,9 @@ Clock-loss monitor     at least 262,144 osc cycles (10.49 ms), four rate windows
 A DOMAIN_RESET write reaches the osc domain as a toggle of one bit of
 ``domain_reset_toggle``, a register of the register file, through a two-stage
 synchronizer. The osc domain sees the change, loads a count of 64 at the next
-edge and raises the hold at the edge after that, within four osc cycles
-(160 ns) of the write, and the hold falls exactly 64 osc cycles after it
-rose.
+edge and raises the hold at the edge after that, four or five osc cycles
+(at most 200 ns) after the write, and the hold falls exactly 64 osc cycles
+after it rose.
 A reset of the adc or core domain must outlast an END report that its port
 has already popped (1,845 ns at most for port 0), which DOMAIN_RESET does by
 about 0.7 us and a clock-loss hold by far. The bound and the check that every

@@ -114,14 +114,18 @@ Top-level ports
 ---------------
 
 A differential pair is one port, its positive pin, and the LPF names the
-positive pin only. Pins, banks and I/O standards are in the pin table below.
+positive pin only. Every pin, with its bank, standard and I/O register, is in
+the pin plan (Echo generator pin and bank plan, Pins). The clock of each port
+and the value that it shows while its domain is in reset are in the second
+table.
 
 =================  =====  =========  ===============================================
 Port               Width  Direction  Use
 =================  =====  =========  ===============================================
 osc_clk            1      in         25 MHz board oscillator
 reset_button_n     1      in         board reset, active low
-led                4      out        status
+led                4      out        [0] out of board reset, [1] PLL_ADC locked,
+                                     [2] ADC words aligned, [3] processing busy
 adc_dco            1      in         ADC bit clock, 210 MHz, LVDS
 adc_fco            1      in         ADC frame clock, 60 MHz, LVDS
 adc_data           4      in         ADC lanes, 420 Mb/s each, LVDS: I on 0 and 1, Q on 2 and 3
@@ -154,116 +158,61 @@ usb_oe_n           1      out
 usb_siwu_n         1      out
 =================  =====  =========  ===============================================
 
+==============================  ============================  ====================================
+Ports                           Timed by                      While the domain is in reset
+==============================  ============================  ====================================
+osc_clk, adc_dco, usb_clkout    clock inputs (Clocks and      --
+                                resets)
+reset_button_n, chirp_trigger   asynchronous, synchronized    --
+                                inside
+led                             several domains, no register  each bit shows its source
+adc_fco, adc_data               both edges of adc_dco         --
+adc_spi_*, dac_spi_*            core, 6.25 MHz SPI (Register  board reset only: CS# high, SCLK
+                                map)                          and MOSI low
+dac_clk                         dac_90                        keeps running, never reset
+dac_data                        both edges of dac             dac: every bit low (I and Q zero)
+sdram_clk                       sdram_pin                     sdram: low from the moment the
+                                                              reset asserts (see below)
+sdram_cke, sdram_cs_n,          sdram                         sdram: CKE low, COMMAND INHIBIT,
+sdram_ras_n, sdram_cas_n,                                     DQM high, DQ not driven, from two
+sdram_we_n, sdram_ba,                                         cycles after the reset asserts
+sdram_a, sdram_dqm, sdram_dq
+usb_data, usb_rd_n, usb_wr_n,   usb (usb_clkout)              usb: RD#, WR#, OE# and SIWU# high,
+usb_oe_n, usb_siwu_n,                                         data not driven
+usb_rxf_n, usb_txe_n
+==============================  ============================  ====================================
+
+The timing at the pins is in the specification for the SDRAM (SDRAM
+controller, Pins and timing budget) and the DAC (Frames, capture and replay,
+Fixed latency), and above for the USB FIFO (Host protocol) and the set-up
+ports (Register map).
+
+Note that the forwarded SDRAM clock's DDR outputs take the sdram reset
+directly, while the command and data pins take a copy delayed by two cycles.
+An sdram reset therefore stops sdram_clk low at once, which can cut its last
+high phase short, and the parts do not clock the commands still on the pins
+in those two cycles. The power-up sequence that follows every sdram reset
+starts the parts afresh, and no test checks the cut clock pulse against the
+parts' minimum clock high time.
+
 Pins and banks
 --------------
 
-The pins follow the board. The ADC sits on the left side and the DAC on the
-right, both at 2.5 V for LVDS, and the SDRAM and USB FIFO use 3.3 V on the
-top and bottom. The design uses 164 of the package's 365 pins (21 LVDS pairs
-and 122 single pins), and bank 8 is left to configuration. Every pin, both
-pins of each pair included, is listed with its bank, side, pair role,
-standard and clock function in fpga/pins.csv, which the LPF follows line by
-line.
-
-=====  ======  =====  =========  ==================================================
-Bank   Side    VCCIO  Pins used  Contents
-=====  ======  =====  =========  ==================================================
-0      top     3.3 V  46 of 56   SDRAM byte lanes 0 to 4, reset button
-1      top     3.3 V  47 of 48   SDRAM byte lanes 5 to 7, USB FIFO, oscillator,
-                                 LEDs
-2      right   2.5 V  17 of 48   DAC data 0 to 6, DAC set-up port
-3      right   2.5 V  16 of 64   DAC clock, DAC data 7 to 13
-4      bottom  3.3 V  22 of 24   SDRAM clocks, address and command
-6      left    --     0 of 64    unused
-7      left    2.5 V  16 of 48   ADC pairs, ADC set-up port, chirp trigger
-8      bottom  --     0 of 13    configuration
-=====  ======  =====  =========  ==================================================
-
-A few placements follow from the device rather than from the board:
-
-* A true LVDS output driver exists only on the A pin of an A/B pair in the
-  left and right banks (2, 3, 6 and 7). The top and bottom banks offer only
-  emulated LVDS, so the DAC's 15 pairs are A/B pairs in banks 2 and 3, with
-  the DAC clock in the middle.
-* An LVDS input is placed on the true pin of its pair (A or C), which is also
-  the only place where the 7:1 input deserializer fits. The ADC pairs use the
-  on-chip 100 ohm termination.
-* The ADC bit clock (DCO) is on PCLKT7_1, a clock pin that reaches both the
-  bank 7 edge clock and the reference of PLL_UL (PLL_ADC). PCLKT7_0 is left
-  free as the alternative site.
-* The oscillator is on URC_GPLL1T_IN, the dedicated input of PLL_UR
-  (PLL_SYS). PLL_FALLBACK takes it over the global network.
-* The USB FIFO's CLKOUT is on PCLKT1_0, which drives a primary clock
-  directly.
-* On this package the bottom side has only bank 4 (24 pins at its right end)
-  besides the configuration bank, so the SDRAM's 22 address, command and clock
-  pins fill it almost completely. A byte lane (8 DQ and their DQM) is never
-  split between banks.
-
-Every SDRAM pin is registered in its I/O cell. The data lanes on the top and
-the address pins on the bottom are the full height of the die apart, so the
-controller keeps a further register stage beside each side.
-
-=================  ========================================================  ==============  ==============
-Port               Pins, bit 0 first                                         Bank            Standard
-=================  ========================================================  ==============  ==============
-osc_clk            B29                                                       1, top          LVCMOS33
-reset_button_n     E16                                                       0, top          LVCMOS33
-led                A28 A29 A30 A31                                           1, top          LVCMOS33
-adc_dco            N6/N7                                                     7, left         LVDS input
-adc_fco            K6/K7                                                     7, left         LVDS input
-adc_data           K5/L4 H6/H5 L2/L3 J4/K4                                   7, left         LVDS input
-adc_spi_csn        K2                                                        7, left         LVCMOS25
-adc_spi_sclk       J1                                                        7, left         LVCMOS25
-adc_spi_mosi       K1                                                        7, left         LVCMOS25
-chirp_trigger      L1                                                        7, left         LVCMOS25
-dac_clk            P28/P29                                                   3, right        LVDS output
-dac_data           H31/H30 K31/J32 L31/L30 H27/H28 K27/K26 N30/N29 N27/N26   2 and 3, right  LVDS output
-                   R27/T27 R29/T28 U29/V29 P31/P30 N32/P32 R32/T31 T32/U32
-dac_spi_csn        F32                                                       2, right        LVCMOS25
-dac_spi_sclk       H32                                                       2, right        LVCMOS25
-dac_spi_mosi       J30                                                       2, right        LVCMOS25
-sdram_clk          AL30 AK31                                                 4, bottom       LVCMOS33
-sdram_cke          AG30                                                      4, bottom       LVCMOS33
-sdram_cs_n         AK29                                                      4, bottom       LVCMOS33
-sdram_ras_n        AK30                                                      4, bottom       LVCMOS33
-sdram_cas_n        AH32                                                      4, bottom       LVCMOS33
-sdram_we_n         AG32                                                      4, bottom       LVCMOS33
-sdram_ba           AH28 AH30                                                 4, bottom       LVCMOS33
-sdram_a            AM28 AM29 AL28 AK28 AK32 AJ32 AM30 AJ31 AM31 AL32 AG28    4, bottom       LVCMOS33
-                   AG29 AJ28
-sdram_dqm          D7 A8 B10 D13 F15 D22 A24 F25                             0 and 1, top    LVCMOS33
-sdram_dq           A2 A3 A4 A5 C7 B7 A7 F8 E8 D8 C8 B8 F9 D9 C9 A9 F10 E10   0 and 1, top    LVCMOS33
-                   D10 C10 A10 F11 E11 D11 C11 B11 A11 F13 C13 A13 F14 E14
-                   D14 C14 B14 A14 D15 C15 A15 F16 F20 A22 B22 C22 E22 F22
-                   A23 B23 C23 D23 E23 F23 C24 D24 F24 A25 B25 C25 D25 E25
-                   A26 B26 C26 D26
-usb_clkout         A18                                                       1, top          LVCMOS33
-usb_data           E17 F17 C18 D18 F18 A19 B19 C19                           1, top          LVCMOS33
-usb_rxf_n          D19                                                       1, top          LVCMOS33
-usb_txe_n          E19                                                       1, top          LVCMOS33
-usb_rd_n           F19                                                       1, top          LVCMOS33
-usb_wr_n           A20                                                       1, top          LVCMOS33
-usb_oe_n           C20                                                       1, top          LVCMOS33
-usb_siwu_n         D20                                                       1, top          LVCMOS33
-=================  ========================================================  ==============  ==============
+The pins follow the board: the ADC on the left (bank 7), the DAC on the right
+(banks 2 and 3), both at 2.5 V, and the SDRAM and USB FIFO at 3.3 V on the
+top (banks 0 and 1) and bottom (bank 4). The bank rules, the clock input pins,
+the PLL and clock mux sites and every port bit's pin are in the pin plan
+(Echo generator pin and bank plan).
 
 Clocks and resets
 -----------------
 
-Four clocks enter the device and PLLs make the rest. PLL_SYS (PLL_UR) runs
-from the oscillator with its VCO at 400 MHz and gives the core and SDRAM
-clocks. PLL_ADC (PLL_UL) locks to the ADC bit clock, dividing it by 7 at its
-reference and by 2 in its feedback (VCO 420 MHz), so the DAC clock is
-phase-locked to the ADC. PLL_FALLBACK (PLL_LR) runs from the oscillator
-(VCO 600 MHz) and stands in for PLL_ADC when the ADC clock is lost. The DAC
-clock and its quarter-period copy, which forwards the clock to the DAC, each
-pass a glitch-free clock mux that selects PLL_ADC or PLL_FALLBACK. nextpnr
-places each PLL next to its reference pin, which gives these sites.
-
-The LPF constrains the four input clocks, and nextpnr derives every other
-clock from them through the PLLs, the edge clock divider and the clock
-muxes.
+Four clocks enter the device and three PLLs make the rest. Their sources,
+PLL settings, clock muxes and gates, and every reset, are in the clock and
+reset plan (Echo generator clock and reset plan). The table gives each clock
+as the constraints see it. The LPF constrains the four input clocks, and
+nextpnr derives every other clock from them through the PLLs, the edge clock
+divider and the clock muxes.
 
 ==========  ======  ============================================  ==============================
 Clock       MHz     Source                                        Constraint
@@ -283,55 +232,42 @@ usb         60      USB FIFO chip's CLKOUT                        port usb_clkou
 Resets
 ~~~~~~
 
-The board reset comes from reset_button_n and from power-up, when every
-synchronizer starts asserted. It is synchronized in the osc domain and resets
-everything, the configuration registers included.
-
-Each of the five domains (core, sdram, adc, dac, usb) has its own reset. It is
-asserted asynchronously, released synchronously by a two-stage synchronizer
-on the domain's own clock, and held while any of its sources below is
-active. A DOMAIN_RESET write holds the domain for 64 osc cycles, counted in
-the osc domain.
-
-======  ==========================================================================
-Domain  Held in reset by
-======  ==========================================================================
-core    board reset, PLL_SYS unlocked, DOMAIN_RESET[0]
-sdram   board reset, PLL_SYS unlocked, DOMAIN_RESET[1]
-adc     board reset, PLL_ADC unlocked, DOMAIN_RESET[2], the clock-loss monitor
-dac     board reset, PLL_ADC unlocked, DOMAIN_RESET[3], the clock-loss monitor
-usb     board reset
-======  ==========================================================================
+The board reset (reset_button_n, or power-up) clears everything, the
+configuration registers included. Each of the five domains (core, sdram, adc,
+dac, usb) also has its own reset, and the host can hold the core, sdram, adc
+or dac domain alone through DOMAIN_RESET. The clock-loss monitor holds the adc
+and dac domains during a loss, for at least 10.49 ms each time, with the DAC
+clocks on PLL_FALLBACK so that dac_clk never stops and dac_data is zero.
 
 The register file runs on the core clock but takes only the board reset, so
-a core reset leaves the registers, counters and host access intact. It
-reports each domain's reset in STATUS and answers an access that needs a
-domain in reset with status 0x03.
-
-The clock-loss monitor runs in the osc domain (the specification's Lost
-clock section). After the board reset it holds the adc domain until PLL_ADC
-is locked and the dac domain until the capture has also held word
-alignment. During every loss it holds both, for at least 10.49 ms each time.
-While it holds the dac domain the DAC clocks run from PLL_FALLBACK, so
-dac_clk never stops and dac_data is zero. The clock muxes switch only while
-the dac domain is held.
+a core reset leaves the registers, counters and host access intact. It shows
+each domain's reset in STATUS and answers an access that needs a domain in
+reset with status 0x03 (Where requests meet, Host commands and resets).
 
 Register map
 ------------
 
 All registers are 32 bits wide on the bus, with unused high bits reading as
-zero. Configuration registers are cleared only by the board reset. "Frame
-start" means the start of the next frame seen by the capture, processing or
-replay, as listed.
+zero. Configuration registers are cleared only by the board reset, and the
+Reset column gives their value from the board reset on. A register whose
+Reset is "--" shows the hardware from the first cycle. "Frame start" means
+the start of the next frame seen by the capture, processing or replay, as
+listed, and "at once" means within the crossing times given in Where
+requests meet.
 
 =========  ==================  ======  ======  ==============================================
 Address    Name                Access  Reset   Field and when a write takes effect
 =========  ==================  ======  ======  ==============================================
 0x000000   ID                  R       0x4A52  constant
-0x000001   CONTROL             RW      0       [0] capture enable, [1] processing enable,
-                                               [2] replay enable; at once
-0x000002   STATUS              R       0       [0] core, [1] sdram, [2] adc, [3] dac,
-                                               [4] usb in reset; [8] processing busy
+0x000001   CONTROL             RW      0       [0] capture enable: capture frame start,
+                                               and no new buffer is offered while clear;
+                                               [1] processing enable: the next processing
+                                               start; [2] replay enable: replay frame
+                                               start, and asks are answered "none" while
+                                               clear
+0x000002   STATUS              R       --      [0] core, [1] sdram, [2] adc, [3] dac,
+                                               [4] usb in reset; [8] processing busy.
+                                               0x1F until the domains leave reset
 0x000003   SAMPLES_PER_CHIRP   RW      2400    [11:0], 1 to 2,400; capture frame start
 0x000004   CHIRPS_PER_FRAME    RW      128     [7:0], 1 to 128; capture frame start
 0x000005   CAPTURE_OFFSET      RW      0       [15:0]; capture frame start
@@ -340,11 +276,13 @@ Address    Name                Access  Reset   Field and when a write takes effe
 0x000007   REPLAY_LATENCY      RW      0       [15:0] dac cycles; replay frame start
 0x000008   GAIN_SHIFT          RW      17      [5:0]; processing frame start
 0x000009   RATE_RATIO          RW      0       [23:0] fs/f0 x 2^34; processing frame start
-0x00000A   OBJECT_ENABLE       RW      0       [7:0]; processing frame start
+0x00000A   OBJECT_ENABLE       RW      0       [7:0], bit o for object o; processing
+                                               frame start
 0x00000B   T0_LOW              RW      0       T0[31:0]; processing frame start
 0x00000C   T0_HIGH             RW      0       [15:0] T0[47:32]; processing frame start
 0x00000D   DOMAIN_RESET        W       0       [0] core, [1] sdram, [2] adc, [3] dac: writing 1
-                                               holds that domain in reset for 64 osc cycles
+                                               holds that domain in reset for 64 osc cycles,
+                                               from at most 200 ns after the write
 0x000010   FRAMES_CAPTURED     R       0       count
 0x000011   FRAMES_PROCESSED    R       0       count
 0x000012   FRAMES_REPLAYED     R       0       count
@@ -354,9 +292,12 @@ Address    Name                Access  Reset   Field and when a write takes effe
 0x000016   SATURATED_SAMPLES   R       0       count
 0x000017   SKIPPED_CHIRPS      R       0       count of triggers answered with zero
 0x000018   REPLAY_FRAME        R       0       [15:0] frame number being replayed
-0x000019   TIMESTAMP_LOW       R       0       timestamp[31:0], sampled at the read
-0x00001A   TIMESTAMP_HIGH      R       0       [15:0] timestamp[47:32], same sample
-0x00001B   CLOCK_STATUS        R       0       [0] adc clock lost (the monitor holds the
+0x000019   TIMESTAMP_LOW       R       --      timestamp[31:0] as it last reached the core
+                                               domain; the read keeps [47:32] of the same
+                                               value for TIMESTAMP_HIGH
+0x00001A   TIMESTAMP_HIGH      R       0       [15:0] timestamp[47:32] kept by the last
+                                               TIMESTAMP_LOW read
+0x00001B   CLOCK_STATUS        R       --      [0] adc clock lost (the monitor holds the
                                                dac domain), [1] dac clock on the
                                                fallback, [2] last alignment failed,
                                                [3] PLL_ADC locked, [4] adc activity seen
@@ -391,7 +332,8 @@ Address    Name                Access  Reset   Field and when a write takes effe
 0x000045   F[o]                RW      0       F[31:0]
 0x100000   MOTION_TABLE        RW      --      0x100000 + 512 s + 2 e + h, scatterer s,
                                                entry e; h = 0 DISP (held), h = 1 AMP
-                                               (writes the entry with the held DISP)
+                                               (writes the entry with the held DISP);
+                                               [17:0], bits [31:18] of a write ignored
 0x200000   TRACE_ADC[i]        R       --      0x200000 + 2 i + h, word i = 0 to 4,095,
                                                oldest first; h = 0 bits [31:0], h = 1
                                                bits [35:32]
@@ -399,17 +341,24 @@ Address    Name                Access  Reset   Field and when a write takes effe
 =========  ==================  ======  ======  ==============================================
 
 The object settings at 0x40 to 0x7F are processing frame start registers.
+The motion tables and trace buffers are never cleared, and a word reads
+undefined until it has been written.
 A motion table access, read or write, is accepted only while processing is
 disabled and the sequencer is idle (status 0x02 otherwise) and the core
 domain is out of reset (status 0x03 otherwise, checked first). A read of
 either half returns that half of the stored entry. A write of the DISP half
 only sets the held DISP, and a write of the AMP half writes the whole entry.
 
-A write to a read-only register, or to an address without a register, is
-answered with 0x04. A write whose value does not fit the register's field,
-or lies outside its stated range, is answered with 0x05 and leaves the
-register unchanged. DOMAIN_RESET, ADC_SPI, ADC_SETUP_CLEAR and DAC_SPI read
-as zero.
+A write to a read-only register or a trace buffer, and any access to an
+address without a register, is answered with 0x04. Addresses without a
+register are 0x0E, 0x0F, 0x25 to 0x27, 0x2D to 0x3F, object words 6 and 7
+(0x46 + 8o and 0x47 + 8o), and everything above 0x7F outside the motion
+tables (0x100000 to 0x10FFFF) and the trace buffers (0x200000 to 0x203FFF). A
+write whose value does not fit the register's field, or lies outside its
+stated range, is answered with 0x05 and leaves the register unchanged. The
+motion tables are the exception: they take bits [17:0] of a write and ignore
+the rest. DOMAIN_RESET, ADC_SPI, ADC_SETUP_CLEAR and DAC_SPI read as zero
+with status 0x00.
 
 The ADC set-up is kept as a list of up to eight words, one for each SPI
 register address (bits [20:8] of the word). An ADC_SPI write replaces the
@@ -435,62 +384,236 @@ until the word before it has gone, so words are never lost or overlapped.
 Where requests meet
 -------------------
 
-The table gives the outcome wherever two requests can meet on one address or
-resource, or says that the order is free.
+The tables give the outcome wherever two requests can meet on one address or
+resource, or say that the order is free, with the test that shows it. Where
+no test shows the case, the last column says so. The host sends one command
+at a time, and the register file finishes each before it takes the next, so
+two host commands never meet each other: of two writes to one register the
+later one wins, and a block read is answered whole before a write to the
+words it reads is taken.
 
-=========================================  ====================================================
-Requests                                   Outcome
-=========================================  ====================================================
-Host motion table write and a kinematics   Cannot meet. A table write is refused with status
-read of the same table                     0x02 unless processing is disabled and the
-                                           sequencer is idle, and the engine reads tables only
-                                           while a frame is processed.
-Capture, processing and replay on one      Cannot meet. The sequencer gives each buffer one
-buffer                                     owner at a time. An input buffer is processed only
-                                           after its END report, and an echo buffer is granted
-                                           to the replay only after its END report.
-The four SDRAM ports                       Refresh first, then port 0 (capture), port 1
-                                           (replay), port 3 (echo write) and port 2 (echo
-                                           read). A burst in progress is never cut.
-Register write in the cycle of a frame     The write lands in the register first. A setting
-start that latches it                      latched at a frame start takes the value the
-                                           register held one core cycle before the frame start
-                                           crossed into the latching domain. Which frame a
-                                           write that close to a frame start affects is
-                                           therefore free, and the host must not rely on it.
-A flush request and a replay fetch in      The replay reader finishes the SDRAM burst in
-flight                                     flight, then drops it with the FIFO, which is reset
-                                           as one unit, and resumes at the chirp that the
-                                           flush names.
-Two writes to one register                 The later write wins, one command at a time.
-=========================================  ====================================================
+Motion tables
+~~~~~~~~~~~~~
 
-=========================================  ====================================================
-Requests                                   Outcome
-=========================================  ====================================================
-Trace arm and a frame start or trigger     The arm reaches each side through a handshake.
-near it                                    Frame starts and triggers seen before it arrives are
-                                           not counted, so which frame is traced when the arm
-                                           is written during the gap before it is free.
-Trace buffer read and the side writing it  Cannot meet. A read is refused with 0x02 until that
-                                           side is done or has answered a disarm, and a done
-                                           or stopped side writes nothing until the next arm.
-Two TRACE_CONTROL writes close together    The later write wins at both sides. An answer to the
-                                           earlier write is ignored.
-TRACE_CONTROL write and a reset of the     Answered with 0x03 while the domain is in reset. A
-adc or dac domain                          reset after the write disarms that side.
-ADC_SPI write and a monitor resend         The write waits until the resend has gone, and is
-                                           then sent and stored.
-=========================================  ====================================================
+=====================================  =================================================  ======================
+Requests                               Outcome                                            Shown by
+=====================================  =================================================  ======================
+A host table access and the            Cannot meet. The access is carried out only        check-host, the
+kinematics engine's reads              while CONTROL[1] is clear and the sequencer and    refusals while
+                                       the speed bridge are idle, and is answered 0x02    processing runs and
+                                       otherwise. The engine reads the tables only for    while the sequencer
+                                       a frame being processed, and no frame starts       is busy
+                                       processing while CONTROL[1] is clear.
+CONTROL[1] cleared while a frame is    The frame finishes with the tables it began        no test
+processed, then a table access         with. Accesses are answered 0x02 until the
+                                       sequencer and bridge are idle. STATUS[8] falls
+                                       with the echo's END report, but after an sdram
+                                       reset it falls at once while the bridge still
+                                       drains the core, so a 0x02 can follow a
+                                       STATUS[8] of 0 for a short time and the host
+                                       tries again.
+A table access in the first cycles of  The register file sees a core reset two core       check-host shows the
+a core reset                           cycles after it asserts. An access in those        0x03 refusal; the
+                                       cycles is carried out and answered 0x00. The       first two cycles are
+                                       tables are block RAM without a reset and the       not tested
+                                       engine is idle in reset, so the access is
+                                       correct. Later accesses are answered 0x03 until
+                                       the register file sees the reset end.
+A DISP write to one entry and an AMP   The held DISP is one register for every entry.     check-host writes
+write to another                       An AMP write stores its entry with the DISP last   entries as pairs; the
+                                       written to any entry, so the host writes the two   crossed case is not
+                                       halves of an entry as a pair, DISP first.          tested
+=====================================  =================================================  ======================
 
-=========================================  ====================================================
-Requests                                   Outcome
-=========================================  ====================================================
-A usb reset and a command already in the   The register file carries the command out, and the
-register file                              bridge drops its answer by its tag. A block read
-                                           stops once the next command waits behind it. Whether
-                                           a write cut short this way took effect is free, so
-                                           the host reads the register back.
-A block read and a write to the words it   Cannot meet. The bridge takes the next command only
-reads                                      after the block's status byte has gone.
-=========================================  ====================================================
+SDRAM and frame buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  =================================================  ======================
+Requests                               Outcome                                            Shown by
+=====================================  =================================================  ======================
+Two or more of the four SDRAM ports    The controller chooses the next burst while the    check-sdram (rated,
+ready with a burst                     last one precharges: a due refresh first, then     saturated and random
+                                       port 0 (capture), port 1 (replay), port 3 (echo    traffic),
+                                       write) and port 2 (echo read). The order is        one_chirp_arbitration
+                                       fixed, with no ageing, and a burst in progress
+                                       is never cut. The order changes only latency,
+                                       never data, because the ports never share a
+                                       buffer (next row). At the rated load the ports
+                                       take 52 % of the cycles (the specification's
+                                       SDRAM controller, Efficiency), so every port is
+                                       served.
+Capture, processing and replay on one  Cannot meet. The sequencer gives each buffer one   the one-holder check
+buffer or address                      holder at a time. An input buffer is processed     (protocol tests and
+                                       only after its END report, and an echo buffer is   +HOLDER_CHECK), the
+                                       granted to the replay only after its END report.   Murphi frame buffer
+                                                                                          model
+Sequencer events in one core cycle     Taken one a cycle in the order sdram reset, echo   protocol_grant_point,
+                                       report, capture report, end of an adc reset,       grant_point
+                                       replay ask, processing start, capture grant. An
+                                       ask in the cycle of an echo report is answered
+                                       with that echo, and an echo reported one cycle
+                                       after an ask waits for the next ask.
+A skip or end request from the DAC     The reader fetches no later chirp that the         missing_extra,
+side and the replay reader's fetches   request names, cuts short a chirp it is reading,   frame_gap_leftover,
+                                       and lets words already asked for reach the         latency_fixed (a
+                                       replay FIFO. The DAC side drops the same chirps    missed chirp)
+                                       whether or not the request has arrived, so the
+                                       samples played do not depend on when it
+                                       arrives, and the FIFO is never flushed.
+=====================================  =================================================  ======================
+
+Settings and frame starts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture and the DAC side each hold a copy of their settings, taken from
+the register file in one core cycle and sent through their own handshake.
+A new copy is sent as soon as the last one has been taken, so a write reaches
+the adc or dac side within two handshake round trips, well under 1 us. The
+core-side settings are latched straight from the register file.
+
+=====================================  =================================================  ======================
+Requests                               Outcome                                            Shown by
+=====================================  =================================================  ======================
+A write of SAMPLES_PER_CHIRP,          A capture frame start latches the copy that the    shape_change
+CHIRPS_PER_FRAME, CAPTURE_OFFSET or    adc side holds. Which frame a write within the
+CONTROL[0] and a capture frame start   crossing time before a frame start affects is
+                                       free. Writes made by separate commands can reach
+                                       the adc side in different copies, so a frame
+                                       can start with only some of them. To change the
+                                       shape as one, the host clears CONTROL[0], writes
+                                       the shape and sets CONTROL[0] again. A captured
+                                       frame keeps its shape through processing and
+                                       replay.
+A write of REPLAY_LATENCY or           The same, with the dac side's copy, latched at     shape_change for
+CONTROL[2] and a replay frame start    the replay frame start. With CONTROL[2] clear      REPLAY_LATENCY; no
+                                       the sequencer also answers asks with "none" at     test changes
+                                       once, and a frame that starts with it clear        CONTROL[2] while
+                                       outputs zero (the specification's Frames,          frames play
+                                       capture and replay, Settings).
+A write of FRAME_GAP and a trigger     The adc and dac sides apply a new FRAME_GAP at     error_counters writes
+                                       once, each when its copy arrives, so for up to     it in a pause of the
+                                       two round trips they can disagree, and a trigger   triggers; no test
+                                       in that time can start a frame on one side         writes it while
+                                       only. The host changes FRAME_GAP only while the    triggers come
+                                       triggers pause for longer than both the old and
+                                       the new gap.
+A write of GAIN_SHIFT, RATE_RATIO,     echo_core latches them in the cycle of the         no test writes them
+OBJECT_ENABLE, T0 or an object         processing start. A write carried out before that  while frames are
+setting and a processing start         cycle applies to the frame, and one in that        processed
+                                       cycle does not. The host sees a processing start
+                                       only as STATUS[8] rising, so settings that must
+                                       apply together are written while CONTROL[1] is
+                                       clear and STATUS[8] is low.
+CONTROL[1] changed while a frame is    Clearing it lets the frame being processed         replay_holds_echo
+processed                              finish and starts no other. Setting it starts
+                                       the oldest captured frame at the sequencer's
+                                       next free cycle.
+CONTROL[0] cleared while the capture   The capture finishes a frame under way. A buffer   no test
+holds a buffer                         already granted stays with the capture, which
+                                       captures nothing into it until CONTROL[0] is set
+                                       again, and no further buffer is offered.
+=====================================  =================================================  ======================
+
+Trace capture
+~~~~~~~~~~~~~
+
+=====================================  =================================================  ======================
+Requests                               Outcome                                            Shown by
+=====================================  =================================================  ======================
+A trace arm and the frame starts and   The arm reaches each side through a handshake.     trace_readout arms in
+triggers near it                       Frame starts and triggers seen before it arrives   gaps only; the free
+                                       are not counted, so which frame is traced when     case is not tested
+                                       the arm is written shortly before a frame start
+                                       is free. A side traces whether or not the frame
+                                       is captured or replayed.
+A trace buffer read and the side       Cannot meet. A read is refused with 0x02 until     trace_readout, check-
+writing it                             that side is done or has answered a disarm, and    trace
+                                       a done or stopped side writes nothing until the
+                                       next arm.
+Two TRACE_CONTROL writes close         The later write wins at both sides. An answer to   check-trace
+together                               the earlier write is ignored.
+A TRACE_CONTROL write and a reset of   Answered 0x03 and nothing changes while the        check-trace (a write
+the adc or dac domain                  register file sees the reset. A write in the two   in reset and a reset
+                                       core cycles before it sees the reset is answered   while waiting)
+                                       0x00 and lost with the side's command handshake,
+                                       and a reset after the write disarms that side.
+                                       Either way TRACE_STATUS then shows the side
+                                       neither waiting nor done, and the host arms
+                                       again.
+=====================================  =================================================  ======================
+
+Counters and status
+~~~~~~~~~~~~~~~~~~~
+
+=====================================  =================================================  ======================
+Requests                               Outcome                                            Shown by
+=====================================  =================================================  ======================
+A host read of a counter in the cycle  The read returns the value before that count,      error_counters reads
+it counts                              which the next read shows. A counter is one        counters after the
+                                       register read in one core cycle, so a read never   traffic has stopped;
+                                       mixes two values. Events of other domains reach    no test reads one as
+                                       it three to four core cycles after they happen     it counts
+                                       (a pulse crossing), and SKIPPED_CHIRPS,
+                                       CAPTURE_OVERRUNS and STREAM_UNDERRUNS add a
+                                       whole batch at once after a handshake round
+                                       trip.
+A counted event and a reset of its     An event still crossing when the adc or dac        no test
+source domain                          domain resets is lost with its crossing, so each
+                                       counter of that domain can miss what was in
+                                       flight (one event, or one batch of skipped
+                                       chirps, overruns or underruns). A core reset
+                                       loses no count of other domains.
+TIMESTAMP_LOW and TIMESTAMP_HIGH       A TIMESTAMP_LOW read keeps bits [47:32] of the     reset_adc reads
+                                       same value for the next TIMESTAMP_HIGH read, so    TIMESTAMP_LOW after
+                                       the host reads LOW first. The value trails the     an adc reset; no test
+                                       adc domain's counter by up to one handshake        compares the halves
+                                       round trip (under 0.2 us).
+A read of STATUS or CLOCK_STATUS       Each bit crosses through its own synchronizer,     reset_core to
+while its bits change                  so one read can show bits from cycles a few        reset_dac poll
+                                       apart. ADC_RATE and REPLAY_FRAME cross as whole    STATUS; the clock-
+                                       words and never mix two values.                    loss tests read
+                                                                                          CLOCK_STATUS
+=====================================  =================================================  ======================
+
+Host commands and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  =================================================  ======================
+Requests                               Outcome                                            Shown by
+=====================================  =================================================  ======================
+A host command while the core, sdram,  Taken and answered, because the register file      reset_core,
+adc or dac domain is in reset          has only the board reset. A motion table access    reset_sdram,
+                                       (core) and a TRACE_CONTROL write (adc or dac)      reset_adc, reset_dac
+                                       are answered 0x03, as above. Every other access    (a read in the first
+                                       is carried out: settings written during the        cycle after STATUS
+                                       reset reach the domain within two handshake        clears), check-host
+                                       round trips after it ends, the domain's            and check-trace
+                                       counters stand still, ADC_SPI and DAC_SPI words    (0x03)
+                                       are sent, and the trace buffers can be read.
+A DOMAIN_RESET write for a domain      The holds add up: the domain leaves reset when     check-clock-reset
+already in reset                       every source has ended. A second write to the      (two domains at once);
+                                       same bit while it is held starts its 64 osc        the restart is not
+                                       cycles again. A bit written as 0 does nothing.     tested
+A usb reset and a command already in   The register file carries the command out, and     usb_stale_answer
+the register file                      the bridge drops its answer by its tag. A block
+                                       read stops once the next command waits behind
+                                       it. Whether a write cut short this way took
+                                       effect is free, so the host reads the register
+                                       back.
+=====================================  =================================================  ======================
+
+Set-up ports
+~~~~~~~~~~~~
+
+=====================================  =================================================  ======================
+Requests                               Outcome                                            Shown by
+=====================================  =================================================  ======================
+Two writes to one set-up port          The second waits until the first word has gone,    setup_ports
+                                       so words are never lost or overlapped.
+An ADC_SPI write and a monitor resend  The write waits until the resend has gone, and     the clock-loss tests
+                                       is then sent and stored. A resend asked for        see only whole
+                                       while a host word is going out follows it, with    resends; no test
+                                       the new word in the list.                          writes during one
+An ADC_SETUP_CLEAR write and a resend  The resend stops after the word on its way, and    no test
+                                       counts in SETUP_RESENDS.
+=====================================  =================================================  ======================
