@@ -7,7 +7,7 @@ NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 PNR_SEED := $(shell cat runs/pnr/seed 2>/dev/null || echo missing)
 PNR_OTHER_SEEDS := 2 3 4
 
-.PHONY: check-constraints check-constraints-mutants synth utilization check-synth check-pack pnr pnr-seeds bitstream \
+.PHONY: check-constraints check-constraints-mutants synth utilization check-synth check-pack pnr pnr-seeds bitstream check-pnr-summary-planted \
         placement-picture
 
 # Constraints
@@ -74,7 +74,7 @@ check-pack: $(FPGA_BUILD)/fpga_top.json $(LPF)
 # frequency, after writing its report, so each run keeps its report and exit status and the
 # summary decides.
 pnr: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
-	$(PYTHON) scripts/pnr_summary.py $(FPGA_BUILD)/seed_$(PNR_SEED)
+	$(PYTHON) scripts/pnr_summary.py --paths $(FPGA_BUILD)/seed_$(PNR_SEED)
 	$(PYTHON) scripts/draw_placement.py $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
 	    runs/pnr/placement.png
 
@@ -83,14 +83,16 @@ FLOORPLAN := fpga/floorplan.py
 $(FPGA_BUILD)/seed_%/report.json: $(FPGA_BUILD)/fpga_top.json $(LPF) $(FLOORPLAN)
 	@mkdir -p $(@D)
 	rm -f $@.partial
+	start=$$(date +%s); \
 	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) --placer static --seed $* \
 	    --report $@.partial --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/fpga_top.config \
-	    --log $(@D)/nextpnr.log -q > $(@D)/floorplan.log 2>&1; echo $$? > $(@D)/exit_status
+	    --log $(@D)/nextpnr.log -q > $(@D)/floorplan.log 2>&1; echo $$? > $(@D)/exit_status; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
 	@test -s $@.partial || { echo "pnr: seed $* wrote no report"; exit 1; }
 	mv $@.partial $@
 
 pnr-seeds: $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed)/report.json)
-	$(PYTHON) scripts/pnr_summary.py $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed))
+	$(PYTHON) scripts/pnr_summary.py --paths $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed))
 
 placement-picture: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
 	$(PYTHON) scripts/draw_placement.py $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
@@ -101,3 +103,32 @@ bitstream: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
 	ecppack --compress --input $(FPGA_BUILD)/seed_$(PNR_SEED)/fpga_top.config \
 	    --bit $(FPGA_BUILD)/seed_$(PNR_SEED)/fpga_top.bit
 	@echo "bitstream: $(FPGA_BUILD)/seed_$(PNR_SEED)/fpga_top.bit"
+
+# The summary itself: a small design whose launching register is clocked through fabric
+# routing must fail on its hold violation, the same registers on the global clock must
+# pass, and that passing log cut short before the timing analysis must fail.
+PNR_PLANTED := $(BUILD)/pnr_planted
+
+check-pnr-summary-planted: scripts/pnr_summary.py tests/cases/pnr_hold/hold_planted.v tests/cases/pnr_hold/hold_clean.v
+	@rm -rf $(PNR_PLANTED) && mkdir -p $(PNR_PLANTED)/hold $(PNR_PLANTED)/clean $(PNR_PLANTED)/cut
+	@for design in hold clean; do \
+	    top=$$([ $$design = hold ] && echo hold_planted || echo hold_clean); \
+	    TMPDIR=/tmp $(YOSYS) -q -p "synth_ecp5 -top $$top -json $(PNR_PLANTED)/$$design/$$top.json" \
+	        tests/cases/pnr_hold/$$top.v || exit 1; \
+	    $(NEXTPNR) $(NEXTPNR_DEVICE) --json $(PNR_PLANTED)/$$design/$$top.json \
+	        --lpf tests/cases/pnr_hold/hold_planted.lpf --report $(PNR_PLANTED)/$$design/report.json \
+	        --log $(PNR_PLANTED)/$$design/nextpnr.log -q > /dev/null 2>&1; \
+	done
+	@grep -q "Hold/min time violation" $(PNR_PLANTED)/hold/nextpnr.log \
+	    || { echo "check-pnr-summary-planted: FAIL, nextpnr reported no hold violation"; exit 1; }
+	@if $(PYTHON) scripts/pnr_summary.py $(PNR_PLANTED)/hold > $(PNR_PLANTED)/hold/summary.txt; then \
+	    echo "check-pnr-summary-planted: FAIL, the hold violation passed"; exit 1; fi
+	@$(PYTHON) scripts/pnr_summary.py $(PNR_PLANTED)/clean > $(PNR_PLANTED)/clean/summary.txt \
+	    || { cat $(PNR_PLANTED)/clean/summary.txt; echo "check-pnr-summary-planted: FAIL, the clean run failed"; exit 1; }
+	@cp $(PNR_PLANTED)/clean/report.json $(PNR_PLANTED)/cut/
+	@sed '/^Info: Routing complete/,$$d' $(PNR_PLANTED)/clean/nextpnr.log > $(PNR_PLANTED)/cut/nextpnr.log
+	@if $(PYTHON) scripts/pnr_summary.py $(PNR_PLANTED)/cut > $(PNR_PLANTED)/cut/summary.txt; then \
+	    echo "check-pnr-summary-planted: FAIL, a log without timing analysis passed"; exit 1; fi
+	@grep -q "routing did not complete" $(PNR_PLANTED)/cut/summary.txt \
+	    || { echo "check-pnr-summary-planted: FAIL, the cut log failed for another reason"; exit 1; }
+	@echo "check-pnr-summary-planted: PASS, the hold violation and the cut log fail, the clean run passes"
