@@ -7,7 +7,8 @@
 # controller's last command stages sit beside the address pins at the bottom.
 # Coordinates are nextpnr's tile grid (x 0 to 126, y 0 to 95, y = 0 at the
 # top edge). Multipliers are in rows 10, 34 and 58, block RAMs in rows 22, 46,
-# 70 and 82.
+# 70 and 82. The kinematics band shares block RAM row 70 with the lower lanes,
+# because its 64 motion-table blocks do not fit in row 82 alone.
 
 import re
 
@@ -30,7 +31,7 @@ for lane in range(8):
     y0, y1 = LANE_ROWS[lane // 4]
     lane_regions.append(region(f"lane{lane}", x0, y0, x1, y1))
 
-kinematics_region = region("kinematics", 1, 71, 125, 94)
+kinematics_region = region("kinematics", 1, 70, 125, 94)
 command_region = region("sdram_command", 90, 86, 125, 94)
 command_middle_region = region("sdram_command_middle", 88, 71, 125, 85)
 
@@ -43,9 +44,15 @@ COMMAND_MIDDLE_CELL = re.compile(r"chip\.memory\.aligned_[a-z]+\[2\]")
 counts = {}
 
 
+hard_blocks = {}
+
+
 def constrain(cell_name, region_name):
     ctx.constrainCellToRegion(cell_name, region_name)
     counts[region_name] = counts.get(region_name, 0) + 1
+    kind = ctx.cells[cell_name].type
+    if kind in ("DP16KD", "MULT18X18D"):
+        hard_blocks[(region_name, kind)] = hard_blocks.get((region_name, kind), 0) + 1
 
 
 for name, cell in ctx.cells:
@@ -69,6 +76,22 @@ for name, cell in ctx.cells:
         constrain(name, command_region)
     elif cell.type == "TRELLIS_FF" and COMMAND_MIDDLE_CELL.match(name):
         constrain(name, command_middle_region)
+
+# Every region must hold its block RAMs and multipliers, or the legaliser
+# searches for ever
+capacity = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in ("DP16KD", "MULT18X18D"):
+        location = ctx.getBelLocation(bel)
+        for region_name, (x0, y0, x1, y1) in REGIONS.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                capacity[(region_name, kind)] = capacity.get((region_name, kind), 0) + 1
+for (region_name, kind), need in sorted(hard_blocks.items()):
+    have = capacity.get((region_name, kind), 0)
+    print(f"floorplan: {region_name} needs {need} of its {have} {kind}")
+    if need > have:
+        raise SystemExit(f"floorplan: region {region_name} holds {have} {kind}, {need} are constrained to it")
 
 print(f"floorplan: {counts.get('gates', 0)} lane gate registers placed with their lanes")
 if counts.get("gates", 0) != 8:

@@ -7,7 +7,7 @@ NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 PNR_SEED := $(shell cat runs/pnr/seed 2>/dev/null || echo missing)
 PNR_OTHER_SEEDS := 2 3 4
 
-.PHONY: check-constraints check-constraints-mutants synth utilization check-synth check-pack pnr pnr-seeds bitstream check-pnr-summary-planted \
+.PHONY: check-constraints check-constraints-mutants synth utilization check-synth check-pack pnr pnr-seeds bitstream check-pnr-summary-planted congestion \
         placement-picture
 
 # Constraints
@@ -132,3 +132,8 @@ check-pnr-summary-planted: scripts/pnr_summary.py tests/cases/pnr_hold/hold_plan
 	@grep -q "routing did not complete" $(PNR_PLANTED)/cut/summary.txt \
 	    || { echo "check-pnr-summary-planted: FAIL, the cut log failed for another reason"; exit 1; }
 	@echo "check-pnr-summary-planted: PASS, the hold violation and the cut log fail, the clean run passes"
+
+# Routing demand of the committed seed's placement, by unit (the place-and-route record's
+# diagnosis of the routes that stalled)
+congestion: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
+	$(PYTHON) scripts/congestion_estimate.py --spread $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json

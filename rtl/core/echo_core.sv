@@ -179,14 +179,6 @@ module echo_core
     else lane_gate <= lane_active_next & (frame_start ? object_enable : frame_object_enable);
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n && lane_gate != (lane_active & frame_object_enable))
-      $error("%m: lane gate %b where the lanes' activity gives %b", lane_gate,
-             lane_active & frame_object_enable);
-  end
-`endif
-
   // Delay memory and lanes
   logic [LANES-1:0][RING_BITS-1:0]            read_address;
   logic [LANES-1:0][3:0][SAMPLE_BITS-1:0]     read_data;
@@ -277,6 +269,15 @@ module echo_core
 `endif
     end
   end
+
+`ifndef SYNTHESIS
+  // Armed by the first reset, like the round tracker's check
+  always_ff @(posedge clk) begin
+    if (round_check_armed && rst_n && lane_gate != (lane_active & frame_object_enable))
+      $error("%m: lane gate %b where the lanes' activity gives %b", lane_gate,
+             lane_active & frame_object_enable);
+  end
+`endif
 
   for (genvar lane = 0; lane < LANES; lane++) begin : enabled_sums
     assign enabled_sum_i[lane] = frame_object_enable[lane] ? sum_i[lane] : '0;

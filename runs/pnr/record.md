@@ -171,3 +171,72 @@ clocks, then placement constraints for the SDRAM side next to its pins.
 The sign-off (every clock and hold met on the committed seed and on one of
 three others, all four reported) is not met. The placement picture is still
 that of the 9d10562 netlist, because no seed of this netlist finished.
+
+## Why the routes of the complete design stalled
+
+To find the cause we placed both netlists again without routing, with the
+same nextpnr command as `make pnr` and `--no-route --write placed.json`
+(seed 1, static placer, no floorplan): the pipelined netlist of commit
+9d10562, which had routed in 32 to 43 minutes, and the complete netlist of
+commit 4c321bc, which had not. scripts/congestion_estimate.py then spread
+each net's expected wire length evenly over its bounding box (the RUDY
+estimate, global clock nets left out) and charged it to the unit that drives
+the net. The netlists themselves were compared by fanout and control sets.
+
+| Figure | 9d10562 | 4c321bc |
+|---|---|---|
+| flip-flops, control sets (clock, reset, enable) | 35,720, 480 | 38,608, 616 |
+| placer's wire length after refinement | 377,436 | 512,862 |
+| routing demand, total | 658,583 | 854,095 |
+| demand, 95th percentile of used tiles | 139.7 | 167.7 |
+| demand, peak tile | 344.7 (x 59, y 34) | 586.4 (x 64, y 58) |
+| lanes' share of the hottest 5 % of tiles | 81.0 % | 80.9 % |
+| lane nets, total demand | 319,082 | 403,349 |
+| largest clock enable of a lane | 608 loads, from a valid flop | 2,949 loads, from a LUT |
+
+The hot tiles are the multiplier rows (y 34 and 58), and in both netlists
+they carry the lanes' buses into the multipliers: in the window x 52 to 68,
+y 54 to 62 of the complete netlist, the delay taps (tap_i, tap_q) take
+40.4 % of the demand and the coefficients 11.7 %, against 12.4 % and 8.1 %
+in the same window around the older peak. The reason is that no lane stays
+together. Each lane's 4,800 to 5,000 cells spread over most of the device
+(x spans of 98 to 120 tiles, a standard deviation of 17 to 29 tiles in x),
+so every lane's buses cross the multiplier rows where all eight lanes meet.
+The clock gates made this worse: in the FPGA binding a gate becomes a clock
+enable, and each lane's enable was one LUT output reaching all 2,949 of the
+lane's registers, block RAM read enables and sine ROM, with a bounding box of
+72 x 47 to 105 x 62 tiles. The eight enables add 22,000 of demand on their
+own and tie every register of a lane into one net the router must reach
+across the device.
+
+The other suspects were checked with the same figures:
+
+- The motion-table read multiplexer (64 block RAMs into one LUT tree, its
+  row select driving 1,065 and 1,185 LUTs) is the same in both netlists and
+  takes 7.2 % of the hot tiles (5.2 % before), 3.9 % in the peak window. It
+  is not what changed, so it is left as it is.
+- The delay memory's write bus to the 32 banks takes 2.7 % of the hot tiles
+  (0.7 % before), because the banks followed their spread lanes.
+- The SDRAM controller's command path was spread between its data pins at
+  the top (x 6 to 114, y 0) and its address pins at the bottom right (x 96
+  to 119, y 95): the three alignment stages and the bottom stage sat
+  anywhere between y 4 and y 93. Its nets are not among the hot ones, but
+  they are long.
+- The trace capture's rings take 0.5 % of the hot tiles.
+
+The cause is therefore the lanes' placement, and the fixes keep each lane
+together:
+
+- Each gate enable is now a register of its own (rtl/core/echo_core.sv). The
+  scheduler gives its lane decision a cycle ahead, and the core registers
+  the product with the frame's object enables. A testbench assertion checks
+  every cycle that the register equals the expression it replaces, and the
+  planted mutant lane_gate_stale shows the assertion failing. The chip
+  binding's clock gate is unchanged and takes the same enable, now from a
+  flop.
+- fpga/floorplan.py, run by nextpnr's `--pre-place`, gives each lane a
+  quarter of one multiplier row (13 multipliers, exactly a lane's need) and
+  the block RAM row beside it, puts the kinematics unit in the bottom band
+  with two block RAM rows for its motion tables, and holds the SDRAM
+  controller's last command stages beside the address pins. The floorplan
+  document explains the regions.
