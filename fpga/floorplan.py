@@ -12,9 +12,12 @@
 
 import re
 
-# Lane quarters, each holding 13 multiplier and 13 block RAM columns
-LANE_COLUMNS = [(1, 31), (32, 60), (61, 91), (92, 125)]
-LANE_ROWS = [(23, 46), (47, 70)]
+# Lane quarters, each holding 13 multiplier and 13 block RAM columns. Each
+# region reaches four columns into its neighbours and the two bands overlap
+# by three rows, which leaves the legaliser room for the units that sit
+# beside their pins inside the band (the ADC and DAC sides).
+LANE_COLUMNS = [(1, 35), (28, 64), (57, 95), (88, 125)]
+LANE_ROWS = [(22, 48), (46, 71)]
 
 REGIONS = {}
 

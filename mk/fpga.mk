@@ -76,7 +76,7 @@ check-pack: $(FPGA_BUILD)/fpga_top.json $(LPF)
 pnr: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
 	$(PYTHON) scripts/pnr_summary.py --paths $(FPGA_BUILD)/seed_$(PNR_SEED)
 	$(PYTHON) scripts/draw_placement.py $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
-	    runs/pnr/placement.png
+	    runs/pnr/placement.png --regions $(FPGA_BUILD)/seed_$(PNR_SEED)/floorplan.log
 
 FLOORPLAN := fpga/floorplan.py
 
@@ -96,7 +96,7 @@ pnr-seeds: $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(se
 
 placement-picture: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
 	$(PYTHON) scripts/draw_placement.py $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
-	    runs/pnr/placement.png
+	    runs/pnr/placement.png --regions $(FPGA_BUILD)/seed_$(PNR_SEED)/floorplan.log
 
 # Bitstream of the committed seed, kept under build only
 bitstream: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json

@@ -47,6 +47,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="nextpnr --write JSON")
     parser.add_argument("png")
+    parser.add_argument("--regions", help="floorplan log whose regions are drawn as outlines")
     arguments = parser.parse_args()
 
     design = json.load(open(arguments.routed))
@@ -73,6 +74,18 @@ def main():
     image = image.repeat(SCALE, axis=0).repeat(SCALE, axis=1)
     image[::SCALE * 10, :] = numpy.minimum(image[::SCALE * 10, :], 210)
     image[:, ::SCALE * 10] = numpy.minimum(image[:, ::SCALE * 10], 210)
+    # Floorplan regions as black outlines
+    if arguments.regions:
+        pattern = re.compile(r"floorplan: \d+ cells in (\S+) \((\d+), (\d+), (\d+), (\d+)\)")
+        regions = [match.groups() for match in map(pattern.match, open(arguments.regions)) if match]
+        if not regions:
+            sys.exit(f"no regions in {arguments.regions}")
+        for _, *corners in regions:
+            x0, y0, x1, y1 = (int(value) for value in corners)
+            left, right = x0 * SCALE, (x1 + 1) * SCALE - 1
+            top, bottom = y0 * SCALE, (y1 + 1) * SCALE - 1
+            image[top:bottom + 1, [left, left + 1, right - 1, right]] = 0
+            image[[top, top + 1, bottom - 1, bottom], left:right + 1] = 0
     write_png(arguments.png, image)
 
     summary = ", ".join(f"{kind} {len(places[kind])}" for kind, _ in COLOURS if kind in places)
