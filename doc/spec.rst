@@ -55,8 +55,9 @@ Timestamps
 ~~~~~~~~~~
 
 The adc domain counts its clock cycles in a 48-bit timestamp counter, one
-count per sample. Only the board reset clears it. It stops while the ADC
-clock is stopped, so the scenario pauses during a clock loss.
+count per sample. Only the board reset clears it. It counts only while the
+clock-loss monitor lets the adc domain run, so the scenario pauses for the
+whole of a clock loss (Lost clock, Loss).
 
 Units of range
 ~~~~~~~~~~~~~~
@@ -376,22 +377,32 @@ Bursts, refresh and port order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While a burst precharges, the controller chooses the next one. A due refresh
-takes the next activation slot. Otherwise ports are served in the order 0, 1,
-3, 2, and a burst in progress is never cut. The refresh timer runs freely
-once the mode is loaded and raises a request every 900 cycles, so the longest
-interval between two REFRESH commands is 900 cycles plus one burst, about 970
-cycles or 7.27 us.
+takes the next activation slot. Port 3 goes first while it holds an END
+token, and otherwise ports are served in the order 0, 1, 3, 2. A burst in
+progress is never cut. The refresh timer runs freely once the mode is loaded
+and raises a request every 900 cycles, so the longest interval between two
+REFRESH commands is 900 cycles plus one burst, about 970 cycles or 7.27 us.
 
-A write port pops tokens as long as its staging buffer (128 words in one
-``chip_sram_2p``) had room for three more in the cycle before. DATA words go
-into the buffer. A START or END token is held in a register and stops the
-intake until every DATA word before it has been given to a burst. A burst is
-offered when the words to the end of the row, or 64 if fewer, are staged, or
-when fewer are staged and a START or END follows them. No burst therefore
-waits for data. START then sets the next address to word 0 of its slot, and
-END waits until the PRECHARGE of its last burst has reached the pins, tWR
-after the last WRITE, and is reported on ``write_done`` with the token's
-data. DATA before the first START goes to address 0, and kind 11 is dropped.
+A write port pops tokens as long as its staging buffer (one ``chip_sram_2p``)
+had room for three more in the cycle before. DATA words go into the buffer.
+A START or END token is held in a register and stops the intake until every
+DATA word before it has been given to a burst. A burst is offered when the
+words to the end of the row, or the port's burst length if fewer, are
+staged, or when fewer are staged and a START or END follows them. No burst
+therefore waits for data. START then sets the next address to word 0 of its
+slot, and END waits until the PRECHARGE of its last burst has reached the
+pins, tWR after the last WRITE, and is reported on ``write_done`` with the
+token's data. DATA before the first START goes to address 0, and kind 11 is
+dropped.
+
+====  ===============  ============  ==========================================
+Port  Staging buffer   Burst length  Reason
+====  ===============  ============  ==========================================
+0     128 words        64            capture bandwidth
+3     32 words         16            keeps the words behind a port 3 END few,
+                                     so that its first place in the port order
+                                     delays port 0 by at most 48 cycles
+====  ===============  ============  ==========================================
 
 A write port is flushed while the write side of its token FIFO is in reset
 (port 0 for an adc reset or a core reset as the capture sees it, port 3 for
@@ -410,6 +421,76 @@ does. The words come back one a cycle in order, 11 cycles after each READ
 leaves the command register, so the first word comes at least 15 cycles
 after the command is accepted. A command must not cross a row, because the
 column wraps inside the open row.
+
+END report latency
+~~~~~~~~~~~~~~~~~~
+
+The frame buffer protocol needs a popped END token to be reported to the
+sequencer before a core or adc reset of 64 osc cycles (2.56 us) has ended
+(Frame buffer protocol, Resets). Port 3 therefore takes the next burst
+whenever it holds an END, and its bound does not depend on the other ports.
+We count from the cycle in which the port pops the END to ``write_done``, in
+sdram cycles, and then add the crossing into the core domain.
+
+The pieces are these. The held END raises the port's request two cycles
+after the pop. The burst that the controller chose just before can be a
+64-word write, 69 cycles from its ACTIVE to the next ACTIVE, and a due
+refresh takes 9 cycles ahead of it. A port that holds a START or END offers
+every word it has staged, so the words before the END leave in at most three
+bursts, back to back, because a port asks again three cycles after each
+grant and the next choice comes at least eight cycles after it. A burst of n
+words takes max(n + 5, 8) cycles from its ACTIVE to the next ACTIVE. The
+last burst's PRECHARGE comes n + 3 cycles after its ACTIVE (6 at least), and
+``write_done`` follows 9 cycles later (6 for the PRECHARGE to reach the
+pins, then the burst count, its idle flag and the output register).
+The report then crosses into the core domain in at most 135 ns (one sdram
+cycle, up to a core phase and five core cycles of the report's
+``cdc_fifo``). Only one refresh can fall in either bound, because
+refreshes come at least 830 cycles apart.
+
+Port 3 stages at most 31 words. The worst case is 31 words from the last
+column of a row, in bursts of 1, 16 and 14 words.
+
+=====================================================  ======
+Step, port 3                                           Cycles
+=====================================================  ======
+END popped to the request                              2
+Burst chosen just before, with a refresh ahead of it   78
+Bursts of 1 and 16 words, ACTIVE to ACTIVE             29
+Last burst of 14 words, ACTIVE to PRECHARGE            17
+PRECHARGE to ``write_done``                            9
+Total                                                  135
+=====================================================  ======
+
+With the crossing, a port 3 END reaches the sequencer within 1,013 + 135 =
+1,148 ns of its pop.
+
+Port 0 stages at most 127 words, and it is first in the order except for a
+port 3 that holds an END. Its worst case is 127 words from the last column
+of a row, in bursts of 1, 64 and 62 words, behind the burst chosen before,
+a refresh and port 3's three bursts of an END (48 cycles). A second port 3
+END cannot fall in that time, because the speed bridge writes the next
+frame's END only after the sequencer has taken the report of the previous
+one and a whole frame has been processed.
+
+=====================================================  ======
+Step, port 0                                           Cycles
+=====================================================  ======
+END popped to the request                              2
+Burst chosen just before, with a refresh ahead of it   78
+Port 3's bursts of 1, 16 and 14 words                  48
+Bursts of 1 and 64 words, ACTIVE to ACTIVE             77
+Last burst of 62 words, ACTIVE to PRECHARGE            65
+PRECHARGE to ``write_done``                            9
+Total                                                  279
+=====================================================  ======
+
+With the crossing, a port 0 END reaches the sequencer within 2,093 + 135 =
+2,228 ns of its pop.
+
+A DOMAIN_RESET therefore outlasts a port 3 report by 1.41 us and a port 0
+report by 0.33 us, before the synchronizer cycles that lengthen the reset
+as the sequencer sees it. The clock-loss hold lasts at least 10.49 ms.
 
 Pins and timing budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -474,12 +555,12 @@ Stream                     Words/s      Cycles per word  Mcycles/s
 Capture writes, port 0     30.0 M       1,297 / 1,202    32.4
 Replay reads, port 1       30.0 M       1,284 / 1,202    32.0
 Processing reads, port 2   1.5625 M     68 / 64          1.7
-Echo writes, port 3        1.5625 M     69 / 64          1.7
+Echo writes, port 3        1.5625 M     21 / 16          2.1
 Refresh                    --           9 / 900          1.3
-Total                      63.1 M                        69.1 of 133.3
+Total                      63.1 M                        69.5 of 133.3
 =========================  ===========  ===============  ==============
 
-The rated load therefore takes 52 % of the cycles, an efficiency of 92 %
+The rated load therefore takes 52 % of the cycles, an efficiency of 91 %
 against the 70 % that the requirements assume, and leaves room for almost
 twice the load. At the end of a frame a write port waits for its last burst
 before it takes the next token, which costs about 70 cycles a frame. The
@@ -1373,12 +1454,14 @@ The protocol relies on one timing fact that no handshake enforces: a reset
 of the adc or core domain lasts longer than port 0 or port 3 need to write
 and report an END token that they have already popped. DOMAIN_RESET holds a
 domain for 64 osc cycles (2.56 us), and the clock-loss hold is far longer.
-A popped END waits at most for the port's 128 staged words (0.96 us at
-133.3 MHz), one 64-word burst of another port (0.48 us) and a refresh
-(0.1 us), 1.54 us in all, which leaves 1 us of margin. Without the rule, an
-END report would reach a sequencer that has already granted the same buffer
-again, and pass for the new frame (run stale_capture_report below). The
-top-level testbench asserts it.
+The SDRAM controller bounds the report by design (SDRAM controller, END
+report latency). A port 3 END reaches the sequencer within 1,148 ns of its
+pop whatever the other ports do, because port 3 goes first while it holds
+an END, and a port 0 END within 2,228 ns. Without the rule, an END report
+would reach a sequencer that has already granted the same buffer again, and
+pass for the new frame (run stale_capture_report below). The top-level
+testbench asserts it, and the SDRAM controller's unit testbench measures
+the port 3 bound under saturated traffic on the other three ports.
 
 Model and findings
 ~~~~~~~~~~~~~~~~~~
@@ -1613,15 +1696,24 @@ neither side accepts a transfer until both sides are out of reset.
 Domain  What its reset alone does
 ======  ======================================================================
 core    Clears the echo core, the speed bridge and the sequencer. Every buffer
-        becomes free, so a frame being captured, processed or replayed is
-        dropped, and the capture and replay start again at a frame start.
-        The register file keeps its contents.
+        becomes free, so a frame being captured or processed is dropped and
+        the capture starts again at a frame start. The register file keeps
+        its contents. The replay reader stops fetching at once, as for an
+        end request, and its asks are answered with "none" until an echo of
+        a frame captured after the reset is complete. The dac domain is not
+        reset, so the DAC side still plays what the replay FIFO holds: the
+        rest of the frame being replayed and the next frame if the reader
+        had begun it, each only up to the chirp at which the reader stopped.
+        That chirp plays the samples that reached the FIFO and runs dry, and
+        the later triggers of its frame get zero and count as skipped. The
+        output is then zero until the first frame start that finds a new
+        echo's FRAME token at the head of the stream.
 sdram   Restarts the controller's power-up sequence. The SDRAM contents are
         not trusted afterwards, so the sequencer frees every buffer as it
         does for a core reset.
 adc     Aborts the capture in progress and frees its buffer. Frame detection
         needs a full FRAME_GAP before its next frame. The timestamp counter
-        keeps counting from where it stopped.
+        is not cleared and counts on through the reset.
 dac     Stops the replay and outputs zero. The replay FIFO is reset as one
         unit, the replay reader drops its frame, and the replay starts again
         with the next granted echo at the first frame start after a full
@@ -1693,10 +1785,22 @@ synchronizer, 25 for the detector and one each for the monitor's and
 the last adc edge, so the DAC is at zero within 1.2 us of the last adc edge.
 
 The adc reset aborts the capture in progress. The sequencer keeps its table,
-so the echo buffers and the frame numbers are kept. The timestamp counter and
-the probe run on the board reset alone, so a loss clears neither, and the
-counter simply stops with the ADC clock, which pauses the scenario during
-the loss. CLOCK_LOSSES counts each loss.
+so the echo buffers and the frame numbers are kept. CLOCK_LOSSES counts each
+loss.
+
+The timestamp counter and the probe run on the board reset alone, so a loss
+clears neither. The counter counts an adc cycle only while the monitor does
+not hold the adc domain, which the adc domain sees through a synchronizer of
+its own, released in the same adc cycle as the domain's reset. The scenario
+therefore pauses from the first adc cycle of the hold until step 2 of the
+recovery, whatever the ADC clock does meanwhile, and a frame captured after
+the loss carries timestamps that go on from the last count before it. For
+example, an ADC that lost its power returns in its power-on mode with the
+bit clock doubled, so the adc domain runs at 120 MHz until a periodic resend
+of the set-up brings back the two-lane mode. None of those cycles, nor those
+of the four windows that follow, are counted. Without the rule the scenario
+would move on by twice the time that the ADC spent in its power-on mode.
+A DOMAIN_RESET of the adc domain alone does not stop the counter.
 
 Recovery
 ~~~~~~~~
@@ -1746,7 +1850,9 @@ Start-up
 ~~~~~~~~
 
 The board reset puts the monitor in its start state, which holds both
-domains with the DAC clocks on PLL_FALLBACK, as during a loss. As soon as
+domains with the DAC clocks on PLL_FALLBACK, as during a loss. The timestamp
+counter therefore makes its first count when the adc domain is first
+released. As soon as
 PLL_ADC is locked and activity is present, it runs steps 2 to 5 without
 waiting for windows, because no set-up is stored yet and the host sets the
 ADC up after power-up anyway. With the CI lock time the dac domain leaves
