@@ -105,6 +105,10 @@ module sdram_controller #(
   logic [20:0] request_address [4];
   logic [6:0]  request_length [4];
   logic [3:0]  grant;
+  logic        port3_end_held;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        port0_end_held;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        data_read_port0;
   logic        data_read_port3;
   logic        issue_data_port0;
@@ -134,17 +138,20 @@ module sdram_controller #(
     .write_valid(port0_write_valid), .write_token(port0_write_token),
     .write_pop(port0_write_pop), .write_done(port0_write_done),
     .write_done_data(port0_write_done_data),
-    .request(request[0]), .request_address(request_address[0]),
+    .request(request[0]), .end_held(port0_end_held), .request_address(request_address[0]),
     .request_length(request_length[0]), .grant(grant[0]), .data_read(data_read_port0),
     .data(port0_staged), .burst_written(written_port0)
   );
 
-  sdram_write_port port3 (
+  // The processing stream needs little bandwidth, so port 3 stages at most 31 words in
+  // short bursts. That keeps its first place in the port order, while it holds an END,
+  // from delaying port 0's own END report by more than 48 cycles.
+  sdram_write_port #(.STAGING_BITS(5), .BURST_WORDS(16)) port3 (
     .clk(clk), .rst_n(rst_n), .enable(running), .flush(port3_flush),
     .write_valid(port3_write_valid), .write_token(port3_write_token),
     .write_pop(port3_write_pop), .write_done(port3_write_done),
     .write_done_data(port3_write_done_data),
-    .request(request[3]), .request_address(request_address[3]),
+    .request(request[3]), .end_held(port3_end_held), .request_address(request_address[3]),
     .request_length(request_length[3]), .grant(grant[3]), .data_read(data_read_port3),
     .data(port3_staged), .burst_written(written_port3)
   );
@@ -182,12 +189,14 @@ module sdram_controller #(
     end
   end
 
-  // Port choice: 0, then 1, then 3, then 2
+  // Port choice: port 3 while it holds an END, so that its report has a bound whatever the
+  // other ports do, then 0, 1, 3 and 2
   logic       select;
   logic [1:0] chosen;
 
   always_comb begin
-    if (request[0]) chosen = 2'd0;
+    if (request[3] && port3_end_held) chosen = 2'd3;
+    else if (request[0]) chosen = 2'd0;
     else if (request[1]) chosen = 2'd1;
     else if (request[3]) chosen = 2'd3;
     else chosen = 2'd2;

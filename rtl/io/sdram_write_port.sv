@@ -9,7 +9,8 @@
 // staged words and a held START once the port's granted bursts are done, but
 // a held END closes a complete frame and is finished as usual.
 module sdram_write_port #(
-  parameter int STAGING_BITS = 7
+  parameter int STAGING_BITS = 7,
+  parameter int BURST_WORDS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,6 +24,7 @@ module sdram_write_port #(
   output logic [63:0] write_done_data,
 
   output logic        request,
+  output logic        end_held,
   output logic [20:0] request_address,
   output logic [6:0]  request_length,
   input  logic        grant,
@@ -46,7 +48,7 @@ module sdram_write_port #(
   logic [20:0]           next_address;
   logic [2:0]            bursts_in_flight;
   logic                  grant_pending;
-  logic [6:0]            granted_length;
+  logic [STAGING_BITS:0] granted_length;
 
   logic                  push;
   logic                  take_control;
@@ -89,6 +91,7 @@ module sdram_write_port #(
   assign control_release = !dropping && control_valid && available_zero && !grant_pending &&
                            (control_kind != KIND_END || bursts_idle);
   assign control_valid_next = !dropping && ((control_valid && !control_release) || take_control);
+  assign end_held = control_valid && control_kind == KIND_END;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,7 +139,7 @@ module sdram_write_port #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wanted <= 7'd64;
+      wanted <= 7'(BURST_WORDS);
       address_moved <= 1'b0;
       available <= '0;
       grant_pending <= 1'b0;
@@ -156,10 +159,10 @@ module sdram_write_port #(
       // never acted on, because the offer is held off for two cycles after a
       // grant and a held token also waits for grant_pending to clear.
       grant_pending <= grant;
-      granted_length <= request_length;
+      granted_length <= (STAGING_BITS + 1)'(request_length);
       if (realign) available <= '0;
       else available <= available + (STAGING_BITS + 1)'(push)
-                        - (grant_pending ? (STAGING_BITS + 1)'(granted_length) : '0);
+                        - (grant_pending ? granted_length : '0);
       bursts_in_flight <= bursts_in_flight + 3'(grant) - 3'(burst_written);
       was_dropping <= dropping;
       available_zero <= available == 0;
@@ -174,12 +177,12 @@ module sdram_write_port #(
       // grant lowers them and a grant clears the offer. The wanted length
       // lags the address by one more, so the offer is also held off for the
       // cycle after the address moves.
-      wanted <= row_room >= 10'd64 ? 7'd64 : row_room[6:0];
+      wanted <= row_room >= 10'(BURST_WORDS) ? 7'(BURST_WORDS) : row_room[6:0];
       address_moved <= grant || realign || (control_release && control_kind == KIND_START);
       request <= !dropping && !grant && !address_moved &&
                  (available >= (STAGING_BITS + 1)'(wanted) || (control_valid && available != 0));
       request_address <= next_address;
-      request_length <= available >= (STAGING_BITS + 1)'(wanted) ? wanted : available[6:0];
+      request_length <= available >= (STAGING_BITS + 1)'(wanted) ? wanted : 7'(available);
 
       write_done <= control_release && control_kind == KIND_END;
     end

@@ -15,6 +15,9 @@ module sdram_controller_tb;
   localparam real CAPTURE_RATE = 30.0e6 / CLOCK_RATE;
   localparam real PROCESSING_RATE = 1.5625e6 / CLOCK_RATE;
   localparam real EFFICIENCY_FLOOR = 0.88;
+  // Cycles from the pop of an END to its write_done, the spec's END report latency
+  localparam int PORT3_END_BOUND = 135;
+  localparam int PORT0_END_BOUND = 279;
 
   localparam logic [1:0] KIND_DATA = 2'b00;
   localparam logic [1:0] KIND_START = 2'b01;
@@ -162,6 +165,7 @@ module sdram_controller_tb;
   logic [65:0] fifo0 [$];
   logic [65:0] fifo1 [$];
   bit          random_shapes = 1'b0;
+  bit          short_echo_frames = 1'b0;
   int          fixed_chirps [2];
   int          fixed_words [2];
   bit          stop_frames = 1'b0;
@@ -224,7 +228,12 @@ module sdram_controller_tb;
     buffer_turn[agent]++;
     frame_active[agent] = 1'b1;
     frame_buffer[agent] = buffer;
-    if (random_shapes) begin
+    if (agent == 1 && short_echo_frames) begin
+      // Up to 28 words fit the staging buffer with the END behind them, so the
+      // END is popped while the other ports keep the controller busy
+      frame_chirps[agent] = 1;
+      frame_words[agent] = $urandom_range(0, 7) == 0 ? $urandom_range(29, 80) : $urandom_range(1, 28);
+    end else if (random_shapes) begin
       frame_chirps[agent] = $urandom_range(1, 3);
       case ($urandom_range(0, 3))
         0: frame_words[agent] = $urandom_range(3, 8);
@@ -733,6 +742,41 @@ module sdram_controller_tb;
     end
   end
 
+  // END report latency, from the pop to write_done. Port 3's bound holds
+  // whatever the other ports do. Port 0's rests on port 3 writing at most one
+  // END in that time, which these streams do not keep to, so it is only shown.
+  longint      end_pops [2][$];
+  int          longest_report [2];
+  int          end_reports_timed [2];
+  bit          late_end_flagged [2];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int agent = 0; agent < 2; agent++) begin
+        end_pops[agent].delete();
+        late_end_flagged[agent] = 1'b0;
+      end
+    end else begin
+      for (int agent = 0; agent < 2; agent++) begin
+        if (write_pop[agent] && write_valid[agent] && write_token[agent][65:64] == KIND_END)
+          end_pops[agent].push_back(cycle);
+        if (write_done[agent] && end_pops[agent].size() != 0) begin
+          int latency;
+          latency = int'(cycle - end_pops[agent].pop_front());
+          end_reports_timed[agent]++;
+          late_end_flagged[agent] = 1'b0;
+          if (latency > longest_report[agent]) longest_report[agent] = latency;
+        end
+        if (agent == 1 && end_pops[1].size() != 0 && !late_end_flagged[1] &&
+            cycle - end_pops[1][0] > PORT3_END_BOUND) begin
+          late_end_flagged[1] = 1'b1;
+          fail($sformatf("port 3 END popped in cycle %0d not reported within %0d cycles",
+                         end_pops[1][0], PORT3_END_BOUND));
+        end
+      end
+    end
+  end
+
   // Phases
   function automatic void set_rates(real capture, real echo, real replay, real processing);
     write_rate[0] = capture;
@@ -847,6 +891,31 @@ module sdram_controller_tb;
     measure_efficiency("replay reads", 60_000);
     wait_idle("read saturation");
 
+    // END latency: the capture writes and both reads saturated in turns, with
+    // short echo frames whose END is popped while the other ports keep asking
+    begin
+      int reports_before;
+      reports_before = end_reports_timed[1];
+      short_echo_frames = 1'b1;
+      drain_all = 1'b1;
+      for (int round = 0; round < 60; round++) begin
+        int mode;
+        mode = $urandom_range(0, 3);
+        set_rates(mode == 0 || mode == 1 ? 1.0 : 0.0, 1.0, 1.0, 1.0);
+        stop_reads = mode == 1 || mode == 3;
+        wait_cycles(mode == 3 ? $urandom_range(100, 400) : $urandom_range(500, 3_000));
+      end
+      stop_reads = 1'b0;
+      set_rates(0.0, 0.0, 0.0, 0.0);
+      wait_idle("END latency");
+      short_echo_frames = 1'b0;
+      drain_all = 1'b0;
+      $display("END latency under saturated traffic: %0d port 3 reports, longest %0d cycles against %0d",
+               end_reports_timed[1] - reports_before, longest_report[1], PORT3_END_BOUND);
+      if (end_reports_timed[1] - reports_before < 50)
+        fail("END latency: fewer than 50 port 3 reports");
+    end
+
     // Flushes in mid-frame, of one port or both, short and long, with
     // traffic resuming at once or after a pause
     begin
@@ -932,6 +1001,8 @@ module sdram_controller_tb;
     $display("refreshes %0d, longest interval %0.3f us", part[0].model.refreshes, gap / 1000.0);
     $display("END reports %0d and %0d, words checked on read %0d and %0d",
              ends_reported[0], ends_reported[1], words_checked[0], words_checked[1]);
+    $display("longest END report: %0d cycles on port 0 (bound %0d), %0d on port 3 (bound %0d)",
+             longest_report[0], PORT0_END_BOUND, longest_report[1], PORT3_END_BOUND);
     if (words_checked[0] == 0 || words_checked[1] == 0 || ends_reported[1] == 0)
       fail("some port carried no checked traffic");
 
