@@ -71,3 +71,20 @@ check-clock-reset-planted:
 	    || { echo "check-clock-reset-planted: FAIL, the testbench did not run to its verdict"; exit 1; }
 	@grep ERROR $(CLOCK_RESET_BUILD)/planted/run.log | head -3
 	@echo "check-clock-reset-planted: PASS, the testbench caught the planted bug"
+
+# A timestamp that runs through the monitor's hold must fail the testbench
+.PHONY: check-clock-reset-timestamp-planted
+check-clock-reset-timestamp-planted:
+	@mkdir -p $(CLOCK_RESET_BUILD)/timestamp_planted
+	sed 's/timestamp_hold <= loss_hold_adc;/timestamp_hold <= 1'"'"'b0;/' rtl/top/clock_reset.sv \
+	    > $(CLOCK_RESET_BUILD)/timestamp_planted/clock_reset.sv
+	@! cmp -s rtl/top/clock_reset.sv $(CLOCK_RESET_BUILD)/timestamp_planted/clock_reset.sv \
+	    || { echo "check-clock-reset-timestamp-planted: FAIL, the planted change did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory check-clock-reset CLOCK_RESET_BUILD=$(CLOCK_RESET_BUILD)/timestamp_planted \
+	    CLOCK_RESET_SOURCE=$(CLOCK_RESET_BUILD)/timestamp_planted/clock_reset.sv \
+	    > $(CLOCK_RESET_BUILD)/timestamp_planted/make.log 2>&1; \
+	then echo "check-clock-reset-timestamp-planted: FAIL, the planted bug was not caught"; exit 1; fi
+	@grep -q "^ERROR: timestamp still running in the monitor's hold" $(CLOCK_RESET_BUILD)/timestamp_planted/run.log \
+	    || { echo "check-clock-reset-timestamp-planted: FAIL, the timestamp check did not fire"; exit 1; }
+	@grep ERROR $(CLOCK_RESET_BUILD)/timestamp_planted/run.log | head -3
+	@echo "check-clock-reset-timestamp-planted: PASS, the testbench caught the planted bug"

@@ -1708,8 +1708,15 @@ typedef struct {
 loss_t losses[$];
 
 longint adc_reset_edges[$], adc_release_edges[$], dac_reset_edges[$], dac_release_edges[$];
-always @(negedge dut.chip.adc_rst_n) adc_reset_edges.push_back($time);
-always @(posedge dut.chip.adc_rst_n) adc_release_edges.push_back($time);
+longint adc_reset_frames[$], adc_release_frames[$];   // the ADC's frame on the pins at each edge
+always @(negedge dut.chip.adc_rst_n) begin
+    adc_reset_edges.push_back($time);
+    adc_reset_frames.push_back(adc.frame_index);
+end
+always @(posedge dut.chip.adc_rst_n) begin
+    adc_release_edges.push_back($time);
+    adc_release_frames.push_back(adc.frame_index);
+end
 always @(negedge dut.chip.dac_rst_n) dac_reset_edges.push_back($time);
 always @(posedge dut.chip.dac_rst_n) dac_release_edges.push_back($time);
 
@@ -1733,6 +1740,21 @@ function automatic void settle_loss(input int k);
     losses[k].dac_release = last_after(dac_release_edges, losses[k].start_time);
     if (losses[k].adc_release < adc_down) losses[k].adc_release = -1;
     if (losses[k].dac_release < dac_down) losses[k].dac_release = -1;
+endfunction
+
+// ADC frames sent while the adc domain was held during loss k. The timestamp
+// counts none of them, so the timestamps fall behind the frames by that many.
+function automatic longint frames_held(input int k);
+    longint held = 0;
+    foreach (adc_reset_edges[j]) begin
+        if (adc_reset_edges[j] < losses[k].start_time || adc_reset_edges[j] > losses[k].adc_release) continue;
+        foreach (adc_release_edges[r])
+            if (adc_release_edges[r] >= adc_reset_edges[j]) begin
+                held += adc_release_frames[r] - adc_reset_frames[j];
+                break;
+            end
+    end
+    return held;
 endfunction
 
 // Host accesses from the status poller and the test's own process take turns,

@@ -1284,10 +1284,16 @@ task automatic loss_verdict(input string name);
     if (recovers && (last_resend < 0 || last_resend < losses[0].adc_release - window_ps))
         tb_error("the set-up was not resent in the last rate window before the adc domain was released");
 
-    // the timestamps went on from where they stopped
-    if (recovers && name != "loss_power_on_mode" && (!timestamp_shift_known || timestamp_shift < -2 || timestamp_shift > 2))
-        tb_error($sformatf("the timestamps after the loss moved by %0d samples against the ADC frames (%0s)", timestamp_shift,
-                           timestamp_shift_known ? "measured" : "no capture after the loss"));
+    // the timestamps went on from where they stopped, and counted none of the frames sent while
+    // the adc domain was held. A lock drop holds the domain one osc cycle before the timestamp.
+    if (recovers) begin
+        longint held = frames_held(0);
+        tb_note($sformatf("timestamps moved by %0d samples against the ADC frames, %0d frames were sent while the adc domain was held",
+                          timestamp_shift, held));
+        if (!timestamp_shift_known || timestamp_shift + held < -1 || timestamp_shift + held > 4)
+            tb_error($sformatf("the timestamps after the loss moved by %0d samples against the ADC frames, expected %0d (%0s)",
+                               timestamp_shift, -held, timestamp_shift_known ? "measured" : "no capture after the loss"));
+    end
     if (recovers) begin
         logic [31:0] replay_frame_after;
         loss_get('h18, replay_frame_after);
@@ -1345,9 +1351,6 @@ task automatic loss_verdict(input string name);
                 if (clock_status_log[s].time_ps > losses[0].return_time + 2 * window_ps &&
                     clock_status_log[s].time_ps < two_lane_time && clock_status_log[s].value[CLOCK_RATE_RIGHT])
                     tb_error("CLOCK_STATUS showed the rate in its window while the ADC ran in one-lane mode");
-            tb_note($sformatf("timestamps ran %0d samples ahead while the ADC ran in one-lane mode", timestamp_shift));
-            if (!timestamp_shift_known || timestamp_shift < 0)
-                tb_error("the timestamp counter went back across the loss");
         end
         default: ;
     endcase

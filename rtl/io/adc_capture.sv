@@ -16,6 +16,7 @@ module adc_capture (
   output logic            aligned,
 
   input  logic            chirp_trigger,
+  input  logic            timestamp_enable,
   output logic [47:0]     timestamp,
 
   input  logic            core_clk,
@@ -185,7 +186,7 @@ module adc_capture (
   // Timestamp, cleared by the board reset only
   always_ff @(posedge clk or negedge board_rst_n) begin
     if (!board_rst_n) timestamp <= '0;
-    else timestamp <= timestamp + 1'b1;
+    else if (timestamp_enable) timestamp <= timestamp + 1'b1;
   end
 
   // Frame rules

@@ -33,6 +33,7 @@ module clock_reset #(
   output logic       osc_rst_n,
   output logic       adc_receiver_rst_n,
   output logic       adc_board_rst_n,
+  output logic       adc_timestamp_enable,
   output logic       register_rst_n,
   output logic       core_rst_n,
   output logic       sdram_rst_n,
@@ -147,11 +148,13 @@ module clock_reset #(
   // Reset holds, registered so that no glitch reaches an asynchronous reset
   logic [4:0] hold;
   logic       register_hold;
+  logic       timestamp_hold;
 
   always_ff @(posedge osc_clk or negedge board_rst_n) begin
     if (!board_rst_n) begin
       hold <= '1;
       register_hold <= 1'b1;
+      timestamp_hold <= 1'b1;
       dac_select <= 1'b1;
       dac_immediate <= 1'b1;
     end else begin
@@ -161,6 +164,7 @@ module clock_reset #(
       hold[DAC]   <= !lock_osc[1] || request_hold[DAC] || loss_hold_dac;
       hold[USB]   <= 1'b0;
       register_hold <= !lock_osc[0];
+      timestamp_hold <= loss_hold_adc;
       dac_select  <= select_fallback;
       dac_immediate <= fallback_immediate;
     end
@@ -182,6 +186,12 @@ module clock_reset #(
   // Board reset alone in the adc domain, for the timestamp counter
   chip_sync #(.WIDTH(1)) adc_board_release (
     .clk(adc_clk), .rst_n(board_rst_n), .d(1'b1), .q(adc_board_rst_n)
+  );
+
+  // The timestamp stops for the whole of a monitor hold, whatever the ADC clock does meanwhile,
+  // and starts again in the same adc cycle as the domain's release
+  chip_sync #(.WIDTH(1)) timestamp_release (
+    .clk(adc_clk), .rst_n(!timestamp_hold), .d(1'b1), .q(adc_timestamp_enable)
   );
 
   chip_sync #(.WIDTH(1)) dac_release (

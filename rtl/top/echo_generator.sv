@@ -51,7 +51,7 @@ module echo_generator (
 
   // Clocks and resets
   logic core_clock, sdram_clock, adc_clock, dac_clock, dac_clock_90;
-  logic osc_rst_n, adc_receiver_rst_n, adc_board_rst_n, register_rst_n;
+  logic osc_rst_n, adc_receiver_rst_n, adc_board_rst_n, adc_timestamp_enable, register_rst_n;
   logic core_rst_n, sdram_rst_n, adc_rst_n, dac_rst_n, usb_rst_n;
   logic [4:0] domain_in_reset;
   logic [3:0] domain_reset_toggle;
@@ -65,7 +65,7 @@ module echo_generator (
     .loss_hold_adc, .loss_hold_dac, .select_fallback, .fallback_immediate,
     .core_clk(core_clock), .sdram_clk(sdram_clock), .sdram_read_clk(sdram_pin_clock),
     .dac_clk(dac_clock), .dac_clk_90(dac_clock_90),
-    .osc_rst_n, .adc_receiver_rst_n, .adc_board_rst_n, .register_rst_n,
+    .osc_rst_n, .adc_receiver_rst_n, .adc_board_rst_n, .adc_timestamp_enable, .register_rst_n,
     .core_rst_n, .sdram_rst_n, .adc_rst_n, .dac_rst_n, .usb_rst_n,
     .domain_in_reset, .adc_pll_lock, .fallback_pll_lock()
   );
@@ -209,7 +209,7 @@ module echo_generator (
     .sdram_in_reset(adc_sees_sdram_reset), .core_in_reset(adc_sees_core_reset),
     .fifo_rst_n(capture_fifo_rst_n),
     .data_word(adc_data_word), .frame_word(adc_frame_word), .align(adc_align),
-    .aligned(adc_aligned), .chirp_trigger, .timestamp,
+    .aligned(adc_aligned), .chirp_trigger, .timestamp_enable(adc_timestamp_enable), .timestamp,
     .core_clk(core_clock), .core_rst_n(register_rst_n), .capture_enable, .samples_per_chirp,
     .chirps_per_frame, .capture_offset, .frame_gap,
     .grant_valid(capture_grant_valid), .grant_ready(capture_grant_ready),

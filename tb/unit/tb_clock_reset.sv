@@ -15,7 +15,7 @@ module tb_clock_reset;
   always #8.4 usb_clk = !usb_clk;
 
   logic core_clk, sdram_clk, sdram_read_clk, dac_clk, dac_clk_90;
-  logic osc_rst_n, adc_receiver_rst_n, adc_board_rst_n, register_rst_n;
+  logic osc_rst_n, adc_receiver_rst_n, adc_board_rst_n, adc_timestamp_enable, register_rst_n;
   logic core_rst_n, sdram_rst_n, adc_rst_n, dac_rst_n, usb_rst_n;
   logic [4:0] domain_in_reset;
   logic adc_pll_lock, fallback_pll_lock;
@@ -24,7 +24,7 @@ module tb_clock_reset;
     .osc_clk, .reset_button_n, .adc_reference(dco), .adc_clk, .usb_clk, .domain_reset_toggle,
     .loss_hold_adc, .loss_hold_dac, .select_fallback, .fallback_immediate,
     .core_clk, .sdram_clk, .sdram_read_clk, .dac_clk, .dac_clk_90,
-    .osc_rst_n, .adc_receiver_rst_n, .adc_board_rst_n, .register_rst_n,
+    .osc_rst_n, .adc_receiver_rst_n, .adc_board_rst_n, .adc_timestamp_enable, .register_rst_n,
     .core_rst_n, .sdram_rst_n, .adc_rst_n, .dac_rst_n, .usb_rst_n,
     .domain_in_reset, .adc_pll_lock, .fallback_pll_lock
   );
@@ -50,6 +50,11 @@ module tb_clock_reset;
   always @(posedge sdram_rst_n) expect_true($realtime - sdram_edge < 0.5, "sdram reset released off its edge");
   always @(posedge dac_rst_n) expect_true($realtime - dac_edge < 0.5, "dac reset released off its edge");
   always @(posedge usb_rst_n) expect_true($realtime - usb_edge < 0.5, "usb reset released off its edge");
+
+  // The timestamp runs again in the adc cycle in which the monitor's hold releases the domain
+  realtime adc_release_time = -1.0, timestamp_start_time = -1.0;
+  always @(posedge adc_rst_n) adc_release_time = $realtime;
+  always @(posedge adc_timestamp_enable) timestamp_start_time = $realtime;
 
   task automatic measure(input string name, input int which, input realtime expected);
     realtime first, second;
@@ -102,6 +107,7 @@ module tb_clock_reset;
     domain_reset_toggle[3] = 1;
     #200;
     expect_true(!adc_rst_n && !dac_rst_n, "adc and dac requests not both seen");
+    expect_true(adc_timestamp_enable, "timestamp stopped by a DOMAIN_RESET of the adc domain");
     wait (adc_rst_n && dac_rst_n);
 
     // The ADC clock stops: PLL_ADC's lock holds, so only the monitor's holds take the domains
@@ -112,6 +118,7 @@ module tb_clock_reset;
     loss_hold_dac = 1;
     #200;
     expect_true(!adc_rst_n && !dac_rst_n, "adc and dac not held by the loss holds");
+    expect_true(!adc_timestamp_enable, "timestamp still running in the monitor's hold");
     expect_true(core_rst_n && sdram_rst_n && usb_rst_n, "other domains disturbed by the loss");
     select_fallback = 1;
     fallback_immediate = 1;
@@ -123,8 +130,15 @@ module tb_clock_reset;
     #500;
     expect_true(!adc_pll_lock, "PLL_ADC lock did not fall when its reference returned");
     wait (adc_pll_lock);
+    #2000;
+    expect_true(!adc_timestamp_enable, "timestamp running with the adc clock back but the domain held");
     loss_hold_adc = 0;
     select_fallback = 0;
+    wait (adc_rst_n);
+    #1;
+    expect_true(adc_timestamp_enable && timestamp_start_time == adc_release_time,
+                $sformatf("timestamp started at %.3f ns, the adc domain released at %.3f ns",
+                          timestamp_start_time, adc_release_time));
     #400;
     fallback_immediate = 0;
     #400;

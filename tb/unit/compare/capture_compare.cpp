@@ -163,6 +163,7 @@ bool run_seed(int seed, bool with_in_window, bool verbose, Totals& totals) {
 
     dut->rst_n = 0;
     dut->board_rst_n = 0;
+    dut->timestamp_enable = 1;
     dut->core_rst_n = 0;
     dut->grant_valid = 0;
     dut->token_ready = 1;

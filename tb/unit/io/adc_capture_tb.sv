@@ -21,6 +21,7 @@ module adc_capture_tb;
   logic align, aligned;
   logic chirp_trigger = 1'b0;
   logic [47:0] timestamp;
+  logic timestamp_enable = 1'b1;
   logic capture_enable = 1'b1;
   logic [11:0] samples_per_chirp = 12'd20;
   logic [7:0] chirps_per_frame = 8'd4;

@@ -56,7 +56,7 @@ module adc_receiver_tb;
 
   adc_capture dut (
     .clk, .rst_n, .board_rst_n(rst_n), .data_word, .frame_word, .align, .aligned,
-    .chirp_trigger, .timestamp, .core_clk, .core_rst_n, .capture_enable(1'b1),
+    .chirp_trigger, .timestamp_enable(1'b1), .timestamp, .core_clk, .core_rst_n, .capture_enable(1'b1),
     .samples_per_chirp(12'(SAMPLES)), .chirps_per_frame(8'(CHIRPS)), .capture_offset(16'd2),
     .frame_gap(24'd100), .sdram_in_reset(1'b0), .core_in_reset(1'b0), .grant_valid,
     .grant_ready, .grant_buffer(3'd1), .fifo_rst_n(), .token_valid,
