@@ -13,7 +13,7 @@ bugs=(
   "flush-ignored@sdram_write_port.sv@  assign flushed = flush || flushing;@  assign flushed = 1'b0 && (flush || flushing);"
   "flush-drops-end@sdram_write_port.sv@  assign dropping = flushed && !(control_valid && control_kind == KIND_END);@  assign dropping = flushed;"
   "flush-cuts-burst@sdram_write_port.sv@  assign quiet = bursts_idle && !grant_pending && was_dropping;@  assign quiet = 1'b1 || (bursts_idle && !grant_pending && was_dropping);"
-  "no-end-priority@sdram_controller.sv@    if (request[3] && port3_end_held) chosen = 2'd3;@    if (1'b0) chosen = 2'd3;"
+  "no-end-priority@sdram_write_port.sv@  assign end_held = control_valid && control_kind == KIND_END;@  assign end_held = 1'b0;"
 )
 
 caught=0
