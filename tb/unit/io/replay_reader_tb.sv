@@ -114,6 +114,7 @@ module replay_reader_tb;
                                      // and the dac domain is reset while it is out
   int pop_percent = 50;
   int run_cycles = 60000;
+  bit aborted_grants = 1'b0;         // the Murphi aborted_grants trace, below
 
   initial begin
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "basic";
@@ -148,6 +149,19 @@ module replay_reader_tb;
         dac_reset_cycle = 3000;
         sdram_reset_cycle = 9000;
         run_cycles = 30000;
+      end
+      // Grants 61 and 63 end under core resets before their FRAME tokens, which wait for
+      // room behind a frame that fills the FIFO. The DAC side ends frame 60 when it takes 62,
+      // and its end request for 60 crosses only after the FRAME token of 64.
+      "aborted_grants": begin
+        answer(1, 2, 60, 1016, 1);
+        answer(1, 3, 61, 1016, 1);
+        answer(1, 4, 62, 1016, 1);
+        answer(1, 2, 63, 1016, 1);
+        answer(1, 3, 64, 1016, 1);
+        answer(1, 4, 65, 40, 2);
+        aborted_grants = 1'b1;
+        run_cycles = 40000;
       end
       "core_reset_reading", "core_reset_asking", "dac_reset_header": begin
         answer(1, 2, 40, 200, 10);
@@ -256,6 +270,21 @@ module replay_reader_tb;
     if (!rst_n) returning.delete();
   end
 
+  // FRAME tokens written, by frame number
+  bit frame_written [int];
+  bit stale_request_due = 1'b0;
+  bit stale_request_armed = 1'b0;
+  int stale_requests_sent = 0;
+
+  always @(posedge clk)
+    if (fifo_write_valid && fifo_write_ready && fifo_write_data[65:64] == 2'b11) begin
+      frame_written[int'(fifo_write_data[15:0])] = 1'b1;
+      if (stale_request_armed && fifo_write_data[15:0] == 16'd64) begin
+        stale_request_armed = 1'b0;
+        stale_request_due = 1'b1;
+      end
+    end
+
   // Writes into a full FIFO would lose words
   int overflow_errors = 0;
   always @(posedge clk) if (fifo_write_valid && !fifo_write_ready && !fifo_in_reset && rst_n)
@@ -270,6 +299,10 @@ module replay_reader_tb;
   int after_reset = 0;
   int chirps_in_frame = 0, chirps_in_skip_frame = -1, chirps_in_end_frame = -1;
   bit sequence_restart = 1'b0;
+  bit numbering_reset = 1'b0;        // a dac or sdram reset restarts the reader's numbering
+  bit pop_hold = 1'b0;
+  int frame_tokens_allowed = 1 << 30;
+  logic [1:0] frame_sequence [int];
   logic [1:0] last_sequence;
   logic [65:0] t;
   int k;
@@ -289,10 +322,21 @@ module replay_reader_tb;
     if (!dac_rst_n) begin
       chirp = -1;
       send_valid <= 1'b0;
-    end else if (fifo_read_valid && !fifo_read_enable && $urandom_range(99) < pop_percent) begin
+    end else if (stale_request_due && !send_valid) begin
+      // the end request for a frame that the DAC side closed some time ago
+      stale_request_due = 1'b0;
+      stale_requests_sent++;
+      send_valid <= 1'b1;
+      send_data <= {32'b0, frame_sequence[60], 2'b10};
+    end else if (fifo_read_valid && !fifo_read_enable && $urandom_range(99) < pop_percent &&
+                 !pop_hold && (fifo_read_data[65:64] != 2'b11 || frame_tokens_allowed > 0)) begin
       t = fifo_read_data;
       fifo_read_enable <= 1'b1;
       tokens++;
+      if (t[65:64] == 2'b11) begin
+        frame_tokens_allowed--;
+        frame_sequence[int'(t[15:0])] = t[17:16];
+      end
 
       // a chirp that ends early must be one that the requests dropped
       if (t[65:64] != 2'b00 && chirp >= 0 && words_seen != (frame_samples + 1) / 2 &&
@@ -315,7 +359,12 @@ module replay_reader_tb;
             // frames given up under a reset are not replayed
             while (frame < granted.size() && granted[frame].number != int'(t[15:0])) frame++;
             after_reset = 0;
-            sequence_restart = 1'b1;
+            sequence_restart = numbering_reset;
+            numbering_reset = 1'b0;
+          end else begin
+            // a grant that a core reset ended before its FRAME token never reaches us
+            while (frame < granted.size() && granted[frame].number != int'(t[15:0]) &&
+                   !frame_written.exists(granted[frame].number)) frame++;
           end
           if (frame >= granted.size() || granted[frame].number != int'(t[15:0]) ||
               granted[frame].samples != int'(t[43:32]) || granted[frame].chirps != int'(t[55:48]))
@@ -326,7 +375,8 @@ module replay_reader_tb;
             frame_chirps = granted[frame].chirps;
           end
           if (frames_seen > 1 && t[17:16] != last_sequence + 2'd1 && !sequence_restart)
-            fail("sequence number did not advance");
+            fail($sformatf("FRAME %0d has sequence number %0d after %0d", int'(t[15:0]), t[17:16],
+                           last_sequence));
           sequence_restart = 1'b0;
           last_sequence = t[17:16];
           chirp = -1;
@@ -380,6 +430,7 @@ module replay_reader_tb;
       wait (cycle == dac_reset_cycle);
       #1 dac_rst_n = 1'b0;
       after_reset = 1;
+      numbering_reset = 1'b1;
       repeat (6) @(posedge dac_clk);
       #1 dac_rst_n = 1'b1;
     end
@@ -387,6 +438,7 @@ module replay_reader_tb;
       wait (slow_header_cycle >= 0);
       #1 dac_rst_n = 1'b0;
       after_reset = 1;
+      numbering_reset = 1'b1;
       repeat (6) @(posedge dac_clk);
       #1 dac_rst_n = 1'b1;
     end
@@ -404,10 +456,37 @@ module replay_reader_tb;
       repeat (340) @(posedge clk);
       #1 core_rst_n = 1'b1;
     end
+    if (aborted_grants) begin
+      // 60 fills the FIFO, 61 is granted and waits for room, and a core reset ends it
+      pop_hold = 1'b1;
+      wait (granted.size() == 2);
+      repeat (40) @(posedge clk);
+      #1 core_rst_n = 1'b0;
+      after_reset = 1;
+      repeat (340) @(posedge clk);
+      #1 core_rst_n = 1'b1;
+
+      // the DAC side plays 60 and stops at the FRAME token of 62, which fills the FIFO
+      // again, so 63 waits in turn and the next core reset ends it
+      frame_tokens_allowed = 1;
+      pop_hold = 1'b0;
+      wait (granted.size() == 4);
+      repeat (40) @(posedge clk);
+      #1 core_rst_n = 1'b0;
+      after_reset = 1;
+      repeat (340) @(posedge clk);
+      #1 core_rst_n = 1'b1;
+
+      // the DAC side takes 62 and ends 60, and the request is held up past the FRAME token
+      // of 64, the first frame granted after it
+      stale_request_armed = 1'b1;
+      frame_tokens_allowed = 1 << 30;
+    end
     if (sdram_reset_cycle >= 0) begin
       wait (cycle == sdram_reset_cycle);
       #1 rst_n = 1'b0;
       after_reset = 1;
+      numbering_reset = 1'b1;
       held_buffer = -1;
       repeat (6) @(posedge clk);
       #1 rst_n = 1'b1;
@@ -422,6 +501,21 @@ module replay_reader_tb;
     // chirps after 5 of the end frame
     if (skip_frame >= 0 && (chirps_in_skip_frame < 0 || chirps_in_skip_frame > 12 - 5)) errors++;
     if (end_frame >= 0 && (chirps_in_end_frame < 0 || chirps_in_end_frame > 6)) errors++;
+    // both grants ended before their FRAME tokens, the stale request was sent after the FRAME
+    // token of 64, and 60, 62, 64 and 65 arrived whole
+    if (aborted_grants) begin
+      if (frame_written.exists(61) || frame_written.exists(63) || !frame_written.exists(64) ||
+          stale_requests_sent != 1) begin
+        $display("window missed: FRAME tokens of 61 %0d, 63 %0d, 64 %0d, stale requests %0d",
+                 frame_written.exists(61), frame_written.exists(63), frame_written.exists(64),
+                 stale_requests_sent);
+        errors++;
+      end
+      if (chirps_complete != 5) begin
+        $display("%0d chirps arrived whole, expected 5", chirps_complete);
+        errors++;
+      end
+    end
     $display("replay_reader %s: %0d commands, %0d tokens, %0d frames of %0d granted (last %0d), %0d full chirps, %0d cut, chirps after skip and end requests %0d and %0d, %0d asks, %0d of %0d answers given, errors: %0d command, %0d overflow, %0d asks in reset, %0d asks before the reads were back",
              scenario, commands, tokens, frames_seen, granted.size(), frame, chirps_complete,
              truncated, chirps_in_skip_frame, chirps_in_end_frame, asks, answer_index,

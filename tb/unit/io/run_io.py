@@ -34,7 +34,7 @@ BENCHES = {
                      DAC_SCENARIOS + ["chirps_128_to_64"]),
     "replay_reader": ("replay_reader_tb", [], ["replay_reader"], CROSSING + FIFO,
                       ["basic", "skip", "resets", "core_reset_reading", "core_reset_asking",
-                       "dac_reset_header"]),
+                       "dac_reset_header", "aborted_grants"]),
 }
 TIMEOUT = 600
 
