@@ -204,9 +204,11 @@ by model runs, the Murphi model, unit tests and the top-level testbench.
      - A port 0 END report that outlives a core or adc reset passes for a
        new frame's report (Murphi trace stale_capture_report).
      - high
-     - A reset outlasts the port's report latency, and the sequencer drops a
-       report that matches no open grant.
-     - make model (murphi-counterexamples), check-sequencer
+     - A reset outlasts the port's report latency, which the SDRAM
+       controller bounds by design, and the sequencer drops a report that
+       matches no open grant.
+     - make model (murphi-counterexamples), check-sequencer, check-sdram
+       (END report latency)
    * - D4
      - The sequencer granted a capture buffer before it had seen the adc
        reset end (Murphi trace early_capture_grant).
@@ -272,7 +274,8 @@ by model runs, the Murphi model, unit tests and the top-level testbench.
      - The replay reader numbers frames by their FRAME tokens and takes
        requests only after the token.
      - make model (replay_stream, and aborted_grants among the
-       counterexamples), check-io
+       counterexamples), check-io (the replay reader's aborted_grants
+       scenario), check-io-old-reader
    * - D13
      - With the kinematics engine on core / 2, eight enabled objects took
        2,290 core cycles a chirp, slower than the lanes on short chirps, and

@@ -578,10 +578,13 @@ sequence, the refresh interval and bus contention. Capture-like token streams
 drive port 0 and echo streams port 3, while ports 1 and 2 read finished
 buffers. Every word read is compared with what was written, and at every END
 report every DATA word of the frame must already be in the parts. The test
-runs rated traffic, then each direction saturated, then random traffic with
-three sdram resets in mid-traffic, each with a token and a read command
-presented in the first cycle after the reset. ``make check-sdram-planted``
-plants four bugs and expects the test to fail on each. ``make
+runs rated traffic, then each direction saturated, then short echo frames
+whose END is popped while the capture writes and both reads keep the
+controller busy, then random traffic with three sdram resets in mid-traffic,
+each with a token and a read command presented in the first cycle after the
+reset. Every port 3 END must reach ``write_done`` within 135 cycles of its
+pop, in every phase. ``make check-sdram-planted`` plants eight bugs, one of
+them the loss of port 3's priority, and expects the test to fail on each. ``make
 check-sdram-timing`` places the controller out of context at 178 MHz on four
 seeds, with the pad cells' chip bindings standing in for the I/O registers.
 
@@ -589,21 +592,29 @@ seeds, with the pad cells' chip bindings standing in for the I/O registers.
 Result (seed 1 of the testbench)                   Value
 =================================================  ===========================
 Rated traffic, 200,000 cycles                      no overflow or underflow,
-                                                   capture FIFO peak 21 words
-Saturated capture writes                           0.904 of cycles carry a word
+                                                   capture FIFO peak 26 words
+Saturated capture writes                           0.903 of cycles carry a word
 Saturated replay reads                             0.931 of cycles carry a word
+Port 3 END reports under saturated traffic         131, the longest 114 cycles
+Longest END report over the whole run              port 0 150 cycles, port 3
+                                                   114 cycles
 Longest refresh interval                           7.26 us
 Forwarded clock shift s                            passes at 2.0, 2.8125, 3.5
                                                    and 4.5 ns, fails at 1.5
                                                    and 5.5 ns
-Planted bugs caught                                4 of 4
+Planted bugs caught                                8 of 8
 Out-of-context Fmax, seeds 1 to 4                  191.6, 184.2, 191.4,
                                                    194.9 MHz
 Out-of-context size                                638 LUT4, 1,238 FF, 4 EBR
 =================================================  ===========================
 
-The board delays are not measured, so the phase window and the margins above
-are only as good as the assumed figures.
+The simulation rows come from ``make check-sdram`` and ``make
+check-sdram-planted`` on commit 4c4cd22, the first with port 3's priority
+and short bursts, except the clock shift sweep, which was not run again. The
+out-of-context rows are from before that change, which adds one term to the
+port choice, and ``make check-sdram-timing`` was not run again. The board
+delays are not measured, so the phase window and the margins above are only
+as good as the assumed figures.
 
 Chip library cells
 ------------------
@@ -1615,7 +1626,14 @@ the FRAME token and takes a request only after that token, and the
 stream model passes with every reset, and also without the timing fact
 on echoes after a reset. No top-level test reproduces the trace, which
 needs a grant to overtake a request within about 230 ns after several
-core resets.
+core resets. The replay reader's unit testbench does, in its
+aborted_grants scenario. Two grants are ended by core resets while their
+FRAME tokens wait for room behind a frame that fills the FIFO, and the end
+request for the frame that the DAC side closes is held up until the next
+frame's FRAME token has been written. FRAME tokens must be numbered one
+after another across the core resets, and every granted frame that got its
+token must arrive whole. The reader from before the fix fails on both
+counts (``make check-io-old-reader``).
 
 A core or sdram reset clears the whole table and so always leads back to
 a fresh grant, which hides a leak from the liveness check. The liveness

@@ -130,32 +130,20 @@ Frame numbers               REPLAY_FRAME never falls, rises with every new echo 
                             the same when an echo is replayed again.
 ==========================  ================================================================
 
-The specification's figure for an END report (1.54 us) counts the staged
-words, one burst of another port and a refresh, but not the cost of each
-burst or the crossing back to the core. Counted from the design, port 0 (the
-capture, first in the port order) can take:
-
-==============================================  ============  =====
-Step                                            sdram cycles  ns
-==============================================  ============  =====
-A burst of another port already chosen          69            518
-A refresh that is due                           9             68
-127 staged words in three bursts, n + 5 each    142           1,065
-Precharge to ``write_done`` (written pipeline)  8             60
-Report crossing to the core                     --            135
-Total                                           228           1,845
-==============================================  ============  =====
-
-The crossing is one sdram cycle, up to a core phase and five core cycles of
-the report's ``cdc_fifo``. A DOMAIN_RESET (64 osc cycles, 2.56 us, plus the
-synchronizers) leaves about 0.7 us of margin, and a clock-loss hold lasts at
-least 10.49 ms. Port 3 is
-served after ports 0 and 1, so under full capture and replay traffic it can
-wait for more bursts than port 0, and its bound depends on that traffic. The
-testbench therefore times every port 3 report and compares the longest with
-the shortest adc or core reset of the run. ``make check-tb-reset-plant``
-builds the chip build with DOMAIN_RESET held for 16 osc cycles (0.64 us) in a
-copy of clock_reset and passes only if reset_core then fails on this check.
+The specification derives the END report bounds (SDRAM controller, END report
+latency): 1,148 ns for port 3, which goes first while it holds an END, and
+2,228 ns for port 0. The testbench still uses an earlier count for port 0,
+1,845 ns, which left out the two cycles from the pop to the request, the
+eight-cycle minimum of a one-word burst and port 3's priority. So it asserts
+a bound 383 ns tighter than the specification's for every port 0 report and
+a reset length 383 ns shorter than the specification needs. It times every
+port 3 report and compares the longest with the shortest adc or core reset
+of the run, but does not yet compare it with the port 3 bound. The SDRAM
+controller's unit testbench checks that bound under saturated traffic on
+the other ports (check-sdram, and check-sdram-planted without the priority).
+``make check-tb-reset-plant`` builds the chip build with DOMAIN_RESET held
+for 16 osc cycles (0.64 us) in a copy of clock_reset and passes only if
+reset_core then fails on this check.
 
 Several protocol tests need a DOMAIN_RESET to begin within a window of one
 core cycle to a few hundred nanoseconds. In the protocol tests the ADC runs at
@@ -562,10 +550,13 @@ Registers         CLOCK_STATUS 50 us into a stop has [0] and [1] set and [4] cle
                   100 us after the clock returns [0], [1] and [4] set. After a recovery it
                   reads 111000, CLOCK_LOSSES is 1, ALIGNMENT_FAILURES is 0 and ADC_RATE lies
                   within 3 of the ADC model's rate.
-Timestamps        The first capture after the loss must keep the trigger timestamps' offset
-                  to the ADC's frames within 2 samples, which word alignment may slip, and
-                  REPLAY_FRAME must have risen. The usual frame-number and capture checks
-                  run on, so the counter and the frame numbers were not cleared.
+Timestamps        The timestamps of the first capture after the loss must have fallen behind
+                  the ADC's frames by the frames that the ADC sent while the adc domain was
+                  held, from 1 sample less to 4 samples more, because word alignment may
+                  slip a sample and a lock drop holds the domain an osc cycle before it
+                  stops the timestamp. REPLAY_FRAME must have risen. The usual frame-number
+                  and capture checks run on, so the counter and the frame numbers were not
+                  cleared.
 ================  ============================================================================
 
 Tests
@@ -588,9 +579,8 @@ loss_power_on_mode      The ADC loses power for 100 us and wakes in one-lane mod
                         (ADC_RATE reads 314,604, CLOCK_STATUS[5] stays clear). Only a
                         periodic resend, 10 ms after the loss began, restores
                         two-lane mode, and the adc domain leaves reset at least four
-                        windows after that. The timestamp counter counts the 120 MHz
-                        cycles of one-lane mode, so the test only requires that it
-                        did not go back.
+                        windows after that. None of the 120 MHz cycles of one-lane
+                        mode may reach the timestamps (the Timestamps check).
 loss_during_capture     The clock stops 20 samples into chirp 2's capture window       capture
                         while the capture holds a grant. That frame is never           abort
                         captured, and the first frame after the recovery plays an

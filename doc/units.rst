@@ -299,6 +299,8 @@ frame_word         in   7      adc     ``frame_word`` of the receiver
 align              out  1      adc     to the receiver's ``align``
 aligned            out  1      adc     FCO has read 1111000 for 16 cycles in a row
 chirp_trigger      in   1      --      trigger pin, synchronized inside
+timestamp_enable   in   1      adc     ``adc_timestamp_enable``, the timestamp counts
+                                       only while it is high
 timestamp          out  48     adc     timestamp of the current cycle
 core_clk           in   1      core    settings crossing
 core_rst_n         in   1      core
@@ -734,6 +736,8 @@ dac_clk_90           out  1      dac_90  the same, a quarter period later
 osc_rst_n            out  1      osc     board reset
 adc_receiver_rst_n   out  1      --      board reset, for the ADC receiver's divider
 adc_board_rst_n      out  1      adc     board reset alone, released on ``adc_clk``
+adc_timestamp_enable out  1      adc     low while the monitor holds the adc domain, and
+                                         high again in the adc cycle of its release
 register_rst_n       out  1      core    board reset and PLL_SYS lock
 core_rst_n           out  1      core    and likewise sdram_rst_n, adc_rst_n, dac_rst_n and
                                          usb_rst_n, each on its own clock
