@@ -714,37 +714,37 @@ monitor drives its four loss inputs, and ``clock_reset`` registers them once
 more before they reach the reset synchronizers and the muxes. Until the board
 reset ends the muxes select PLL_FALLBACK with ``immediate`` high.
 
-===================  ===  =====  ======  ==================================================
-clock_reset          Dir  Width  Clock   Function
-===================  ===  =====  ======  ==================================================
-osc_clk              in   1      osc     board oscillator
-reset_button_n       in   1      --      board reset button
-adc_reference        in   1      --      ADC bit clock (DCO), the reference of PLL_ADC
-adc_clk              in   1      adc     ``clk_out`` of the ADC receiver
-usb_clk              in   1      usb     the FIFO chip's CLKOUT
-domain_reset_toggle  in   4      core    from ``register_file``
-loss_hold_adc        in   1      osc     holds the adc domain in reset
-loss_hold_dac        in   1      osc     holds the dac domain in reset
-select_fallback      in   1      osc     runs the DAC clocks from PLL_FALLBACK
-fallback_immediate   in   1      osc     the muxes' ``immediate``: switch at once
-core_clk             out  1      core    50 MHz
-sdram_clk            out  1      sdram   133.3 MHz
-sdram_read_clk       out  1      --      133.3 MHz, SDRAM_READ_PHASE eighths of a VCO
-                                         period (0.3125 ns each) later
-dac_clk              out  1      dac     60 MHz after the mux
-dac_clk_90           out  1      dac_90  the same, a quarter period later
-osc_rst_n            out  1      osc     board reset
-adc_receiver_rst_n   out  1      --      board reset, for the ADC receiver's divider
-adc_board_rst_n      out  1      adc     board reset alone, released on ``adc_clk``
-adc_timestamp_enable out  1      adc     low while the monitor holds the adc domain, and
-                                         high again in the adc cycle of its release
-register_rst_n       out  1      core    board reset and PLL_SYS lock
-core_rst_n           out  1      core    and likewise sdram_rst_n, adc_rst_n, dac_rst_n and
-                                         usb_rst_n, each on its own clock
-domain_in_reset      out  5      core    STATUS[4:0]
-adc_pll_lock         out  1      osc     PLL_ADC lock, synchronized
-fallback_pll_lock    out  1      --      PLL_FALLBACK lock, not synchronized
-===================  ===  =====  ======  ==================================================
+====================  ===  =====  ======  ==================================================
+clock_reset           Dir  Width  Clock   Function
+====================  ===  =====  ======  ==================================================
+osc_clk               in   1      osc     board oscillator
+reset_button_n        in   1      --      board reset button
+adc_reference         in   1      --      ADC bit clock (DCO), the reference of PLL_ADC
+adc_clk               in   1      adc     ``clk_out`` of the ADC receiver
+usb_clk               in   1      usb     the FIFO chip's CLKOUT
+domain_reset_toggle   in   4      core    from ``register_file``
+loss_hold_adc         in   1      osc     holds the adc domain in reset
+loss_hold_dac         in   1      osc     holds the dac domain in reset
+select_fallback       in   1      osc     runs the DAC clocks from PLL_FALLBACK
+fallback_immediate    in   1      osc     the muxes' ``immediate``: switch at once
+core_clk              out  1      core    50 MHz
+sdram_clk             out  1      sdram   133.3 MHz
+sdram_read_clk        out  1      --      133.3 MHz, SDRAM_READ_PHASE eighths of a VCO
+                                          period (0.3125 ns each) later
+dac_clk               out  1      dac     60 MHz after the mux
+dac_clk_90            out  1      dac_90  the same, a quarter period later
+osc_rst_n             out  1      osc     board reset
+adc_receiver_rst_n    out  1      --      board reset, for the ADC receiver's divider
+adc_board_rst_n       out  1      adc     board reset alone, released on ``adc_clk``
+adc_timestamp_enable  out  1      adc     low while the monitor holds the adc domain, and
+                                          high again in the adc cycle of its release
+register_rst_n        out  1      core    board reset and PLL_SYS lock
+core_rst_n            out  1      core    and likewise sdram_rst_n, adc_rst_n, dac_rst_n and
+                                          usb_rst_n, each on its own clock
+domain_in_reset       out  5      core    STATUS[4:0]
+adc_pll_lock          out  1      osc     PLL_ADC lock, synchronized
+fallback_pll_lock     out  1      --      PLL_FALLBACK lock, not synchronized
+====================  ===  =====  ======  ==================================================
 
 Clock-loss monitor (osc and adc domains)
 ----------------------------------------
