@@ -584,9 +584,10 @@ controller busy, then random traffic with three sdram resets in mid-traffic,
 each with a token and a read command presented in the first cycle after the
 reset. Every port 3 END must reach ``write_done`` within 135 cycles of its
 pop, in every phase. ``make check-sdram-planted`` plants eight bugs, one of
-them the loss of port 3's priority, and expects the test to fail on each. ``make
-check-sdram-timing`` places the controller out of context at 178 MHz on four
-seeds, with the pad cells' chip bindings standing in for the I/O registers.
+them the loss of port 3's priority, and expects the test to fail on each.
+``make check-sdram-timing`` places the controller out of context at 178 MHz
+on four seeds, with the pad cells' chip bindings standing in for the I/O
+registers.
 
 =================================================  ===========================
 Result (seed 1 of the testbench)                   Value
