@@ -1931,13 +1931,30 @@ function automatic void loss_relearn(input int buffer);
     for (int j = 0; j + chirps <= trig.fired.size(); j++) begin
         longint shift;
         bit fits = 1;
-        if (trig.fired[j].time_ps < relearn_after || trig.fired[j].off_grid || !slot_known[trig.fired[j].slot]) continue;
-        shift = longint'(word0[47:0]) - (trig.fired[j].frame + slot_offset[trig.fired[j].slot]);
+        int known = -1;
+        if (trig.fired[j].time_ps < relearn_after || trig.fired[j].off_grid) continue;
+
+        // The shift comes from a chirp whose trigger phase slot is known. A slot not
+        // seen before may read one sample either way, as in find_frame_start.
+        for (int k = 0; k < chirps && known < 0; k++)
+            if (!trig.fired[j + k].off_grid && slot_known[trig.fired[j + k].slot]) known = k;
+        if (known < 0) continue;
+        begin
+            logic [63:0] header = memory_word(slot_address(buffer, known, 0));
+            shift = longint'(header[47:0]) - (trig.fired[j + known].frame + slot_offset[trig.fired[j + known].slot]);
+        end
         for (int k = 0; k < chirps && fits; k++) begin
             logic [63:0] header = memory_word(slot_address(buffer, k, 0));
             int slot = trig.fired[j + k].slot;
-            if (trig.fired[j + k].off_grid || !slot_known[slot] ||
-                longint'(header[47:0]) != trig.fired[j + k].frame + slot_offset[slot] + shift) fits = 0;
+            longint difference;
+            if (trig.fired[j + k].off_grid) fits = 0;
+            else if (slot_known[slot])
+                fits = longint'(header[47:0]) == trig.fired[j + k].frame + slot_offset[slot] + shift;
+            else begin
+                difference = longint'(header[47:0]) -
+                             (trig.fired[j + k].frame + slot_offset[trig.fired[j + known].slot] + shift);
+                fits = difference >= -1 && difference <= 1;
+            end
         end
 
         // the frames repeat, so the samples decide which of them it was
