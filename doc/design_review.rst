@@ -95,8 +95,9 @@ First review
      - Only the board reset clears the timestamp counter and frame numbers.
      - the timestamp counter and the monitor's probe have the board reset
        only (check-io, check-clock-monitor), loss_recovery and the other
-       loss tests on both builds (timestamp offset unchanged, frame numbers
-       rising, the frames after the loss exact)
+       loss tests on both builds (timestamps behind the ADC's frames by
+       exactly the frames sent during the hold, frame numbers rising, the
+       frames after the loss exact)
    * - R11
      - The frame clock cannot feed both a PLL and its deserializer.
      - high

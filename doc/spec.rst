@@ -610,8 +610,8 @@ Out-of-context size                                638 LUT4, 1,238 FF, 4 EBR
 =================================================  ===========================
 
 The simulation rows come from ``make check-sdram`` and ``make
-check-sdram-planted`` on commit 4c4cd22, the first with port 3's priority
-and short bursts, except the clock shift sweep, which was not run again. The
+check-sdram-planted`` on commit 0fc0cf4, with port 3's priority and short
+bursts, except the clock shift sweep, which was not run again. The
 out-of-context rows are from before that change, which adds one term to the
 port choice, and ``make check-sdram-timing`` was not run again. The board
 delays are not measured, so the phase window and the margins above are only

@@ -603,8 +603,8 @@ loss_wrong_rate         The clock returns after 100 us at 65 MS/s and stays ther
                         and ALIGNMENT_FAILURES 0.
 loss_recovery           The clock stops for 300 us between frames. The replay resumes  R10
                         exactly on the first frame after a full FRAME_GAP without
-                        host action, with the timestamps' offset to the ADC's frames
-                        and the frame numbering unchanged.
+                        host action, the frame numbering unchanged and the
+                        timestamps paused for the whole hold (the Timestamps check).
 latency_fixed           A DOMAIN_RESET of the adc, core, sdram and dac domains, one    fixed
                         at a time, a missed chirp (the DAC side restarts the stream    latency
                         at the next chirp), a missed frame, and a loss and relock,
