@@ -1708,8 +1708,15 @@ typedef struct {
 loss_t losses[$];
 
 longint adc_reset_edges[$], adc_release_edges[$], dac_reset_edges[$], dac_release_edges[$];
-always @(negedge dut.chip.adc_rst_n) adc_reset_edges.push_back($time);
-always @(posedge dut.chip.adc_rst_n) adc_release_edges.push_back($time);
+longint adc_reset_frames[$], adc_release_frames[$];   // the ADC's frame on the pins at each edge
+always @(negedge dut.chip.adc_rst_n) begin
+    adc_reset_edges.push_back($time);
+    adc_reset_frames.push_back(adc.frame_index);
+end
+always @(posedge dut.chip.adc_rst_n) begin
+    adc_release_edges.push_back($time);
+    adc_release_frames.push_back(adc.frame_index);
+end
 always @(negedge dut.chip.dac_rst_n) dac_reset_edges.push_back($time);
 always @(posedge dut.chip.dac_rst_n) dac_release_edges.push_back($time);
 
@@ -1733,6 +1740,21 @@ function automatic void settle_loss(input int k);
     losses[k].dac_release = last_after(dac_release_edges, losses[k].start_time);
     if (losses[k].adc_release < adc_down) losses[k].adc_release = -1;
     if (losses[k].dac_release < dac_down) losses[k].dac_release = -1;
+endfunction
+
+// ADC frames sent while the adc domain was held during loss k. The timestamp
+// counts none of them, so the timestamps fall behind the frames by that many.
+function automatic longint frames_held(input int k);
+    longint held = 0;
+    foreach (adc_reset_edges[j]) begin
+        if (adc_reset_edges[j] < losses[k].start_time || adc_reset_edges[j] > losses[k].adc_release) continue;
+        foreach (adc_release_edges[r])
+            if (adc_release_edges[r] >= adc_reset_edges[j]) begin
+                held += adc_release_frames[r] - adc_reset_frames[j];
+                break;
+            end
+    end
+    return held;
 endfunction
 
 // Host accesses from the status poller and the test's own process take turns,
@@ -1909,13 +1931,30 @@ function automatic void loss_relearn(input int buffer);
     for (int j = 0; j + chirps <= trig.fired.size(); j++) begin
         longint shift;
         bit fits = 1;
-        if (trig.fired[j].time_ps < relearn_after || trig.fired[j].off_grid || !slot_known[trig.fired[j].slot]) continue;
-        shift = longint'(word0[47:0]) - (trig.fired[j].frame + slot_offset[trig.fired[j].slot]);
+        int known = -1;
+        if (trig.fired[j].time_ps < relearn_after || trig.fired[j].off_grid) continue;
+
+        // The shift comes from a chirp whose trigger phase slot is known. A slot not
+        // seen before may read one sample either way, as in find_frame_start.
+        for (int k = 0; k < chirps && known < 0; k++)
+            if (!trig.fired[j + k].off_grid && slot_known[trig.fired[j + k].slot]) known = k;
+        if (known < 0) continue;
+        begin
+            logic [63:0] header = memory_word(slot_address(buffer, known, 0));
+            shift = longint'(header[47:0]) - (trig.fired[j + known].frame + slot_offset[trig.fired[j + known].slot]);
+        end
         for (int k = 0; k < chirps && fits; k++) begin
             logic [63:0] header = memory_word(slot_address(buffer, k, 0));
             int slot = trig.fired[j + k].slot;
-            if (trig.fired[j + k].off_grid || !slot_known[slot] ||
-                longint'(header[47:0]) != trig.fired[j + k].frame + slot_offset[slot] + shift) fits = 0;
+            longint difference;
+            if (trig.fired[j + k].off_grid) fits = 0;
+            else if (slot_known[slot])
+                fits = longint'(header[47:0]) == trig.fired[j + k].frame + slot_offset[slot] + shift;
+            else begin
+                difference = longint'(header[47:0]) -
+                             (trig.fired[j + k].frame + slot_offset[trig.fired[j + known].slot] + shift);
+                fits = difference >= -1 && difference <= 1;
+            end
         end
 
         // the frames repeat, so the samples decide which of them it was
