@@ -15,7 +15,6 @@ check-io-planted:
 
 # The replay reader from before it numbered frames by their FRAME token, taken from the commit
 # ahead of that fix, must fail the aborted_grants scenario on both of its faults
-IO_OLD_READER_COMMIT := 06c425b603b63bed248949fadea932b956429d13^
 IO_OLD_READER := $(IO_BUILD)/old_reader
 IO_READER_TB_SOURCES := tb/unit/io/replay_reader_tb.sv rtl/lib/chip_sync.sv rtl/core/cdc_handshake.sv \
                         rtl/core/cdc_fifo.sv rtl/lib/chip_sram_2p_dual_clock.sv
@@ -24,8 +23,7 @@ IO_READER_TB_SOURCES := tb/unit/io/replay_reader_tb.sv rtl/lib/chip_sync.sv rtl/
 check-io-old-reader:
 	@rm -rf $(IO_OLD_READER)
 	@mkdir -p $(IO_OLD_READER)
-	@git show $(IO_OLD_READER_COMMIT):rtl/io/replay_reader.sv > $(IO_OLD_READER)/replay_reader.sv \
-	    || { echo "check-io-old-reader: FAIL, commit $(IO_OLD_READER_COMMIT) is not in this clone"; exit 1; }
+	@cp tests/cases/replay_reader_before_fix/replay_reader.sv $(IO_OLD_READER)/replay_reader.sv
 	@$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top-module replay_reader_tb \
 	    -Mdir $(IO_OLD_READER)/obj $(IO_OLD_READER)/replay_reader.sv $(IO_READER_TB_SOURCES) \
 	    > $(IO_OLD_READER)/build.log 2>&1 \
