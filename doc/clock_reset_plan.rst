@@ -218,8 +218,8 @@ edge and raises the hold at the edge after that, four or five osc cycles
 (at most 200 ns) after the write, and the hold falls exactly 64 osc cycles
 after it rose.
 A reset of the adc or core domain must outlast an END report that its port
-has already popped (1,845 ns at most for port 0), which DOMAIN_RESET does by
-about 0.7 us and a clock-loss hold by far. The bound and the check that every
+has already popped (2,228 ns at most for port 0), which DOMAIN_RESET does by
+about 0.33 us and a clock-loss hold by far. The bound and the check that every
 test makes of it are in the test plan (Echo generator test plan, Protocol
 checks).
 

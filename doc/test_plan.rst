@@ -123,24 +123,18 @@ One holder                  Every SDRAM burst at the pins comes from the unit th
                             in reset.
 Reset length                Every adc or core reset after start-up, from its start until the
                             sequencer sees it end, lasts longer than a port 0 END report can
-                            take (1,845 ns, below), and every port 0 report arrives within
-                            that bound. The longest port 3 report must stay shorter than the
-                            shortest such reset.
+                            take (2,228 ns, below), and every port 0 and port 3 report
+                            arrives within its bound (2,228 ns and 1,148 ns).
 Frame numbers               REPLAY_FRAME never falls, rises with every new echo and stays
                             the same when an echo is replayed again.
 ==========================  ================================================================
 
 The specification derives the END report bounds (SDRAM controller, END report
 latency): 1,148 ns for port 3, which goes first while it holds an END, and
-2,228 ns for port 0. The testbench still uses an earlier count for port 0,
-1,845 ns, which left out the two cycles from the pop to the request, the
-eight-cycle minimum of a one-word burst and port 3's priority. So it asserts
-a bound 383 ns tighter than the specification's for every port 0 report and
-a reset length 383 ns shorter than the specification needs. It times every
-port 3 report and compares the longest with the shortest adc or core reset
-of the run, but does not yet compare it with the port 3 bound. The SDRAM
-controller's unit testbench checks that bound under saturated traffic on
-the other ports (check-sdram, and check-sdram-planted without the priority).
+2,228 ns for port 0. The testbench asserts both for every report, and every
+adc or core reset must outlast the port 0 bound. The SDRAM controller's unit
+testbench checks the port 3 bound under saturated traffic on the other ports
+(check-sdram, and check-sdram-planted without the priority).
 ``make check-tb-reset-plant`` builds the chip build with DOMAIN_RESET held
 for 16 osc cycles (0.64 us) in a copy of clock_reset and passes only if
 reset_core then fails on this check.

@@ -1688,12 +1688,11 @@ localparam real FALLBACK_PERIOD_PS = 40_000.0 * 5.0 / 12.0;   // osc x 12 / 5
 // From the last adc edge to a zero DAC, the specification's 30 osc cycles
 localparam longint DETECTION_BOUND = 1_200_000;
 
-// Longest time from popping an END to its report at the sequencer, for port 0:
-// a burst of another port already chosen (69 sdram cycles), a refresh (9),
-// the port's 127 staged words in three bursts of n + 5 cycles (142), the
-// written pipeline and write_done (8), 228 cycles in all (1,710 ns), then the
-// report crossing (one sdram cycle, a core phase and five core cycles, 135 ns)
-localparam longint END_REPORT_BOUND = 1_845_000;
+// Longest time from popping an END to its report at the sequencer, from the
+// spec's END report latency: 1,148 ns for port 3, which goes first while it
+// holds an END, and 2,228 ns for port 0
+localparam longint END_REPORT_BOUND = 2_228_000;
+localparam longint PORT3_END_REPORT_BOUND = 1_148_000;
 
 // What happened to the ADC clock and what the design did about it
 typedef struct {
@@ -2061,9 +2060,10 @@ always @(posedge dut.chip.core_clock) begin
                     longint latency;
                     latency = $time - end_reports[k].pop_time;
                     if (latency > longest_report[port]) longest_report[port] = latency;
-                    if (port == 0 && latency > END_REPORT_BOUND)
-                        tb_error($sformatf("port 0 END report took %0d ns, beyond the %0d ns bound", latency / 1000,
-                                           END_REPORT_BOUND / 1000));
+                    if (latency > (port == 0 ? END_REPORT_BOUND : PORT3_END_REPORT_BOUND))
+                        tb_error($sformatf("port %0d END report took %0d ns, beyond the %0d ns bound", port,
+                                           latency / 1000,
+                                           (port == 0 ? END_REPORT_BOUND : PORT3_END_REPORT_BOUND) / 1000));
                     break;
                 end
         end
