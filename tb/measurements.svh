@@ -1,6 +1,6 @@
 // Probes for the full-frame run, included in tb_top: processing time, SDRAM use per port and
 // the replay FIFO's fill, taken from the design's nets without changing it
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
 bit measure_enable = 0;
 
 // The probes start with the host traffic, because the flops hold random values until the

@@ -580,7 +580,7 @@ function automatic void process_beats();
             tb_error($sformatf("SDRAM access outside the five buffers (word address %h)", address));
             continue;
         end
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
         check_holder(beat, buffer);
 `endif
         if (beat.write) begin
@@ -647,7 +647,7 @@ typedef struct {
     int number;
 } reported_t;
 reported_t reported_frames[$];
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
 always @(dut.chip.replay.replay_frame) reported_frames.push_back('{$time, int'(dut.chip.replay.replay_frame)});
 `endif
 
@@ -853,7 +853,7 @@ function automatic void check_dac();
             void'(frame_matches(first_cycle, length, base, dac_pipeline < 0 ? 0 : dac_pipeline, 1, reset_after));
             dac_frame_recorded(start_time, first, last, chosen, latency, reset_after);
             if (chosen >= 0) begin
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
                 int number = reported_at(start_time + 2_000_000);
                 int expected_base = number - capture_index(echoes[sessions[chosen].echo].t0);
                 // an echo captured before the reset keeps its number, so the first one captured after it re-bases
@@ -912,21 +912,23 @@ function automatic void final_checks(input int minimum_echo_frames);
     if (dac_frames_with_echo < minimum_echo_frames)
         tb_error($sformatf("only %0d dac frames played an echo, the test needs %0d", dac_frames_with_echo,
                            minimum_echo_frames));
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
     if ($test$plusargs("TB_VERBOSE")) dump_protocol_events();
 `endif
     tb_note($sformatf("summary: %0d captures, %0d echoes, %0d grants checked, %0d dac frames (%0d with echo, %0d frame numbers checked), %0d samples compared, last capture burst %0d delayed %0d direct",
                       captures_verified, echoes.size(), selection_checked, dac_frames_checked, dac_frames_with_echo,
                       frame_numbers_checked, samples_compared, last_burst_delayed, last_burst_direct));
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
     if (dac_frames_with_echo > 0 && frame_numbers_checked == 0) tb_error("no reported frame number was checked");
 `endif
 endfunction
 
+// DOMAIN_RESET bits
+localparam int DOMAIN_CORE = 0, DOMAIN_SDRAM = 1, DOMAIN_ADC = 2, DOMAIN_DAC = 3;
+
 // Frame buffer protocol, followed through echo_generator's nets and the
 // sequencer's table, which have the same paths in both builds
-`ifndef TB_STUB
-localparam int DOMAIN_CORE = 0, DOMAIN_SDRAM = 1, DOMAIN_ADC = 2, DOMAIN_DAC = 3;
+`ifndef TB_PINS_ONLY
 string domain_names [4] = '{"core", "sdram", "adc", "dac"};
 localparam logic [1:0] TOKEN_START = 2'b01, TOKEN_END = 2'b10;
 localparam int HOLDER_SEQUENCER = 0, HOLDER_CAPTURE = 1, HOLDER_BRIDGE = 2, HOLDER_REPLAY = 3;
@@ -1593,7 +1595,7 @@ longint gate_running [GATES] = '{default: 0}, gate_shut [GATES] = '{default: 0};
 longint gate_idle_running [GATES] = '{default: 0}, gate_idle_shut [GATES] = '{default: 0};
 bit gate_counting = 0, gate_idle_window = 0;
 
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
 // A usb domain reset. The design resets the usb domain only with the board
 // reset, which also clears the register file, so the testbench holds the
 // domain's own reset net low instead, as its synchronizer would.
@@ -1676,7 +1678,7 @@ end
 `endif
 
 // ===== Clock loss, fixed latency and reset length: begin =====
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
 localparam int REG_CLOCK_STATUS = 'h1B, REG_ADC_RATE = 'h1E, REG_CLOCK_LOSSES = 'h20,
                REG_ALIGNMENT_FAILURES = 'h21, REG_SETUP_RESENDS = 'h24;
 localparam int CLOCK_RATE_RIGHT = 5;               // CLOCK_STATUS bit: the last window's rate in range

@@ -1,6 +1,15 @@
 // Top-level testbench on the fpga_top pins
 `timescale 1ps/1ps
 
+// The stand-in and the synthesized netlist show only their pins, so every check
+// that follows the design's hierarchy is left out of those builds
+`ifdef TB_STUB
+`define TB_PINS_ONLY
+`endif
+`ifdef TB_NETLIST
+`define TB_PINS_ONLY
+`endif
+
 module tb_top;
     import tb_pkg::*;
 

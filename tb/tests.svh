@@ -163,7 +163,7 @@ function automatic bit configure(input string name);
             minimum_echo_frames = 2;
             tail_time = 200_000_000;
             adc.ppm_offset = -40.0;
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
             measure_enable = 1;
 `endif
         end
@@ -331,7 +331,7 @@ bit protocol_window_hit = 0;
 int protocol_reset = -1;          // the domain reset that hit the test's window
 longint protocol_frame = -1;      // first chirp's timestamp of the frame the test follows
 
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
 // DOMAIN_RESET timing. The usb, osc and core clocks line up every 200 ns, so
 // a write issued at the same phase of that period reaches the reset after the
 // same delay. The delay is measured at ten phases on the dac domain before any
@@ -728,8 +728,8 @@ endtask
 `endif
 
 task automatic protocol_stimulus(input string name);
-`ifdef TB_STUB
-    tb_error("the protocol tests follow the design's hierarchy, which the stand-in does not have");
+`ifdef TB_PINS_ONLY
+    tb_error("the protocol tests follow the design's hierarchy, which the stand-in and the netlist do not have");
 `else
     case (name)
         "report_across_core_reset": reset_across_report(DOMAIN_CORE);
@@ -764,7 +764,7 @@ function automatic bit next_frame_replayed(input longint t, input bit next_only)
 endfunction
 
 task automatic protocol_verdict(input string name);
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
     string windows [string] = '{
         "report_across_core_reset": "the core reset never began while port 0 held a popped END",
         "report_across_adc_reset": "the adc reset never began while port 0 held a popped END",
@@ -856,7 +856,7 @@ function automatic void configure_loss(input string name);
     end
 endfunction
 
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
 // The radar keeps its own timing whatever the ADC does. Frames start every
 // radar_period, or after the spacings queued in radar_spacing, and each is
 // planned 30 us ahead.
@@ -1391,7 +1391,7 @@ task automatic latency_verdict();
 endtask
 `else
 task automatic loss_stimulus(input string name);
-    tb_error("the clock-loss tests follow the design's resets, which the stand-in does not have");
+    tb_error("the clock-loss tests follow the design's resets, which the stand-in and the netlist do not have");
 endtask
 task automatic loss_verdict(input string name);
 endtask
@@ -1503,8 +1503,11 @@ initial begin
         $display("FAIL %s (unknown test)", name);
         $finish;
     end
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
     holder_check = is_protocol_test(name) || $test$plusargs("HOLDER_CHECK");
+`endif
+`ifdef TB_NETLIST
+    tb_note("netlist build: the frame number, protocol and reset-length checks follow the design's hierarchy and are not run");
 `endif
 
     // set-up
@@ -1543,7 +1546,7 @@ initial begin
     set_register(REG_CAPTURE_OFFSET, shape_offset);
     set_register(REG_FRAME_GAP, shape_gap);
     set_register(REG_REPLAY_LATENCY, shape_latency);
-`ifndef TB_STUB
+`ifndef TB_PINS_ONLY
     if (aim_resets) calibrate_reset_delay();
 `endif
     load_scenario();
@@ -1578,8 +1581,8 @@ initial begin
         "trace_readout", "error_counters", "stream_underrun", "usb_stale_answer", "setup_ports", "clock_gating":
             extra_verdict(name);
         "full_frame": begin
-`ifdef TB_STUB
-            tb_error("the full-frame probes follow the design's hierarchy, which the stand-in does not have");
+`ifdef TB_PINS_ONLY
+            tb_error("the full-frame probes follow the design's hierarchy, which the stand-in and the netlist do not have");
 `else
             report_measurements(shape_gap, shape_chirps, shape_samples);
 `endif
@@ -1826,8 +1829,8 @@ endtask
 // second of two ADC_SPI writes waits until the first word has gone, about
 // 4 us, and its answer enters the response crossing after the reset.
 task automatic stale_answer_sequence();
-`ifdef TB_STUB
-    tb_error("the usb reset is applied through the design's hierarchy, which the stand-in does not have");
+`ifdef TB_PINS_ONLY
+    tb_error("the usb reset is applied through the design's hierarchy, which the stand-in and the netlist do not have");
 `else
     // the last case ends the reset as soon as the held write has reached the register file
     longint delays [3] = '{50_000, 500_000, -1};
@@ -1939,6 +1942,9 @@ endtask
 int gating_chirps = 0;
 
 task automatic gating_sequence();
+`ifdef TB_PINS_ONLY
+    tb_error("the gate monitors follow the design's hierarchy, which the stand-in and the netlist do not have");
+`else
     bit busy_seen = 0;
     int quiet = 0;
     gate_counting = 1;
@@ -1959,6 +1965,7 @@ task automatic gating_sequence();
     gate_counting = 0;
     gating_chirps = echo_starts.size();
     if (busy_seen) tb_error("clock gating: processing was busy in the idle window");
+`endif
 endtask
 
 function automatic void check_gating();
