@@ -28,6 +28,7 @@ module PDPW16KD (
   parameter ASYNC_RESET_RELEASE = "SYNC";
   parameter CSDECODE_W = "0b000";
   parameter CSDECODE_R = "0b000";
+  parameter INIT_DATA = "STATIC";
   parameter INITVAL_00 = 320'h0, INITVAL_01 = 320'h0, INITVAL_02 = 320'h0, INITVAL_03 = 320'h0;
   parameter INITVAL_04 = 320'h0, INITVAL_05 = 320'h0, INITVAL_06 = 320'h0, INITVAL_07 = 320'h0;
   parameter INITVAL_08 = 320'h0, INITVAL_09 = 320'h0, INITVAL_0A = 320'h0, INITVAL_0B = 320'h0;
