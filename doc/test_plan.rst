@@ -484,6 +484,51 @@ low for 64 DAC cycles in the first echo chirp, and passes only if the test
 then fails on stream underruns. The figures, times and verdicts are in the
 full-frame run record.
 
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke``, outside CI, runs the pedestrian test on the
+synthesized netlist of fpga_top in place of the RTL. It writes the JSON that
+place and route reads (``make synth``) back to Verilog with yosys and builds
+the testbench around it under Verilator with ``TB_NETLIST`` defined. The
+fabric cells (LUT4, PFUMX, L6MUX21, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4) run on
+the ECP5 models that yosys ships, and the hard blocks that the yosys library
+has only as port lists run on the fpga/sim models, as in the FPGA build. The
+I/O cells are turned back into IB, OB and BB for the simulation, because the
+yosys TRELLIS_IO model compares its T input with z, which Verilator takes for
+a tristate at the top level and refuses. The PLL models get the lock time of
+the chip_pll binding (10 us), which synthesis drops with the other
+simulation-only parameter values. The test passes only with the testbench's
+PASS line and a nonzero count of DAC samples that match the model.
+
+Of the short tests, only pedestrian, cyclist and wheels enable all eight
+objects and so exercise every lane of the netlist. The three simulate the same
+time, and pedestrian is taken. A test with object 0 alone, such as
+early_trigger, is about four times shorter but leaves seven lanes gated off.
+The netlist smoke run record gives the times.
+
+A netlist keeps no design hierarchy, so ``TB_NETLIST`` leaves out every check
+that follows ``tb_top.dut.chip``, as ``TB_STUB`` does for the stand-in:
+
+=========================================  ==============================================
+Check                                      In the netlist build
+=========================================  ==============================================
+Capture, echo buffers, grant selection,    run, from the SDRAM and DAC pins and the
+every DAC cycle, counters, device model    registers
+rules
+Frame numbers (REPLAY_FRAME)               not run, read through dac_output
+Protocol checks and the one-holder check   not run, read through echo_generator's nets
+                                           and the sequencer's table
+Reset length and END report bound          not run, read through the domain resets
+Full-frame probes                          not run
+Protocol, clock-loss, usb_stale_answer     fail at once with an error that names the
+and clock_gating tests                     missing hierarchy
+=========================================  ==============================================
+
+``make netlist-smoke-planted`` inverts the LUT4 in front of the register of
+DAC data bit 5 (the I half) in a copy of the JSON, and passes only if the
+same test then fails on a DAC sample.
+
 Running
 -------
 
