@@ -497,8 +497,8 @@ has only as port lists run on the fpga/sim models, as in the FPGA build. The
 I/O cells are turned back into IB, OB and BB for the simulation, because the
 yosys TRELLIS_IO model compares its T input with z, which Verilator takes for
 a tristate at the top level and refuses. The PLL models get the lock time of
-the chip_pll binding (10 us), which synthesis drops with the other
-simulation-only parameter values. The test passes only with the testbench's
+the chip_pll binding (10 us), a simulation-only parameter that synthesis
+leaves out. The test passes only with the testbench's
 PASS line and a nonzero count of DAC samples that match the model.
 
 Of the short tests, only pedestrian, cyclist and wheels enable all eight
@@ -521,8 +521,8 @@ Protocol checks and the one-holder check   not run, read through echo_generator'
                                            and the sequencer's table
 Reset length and END report bound          not run, read through the domain resets
 Full-frame probes                          not run
-Protocol, clock-loss, usb_stale_answer     fail at once with an error that names the
-and clock_gating tests                     missing hierarchy
+Protocol, clock-loss, usb_stale_answer     fail on an error that names the missing
+and clock_gating tests                     hierarchy, and are not run on the netlist
 =========================================  ==============================================
 
 ``make netlist-smoke-planted`` inverts the LUT4 in front of the register of

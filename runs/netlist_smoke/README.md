@@ -138,7 +138,7 @@ RTL.
 | Problem | Cause | Fix |
 |---|---|---|
 | `Parameter not found: 'INIT_DATA'` on every PDPW16KD | synthesis writes every parameter of the cells_bb.v port list, and the fpga/sim model lacked INIT_DATA | the model takes INIT_DATA ("STATIC"), as its DP16KD already did (commit bc102f8); check-primitives still passes |
-| `Can't find definition of variable: 'DOMAIN_SDRAM'` and three more in tests.svh | the counter, underrun and gating sequences, added after the stand-in, used names that exist only with the hierarchy checks, so a `TB_STUB` build failed Verilator's lint too | the DOMAIN_RESET bits sit outside those checks and the gating sequence inside them (commit 5a0f532), and the `TB_STUB` lint passes again |
+| `Can't find definition of variable: 'DOMAIN_SDRAM'` and three more in tests.svh | the counter, underrun and gating sequences, added after the stand-in, used names that exist only with the hierarchy checks, so a `TB_STUB` build failed Verilator's lint too | the DOMAIN_RESET bits sit outside those checks and the gating sequence inside them (commit 5a0f532), and `make tb-chip TB_DUT=stub` builds again |
 | `Assigning to input/const variable: 'usb_rxf_n'`, then `Unsupported: tristate in top-level IO: 'T'` | the yosys TRELLIS_IO model drives z onto an input pad and compares T with z | TRELLIS_IO goes back to BB, OB and IB for the simulation (commit 5127302) |
 | EHXPLLL without LOCK_TIME_NS, so the model would lock after eight reference periods instead of 10 us | synthesis drops the model-only parameter | `setparam` puts back the chip_pll value (commit 5127302) |
 
@@ -152,7 +152,7 @@ from the first trigger. We did not run it without the lock time.
   the frame numbers (REPLAY_FRAME through dac_output), the protocol checks
   and the one-holder check, the reset-length and END report bounds and the
   full-frame probes. The protocol, clock-loss, usb_stale_answer and
-  clock_gating tests fail at once in a netlist build for the same reason.
+  clock_gating tests end on an error in a netlist build for the same reason.
 - Only the pedestrian test ran on the netlist. No reset, clock-loss, trigger
   jitter or trace test did.
 - Timing. The cells are zero-delay and the netlist is not the routed one, so
