@@ -29,7 +29,8 @@ The target reads the JSON into yosys and writes it back to Verilog with
   compares its T input with z, and Verilator takes that for a tristate at the
   top level and refuses it.
 
-The cell count stays at 68,819.
+The netlist keeps 68,819 cells, the 68,824 of the synthesis report less the
+five `$scopeinfo`.
 
 | Cell | Count | Model |
 |---|---|---|
