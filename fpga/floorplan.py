@@ -4,7 +4,8 @@
 # row beside it, so its clock enable and its multiplier buses stay inside one
 # region instead of crossing the device. The kinematics unit takes the bottom
 # band with two block RAM rows for its motion tables, and the SDRAM
-# controller's last command stages sit beside the address pins at the bottom.
+# controller's last command stages sit beside the address pins at the bottom,
+# with its pin reset synchronizer at the centre between its two pin sides.
 # Coordinates are nextpnr's tile grid (x 0 to 126, y 0 to 95, y = 0 at the
 # top edge). Multipliers are in rows 10, 34 and 58, block RAMs in rows 22, 46,
 # 70 and 82. The kinematics band shares block RAM row 70 with the lower lanes,
@@ -37,12 +38,14 @@ for lane in range(8):
 kinematics_region = region("kinematics", 1, 70, 125, 94)
 command_region = region("sdram_command", 90, 86, 125, 94)
 command_middle_region = region("sdram_command_middle", 88, 71, 125, 85)
+pin_reset_region = region("sdram_pin_reset", 56, 40, 70, 52)
 
 LANE_CELL = re.compile(r"chip\.core\.(lanes|delay_memory\.lane_replica)\[(\d)\]\.")
 KINEMATICS_CELL = re.compile(r"chip\.core\.kinematics\.")
 MULTIPLIER_CELL = re.compile(r"_multiplier\.")
 COMMAND_CELL = re.compile(r"chip\.memory\.bottom_")
 COMMAND_MIDDLE_CELL = re.compile(r"chip\.memory\.aligned_[a-z]+\[2\]")
+PIN_RESET_CELL = re.compile(r"chip\.memory\.(pin_reset\.stage|command_pads\.rst_n_TRELLIS_FF)")
 
 counts = {}
 
@@ -79,6 +82,8 @@ for name, cell in ctx.cells:
         constrain(name, command_region)
     elif cell.type == "TRELLIS_FF" and COMMAND_MIDDLE_CELL.match(name):
         constrain(name, command_middle_region)
+    elif cell.type == "TRELLIS_FF" and PIN_RESET_CELL.match(name):
+        constrain(name, pin_reset_region)
 
 # Every region must hold its block RAMs and multipliers, or the legaliser
 # searches for ever

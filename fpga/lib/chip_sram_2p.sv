@@ -2,6 +2,7 @@
 module chip_sram_2p #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter bit OUTPUT_REGISTER = 1'b0,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic                    clk,
@@ -13,7 +14,7 @@ module chip_sram_2p #(
   output logic [WIDTH-1:0]        read_data
 );
 
-  block_ram_array #(.WIDTH(WIDTH), .DEPTH(DEPTH)) array (
+  block_ram_array #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REGISTER(OUTPUT_REGISTER)) array (
     .write_clk(clk),
     .write_enable(write_enable),
     .write_address(write_address),

@@ -377,22 +377,18 @@ module sdram_controller #(
   assign written_port0 = written_delay[5] && !written_by_port3[5];
   assign written_port3 = written_delay[5] && written_by_port3[5];
 
-  // The staging word is registered on its own before the port choice, because
-  // the block RAM output leaves little of the cycle. It reaches write_data
-  // three cycles after the command register, so the command waits in three
-  // stages as well.
+  // The staging word comes out of the staging memory's own output register
+  // before the port choice, because the block RAM output leaves little of the
+  // cycle. It reaches write_data three cycles after the command register, so
+  // the command waits in three stages as well.
   localparam int ALIGN_STAGES = 3;
 
-  logic [63:0] port0_word;
-  logic [63:0] port3_word;
   logic [1:0]  data_from_port3;
   logic [63:0] write_data;
 
   always_ff @(posedge clk) begin
-    port0_word <= port0_staged;
-    port3_word <= port3_staged;
     data_from_port3 <= {data_from_port3[0], data_read_port3};
-    write_data <= data_from_port3[1] ? port3_word : port0_word;
+    write_data <= data_from_port3[1] ? port3_staged : port0_staged;
   end
 
   // Pin-side registers are reset from a synchronized copy of rst_n, so a reset

@@ -123,8 +123,10 @@ module sdram_write_port #(
     if (take_control) control_data <= write_token[63:0];
   end
 
-  // Staging memory
-  chip_sram_2p #(.WIDTH(64), .DEPTH(DEPTH)) staging (
+  // Staging memory. Its output register gives the word two cycles after
+  // data_read, so the block RAM's slow output does not share a cycle with
+  // routing to the controller.
+  chip_sram_2p #(.WIDTH(64), .DEPTH(DEPTH), .OUTPUT_REGISTER(1'b1)) staging (
     .clk(clk),
     .write_enable(push),
     .write_address(write_pointer[STAGING_BITS-1:0]),

@@ -5,6 +5,7 @@ module sram_tb;
   parameter int DEPTH = 512;
   parameter int OPERATIONS = 4000;
   parameter bit SHARED_CLOCK = 0;   // dual-clock SRAM on one clock, to plant a collision
+  parameter bit OUTPUT_REGISTER = 0;   // two-port SRAM with its output register
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
   logic write_clk = 1'b0;
@@ -20,7 +21,7 @@ module sram_tb;
   int errors = 0;
   logic [WIDTH-1:0] reference [DEPTH];
   logic [WIDTH-1:0] expected;
-  logic expected_known = 1'b0;
+  logic expected_known;
 
   // Clocks: the dual-clock case runs two periods whose edges never meet
   always #5 write_clk = ~write_clk;
@@ -39,7 +40,7 @@ module sram_tb;
       .address(write_enable ? write_address : read_address), .write_data(write_data),
       .read_data(read_data));
   end else if (KIND == 1) begin : two_port
-    chip_sram_2p #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (
+    chip_sram_2p #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REGISTER(OUTPUT_REGISTER)) dut (
       .clk(write_clk), .write_enable, .write_address, .write_data, .read_enable,
       .read_address, .read_data);
   end else begin : dual_clock
@@ -58,11 +59,25 @@ module sram_tb;
   // was before its own edge and holds until the next read
   always @(posedge write_clk) if (write_enable) reference[write_address] <= write_data;
 
+  logic [WIDTH-1:0] array_expected;
+  logic array_known = 1'b0;
+
   always @(posedge read_clk) begin
     if (read_enable) begin
-      expected <= reference[read_address];
-      expected_known <= 1'b1;
+      array_expected <= reference[read_address];
+      array_known <= 1'b1;
     end
+  end
+
+  // The output register passes the array's word on a cycle later
+  if (OUTPUT_REGISTER) begin : registered_reference
+    always @(posedge read_clk) begin
+      expected <= array_expected;
+      expected_known <= array_known;
+    end
+  end else begin : latched_reference
+    assign expected = array_expected;
+    assign expected_known = array_known;
   end
 
   always @(negedge read_clk) begin

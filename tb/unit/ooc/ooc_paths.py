@@ -23,6 +23,8 @@ if not REPORT:
 
 # Cell delays in ns, as nextpnr-ecp5 0.11 reports them for grade 8
 CLOCK_TO_Q = {"TRELLIS_FF": 0.395, "DP16KD": 4.263}
+# A block RAM read through its output register (REGMODE OUTREG)
+CLOCK_TO_Q_OUTPUT_REGISTER = 0.970
 LSR_SETUP = 0.287
 LUT = 0.180
 LUT_TO_MUX = 0.306
@@ -144,7 +146,13 @@ def driver_arrival(cell, port_name):
     if cell.type in CLOCK_TO_Q:
         clock = clock_of(cell, port_name)
         if clock is not None:
-            result[clock] = (CLOCK_TO_Q[cell.type], [("start", cell.name, port_name)])
+            delay = CLOCK_TO_Q[cell.type]
+            parameters = dict(items(cell.params))
+            port_b = port_name.startswith("DOB")
+            mode = parameters.get("REGMODE_B" if port_b else "REGMODE_A", parameters.get("REGMODE", ""))
+            if cell.type == "DP16KD" and "OUTREG" in str(mode):
+                delay = CLOCK_TO_Q_OUTPUT_REGISTER
+            result[clock] = (delay, [("start", cell.name, port_name)])
     elif cell.type == "TRELLIS_COMB":
         for pin, delay in comb_arcs(cell.name, port_name):
             for clock, (time, steps) in input_arrival(cell, pin).items():
