@@ -48,8 +48,10 @@ after the bridge decides it and its outcome is seen one edge later. The bridge
 therefore strobes RD# or WR# at an edge only when RXF# or TXE# was low two
 edges before, the latest edge that it can have seen. When a flag rises, the
 strobes already on their way meet it at the next two edges, and the chip
-ignores them because a transfer needs both signals low. The testbench's FIFO
-model fails the test on any of these:
+ignores them because a transfer needs both signals low. RXF# and TXE# may
+rise and fall at any edge, for one edge or for many, and the bridge loses and
+repeats no byte in either direction. The testbench's FIFO model fails the
+test on any of these:
 
 ===============================================  ======================================
 Rule at a rising edge k                          Reason
@@ -65,20 +67,49 @@ Reads run at one byte an edge while RXF# stays low. RD# is held back once the
 command or block has all its bytes on their way, or when the bridge could not
 keep every byte in flight, so reads stop before the command crossing
 overflows and never go past the end of a command, and the host may queue
-commands.
+commands. A byte strobed while RXF# is high stays in the chip and comes at
+the next strobe that meets RXF# low, so reads need no more than this.
 
 Answers go out at one byte an edge while TXE# stays low, 60 MB/s. The bridge
 keeps the bytes of an answer in an eight-byte queue until the chip has taken
-them. A byte refused at edge k (TXE# high) sends the queue back to that byte,
-and the byte strobed at edge k + 1 is refused as well, because we take TXE# to
-stay high for at least two edges once it rises. The data sheet gives no such
-minimum, so this is an assumption about the chip. TXE# rises when the chip's
-buffer fills, which takes many bytes, and the FIFO model keeps it high for at
-least two edges. A TXE# that rose for one edge only would let the second byte
-overtake the first, and no registered bridge can send a byte every edge
-without that assumption. The bridge drives the bus from the end of each
-command until its answer has gone, once OE# has been high for a cycle, and
-SIWU# pulses once after each answer.
+them, and the byte that it puts on the bus for an edge is always the first
+one that the chip has not yet taken. The byte for edge k + 1 leaves its
+register at edge k, so the bridge must know before edge k whether the chip
+takes the byte at k. A rising-edge sample of TXE# comes too late for that.
+If TXE# is high at edge k alone, the chip refuses the byte strobed at k and
+takes the one strobed at k + 1, which had to be chosen without knowing about
+edge k. A bridge that samples TXE# on rising edges only can therefore send an
+exact stream at one byte every second edge at most, 30 MB/s.
+
+We sample TXE# on the falling CLKOUT edge instead. TXE# is valid at most
+7.15 ns after the rising edge (the data sheet), and the falling edge comes
+8.33 ns after it at an even duty cycle, so the sample taken between edges
+k - 1 and k is the TXE# that the chip sees at edge k. From it the bridge sets
+up the byte for edge k + 1, the next byte if the chip takes the one at k and
+the same byte again if not. WR# low still needs TXE# low two edges before,
+so a refused byte is offered once more at the next edge, and the strobe after
+that waits until TXE# has been seen low again. The table shows TXE# high at
+edge 5 alone, with bytes b3 onwards waiting.
+
+======  =====  =====  =====  =====  =====  =====
+Edge    3      4      5      6      7      8
+======  =====  =====  =====  =====  =====  =====
+TXE#    low    low    high   low    low    low
+WR#     low    low    low    low    high   low
+Bus     b3     b4     b5     b5     --     b6
+Taken   b3     b4     --     b5     --     b6
+======  =====  =====  =====  =====  =====  =====
+
+The falling-edge sample leaves 1.18 ns at the chip's pins, which the board
+traces and the FPGA's input and clock insertion delays share. That window is
+an assumed figure and has not been checked against routed delays. The chip
+build takes TXE# in a falling-edge register in its I/O cell. The FPGA build
+uses a fabric flip-flop on the inverted clock, because the nextpnr packer
+gives an I/O cell's input register the plain clock only.
+
+The bridge drives the bus from the end of each command until its answer has
+gone, once OE# has been high for a cycle, and SIWU# pulses once after each
+answer.
 
 Each command carries an 8-bit tag through both crossings, and the register
 file returns it with the command's answers. The bridge counts its tags up at
@@ -91,6 +122,35 @@ only if it were held back through 256 usb resets. A command that reached the
 register file before the reset is still carried out. A block read that was
 cut short stops in the register file as soon as the next command waits
 behind it.
+
+The register file has a reset of its own, held with the core and sdram
+domains while PLL_SYS is unlocked (Resets). It clears both crossings and
+every register, so the register file cannot answer the command in progress.
+The bridge sees this reset through a synchronizer in the usb domain and
+answers that command itself with status 0x06, in the answer's usual length:
+
+=============  ===============================================================
+Command        Answer when cut short by a register file reset
+=============  ===============================================================
+write          0x06
+read           0x06 and four zero bytes
+block write    the block's remaining data bytes are read and dropped, then 0x06
+block read     the words already sent, the remaining words as zero, then 0x06
+=============  ===============================================================
+
+A command is in progress from the edge at which its last command byte
+arrives until the bridge takes its last answer word from the response
+crossing. It is cut short if the bridge sees the register file in reset at
+any edge in between, so a command whose last byte arrives while the reset is
+still held is answered with 0x06 without waiting for the reset to end. A
+reset that is over before a command's last byte arrives leaves that command
+alone, and so does one that starts after its last answer word was taken. The
+status byte of a cut-short block is 0x06 even when an earlier word had
+another status. No time-out is involved. With TXE# low, the status byte of a
+write or read cut short reaches the chip within 8 USB cycles of the start of
+the register file reset, and the bridge takes the next command as usual. A
+register file reset between commands is not reported by the bridge. The
+registers then read back their board reset values.
 
 A block read streams at the bus rate. The host path testbench (check-host)
 reads 16,384 words (65,536 bytes) of motion tables with TXE# always low in
@@ -108,6 +168,9 @@ Status  Meaning
 0x03    refused: the logic behind the address is in reset
 0x04    no register at this address
 0x05    value out of range, register unchanged
+0x06    lost: the register file was reset during the command, so every
+        register holds its reset value, and whether the command took effect
+        before the reset is free
 ======  =====================================================================
 
 Top-level ports
@@ -303,8 +366,9 @@ dac     board reset, PLL_ADC unlocked, DOMAIN_RESET[3], the clock-loss monitor
 usb     board reset
 ======  ==========================================================================
 
-The register file runs on the core clock but takes only the board reset, so
-a core reset leaves the registers, counters and host access intact. It
+The register file runs on the core clock and takes only the board reset and
+the loss of PLL_SYS lock, so a core reset leaves the registers, counters and
+host access intact. It
 reports each domain's reset in STATUS and answers an access that needs a
 domain in reset with status 0x03.
 
@@ -493,4 +557,8 @@ register file                              bridge drops its answer by its tag. A
                                            the host reads the register back.
 A block read and a write to the words it   Cannot meet. The bridge takes the next command only
 reads                                      after the block's status byte has gone.
+A register file reset and a command in     The bridge answers the command with 0x06 in its
+progress                                   usual length and takes the next command as usual.
+                                           Whether the command took effect before the reset is
+                                           free, and the registers hold their reset values.
 =========================================  ====================================================

@@ -1602,9 +1602,10 @@ Domain resets
 
 Every domain has its own reset, asserted asynchronously and released
 synchronously in that domain. The board reset (the reset button, or power-up
-through the osc domain) resets every domain and is the only reset that clears
-the configuration registers, the counters, the timestamp counter and the
-frame numbers. The host can hold any one of the core, sdram, adc and dac
+through the osc domain) resets every domain. Apart from the loss of PLL_SYS
+lock, which also resets the register file (below), it is the only reset that
+clears the configuration registers, the counters and the frame numbers, and
+it alone clears the timestamp counter. The host can hold any one of the core, sdram, adc and dac
 domains in reset through DOMAIN_RESET, and the clock-loss monitor holds the
 adc and dac domains. Every crossing is reset as one unit from either side, and
 neither side accepts a transfer until both sides are out of reset.
@@ -1633,6 +1634,14 @@ usb     Drops the command in progress. A command that has already reached
 
 While a domain is in reset, the host sees its bit set in STATUS, and a
 register access that needs that domain is answered with status 0x03.
+
+When PLL_SYS loses lock it holds the core and sdram domains and also resets
+the register file. The registers, the counters and the frame numbers start
+again from their board reset values, both host crossings are cleared, and
+the timestamp counter keeps counting. The usb domain stays out of reset, so
+the host bridge answers the command in progress with status 0x06 in its usual
+length and then takes the next command as usual (the interface's Host
+protocol). The host must load the registers again.
 
 Lost clock
 ----------
