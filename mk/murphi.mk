@@ -1,7 +1,9 @@
-# Murphi models of the frame buffer protocol and the replay stream, run outside CI (apt package rumur)
+# Murphi models of the frame buffer protocol, the replay stream and the host bridge's answer path,
+# run outside CI (apt package rumur)
 MURPHI_BUILD ?= $(BUILD)/murphi
 MURPHI_BUFFERS := model/murphi/frame_buffers.m
 MURPHI_STREAM := model/murphi/replay_stream.m
+MURPHI_ANSWERS := model/murphi/host_answers.m
 MURPHI_RUN := model/murphi/run_model.sh
 
 # Constant overrides for every run of one target, for example MURPHI_SET="PLANTED_BUG=1"
@@ -32,10 +34,15 @@ murphi:
 		CORE_RESETS=false $(MURPHI_SET) | tee -a $(MURPHI_BUILD)/murphi.results
 	@$(MURPHI_RUN) $(MURPHI_STREAM) $(MURPHI_BUILD) replay_stream_no_resets pass \
 		RESETS=false $(MURPHI_SET) | tee -a $(MURPHI_BUILD)/murphi.results
+	@$(MURPHI_RUN) $(MURPHI_ANSWERS) $(MURPHI_BUILD) host_answers pass $(MURPHI_SET) \
+		| tee -a $(MURPHI_BUILD)/murphi.results
+	@$(MURPHI_RUN) $(MURPHI_ANSWERS) $(MURPHI_BUILD) host_answers_rising_two_edges pass \
+		FALLING_SAMPLE=false TXE_HIGH_EDGES=2 $(MURPHI_SET) | tee -a $(MURPHI_BUILD)/murphi.results
 	@$(call MURPHI_VERDICT,$(MURPHI_BUILD)/murphi.results,murphi)
 
 # Each protocol or timing rule taken out again, and each planted bug, must give
-# its counterexample. aborted_grants is the reader as it was, numbering frames by their grants.
+# its counterexample. aborted_grants is the reader as it was, numbering frames by their grants, and
+# answers_on_rising_samples the host bridge that judged each strobe one edge late.
 # One thread gives the shortest trace, the same in every run.
 murphi-counterexamples: export MURPHI_THREADS = 1
 murphi-counterexamples:
@@ -75,5 +82,11 @@ murphi-counterexamples:
 		| tee -a $(MURPHI_BUILD)/counterexamples.results
 	@$(MURPHI_RUN) $(MURPHI_STREAM) $(MURPHI_BUILD) request_without_sequence \
 		"reader moved by a request for an earlier grant" PLANTED_BUG=1 RESETS=false \
+		| tee -a $(MURPHI_BUILD)/counterexamples.results
+	@$(MURPHI_RUN) $(MURPHI_ANSWERS) $(MURPHI_BUILD) answers_on_rising_samples \
+		"the chip took a byte out of order" FALLING_SAMPLE=false \
+		| tee -a $(MURPHI_BUILD)/counterexamples.results
+	@$(MURPHI_RUN) $(MURPHI_ANSWERS) $(MURPHI_BUILD) answers_ignore_falling_sample \
+		'invariant "the bridge counts only bytes that the host received" failed' PLANTED_BUG=1 \
 		| tee -a $(MURPHI_BUILD)/counterexamples.results
 	@$(call MURPHI_VERDICT,$(MURPHI_BUILD)/counterexamples.results,murphi-counterexamples)
