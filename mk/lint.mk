@@ -1,5 +1,5 @@
 # Whole-design lint on both builds. Warnings in the design fail the check, except
-# outputs left open on purpose (PINCONNECTEMPTY) and the two resets that also feed
+# outputs left open on purpose (PINCONNECTEMPTY) and the resets that also feed
 # a synchronizer's data input (SYNCASYNCNET). The behavioural cells and the
 # primitive models are linted by their own checks.
 

@@ -1,6 +1,7 @@
 // Input pad with its register in the I/O cell, FPGA binding
 module chip_pad_input #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit FALLING_EDGE = 1'b0
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] pad,
@@ -12,8 +13,14 @@ module chip_pad_input #(
 
     IB buffer (.I(pad[i]), .O(buffered));
 
-    (* syn_useioff *) IFS1P3DX register (
-      .CD(1'b0), .D(buffered), .SP(1'b1), .SCLK(clk), .Q(q[i]));
+    // The nextpnr packer gives the I/O cell's input register the plain clock only, so a
+    // falling-edge capture is a slice flip-flop on the inverted clock
+    if (FALLING_EDGE) begin : falling
+      always_ff @(negedge clk) q[i] <= buffered;
+    end else begin : rising
+      (* syn_useioff *) IFS1P3DX register (
+        .CD(1'b0), .D(buffered), .SP(1'b1), .SCLK(clk), .Q(q[i]));
+    end
   end
 
 endmodule

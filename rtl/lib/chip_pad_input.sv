@@ -1,12 +1,17 @@
 // Input pad with its register in the I/O cell, chip binding
 module chip_pad_input #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit FALLING_EDGE = 1'b0
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] pad,
   output logic [WIDTH-1:0] q
 );
 
-  always_ff @(posedge clk) q <= pad;
+  if (FALLING_EDGE) begin : falling
+    always_ff @(negedge clk) q <= pad;
+  end else begin : rising
+    always_ff @(posedge clk) q <= pad;
+  end
 
 endmodule

@@ -112,14 +112,16 @@ module tb_host;
 
   // FIFO chip model, with the timing of the top-level USB FIFO model: a byte moves at a rising
   // edge where RD#, OE# and RXF# (WR# and TXE#) are low, and the flags and read data change
-  // shortly after the edge. TXE# stays high for at least two edges once it rises, as the
-  // bridge assumes. Besides the random stalls, TXE# can rise for a few edges after every byte
-  // taken (the worst case for the byte in flight) or follow a fixed pattern.
+  // shortly after the edge. Either flag may rise for any number of edges. Besides the random
+  // stalls, TXE# can rise for a few edges after every byte taken (the worst case for the byte
+  // in flight) or follow a fixed pattern, and a flag can be forced high for drop_edges edges in
+  // every drop_period.
   logic [7:0] to_device [$], from_device [$];
   int         read_cycles [$], write_cycles [$];
   int         bytes_queued = 0;
   int         room_pattern = 0, rx_gap_percent = 0, tx_stall_percent = 0, full_after_byte = 0;
-  int         cycle = 0, txe_high_edges = 0, full_left = 0;
+  int         drop_period = 0, txe_drop_edges = 0, rxf_drop_edges = 0;
+  int         cycle = 0, full_left = 0;
   bit         rx_ready, tx_ready;
 
   usb_fifo_rules #(.NAME("usb")) rules (
@@ -139,17 +141,17 @@ module tb_host;
       void'(to_device.pop_front());
       read_cycles.push_back(cycle);
     end
-    txe_high_edges = usb_txe_n ? txe_high_edges + 1 : 0;
     if (full_left > 0) full_left--;
     if (!usb_wr_n && !usb_txe_n) begin
       from_device.push_back(usb_data);
       write_cycles.push_back(cycle);
       if (full_after_byte > 0) full_left = full_after_byte;
     end
-    rx_ready = to_device.size() != 0 && (rx_gap_percent == 0 || $urandom_range(99) >= rx_gap_percent);
+    rx_ready = to_device.size() != 0 && (rx_gap_percent == 0 || $urandom_range(99) >= rx_gap_percent) &&
+               (drop_period == 0 || cycle % drop_period >= rxf_drop_edges);
     tx_ready = (room_pattern == 0 || (cycle % room_pattern) >= room_pattern / 2) &&
                (tx_stall_percent == 0 || $urandom_range(99) >= tx_stall_percent) &&
-               full_left == 0 && txe_high_edges != 1;
+               (drop_period == 0 || cycle % drop_period >= txe_drop_edges) && full_left == 0;
     #1;
     usb_rxf_n   <= !rx_ready;
     usb_txe_n   <= !tx_ready;
@@ -355,6 +357,50 @@ module tb_host;
     to_device.delete();
     from_device.delete();
     usb_rst_n = 1;
+  endtask
+
+  // Register file reset alone, as PLL_SYS losing lock gives it: asserted at once, released at a
+  // falling core edge. The usb cycle of its start is kept.
+  int register_reset_cycle = 0;
+
+  task automatic register_reset_start();
+    core_rst_n = 0;
+    register_reset_cycle = cycle;
+  endtask
+
+  task automatic register_reset_end(input int core_cycles);
+    repeat (core_cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  // A lost answer must come within 8 USB cycles of the reset with TXE# low
+  task automatic check_lost_latency(input int status_byte, input string what);
+    int latency;
+    latency = write_cycles[status_byte] - register_reset_cycle;
+    $display("%s: status byte %0d cycles after the register file reset", what, latency);
+    if (latency > 8) begin
+      $display("ERROR: %s answered %0d cycles after the register file reset, above 8", what, latency);
+      errors++;
+    end
+  endtask
+
+  // A block read cut short: correct words up to some point, zeros after it, then 0x06
+  task automatic expect_cut_block(input words_t words, input string what);
+    logic [39:0] reply;
+    int          cut = -1, wrong = 0;
+    foreach (words[i]) begin
+      take_bytes(4, reply);
+      if (cut < 0 && reply[31:0] !== words[i]) cut = i;
+      if (cut >= 0 && reply[31:0] !== 32'd0) wrong++;
+    end
+    take_bytes(1, reply);
+    $display("%s: %0d words before the zeros", what, cut);
+    if (reply[7:0] !== 8'h06 || cut <= 0 || wrong != 0) begin
+      $display("ERROR: %s: status 0x%02x, cut at word %0d, %0d non-zero words after the cut", what,
+               reply[7:0], cut, wrong);
+      errors++;
+    end
   endtask
 
   initial begin
@@ -584,6 +630,45 @@ module tb_host;
     end
     write_register(24'h000001, 32'h0, 8'h00);
 
+    // TXE# high for one edge, for two edges and at random edges, with no minimum: queued read
+    // answers and block reads must come exact
+    for (int pattern = 0; pattern < 7; pattern++) begin
+      int first_write;
+      words_t expected_words;
+      drop_period      = pattern < 5 ? 3 + pattern : 0;
+      txe_drop_edges   = pattern < 3 ? 1 : 2;
+      tx_stall_percent = pattern == 5 ? 30 : pattern == 6 ? 60 : 0;
+      first_write      = write_cycles.size();
+      for (int i = 0; i < 12; i++) send_command(8'h02, TABLE_BASE + 24'(512 * 21 + 40 * pattern + i), 32'd0);
+      for (int i = 0; i < 12; i++)
+        expect_read(TABLE_BASE + 24'(512 * 21 + 40 * pattern + i), 8'h00, second_table[40 * pattern + i]);
+      expected_words = table_words(TABLE_BASE + 512 * 22 + 24'(11 * pattern), 200);
+      block_read(TABLE_BASE + 512 * 22 + 24'(11 * pattern), expected_words, 8'h00,
+                 $sformatf("block read, TXE# drop pattern %0d", pattern));
+      $display("TXE# drop pattern %0d: %.3f bytes per cycle", pattern,
+               real'(write_cycles.size() - 1 - first_write) /
+               real'(write_cycles[write_cycles.size() - 1] - write_cycles[first_write] + 1));
+    end
+    drop_period = 0;
+    txe_drop_edges = 0;
+    tx_stall_percent = 0;
+
+    // RXF# high for one edge and for two edges through table loads and commands. Two edges in
+    // every four would starve any bridge, since no edge then has RXF# low at it and two before.
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      words_t drop_table;
+      drop_period    = pattern == 0 ? 3 : pattern == 1 ? 5 : pattern == 2 ? 5 : 7;
+      rxf_drop_edges = pattern < 2 ? 1 : 2;
+      drop_table = random_words(128);
+      queue_block(TABLE_BASE + 512 * 26 + 24'(128 * pattern), drop_table, first_byte);
+      expect_status(8'h00, $sformatf("table with RXF# drop pattern %0d", pattern));
+      check_table(TABLE_BASE + 512 * 26 + 24'(128 * pattern), drop_table,
+                  $sformatf("table with RXF# drop pattern %0d", pattern));
+      read_register(TABLE_BASE + 512 * 26 + 24'(128 * pattern + 5), 8'h00, drop_table[5]);
+    end
+    drop_period = 0;
+    rxf_drop_edges = 0;
+
     // A long block read at the full bus rate: 16,384 words (65,536 bytes) of tables
     begin
       words_t long_words;
@@ -683,6 +768,80 @@ module tb_host;
       errors++;
     end
     read_register(TABLE_BASE + 512 * 20 + 11, 8'h00, first_table[11]);
+
+    // Register file resets alone. A write held behind a busy set-up port is cut short and
+    // answered 0x06, and the next command sees the registers at their reset values.
+    write_register(24'h000003, 1200, 8'h00);
+    write_register(24'h00001D, 32'h00_3333, 8'h00);
+    status_byte = write_cycles.size();
+    send_command(8'h01, 24'h00001D, 32'h00_4444);
+    repeat (40) @(posedge usb_clk);
+    register_reset_start();
+    register_reset_end(4);
+    expect_status(8'h06, "set-up write cut by a register file reset");
+    check_lost_latency(status_byte, "set-up write cut by a register file reset");
+    read_register(24'h000003, 8'h00, 2400);
+
+    // A read waiting behind a slow core
+    core_half_period = 2000.0;
+    status_byte = write_cycles.size();
+    send_command(8'h02, 24'h000000, 32'd0);
+    while (to_device.size() != 0) @(posedge usb_clk);
+    repeat (4) @(posedge usb_clk);
+    register_reset_start();
+    register_reset_end(2);
+    expect_read(24'h000000, 8'h06, 32'd0);
+    check_lost_latency(status_byte, "read cut by a register file reset");
+    core_half_period = 10.0;
+    read_register(24'h000000, 8'h00, 32'h4A52);
+
+    // A table load cut in the middle: the rest of its bytes are read and dropped, then 0x06
+    dropped_table = random_words(512);
+    bytes_before = read_cycles.size();
+    queue_block(TABLE_BASE + 512 * 27, dropped_table, first_byte);
+    wait (read_cycles.size() > bytes_before + 700);
+    register_reset_start();
+    register_reset_end(4);
+    expect_status(8'h06, "table load cut by a register file reset");
+    if (to_device.size() != 0) begin
+      $display("ERROR: the cut table load left %0d bytes unread", to_device.size());
+      errors++;
+    end
+    read_register(24'h000003, 8'h00, 2400);
+    read_register(TABLE_BASE + 512 * 27 + 3, 8'h00, dropped_table[3]);
+
+    // A block read cut in the middle: the words sent stand, the rest come as zeros, then 0x06
+    begin
+      words_t long_words;
+      long_words = table_words(TABLE_BASE + 512 * 20, 2048);
+      send_command(8'h04, TABLE_BASE + 512 * 20, {16'd2048, 16'd0});
+      wait (from_device.size() > 1000);
+      register_reset_start();
+      register_reset_end(4);
+      expect_cut_block(long_words, "block read cut by a register file reset");
+      read_register(24'h000003, 8'h00, 2400);
+    end
+
+    // A command whose last byte arrives while the reset is held is answered at once, and the
+    // next command after the release works
+    register_reset_start();
+    write_register(24'h000003, 1500, 8'h06);
+    read_register(24'h000003, 8'h06, 32'd0);
+    register_reset_end(4);
+    repeat (10) @(posedge usb_clk);
+    write_register(24'h000003, 1500, 8'h00);
+    read_register(24'h000003, 8'h00, 1500);
+
+    // A reset over before a command's last byte leaves the command alone
+    send_byte(8'h02);
+    send_byte(8'h00);
+    send_byte(8'h00);
+    while (to_device.size() != 0) @(posedge usb_clk);
+    register_reset_start();
+    register_reset_end(4);
+    repeat (10) @(posedge usb_clk);
+    for (int i = 0; i < 5; i++) send_byte(i == 0 ? 8'h03 : 8'h00);
+    expect_read(24'h000003, 8'h00, 2400);
 
     repeat (50) @(posedge usb_clk);
     if (from_device.size() != 0) begin $display("ERROR: %0d stray bytes from the bridge", from_device.size()); errors++; end
