@@ -34,7 +34,9 @@ check-host:
 # The same testbench must fail on each bug planted from tb/unit/host_plants.txt: reads past the
 # room or at half rate, RD# or WR# without their flags, answers at half rate or without the
 # rewind after a refusal, untagged answers, block reads with a lost status, a skipped address
-# or a stale block left running, and a register file that accepts 2,401 samples per chirp
+# or a stale block left running, a register file that accepts 2,401 samples per chirp, TXE#
+# judged on the rising edge, RD# retried at a fixed spacing, and a register file reset that is
+# ignored, answered with 0x03 or answered before a cut table load's bytes are read
 check-host-planted:
 	@rm -rf $(HOST_BUILD)/planted
 	$(PYTHON) tb/unit/host_plant.py --build $(HOST_BUILD)/planted --jobs 3
