@@ -68,7 +68,12 @@ command or block has all its bytes on their way, or when the bridge could not
 keep every byte in flight, so reads stop before the command crossing
 overflows and never go past the end of a command, and the host may queue
 commands. A byte strobed while RXF# is high stays in the chip and comes at
-the next strobe that meets RXF# low, so reads need no more than this.
+the next strobe that meets RXF# low. After a run of strobes whose last one met
+RXF# high, the bridge lets a pseudo-random 0 to 3 of the edges at which it
+could strobe again go by, so that a flag rising at a fixed period cannot meet
+every retry of a command's last byte. Note that a flag which is never low at
+two edges two apart (high for two edges in every four, for example) lets no
+byte through under the rules above, whatever the bridge does.
 
 Answers go out at one byte an edge while TXE# stays low, 60 MB/s. The bridge
 keeps the bytes of an answer in an eight-byte queue until the chip has taken

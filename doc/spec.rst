@@ -879,7 +879,11 @@ I/O pads (chip_pad_input, chip_pad_output, chip_pad_bidir)
 
 Parameters ``WIDTH`` (1) and, for the output and bidirectional pads,
 ``RESET_VALUE`` (0). Each register sits in the I/O cell of its pin, and the
-``pad`` ports go straight to top-level ports.
+``pad`` ports go straight to top-level ports. The input pad's
+``FALLING_EDGE`` (0) makes it sample on the falling edge of ``clk``, for a
+flag that must be seen half a cycle sooner (TXE#, the interface's Host
+protocol). The FPGA binding then uses a slice flip-flop on the inverted clock
+instead of the I/O cell's register.
 
 ================  ===  ==============  ========================================
 Port              Dir  Cells           Function

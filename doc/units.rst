@@ -552,9 +552,12 @@ for a block read whose word count is ``data[31:16]``, and a response word is
 above it. The bridge splits a block write into one write command a word, and
 the register file answers a block read with one response a word from
 consecutive addresses. The bridge's pins go through ``chip_pad_input``,
-``chip_pad_output`` and ``chip_pad_bidir``. Its tag counter is reset by the
-register file's reset, brought into the usb domain by a ``chip_sync`` at the
-top level.
+``chip_pad_output`` and ``chip_pad_bidir``, with TXE# taken on the falling
+edge (``FALLING_EDGE`` set). Its tag counter is reset by the register file's
+reset, brought into the usb domain by a ``chip_sync`` at the top level. A
+second ``chip_sync`` inside the bridge turns that reset into a level on the
+usb clock, from which the bridge answers a command cut short by it with
+status 0x06.
 
 =====================  ===  =====  ======  ================================================
 host_bridge            Dir  Width  Clock   Function
