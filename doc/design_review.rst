@@ -322,3 +322,36 @@ by model runs, the Murphi model, unit tests and the top-level testbench.
      - low
      - ADC_RATE is 20 bits and saturates.
      - check-clock-monitor (a doubled rate reads 314,572 to 314,573)
+   * - D19
+     - With TXE# high at one edge alone, the chip refused the answer byte
+       strobed there and took the one strobed at the next edge, which the
+       bridge had chosen before it could see the refusal (Murphi trace
+       answers_on_rising_samples). The bridge relied on TXE# staying high for
+       two edges, which the FIFO chip's data sheet does not promise.
+     - high
+     - TXE# is sampled on the falling CLKOUT edge too, so the bridge knows
+       before each edge whether the byte on the pins goes, and sets up the
+       next byte or the same one again. The 1.18 ns window for that sample
+       is an assumed figure.
+     - make model (host_answers), check-host (TXE# high for one edge, two
+       edges and at random), check-host-planted (txe_rising, no_rewind)
+   * - D20
+     - A register file reset alone (PLL_SYS losing lock) cleared both host
+       crossings, so the bridge waited for an answer that never came until
+       the next board reset.
+     - high
+     - The bridge sees the reset through a synchronizer and answers the
+       command in progress itself with status 0x06 in its usual length,
+       reading and dropping the rest of a block write.
+     - check-host (a held set-up write, a read, a table load and a block
+       read cut short, a command during the reset and one across it),
+       check-host-planted (lost_ignored, lost_no_drain, lost_status)
+   * - D21
+     - RXF# high at one edge in every three met every retry of a command's
+       last byte, which goes out as a lone strobe three edges after the one
+       refused, so the bridge read nothing more.
+     - medium
+     - After a run of strobes that ended in a refusal, the bridge lets a
+       pseudo-random 0 to 3 of its next chances to strobe go by.
+     - check-host (RXF# high for one and two edges at periods 3, 5 and 7),
+       check-host-planted (read_retry_fixed)

@@ -20,6 +20,14 @@ module pads_tb;
   chip_pad_output #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) output_pad (
     .clk, .rst_n, .d(out_d), .pad(out_pad));
   chip_pad_input #(.WIDTH(WIDTH)) input_pad (.clk, .pad(in_pad), .q(in_q));
+
+  // Falling-edge input: its pin changes just after each rising edge
+  logic [WIDTH-1:0] falling_pad = '0;
+  logic [WIDTH-1:0] falling_q;
+  logic [WIDTH-1:0] expected_falling;
+
+  chip_pad_input #(.WIDTH(WIDTH), .FALLING_EDGE(1'b1)) falling_input_pad (
+    .clk, .pad(falling_pad), .q(falling_q));
   chip_pad_bidir #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) bidir_pad_cell (
     .clk, .rst_n, .d(bidir_d), .output_enable, .q(bidir_q), .pad(bidir_pad));
 
@@ -55,6 +63,8 @@ module pads_tb;
 
   always @(posedge clk) expected_in <= in_pad;
 
+  always @(negedge clk) expected_falling <= falling_pad;
+
   assign pin_driven = expected_drive || external_drive;
 
   task automatic check(string what, logic [WIDTH-1:0] actual, logic [WIDTH-1:0] expected);
@@ -63,6 +73,12 @@ module pads_tb;
       if (errors < 20) $display("%0t: %s %b, expected %b", $time, what, actual, expected);
     end
   endtask
+
+  always @(posedge clk) begin
+    #1;
+    check("falling-edge input register", falling_q, expected_falling);
+    falling_pad = WIDTH'($urandom);
+  end
 
   initial begin
     string path;

@@ -7,11 +7,12 @@ module pack_outputs (
   inout  wire  [7:0]  sdram_dq,
   output logic [1:0]  sdram_ba,
   input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
   output logic [3:0]  led
 );
   logic [13:0] count;
   logic [7:0] dq_in;
-  logic rxf_n;
+  logic rxf_n, txe_n;
 
   always_ff @(posedge osc_clk) count <= count + 1'b1;
 
@@ -25,6 +26,7 @@ module pack_outputs (
   chip_pad_output #(.WIDTH(2), .RESET_VALUE(2'b10)) bank (
     .clk(osc_clk), .rst_n(reset_button_n), .d(dq_in[1:0]), .pad(sdram_ba));
   chip_pad_input rxf (.clk(osc_clk), .pad(usb_rxf_n), .q(rxf_n));
+  chip_pad_input #(.FALLING_EDGE(1'b1)) txe (.clk(osc_clk), .pad(usb_txe_n), .q(txe_n));
 
-  assign led = {dq_in[7:5], rxf_n};
+  assign led = {dq_in[7:6], txe_n, rxf_n};
 endmodule
