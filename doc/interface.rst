@@ -145,17 +145,20 @@ block read     the words already sent, the remaining words as zero, then 0x06
 
 A command is in progress from the edge at which its last command byte
 arrives until the bridge takes its last answer word from the response
-crossing. It is cut short if the bridge sees the register file in reset at
-any edge in between, so a command whose last byte arrives while the reset is
-still held is answered with 0x06 without waiting for the reset to end. A
-reset that is over before a command's last byte arrives leaves that command
-alone, and so does one that starts after its last answer word was taken. The
-status byte of a cut-short block is 0x06 even when an earlier word had
-another status. No time-out is involved. With TXE# low, the status byte of a
-write or read cut short reaches the chip within 8 USB cycles of the start of
-the register file reset, and the bridge takes the next command as usual. A
-register file reset between commands is not reported by the bridge. The
-registers then read back their board reset values.
+crossing. It is cut short if the bridge sees a register file reset begin in
+between, that is, it sees the register file out of reset at some edge of
+that span and in reset at a later one. A command whose last byte arrives
+while the reset is already held, after power-up for example, waits for the
+reset to end and is then carried out, and only a reset that begins after
+that can cut it short. A reset that is over before a command's last byte
+arrives leaves that command alone, and so does one that begins after its
+last answer word was taken. The status byte of a cut-short block is 0x06
+even when an earlier word had another status. No time-out is involved. With
+TXE# low, the status byte of a write or read cut short reaches the chip
+within 8 USB cycles of the start of the register file reset, and the bridge
+takes the next command as usual. A register file reset between commands is
+not reported by the bridge. The registers then read back their board reset
+values.
 
 A block read streams at the bus rate. The host path testbench (check-host)
 reads 16,384 words (65,536 bytes) of motion tables with TXE# always low in
@@ -562,8 +565,10 @@ register file                              bridge drops its answer by its tag. A
                                            the host reads the register back.
 A block read and a write to the words it   Cannot meet. The bridge takes the next command only
 reads                                      after the block's status byte has gone.
-A register file reset and a command in     The bridge answers the command with 0x06 in its
-progress                                   usual length and takes the next command as usual.
-                                           Whether the command took effect before the reset is
-                                           free, and the registers hold their reset values.
+A register file reset and a command in     A reset that begins during the command makes the
+progress                                   bridge answer it with 0x06 in its usual length and
+                                           take the next command as usual. Whether the command
+                                           took effect before the reset is free, and the
+                                           registers hold their reset values. A command that
+                                           arrives during the reset waits for its end.
 =========================================  ====================================================

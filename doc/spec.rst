@@ -1644,8 +1644,9 @@ the register file. The registers, the counters and the frame numbers start
 again from their board reset values, both host crossings are cleared, and
 the timestamp counter keeps counting. The usb domain stays out of reset, so
 the host bridge answers the command in progress with status 0x06 in its usual
-length and then takes the next command as usual (the interface's Host
-protocol). The host must load the registers again.
+length and then takes the next command as usual, while a command that
+arrives during the reset waits for its end (the interface's Host protocol).
+The host must load the registers again.
 
 Lost clock
 ----------
