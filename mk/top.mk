@@ -36,7 +36,8 @@ check-host:
 # rewind after a refusal, untagged answers, block reads with a lost status, a skipped address
 # or a stale block left running, a register file that accepts 2,401 samples per chirp, TXE#
 # judged on the rising edge, RD# retried at a fixed spacing, and a register file reset that is
-# ignored, answered with 0x03 or answered before a cut table load's bytes are read
+# ignored, answered with 0x03, answered before a cut table load's bytes are read or answered 0x06
+# while it is still held
 check-host-planted:
 	@rm -rf $(HOST_BUILD)/planted
 	$(PYTHON) tb/unit/host_plant.py --build $(HOST_BUILD)/planted --jobs 3

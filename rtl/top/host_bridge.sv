@@ -108,15 +108,16 @@ module host_bridge (
   logic [6:0] read_noise;
   logic [1:0] read_pause;
 
-  logic receiving, expecting, decoded, command_open, lost, lost_now;
+  logic receiving, expecting, decoded, command_open, armed, lost, lost_now;
   assign receiving = state == RECEIVE_COMMAND || state == RECEIVE_BLOCK;
   assign expecting = state == AWAIT_RESPONSE || state == RECEIVE_BLOCK || state == AWAIT_BLOCK ||
                      state == STREAM_BLOCK;
   assign command_open = expecting || state == ISSUE;
 
-  // A command is lost once the register file is seen in reset between its last byte and its
-  // last answer word, and from then on we answer it ourselves
-  assign lost_now = lost || (command_open && !register_running);
+  // A command is lost once a register file reset is seen to begin between its last byte and
+  // its last answer word, and from then on we answer it ourselves. One that arrives during the
+  // reset is armed only when the reset ends, so it waits as it does after power-up.
+  assign lost_now = lost || (command_open && armed && !register_running);
 
   assign byte_arrived = read_pulse[1] && !rxf_n_seen;
   assign decoded      = state == RECEIVE_COMMAND && byte_arrived && bytes_due == 18'd1;
@@ -250,6 +251,7 @@ module host_bridge (
       read_pause       <= '0;
       write_on_pin     <= 1'b0;
       txe_n_seen       <= 1'b1;
+      armed            <= 1'b0;
       lost             <= 1'b0;
       oe_on_pin        <= 1'b0;
       drive_on_pin     <= 1'b0;
@@ -272,8 +274,9 @@ module host_bridge (
       queue_fill <= queue_fill + 4'(push_count);
       if (byte_taken) queue_done <= queue_after;
 
-      if (state == RECEIVE_COMMAND) lost <= decoded && !register_running;
-      else if (command_open && !register_running) lost <= 1'b1;
+      armed <= state == RECEIVE_COMMAND ? register_running : armed || register_running;
+      if (state == RECEIVE_COMMAND) lost <= 1'b0;
+      else if (lost_now) lost <= 1'b1;
 
       if (lost_now) block_word_valid <= 1'b0;
 

@@ -822,15 +822,33 @@ module tb_host;
       read_register(24'h000003, 8'h00, 2400);
     end
 
-    // A command whose last byte arrives while the reset is held is answered at once, and the
-    // next command after the release works
+    // A command whose last byte arrives while the reset is held waits for its end and is then
+    // carried out, and a reset that begins while it waits for its answer cuts it short
     register_reset_start();
-    write_register(24'h000003, 1500, 8'h06);
-    read_register(24'h000003, 8'h06, 32'd0);
+    status_byte = write_cycles.size();
+    send_command(8'h01, 24'h000003, 32'd1500);
+    repeat (300) @(posedge usb_clk);
+    if (write_cycles.size() != status_byte) begin
+      $display("ERROR: a write during the register file reset was answered before its end");
+      errors++;
+    end
     register_reset_end(4);
-    repeat (10) @(posedge usb_clk);
-    write_register(24'h000003, 1500, 8'h00);
+    expect_status(8'h00, "write that arrived during a register file reset");
     read_register(24'h000003, 8'h00, 1500);
+    core_half_period = 2000.0;
+    register_reset_start();
+    send_command(8'h02, 24'h000003, 32'd0);
+    while (to_device.size() != 0) @(posedge usb_clk);
+    register_reset_end(2);
+    repeat (4) @(posedge usb_clk);
+    status_byte = write_cycles.size();
+    while (!command_ready) @(posedge usb_clk);
+    repeat (2) @(posedge usb_clk);
+    register_reset_start();
+    register_reset_end(2);
+    expect_read(24'h000003, 8'h06, 32'd0);
+    core_half_period = 10.0;
+    read_register(24'h000003, 8'h00, 2400);
 
     // A reset over before a command's last byte leaves the command alone
     send_byte(8'h02);
