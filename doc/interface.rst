@@ -94,7 +94,10 @@ up the byte for edge k + 1, the next byte if the chip takes the one at k and
 the same byte again if not. WR# low still needs TXE# low two edges before,
 so a refused byte is offered once more at the next edge, and the strobe after
 that waits until TXE# has been seen low again. The table shows TXE# high at
-edge 5 alone, with bytes b3 onwards waiting.
+edge 5 alone, with bytes b3 onwards waiting. A Murphi model of the answer
+path with TXE# free at every edge checks this rule, and gives the
+out-of-order trace for a bridge that samples on rising edges only (the
+Murphi run record).
 
 ======  =====  =====  =====  =====  =====  =====
 Edge    3      4      5      6      7      8

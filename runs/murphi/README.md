@@ -134,6 +134,27 @@ report. short_sdram_reset: the DAC side misses an sdram reset and keeps its old 
 again has sequence 1. slow_request: an end request for frame 1, made when the reader is already
 two grants further, waits through two more grants and stops frame 5, which has the same number.
 
+## Host bridge answer path
+
+model/murphi/host_answers.m takes the bridge's answer queue, its WR# and data
+pad registers and its TXE# samples one CLKOUT edge per rule, with TXE# free
+to take either value at every edge and a byte pushed into the queue or not at
+every edge. The checker asserts the interface's WR# rule and that the chip
+takes bytes in order, and the model's liveness property asks that the queue
+can always drain. It leaves out the read side, the bus turnaround and the
+register file reset, which the host path testbench covers (the host bridge
+run record). One run of `make murphi MURPHI_THREADS=1` and one of
+`make murphi-counterexamples` on commit 4004ea1, the machine shared:
+
+| Run | Variant | Result |
+|---|---|---|
+| host_answers | falling-edge TXE# sample | no error, 1,216 states, 4,608 rules fired |
+| host_answers_rising_two_edges | rising samples only, TXE# high for two edges at least | no error, 3,264 states |
+| answers_on_rising_samples | rising samples only | the chip took a byte out of order, after five edges |
+| answers_ignore_falling_sample | planted: a refused byte counted as taken | invariant "the bridge counts only bytes that the host received" |
+
+Both targets passed as a whole, with 9 of 9 runs and 14 of 14 counterexamples.
+
 ## Not checked
 
 The timing fact for requests rests on an estimate (a request crosses within about 230 ns, two
