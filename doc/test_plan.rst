@@ -43,7 +43,8 @@ USB host           FT232H synchronous 245 FIFO: 60 MHz CLKOUT, flags and read da
                    after the rising edge, 8 ns setup on RD#, WR#, OE# and data, 1 KB buffers.
                    Tasks write_register, read_register, block_write and block_read check the
                    status byte of every response. The interface rules of the Host protocol
-                   fail the test, and TXE# stays high for at least two edges once it rises.
+                   fail the test. TXE# and RXF# can be held high for set edges in every
+                   period or at random edges (drop_flags, or +USB_DROP).
 Trigger source     Triggers placed on the ADC's frame grid at a bit boundary (1.19 ns from
                    every DCO edge) and at least 500 ps from every internal DAC clock edge,
                    with jitter in whole samples and in phase, missing, extra and early
