@@ -74,10 +74,16 @@ module pads_tb;
     end
   endtask
 
+  // Checked just after the falling edge, where a rising-edge register would still hold the
+  // value before
   always @(posedge clk) begin
     #1;
-    check("falling-edge input register", falling_q, expected_falling);
     falling_pad = WIDTH'($urandom);
+  end
+
+  always @(negedge clk) begin
+    #1;
+    check("falling-edge input register", falling_q, expected_falling);
   end
 
   initial begin

@@ -28,3 +28,8 @@ CASES += [
     dict(name="pll_no_lock_time", top="pll_tb", files=["tb/unit/lib/pll_tb.sv"],
          replace={"fpga/lib/chip_pll.sv": "tests/cases/lib/chip_pll_no_lock_time.sv"}, bindings=["fpga"]),
 ]
+CASES += [
+    dict(name="pad_falling_on_rising", top="pads_tb", files=["tb/unit/lib/pads_tb.sv"],
+         replace={"fpga/lib/chip_pad_input.sv": "tests/cases/lib/chip_pad_input_rising.sv"},
+         bindings=["fpga"]),
+]
