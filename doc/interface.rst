@@ -108,9 +108,10 @@ Bus     b3     b4     b5     b5     --     b6
 Taken   b3     b4     --     b5     --     b6
 ======  =====  =====  =====  =====  =====  =====
 
-The falling-edge sample leaves 1.18 ns at the chip's pins, which the board
-traces and the FPGA's input and clock insertion delays share. That window is
-an assumed figure and has not been checked against routed delays. The chip
+The falling-edge sample leaves 1.18 ns at the chip's pins. The FPGA's clock
+insertion delay adds to that window, and the board traces, the input buffer
+and the route to the register take from it. The window is an assumed figure
+and has not been checked against routed delays. The chip
 build takes TXE# in a falling-edge register in its I/O cell. The FPGA build
 uses a fabric flip-flop on the inverted clock, because the nextpnr packer
 gives an I/O cell's input register the plain clock only.
