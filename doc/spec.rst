@@ -972,7 +972,11 @@ I/O pads (chip_pad_input, chip_pad_output, chip_pad_bidir)
 
 Parameters ``WIDTH`` (1) and, for the output and bidirectional pads,
 ``RESET_VALUE`` (0). Each register sits in the I/O cell of its pin, and the
-``pad`` ports go straight to top-level ports.
+``pad`` ports go straight to top-level ports. The input pad's
+``FALLING_EDGE`` (0) makes it sample on the falling edge of ``clk``, for a
+flag that must be seen half a cycle sooner (TXE#, the interface's Host
+protocol). The FPGA binding then uses a slice flip-flop on the inverted clock
+instead of the I/O cell's register.
 
 ================  ===  ==============  ========================================
 Port              Dir  Cells           Function
@@ -1704,9 +1708,10 @@ Domain resets
 
 Every domain has its own reset, asserted asynchronously and released
 synchronously in that domain. The board reset (the reset button, or power-up
-through the osc domain) resets every domain and is the only reset that clears
-the configuration registers, the counters, the timestamp counter and the
-frame numbers. The host can hold any one of the core, sdram, adc and dac
+through the osc domain) resets every domain. Apart from the loss of PLL_SYS
+lock, which also resets the register file (below), it is the only reset that
+clears the configuration registers, the counters and the frame numbers, and
+it alone clears the timestamp counter. The host can hold any one of the core, sdram, adc and dac
 domains in reset through DOMAIN_RESET, and the clock-loss monitor holds the
 adc and dac domains. Every crossing is reset as one unit from either side, and
 neither side accepts a transfer until both sides are out of reset.
@@ -1744,6 +1749,15 @@ usb     Drops the command in progress. A command that has already reached
 
 While a domain is in reset, the host sees its bit set in STATUS, and a
 register access that needs that domain is answered with status 0x03.
+
+When PLL_SYS loses lock it holds the core and sdram domains and also resets
+the register file. The registers, the counters and the frame numbers start
+again from their board reset values, both host crossings are cleared, and
+the timestamp counter keeps counting. The usb domain stays out of reset, so
+the host bridge answers the command in progress with status 0x06 in its usual
+length and then takes the next command as usual, while a command that
+arrives during the reset waits for its end (the interface's Host protocol).
+The host must load the registers again.
 
 Lost clock
 ----------
