@@ -25,8 +25,10 @@ module chip_pad_bidir #(
     end
 
     // The I/O logic has no tristate register that nextpnr can fill, so the
-    // enable register is a fabric flop
-    always_ff @(posedge clk or negedge rst_n) begin
+    // enable register is a fabric flop. Each pin keeps its own, which the
+    // placer puts beside the pad, because one shared flop reached the far
+    // pads of the SDRAM bus more than a cycle late.
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) drive <= 1'b0;
       else drive <= output_enable;
     end

@@ -213,6 +213,15 @@ module clock_monitor #(
     end
   end
 
-  assign status = {rate_in_window, active, adc_locked, last_alignment_failed, select_fallback, hold_dac};
+  // The activity bit leaves through a register of its own, because the core
+  // domain synchronizes status and must not see the count compare glitch
+  logic status_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) status_active <= 1'b0;
+    else status_active <= active;
+  end
+
+  assign status = {rate_in_window, status_active, adc_locked, last_alignment_failed, select_fallback, hold_dac};
 
 endmodule
