@@ -54,3 +54,54 @@ crossings-planted: scripts/crossing_report.py $(CROSSING_SMALL_SOURCES)
 	@grep -q "unsynchronized crossing from a to b at .*(count\[" $(CROSSINGS_PLANTED)/planted.log \
 	    || { cat $(CROSSINGS_PLANTED)/planted.log; echo "crossings-planted: FAIL, it failed for another reason"; exit 1; }
 	@echo "crossings-planted: PASS, $$(grep -c unsynchronized $(CROSSINGS_PLANTED)/planted.log) bits of the direct crossing rejected, the clean design passed with routed delays"
+
+# I/O budgets: the routed run gives where each pin's register sits, the PLL phases and the
+# output enables that come through the fabric, and tests/cases/io_budget/parts.json the rest
+IO_BUDGETS := $(BUILD)/io_budgets
+IO_PARTS := tests/cases/io_budget/parts.json
+
+io-budgets:
+	$(PYTHON) scripts/io_budget.py --parts $(IO_PARTS) --routed $(PNR_RUN)/routed.json \
+	    --report $(PNR_RUN)/report.json --output $(IO_BUDGETS)
+
+io-budgets-document:
+	$(PYTHON) scripts/io_budget.py --parts $(IO_PARTS) --routed $(PNR_RUN)/routed.json \
+	    --report $(PNR_RUN)/report.json --output $(IO_BUDGETS) --document doc/io_budgets.rst \
+	    --run "make io-budgets-document on seed $(PNR_SEED), commit $(SIGNOFF_COMMIT)"
+
+# One pin of each interface on the real sites, placed and routed small. A tAC raised past the
+# read window must add a negative margin that the committed figures do not have, and a
+# figure taken out must be reported missing.
+IO_BUDGETS_PLANTED := $(BUILD)/io_budgets_planted
+IO_CELL_SOURCES := fpga/lib/chip_pll.sv fpga/lib/chip_clock_mux.sv fpga/lib/chip_pad_input.sv \
+    fpga/lib/chip_pad_output.sv fpga/lib/chip_pad_bidir.sv fpga/lib/chip_ddr_out.sv \
+    fpga/lib/chip_lvds_rx7.sv tests/cases/io_budget/io_cells.sv
+
+io-budgets-planted: scripts/io_budget.py $(IO_PARTS) $(IO_CELL_SOURCES)
+	@rm -rf $(IO_BUDGETS_PLANTED) && mkdir -p $(IO_BUDGETS_PLANTED)
+	@TMPDIR=/tmp $(YOSYS) -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	    read_slang -v $(YOSYS_DATDIR)/ecp5/cells_bb.v --top io_cells $(IO_CELL_SOURCES); \
+	    synth_ecp5 -top io_cells -json $(IO_BUDGETS_PLANTED)/io_cells.json" \
+	    || { echo "io-budgets-planted: FAIL, synthesis"; exit 1; }
+	@$(NEXTPNR) $(NEXTPNR_DEVICE) --json $(IO_BUDGETS_PLANTED)/io_cells.json \
+	    --lpf tests/cases/io_budget/io_cells.lpf --report $(IO_BUDGETS_PLANTED)/report.json \
+	    --detailed-timing-report --write $(IO_BUDGETS_PLANTED)/routed.json \
+	    --log $(IO_BUDGETS_PLANTED)/nextpnr.log -q > /dev/null 2>&1; \
+	    test -s $(IO_BUDGETS_PLANTED)/report.json || { echo "io-budgets-planted: FAIL, nextpnr wrote no report"; exit 1; }
+	@sed 's/"sdram_tac": {"value": 5.4,/"sdram_tac": {"value": 6.4,/' $(IO_PARTS) > $(IO_BUDGETS_PLANTED)/slow_part.json
+	@grep -v '"sdram_toh"' $(IO_PARTS) > $(IO_BUDGETS_PLANTED)/missing_figure.json
+	@for variant in committed slow_part missing_figure; do \
+	    parts=$$([ $$variant = committed ] && echo $(IO_PARTS) || echo $(IO_BUDGETS_PLANTED)/$$variant.json); \
+	    $(PYTHON) scripts/io_budget.py --parts $$parts --routed $(IO_BUDGETS_PLANTED)/routed.json \
+	        --report $(IO_BUDGETS_PLANTED)/report.json --output $(IO_BUDGETS_PLANTED)/$$variant --partial \
+	        > $(IO_BUDGETS_PLANTED)/$$variant.log; echo $$? > $(IO_BUDGETS_PLANTED)/$$variant.status; \
+	done
+	@if grep -q "Read data setup" $(IO_BUDGETS_PLANTED)/committed.log; then \
+	    echo "io-budgets-planted: FAIL, the committed figures already fail the read setup"; exit 1; fi
+	@grep -q "^io-budgets: SDRAM, Read data setup: margin -" $(IO_BUDGETS_PLANTED)/slow_part.log \
+	    && [ "$$(cat $(IO_BUDGETS_PLANTED)/slow_part.status)" != 0 ] \
+	    || { cat $(IO_BUDGETS_PLANTED)/slow_part.log; echo "io-budgets-planted: FAIL, the slow part passed"; exit 1; }
+	@grep -q "figure sdram_toh is missing" $(IO_BUDGETS_PLANTED)/missing_figure.log \
+	    && [ "$$(cat $(IO_BUDGETS_PLANTED)/missing_figure.status)" != 0 ] \
+	    || { cat $(IO_BUDGETS_PLANTED)/missing_figure.log; echo "io-budgets-planted: FAIL, the missing figure passed"; exit 1; }
+	@echo "io-budgets-planted: PASS, a tAC of 6.4 ns gives a negative read setup margin and a missing tOH is reported"
