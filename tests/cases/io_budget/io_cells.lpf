@@ -1,5 +1,4 @@
 # One pin of each external interface, on its real site and standard
-# The real sites and standards of one pin per interface
 LOCATE COMP "osc_clk" SITE "B29";
 IOBUF PORT "osc_clk" IO_TYPE=LVCMOS33;
 FREQUENCY PORT "osc_clk" 25 MHZ;
