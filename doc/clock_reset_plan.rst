@@ -278,3 +278,101 @@ domain. ``make check-clock-reset-planted`` shows it failing with a 16-cycle
 hold. Nothing here has run on a board, and the lock time and the DCSC's
 MODESEL behaviour are assumed readings of Lattice's documents (Echo generator
 specification, Chip library cells).
+
+Clock-domain crossings
+----------------------
+
+Every signal that leaves one clock domain for another passes one of four
+library structures, and nothing else crosses:
+
+* a ``chip_sync`` of two flops, for a level, a toggle of ``pulse_sync``, the
+  request and acknowledge of ``cdc_handshake`` and the release of a reset;
+* the Gray-coded pointers of ``cdc_fifo``, each through a ``chip_sync`` as wide
+  as the pointer;
+* the word of ``cdc_handshake``, held in a source register from the request
+  until the acknowledge has come back, and taken directly by the destination;
+* the dual-clock block RAM of a ``cdc_fifo`` or of a trace ring, written on one
+  clock and read on the other.
+
+``make crossings`` finds the crossings in the synthesized netlist that place
+and route uses. It traces every register, block RAM and hard-cell input back
+through the logic to the registers that feed it and lists each input whose
+sources lie on another clock. The library structures are recognized by the
+nets and source files that synthesis keeps. The first stage of a synchronizer
+must be fed straight from a register, because logic in front of it can show a
+glitch to the sampling edge. Where synthesis merged identical synchronizers,
+for example the destination reset synchronizers of several crossings between
+the same two domains, one row stands for all of them and says how many were
+merged. The clocks are those of the table above, with the dac and dac_90
+domains taken from the outputs of their clock muxes.
+
+The routed figures come from the detailed timing report of nextpnr
+(``--detailed-timing-report``). Its arrival time at an input counts from the
+launching clock edge and holds the clock-to-output time, the routing and any
+logic, but no clock insertion delay, which has no common reference between
+unrelated clocks. Each kind of crossing has its own bound:
+
+=====================  ===========================================================
+Kind                   Bound
+=====================  ===========================================================
+single bit             The delay to the first stage is under one destination
+                       period, so the synchronizer adds at most one destination
+                       cycle to the latency that the units count.
+Gray pointer           The skew between the pointer bits at the first stage is
+                       under one period of the faster clock. The pointer moves at
+                       most once a source cycle, so every sample is then the old
+                       or the new value.
+Gray count             The Gray count of ``adc_into_osc`` is held to the same skew
+                       bound and each bit to the single-bit bound.
+handshake data         The latest data arrival less the earliest arrival of the
+                       request is under two destination periods. The destination
+                       takes the word no sooner than two edges after the request
+                       reaches its first stage, so the word is stable by then.
+dual-clock RAM         No routed bound. Each port is timed on its own clock, a
+                       word is written at the edge that advances the write
+                       pointer, and the reader sees that pointer two of its own
+                       edges later. A trace ring is read only after the side's
+                       DONE report has crossed.
+=====================  ===========================================================
+
+For handshake data the arrival at a capturing register can also hold a path
+from the destination's own clock, and the report does not say which launch
+an arrival belongs to, so we take the latest one. The figure is then an upper
+bound.
+
+Three crossings are accepted outside the library structures, each for a
+written reason. The reasons are repeated in the report of ``make crossings``.
+
+=============================  =====================================================
+Crossing                       Reason
+=============================  =====================================================
+board reset into the ADC       The RST of the CLKDIVF and the five IDDR71B is the
+receiver (osc to adc)          board reset, not synchronized to the edge clock. It
+                               is released once after power-up or the button,
+                               before the ADC set-up is sent, and the capture
+                               aligns its words on the frame clock after every
+                               release.
+select and immediate of the    They come from osc registers of the clock-loss
+two DCSC (osc to dac, dac_90)  monitor and change only while the dac domain is
+                               held (Clock muxes above).
+sdram reset into the DDR cell  sdram_pin runs 2.81 ns after sdram on the same PLL.
+of sdram_clk (sdram to         The cell leaves reset at one sdram_pin edge or the
+sdram_pin)                     next, and the controller sends no command for
+                               200 us after a reset.
+=============================  =====================================================
+
+One crossing fails the check. Bit 4 of ``clock_status_crossing`` (CLOCK_STATUS
+[4], adc activity) is ``active`` of the clock monitor, a comparison of the
+idle counter with ACTIVITY_LIMIT, so a glitch of the comparison while the
+counter steps can be sampled by the core clock. Only the status register
+reads it, and one read can then show the bit wrong. The fix is a register for
+``active`` in the osc domain ahead of the synchronizer. It is not made here,
+because the routed run below was made from the current netlist.
+
+``make crossings-planted`` synthesizes a small design with one crossing of
+each kind, routes it and checks that it passes with its routed delays, then
+moves one register straight from one clock to the other and checks that each
+of its bits is rejected.
+
+.. generated by scripts/crossing_report.py: crossings
+.. end of generated crossings table
