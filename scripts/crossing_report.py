@@ -616,7 +616,7 @@ def add_delays(rows, arrivals):
                 request_arrival.setdefault(other.rsplit(".request_sync", 1)[0], request_arrival.get(prefix))
 
     for entry in rows.values():
-        entry["delay"] = entry["skew"] = entry["limit"] = None
+        entry["delay"] = entry["skew"] = entry["limit"] = entry["margin"] = None
         entry["verdict"] = "pass"
         if entry["bound"] == "ram":
             continue
@@ -661,6 +661,7 @@ def add_delays(rows, arrivals):
             entry["request"] = request
             checks.append(("data after request", latest - request, 2 * period))
         entry["limit"] = min(limit for _, _, limit in checks)
+        entry["margin"] = min(limit - measured for _, measured, limit in checks)
         for what, measured, limit in checks:
             if measured >= limit:
                 entry["verdict"] = "FAIL"
@@ -692,7 +693,7 @@ def figure(value):
 def table_lines(rows, with_delays):
     header = ["From", "To", "Kind", "Instance", "Bits"]
     if with_delays:
-        header += ["Delay (ns)", "Skew (ns)", "Bound (ns)"]
+        header += ["Delay (ns)", "Skew (ns)", "Bound (ns)", "Margin (ns)"]
     lines = []
     for entry in ordered(rows):
         if entry["bound"] == "ram":
@@ -710,7 +711,8 @@ def table_lines(rows, with_delays):
                 instance, bits]
         if with_delays:
             line += [figure(entry.get("delay")), figure(entry.get("skew")),
-                     figure(entry.get("limit")) if entry.get("limit") else "n/a"]
+                     figure(entry.get("limit")) if entry.get("limit") else "n/a",
+                     figure(entry.get("margin")) if entry.get("margin") is not None else "n/a"]
         lines.append(line)
     return header, lines
 
