@@ -149,7 +149,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--parts", required=True, help="figures and budgets (JSON)")
     parser.add_argument("--routed", required=True, help="routed design written by nextpnr --write")
-    parser.add_argument("--report", required=True, help="nextpnr report.json with detailed net timing")
+    parser.add_argument("--report", help="nextpnr report.json with detailed net timing; without it the "
+                        "output enables have no figure and their paths fail")
     parser.add_argument("--output", required=True, help="folder for io_budgets.md")
     parser.add_argument("--partial", action="store_true",
                         help="the routed design holds some pins of each group, not all")
@@ -164,11 +165,11 @@ def main():
         parts = json.loads(pathlib.Path(arguments.parts).read_text())
         failures += check_figures(parts["figures"])
         for path in (arguments.routed, arguments.report):
-            if not pathlib.Path(path).exists():
+            if path and not pathlib.Path(path).exists():
                 raise Failure(f"{path} is missing (make pnr writes it)")
         routed = json.loads(pathlib.Path(arguments.routed).read_text())
-        report = json.loads(pathlib.Path(arguments.report).read_text())
-        if "detailed_net_timings" not in report:
+        report = json.loads(pathlib.Path(arguments.report).read_text()) if arguments.report else None
+        if report is not None and "detailed_net_timings" not in report:
             raise Failure(f"{arguments.report} has no detailed net timing")
         pins, cells = io_cells(routed)
 
@@ -179,14 +180,15 @@ def main():
             if "pll" in spec:
                 values[name], cell = pll_phase(cells, spec["pll"], spec["reference_mhz"], spec["from"], spec["to"])
                 routed_notes[name] = f"{spec['what']} ({cell} {spec['to']} against {spec['from']})"
-            else:
+            elif report is not None:
                 values[name] = enable_arrival(report, pins, spec["enable"])
                 routed_notes[name] = spec["what"]
     except Failure as problem:
         print(f"io-budgets: FAIL, {problem}")
         return 1
 
-    text = ["# I/O timing budgets", "", f"Routed design: {arguments.routed}", f"Report: {arguments.report}", ""]
+    text = ["# I/O timing budgets", "", f"Routed design: {arguments.routed}",
+            f"Report: {arguments.report or 'none, so the output enables have no figure'}", ""]
     document_blocks = {}
     for interface in parts["interfaces"]:
         name = interface["name"]
