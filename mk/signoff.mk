@@ -9,18 +9,19 @@ CROSSING_NETLIST ?= $(FPGA_BUILD)/fpga_top.json
 CROSSINGS := $(BUILD)/crossings
 CROSSING_DESIGN := tests/cases/crossings/fpga_top.json
 SIGNOFF_COMMIT = $(shell git rev-parse --short HEAD)
+SIGNOFF_RUN ?= seed $(PNR_SEED) of make pnr, netlist of commit $(SIGNOFF_COMMIT)
 
 # The routed report is not a prerequisite, so a missing run fails here instead of
 # starting a full place and route
 crossings: $(CROSSING_NETLIST)
 	$(PYTHON) scripts/crossing_report.py --netlist $(CROSSING_NETLIST) --design $(CROSSING_DESIGN) \
 	    --report $(PNR_RUN)/report.json --output $(CROSSINGS) \
-	    --run "make crossings, routed run $(PNR_RUN), commit $(SIGNOFF_COMMIT)"
+	    --run "make crossings, routed run: $(SIGNOFF_RUN)"
 
 crossings-document: $(CROSSING_NETLIST)
 	$(PYTHON) scripts/crossing_report.py --netlist $(CROSSING_NETLIST) --design $(CROSSING_DESIGN) \
 	    --report $(PNR_RUN)/report.json --output $(CROSSINGS) --document doc/clock_reset_plan.rst \
-	    --run "make crossings-document on seed $(PNR_SEED), commit $(SIGNOFF_COMMIT)"
+	    --run "make crossings-document, routed run: $(SIGNOFF_RUN)"
 
 # A small design with every library crossing must pass with its routed delays, and the same
 # design with one register moved straight across the clocks must fail on it
@@ -67,7 +68,7 @@ io-budgets:
 io-budgets-document:
 	$(PYTHON) scripts/io_budget.py --parts $(IO_PARTS) --routed $(PNR_RUN)/routed.json \
 	    --report $(PNR_RUN)/report.json --output $(IO_BUDGETS) --document doc/io_budgets.rst \
-	    --run "make io-budgets-document on seed $(PNR_SEED), commit $(SIGNOFF_COMMIT)"
+	    --run "make io-budgets-document, routed run: $(SIGNOFF_RUN)"
 
 # One pin of each interface on the real sites, placed and routed small. A tAC raised past the
 # read window must add a negative margin that the committed figures do not have, and a

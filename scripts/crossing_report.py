@@ -475,7 +475,8 @@ def classify(netlist, sources, roles, instances, clocks, accepted):
                             "gray" in name_.lower() for name_ in netlist.names.get(bit, []))
                         key = ("sync", prefix)
                         entry = row(key, kind=label, instance=prefix, source=source_domains,
-                                    destination=destination, bound="single")
+                                    destination=destination,
+                                    bound="asynchronous" if tags == {"pll_lock"} else "single")
                         if gray:
                             entry["gray_bits"] = entry.get("gray_bits", []) + [endpoint]
                     entry["endpoints"].append(endpoint)
@@ -549,6 +550,24 @@ def classify(netlist, sources, roles, instances, clocks, accepted):
         key = ("ram", prefix)
         entry = row(key, kind=label, instance=prefix, source=[write], destination=read, bound="ram")
         entry["bits"].add(name)
+
+    # One row for synchronizers that synthesis merged, whichever stage named them
+    reset_keys = [key for key in rows if key[0] == "reset"]
+    for key in reset_keys:
+        if key not in rows:
+            continue
+        entry = rows[key]
+        for other in reset_keys:
+            if other == key or other not in rows:
+                continue
+            names = {entry["instance"]} | entry["merged"]
+            other_entry = rows[other]
+            if ({other_entry["instance"]} | other_entry["merged"]) & names:
+                entry["merged"] |= {other_entry["instance"]} | other_entry["merged"]
+                entry["merged"].discard(entry["instance"])
+                entry["endpoints"] += other_entry["endpoints"]
+                entry["source"] = sorted(set(entry["source"]) | set(other_entry["source"]))
+                del rows[other]
 
     held = collections.Counter()
     for bit, bit_roles in roles.items():
@@ -628,7 +647,7 @@ def add_delays(rows, arrivals):
                 missing.append(f"{cell}.{port}")
             else:
                 values.append(value)
-        if entry["bound"] == "accepted":
+        if entry["bound"] in ("accepted", "asynchronous"):
             if values:
                 entry["delay"] = max(high for _, high in values)
             continue
@@ -640,7 +659,7 @@ def add_delays(rows, arrivals):
         latest = max(high for _, high in values)
         earliest = min(low for low, _ in values)
         entry["delay"] = latest
-        entry["skew"] = latest - earliest if len(values) > 1 else None
+        entry["skew"] = latest - earliest if len(values) > 1 and entry["kind"] != "reset synchronizer" else None
         period = entry["period"]
         checks = []
         if entry["bound"] == "single":
@@ -676,6 +695,7 @@ BOUND_TEXT = {
     "gray": "skew < 1 period of the faster side",
     "handshake": "data - request < 2 destination periods",
     "ram": "written before its pointer crosses",
+    "asynchronous": "none, a PLL lock has no clock and nextpnr does not time it",
     "accepted": "see reason",
 }
 
@@ -702,6 +722,8 @@ def table_lines(rows, with_delays):
             bits = str(entry.get("width", 0))
         elif entry["bound"] == "accepted":
             bits = str(len({cell for cell, _ in entry["endpoints"]}))
+        elif entry["bound"] == "asynchronous":
+            bits = str(len(entry["bits"]))
         else:
             bits = str(len(entry["bits"]))
         instance = entry["instance"].removeprefix("chip.")
