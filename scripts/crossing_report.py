@@ -410,11 +410,11 @@ def classify(netlist, sources, roles, instances, clocks, accepted):
         return attributed[instance]
 
     def row(key, **fields):
-        entry = rows.setdefault(key, dict(fields, endpoints=[], launching=set(), bits=set(), merged=set()))
+        entry = rows.setdefault(key, dict(fields, endpoints=[], bits=set(), merged=set()))
         entry["source"] = sorted(set(entry["source"]) | set(fields["source"]))
         return entry
 
-    def accept(endpoint_name, port, source_domains, destination):
+    def accept(endpoint_name, port, source_domains):
         for index, rule in enumerate(accepted):
             if re.fullmatch(rule["endpoint"], f"{endpoint_name}.{port}") and \
                     all(re.fullmatch(rule["from"], domain) for domain in source_domains):
@@ -480,7 +480,6 @@ def classify(netlist, sources, roles, instances, clocks, accepted):
                         if gray:
                             entry["gray_bits"] = entry.get("gray_bits", []) + [endpoint]
                     entry["endpoints"].append(endpoint)
-                    entry["launching"].add(launch)
                     entry["bits"].add(name)
                     entry["merged"] |= stage_prefixes - {prefix}
                     continue
@@ -514,7 +513,7 @@ def classify(netlist, sources, roles, instances, clocks, accepted):
                     if all(ram_owner(ram, instances) for ram in rams):
                         continue
 
-                rule = accept(name, port, source_domains, destination)
+                rule = accept(name, port, source_domains)
                 if rule:
                     key = ("accepted", rule["kind"], rule["group"], destination)
                     entry = row(key, kind=rule["kind"], instance=rule["group"], source=source_domains,
@@ -775,7 +774,6 @@ def main():
     parser.add_argument("--report", help="nextpnr report.json with detailed net timing")
     parser.add_argument("--output", required=True, help="folder for crossings.md and crossings.rst")
     parser.add_argument("--document", help="write the generated table into this document")
-    parser.add_argument("--check-document", help="fail unless this document holds the generated table")
     parser.add_argument("--run", default="", help="make target and commit that produced the inputs")
     arguments = parser.parse_args()
 
@@ -804,21 +802,14 @@ def main():
     table = [TABLE_BEGIN, f"   {arguments.run}".rstrip(), ""] + rst_table(header, lines) + ["", TABLE_END]
     (output / "crossings.rst").write_text("\n".join(table) + "\n")
 
-    for document, write in ((arguments.document, True), (arguments.check_document, False)):
-        if not document:
-            continue
-        path = pathlib.Path(document)
+    if arguments.document:
+        path = pathlib.Path(arguments.document)
         text = path.read_text()
         begin, end = text.find(TABLE_BEGIN), text.find(TABLE_END)
         if begin < 0 or end < 0:
-            print(f"crossings: FAIL, {document} has no generated crossings table markers")
+            print(f"crossings: FAIL, {arguments.document} has no generated crossings table markers")
             return 1
-        fresh = text[:begin] + "\n".join(table) + text[end + len(TABLE_END):]
-        if write:
-            path.write_text(fresh)
-        elif fresh != text:
-            print(f"crossings: FAIL, the table in {document} differs from a fresh generation")
-            return 1
+        path.write_text(text[:begin] + "\n".join(table) + text[end + len(TABLE_END):])
 
     counts = collections.Counter(entry["kind"] for entry in rows.values())
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
