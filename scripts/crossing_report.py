@@ -510,7 +510,12 @@ def classify(netlist, sources, roles, instances, clocks, accepted):
                 # Dual-clock storage read in another domain
                 rams = {group[2] for group in foreign if group[1] in ("lutram", "ram")}
                 if rams and not {group for group in foreign if group[1] not in ("lutram", "ram")}:
-                    if all(ram_owner(ram, instances) for ram in rams):
+                    owners = [ram_owner(ram, instances) for ram in rams]
+                    if all(owners):
+                        for (label, prefix), ram in zip(owners, rams):
+                            entry = row(("ram", prefix), kind=label, instance=prefix,
+                                        source=source_domains, destination=destination, bound="ram")
+                            entry["bits"].add(ram)
                         continue
 
                 rule = accept(name, port, source_domains)
