@@ -331,8 +331,9 @@ handshake data         The latest data arrival less the earliest arrival of the
 dual-clock RAM         No routed bound. Each port is timed on its own clock, a
                        word is written at the edge that advances the write
                        pointer, and the reader sees that pointer two of its own
-                       edges later. A trace ring is read only after the side's
-                       DONE report has crossed.
+                       edges later. The register file refuses a read of a
+                       trace ring while its side is armed, until the side's
+                       report has crossed back or the side is in reset.
 =====================  ===========================================================
 
 For handshake data the arrival at a capturing register can also hold a path
