@@ -1,11 +1,12 @@
 # Crossing report and I/O budgets on the first routed seed
 
 Seed 1 of `make pnr-seeds` on the netlist of commit 28d5de9 finished routing after
-61 min (35 min of it routing) and met every clock's frequency. `make synth` on commit 4f4e4ab,
-whose RTL this branch keeps, gives a byte-identical netlist, so `make crossings` and `make io-budgets` ran on this commit against
-that run's report.json (with `--detailed-timing-report`) and routed.json. Seeds 2 and 4 of
-the same run stopped in placement ("Unable to find legal placement for all cells") and
-seed 3 was still routing when these reports were made.
+61 min (35 min of it routing) and met every clock's frequency. `make synth` on commit
+4f4e4ab, whose RTL this branch keeps, gives a byte-identical netlist, so `make crossings`
+and `make io-budgets` ran on this branch against that run's report.json (written with
+`--detailed-timing-report`) and routed.json. Seeds 2 and 4 of the same run stopped in
+placement ("Unable to find legal placement for all cells"), and seed 3 was still routing
+when these reports were made.
 
     Info: Max frequency for clock          '$glbnet$chip.core_clock': 57.70 MHz (PASS at 50.00 MHz)
     Info: Max frequency for clock         '$glbnet$chip.sdram_clock': 140.31 MHz (PASS at 133.33 MHz)
