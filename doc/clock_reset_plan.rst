@@ -278,3 +278,251 @@ domain. ``make check-clock-reset-planted`` shows it failing with a 16-cycle
 hold. Nothing here has run on a board, and the lock time and the DCSC's
 MODESEL behaviour are assumed readings of Lattice's documents (Echo generator
 specification, Chip library cells).
+
+Clock-domain crossings
+----------------------
+
+Every signal that leaves one clock domain for another is meant to pass one
+of four library structures:
+
+* a ``chip_sync`` of two flops, for a level, a toggle of ``pulse_sync``, the
+  request and acknowledge of ``cdc_handshake`` and the release of a reset;
+* the Gray-coded pointers of ``cdc_fifo``, each through a ``chip_sync`` as wide
+  as the pointer;
+* the word of ``cdc_handshake``, held in a source register from the request
+  until the acknowledge has come back, and taken directly by the destination;
+* the dual-clock block RAM of a ``cdc_fifo`` or of a trace ring, written on one
+  clock and read on the other.
+
+``make crossings`` finds the crossings in the synthesized netlist that place
+and route uses. It traces every register, block RAM and hard-cell input back
+through the logic to the registers that feed it and lists each input whose
+sources lie on another clock. The library structures are recognized by the
+nets and source files that synthesis keeps. The first stage of a synchronizer
+must be fed straight from a register, because logic in front of it can show a
+glitch to the sampling edge. Where synthesis merged identical synchronizers,
+for example the destination reset synchronizers of several crossings between
+the same two domains, one row stands for all of them and says how many were
+merged. The clocks are those of the table above, with the dac and dac_90
+domains taken from the outputs of their clock muxes.
+
+The routed figures come from the detailed timing report of nextpnr
+(``--detailed-timing-report``). Its arrival time at an input counts from the
+launching clock edge and holds the clock-to-output time, the routing and any
+logic, but no clock insertion delay, which has no common reference between
+unrelated clocks. Each kind of crossing has its own bound:
+
+=====================  ===========================================================
+Kind                   Bound
+=====================  ===========================================================
+single bit             The delay to the first stage is under one destination
+                       period, so the synchronizer adds at most one destination
+                       cycle to the latency that the units count.
+Gray pointer           The skew between the pointer bits at the first stage is
+                       under one period of the faster clock. The pointer moves at
+                       most once a source cycle, so every sample is then the old
+                       or the new value.
+Gray count             The Gray count of ``adc_into_osc`` is held to the same skew
+                       bound and each bit to the single-bit bound.
+handshake data         The latest data arrival less the earliest arrival of the
+                       request is under two destination periods. The destination
+                       takes the word no sooner than two edges after the request
+                       reaches its first stage, so the word is stable by then.
+dual-clock RAM         No routed bound. Each port is timed on its own clock, a
+                       word is written at the edge that advances the write
+                       pointer, and the reader sees that pointer two of its own
+                       edges later. The register file refuses a read of a
+                       trace ring while its side is armed, until the side's
+                       report has crossed back or the side is in reset.
+=====================  ===========================================================
+
+For handshake data the arrival at a capturing register can also hold a path
+from the destination's own clock, and the report does not say which launch
+an arrival belongs to, so we take the latest one. The figure is then an upper
+bound.
+
+Three crossings are accepted outside the library structures, each for a
+written reason. The reasons are repeated in the report of ``make crossings``.
+
+=============================  =====================================================
+Crossing                       Reason
+=============================  =====================================================
+board reset into the ADC       The RST of the CLKDIVF and the five IDDR71B is the
+receiver (osc to adc)          board reset, not synchronized to the edge clock. It
+                               is released once after power-up or the button,
+                               before the ADC set-up is sent, and the capture
+                               aligns its words on the frame clock after every
+                               release.
+select and immediate of the    They come from osc registers of the clock-loss
+two DCSC (osc to dac, dac_90)  monitor and change only while the dac domain is
+                               held (Clock muxes above).
+sdram reset into the DDR cell  sdram_pin runs 2.81 ns after sdram on the same PLL.
+of sdram_clk (sdram to         The cell leaves reset at one sdram_pin edge or the
+sdram_pin)                     next, and the controller sends no command for
+                               200 us after a reset.
+=============================  =====================================================
+
+One crossing fails the check. Bit 4 of ``clock_status_crossing`` (CLOCK_STATUS
+[4], adc activity) is ``active`` of the clock monitor, a comparison of the
+idle counter with ACTIVITY_LIMIT, so a glitch of the comparison while the
+counter steps can be sampled by the core clock. Only the status register
+reads it, and one read can then show the bit wrong. The fix is a register for
+``active`` in the osc domain ahead of the synchronizer. It is not made here,
+because the routed run below was made from the current netlist.
+
+``make crossings-planted`` synthesizes a small design with one crossing of
+each kind, routes it and checks that it passes with its routed delays, then
+moves one register straight from one clock to the other and checks that each
+of its bits is rejected.
+
+The table below was made by ``make crossings-document`` from seed 1 of the
+place and route of the netlist of commit 28d5de9 (``make pnr-seeds``), which
+met every clock's frequency and is the netlist that the current sources
+synthesize.
+It lists 127 crossings. Every crossing that has a bound meets it. The least
+margin is on the reset synchronizers into the sdram domain, 4.44 ns of its
+7.5 ns, and the largest Gray pointer skew is 0.56 ns (capture FIFO write
+pointer into sdram). The latest handshake word arrives 11.8 ns after its
+launching edge (trace report into the core, an upper bound as said), and the
+least handshake margin is 14.43 ns of the 15 ns that the skip crossing into
+sdram allows.
+The PLL lock synchronizer, the DCSC selects and the reset of the SDRAM clock
+output have no routed figure, because nextpnr does not time a PLL's LOCK
+output, a DCSC's select or the reset of an ODDRX1F.
+
+.. generated by scripts/crossing_report.py: crossings
+   make crossings-document, routed run: seed 1 of make pnr-seeds on the netlist of commit 28d5de9, which the current sources synthesize unchanged
+
+====================  =========  ======================================  ===========================================================  =====  ==========  =========  ==========  ===========
+From                  To         Kind                                    Instance                                                     Bits   Delay (ns)  Skew (ns)  Bound (ns)  Margin (ns)
+====================  =========  ======================================  ===========================================================  =====  ==========  =========  ==========  ===========
+adc                   sdram      Gray pointer (cdc_fifo)                 capture_crossing, write pointer                              10     1.41        0.56       7.50        6.94
+core                  sdram      Gray pointer (cdc_fifo)                 capture_report_crossing, read pointer                        3      1.12        0.28       7.50        7.22
+core                  sdram      Gray pointer (cdc_fifo)                 echo_crossing, write pointer                                 8      1.23        0.33       7.50        7.17
+core                  sdram      Gray pointer (cdc_fifo)                 echo_report_crossing, read pointer                           3      0.97        0.10       7.50        7.40
+core                  sdram      Gray pointer (cdc_fifo)                 read_command_crossing, write pointer                         3      1.18        0.33       7.50        7.17
+core                  sdram      Gray pointer (cdc_fifo)                 read_data_crossing, read pointer                             8      1.13        0.29       7.50        7.21
+core                  usb        Gray pointer (cdc_fifo)                 command_crossing, read pointer                               5      1.13        0.25       16.67       16.42
+core                  usb        Gray pointer (cdc_fifo)                 response_crossing, write pointer                             5      0.97        0.27       16.67       16.40
+dac                   sdram      Gray pointer (cdc_fifo)                 replay_crossing, read pointer                                10     1.34        0.47       7.50        7.03
+sdram                 adc        Gray pointer (cdc_fifo)                 capture_crossing, read pointer                               10     1.12        0.40       7.50        7.10
+sdram                 core       Gray pointer (cdc_fifo)                 capture_report_crossing, write pointer                       3      0.98        0.13       7.50        7.37
+sdram                 core       Gray pointer (cdc_fifo)                 echo_crossing, read pointer                                  8      1.12        0.28       7.50        7.22
+sdram                 core       Gray pointer (cdc_fifo)                 echo_report_crossing, write pointer                          3      0.97        0.13       7.50        7.37
+sdram                 core       Gray pointer (cdc_fifo)                 read_command_crossing, read pointer                          3      1.33        0.29       7.50        7.21
+sdram                 core       Gray pointer (cdc_fifo)                 read_data_crossing, write pointer                            8      1.15        0.44       7.50        7.06
+sdram                 dac        Gray pointer (cdc_fifo)                 replay_crossing, write pointer                               10     1.14        0.42       7.50        7.08
+usb                   core       Gray pointer (cdc_fifo)                 command_crossing, write pointer                              5      1.13        0.28       16.67       16.39
+usb                   core       Gray pointer (cdc_fifo)                 response_crossing, read pointer                              5      1.02        0.30       16.67       16.37
+adc                   core       dual-clock RAM (trace ring)             adc_trace.ring                                               8 EBR                         n/a         n/a
+adc                   sdram      dual-clock RAM (cdc_fifo)               capture_crossing                                             2 EBR                         n/a         n/a
+core                  sdram      dual-clock RAM (cdc_fifo)               echo_crossing                                                2 EBR                         n/a         n/a
+core                  sdram      dual-clock RAM (cdc_fifo)               read_command_crossing                                        1 EBR                         n/a         n/a
+core                  usb        dual-clock RAM (cdc_fifo)               response_crossing                                            2 EBR                         n/a         n/a
+dac                   core       dual-clock RAM (trace ring)             dac_trace.ring                                               8 EBR                         n/a         n/a
+sdram                 core       dual-clock RAM (cdc_fifo)               capture_report_crossing                                      2 EBR                         n/a         n/a
+sdram                 core       dual-clock RAM (cdc_fifo)               echo_report_crossing                                         1 EBR                         n/a         n/a
+sdram                 core       dual-clock RAM (cdc_fifo)               read_data_crossing                                           2 EBR                         n/a         n/a
+sdram                 dac        dual-clock RAM (cdc_fifo)               replay_crossing                                              2 EBR                         n/a         n/a
+usb                   core       dual-clock RAM (cdc_fifo)               command_crossing                                             2 EBR                         n/a         n/a
+adc                   core       handshake data (cdc_handshake)          adc_trace.report_crossing                                    18     11.80       10.72      40.00       29.49
+adc                   core       handshake data (cdc_handshake)          capture_overrun_crossing                                     8      3.83        2.66       40.00       37.04
+adc                   core       handshake data (cdc_handshake)          timestamp_crossing                                           48     1.42        0.57       40.00       39.48
+core                  adc        handshake data (cdc_handshake)          adc_trace.command_crossing                                   40     7.79        6.85       33.33       26.59
+core                  adc        handshake data (cdc_handshake)          capture.settings_crossing                                    61     2.03        1.15       33.33       32.38
+core                  adc        handshake data (cdc_handshake)          capture_grant_crossing                                       1      1.18                   33.33       33.04
+core                  dac        handshake data (cdc_handshake)          dac_trace.command_crossing                                   40     8.74        7.89       33.33       25.64
+core                  dac        handshake data (cdc_handshake)          replay.settings_crossing                                     41     1.44        0.73       33.33       32.59
+core                  sdram      handshake data (cdc_handshake)          replay_grant_crossing                                        40     1.35        0.64       15.00       14.76
+dac                   core       handshake data (cdc_handshake)          dac_trace.report_crossing                                    18     12.01       11.13      40.00       29.86
+dac                   core       handshake data (cdc_handshake)          replay_frame_crossing                                        16     1.59        0.69       40.00       39.25
+dac                   core       handshake data (cdc_handshake)          skipped_chirp_crossing                                       8      4.45        3.31       40.00       36.26
+dac                   core       handshake data (cdc_handshake)          stream_underrun_crossing                                     8      3.80        2.83       40.00       37.27
+dac                   sdram      handshake data (cdc_handshake)          skip_crossing                                                36     1.43        0.58       15.00       14.43
+osc                   core       handshake data (cdc_handshake)          adc_rate_crossing                                            20     1.39        0.69       40.00       39.73
+PLL lock              osc        chip_sync of a PLL lock                 clocks.lock_sync                                             2                             n/a         n/a
+adc                   core       handshake acknowledge                   adc_trace.command_crossing.acknowledge_sync                  1      1.65                   20.00       18.35
+adc                   core       handshake request                       adc_trace.report_crossing.request_sync                       1      1.36                   20.00       18.64
+adc                   core       handshake acknowledge                   capture.settings_crossing.acknowledge_sync                   1      1.46                   20.00       18.54
+adc                   core       handshake acknowledge                   capture_grant_crossing.acknowledge_sync                      1      1.13                   20.00       18.87
+adc                   core       handshake request                       capture_overrun_crossing.request_sync                        1      0.93                   20.00       19.07
+adc                   core       pulse_sync toggle                       early_trigger_crossing.toggle_sync                           1      1.34                   20.00       18.66
+adc                   core       pulse_sync toggle                       extra_trigger_crossing.toggle_sync                           1      1.75                   20.00       18.25
+adc                   core       pulse_sync toggle                       incomplete_frame_crossing.toggle_sync                        1      1.86                   20.00       18.14
+adc                   core       handshake request                       timestamp_crossing.request_sync                              1      0.97                   20.00       19.03
+adc                   osc        chip_sync                               adc_into_osc                                                 10     1.12        0.42       16.67       16.24
+adc, core             sdram      chip_sync                               resets_into_sdram                                            2      1.88        0.92       7.50        5.62
+adc, dac, sdram, usb  core       chip_sync                               clocks.status_sync                                           4      3.86        2.70       20.00       16.14
+core                  adc        handshake request                       adc_trace.command_crossing.request_sync                      1      1.11                   16.67       15.56
+core                  adc        handshake acknowledge                   adc_trace.report_crossing.acknowledge_sync                   1      1.35                   16.67       15.31
+core                  adc        handshake request                       capture.settings_crossing.request_sync                       1      1.14                   16.67       15.53
+core                  adc        handshake request                       capture_grant_crossing.request_sync                          1      0.96                   16.67       15.71
+core                  adc        handshake acknowledge                   capture_overrun_crossing.acknowledge_sync                    1      1.63                   16.67       15.04
+core                  adc        handshake acknowledge                   timestamp_crossing.acknowledge_sync                          1      1.21                   16.67       15.46
+core                  dac        handshake request                       dac_trace.command_crossing.request_sync                      1      1.11                   16.67       15.55
+core                  dac        handshake acknowledge                   dac_trace.report_crossing.acknowledge_sync                   1      1.11                   16.67       15.56
+core                  dac        handshake request                       replay.settings_crossing.request_sync                        1      0.76                   16.67       15.90
+core                  dac        handshake acknowledge                   replay_frame_crossing.acknowledge_sync                       1      1.19                   16.67       15.47
+core                  dac        handshake acknowledge                   skipped_chirp_crossing.acknowledge_sync                      1      1.16                   16.67       15.50
+core                  dac        handshake acknowledge                   stream_underrun_crossing.acknowledge_sync                    1      0.97                   16.67       15.69
+core                  osc        handshake acknowledge                   adc_rate_crossing.acknowledge_sync                           1      1.18                   40.00       38.82
+core                  osc        chip_sync                               clocks.request_sync                                          4      1.41        0.50       40.00       38.59
+core                  osc        pulse_sync toggle                       resend_done_crossing.toggle_sync                             1      1.60                   40.00       38.40
+core                  sdram      handshake acknowledge                   ask_crossing.acknowledge_sync                                1      1.38                   7.50        6.12
+core                  sdram      handshake request                       replay_grant_crossing.request_sync                           1      1.17                   7.50        6.33
+core, sdram           adc        chip_sync                               resets_into_adc                                              2      3.04        0.38       16.67       13.63
+dac                   core       handshake acknowledge                   dac_trace.command_crossing.acknowledge_sync                  1      0.97                   20.00       19.03
+dac                   core       handshake request                       dac_trace.report_crossing.request_sync                       1      1.93                   20.00       18.07
+dac                   core       pulse_sync toggle                       frames_replayed_crossing.toggle_sync                         1      1.43                   20.00       18.57
+dac                   core       handshake acknowledge                   replay.settings_crossing.acknowledge_sync                    1      0.92                   20.00       19.08
+dac                   core       handshake request                       replay_frame_crossing.request_sync                           1      0.91                   20.00       19.09
+dac                   core       handshake request                       skipped_chirp_crossing.request_sync                          1      0.77                   20.00       19.23
+dac                   core       handshake request                       stream_underrun_crossing.request_sync                        1      1.14                   20.00       18.86
+dac                   sdram      chip_sync                               dac_reset_into_sdram                                         1      1.47                   7.50        6.03
+dac                   sdram      handshake request                       skip_crossing.request_sync                                   1      0.92                   7.50        6.58
+osc                   core       handshake request                       adc_rate_crossing.request_sync                               1      1.19                   20.00       18.81
+osc                   core       pulse_sync toggle                       alignment_failed_crossing.toggle_sync                        1      1.11                   20.00       18.89
+osc                   core       pulse_sync toggle                       clock_lost_crossing.toggle_sync                              1      0.91                   20.00       19.09
+osc                   core       chip_sync                               clock_status_crossing                                        5      2.43        1.59       20.00       17.57
+osc                   core       pulse_sync toggle                       resend_request_crossing.toggle_sync                          1      0.98                   20.00       19.02
+pin                   adc        chip_sync of an input pin               capture.trigger_synchronizer                                 1      3.66                   16.67       13.00
+pin                   dac        chip_sync of an input pin               replay.trigger_synchronizer                                  1      3.96                   16.67       12.71
+sdram                 core       handshake request                       ask_crossing.request_sync                                    1      0.97                   20.00       19.03
+sdram                 core       handshake acknowledge                   replay_grant_crossing.acknowledge_sync                       1      0.98                   20.00       19.02
+sdram                 dac        chip_sync                               sdram_reset_into_dac                                         1      1.85                   16.67       14.82
+sdram                 dac        handshake acknowledge                   skip_crossing.acknowledge_sync                               1      0.91                   16.67       15.75
+adc                   core       reset synchronizer                      capture_grant_crossing.source_reset_sync                     1      1.78                   20.00       18.22
+adc                   core       reset synchronizer                      early_trigger_crossing.destination_reset_sync (+6 merged)    1      1.89                   20.00       18.11
+adc                   core       reset synchronizer                      timestamp_crossing.destination_reset_sync                    1      2.68                   20.00       17.32
+adc                   sdram      reset synchronizer                      capture_crossing.read_reset_sync                             1      3.06                   7.50        4.44
+core                  adc        reset synchronizer                      capture_grant_crossing.destination_reset_sync                1      1.59                   16.67       15.07
+core                  adc        reset synchronizer                      early_trigger_crossing.source_reset_sync (+6 merged)         1      2.05                   16.67       14.62
+core                  adc        reset synchronizer                      timestamp_crossing.source_reset_sync                         1      2.57                   16.67       14.10
+core                  dac        reset synchronizer                      replay.settings_crossing.destination_reset_sync (+6 merged)  1      2.36                   16.67       14.31
+core                  osc        reset synchronizer                      resend_request_crossing.source_reset_sync (+4 merged)        1      2.08                   40.00       37.92
+core                  sdram      reset synchronizer                      ask_crossing.source_reset_sync (+1 merged)                   1      1.81                   7.50        5.69
+core                  sdram      reset synchronizer                      capture_report_crossing.write_reset_sync (+4 merged)         1      2.91                   7.50        4.59
+core                  usb        reset synchronizer                      command_crossing.write_reset_sync (+1 merged)                1      3.16                   16.67       13.50
+core                  usb        reset synchronizer                      register_reset_into_usb                                      1      3.87                   16.67       12.80
+dac                   core       reset synchronizer                      replay.settings_crossing.source_reset_sync (+6 merged)       1      2.13                   20.00       17.87
+dac                   sdram      reset synchronizer                      replay_crossing.write_reset_sync (+1 merged)                 1      1.79                   7.50        5.71
+osc                   adc        reset synchronizer                      clocks.adc_board_release                                     1      3.71                   16.67       12.96
+osc                   adc        reset synchronizer                      clocks.adc_release                                           1      1.81                   16.67       14.86
+osc                   core       reset synchronizer                      clocks.core_release                                          1      1.64                   20.00       18.36
+osc                   core       reset synchronizer                      clocks.register_release                                      1      1.59                   20.00       18.41
+osc                   core       reset synchronizer                      resend_request_crossing.destination_reset_sync (+4 merged)   1      2.10                   20.00       17.90
+osc                   dac        reset synchronizer                      clocks.dac_release                                           1      1.11                   16.67       15.56
+osc                   sdram      reset synchronizer                      clocks.sdram_release                                         1      1.23                   7.50        6.27
+osc                   usb        reset synchronizer                      clocks.usb_release                                           1      1.37                   16.67       15.30
+sdram                 adc        reset synchronizer                      capture_crossing.write_reset_sync                            1      2.60                   16.67       14.07
+sdram                 core       reset synchronizer                      ask_crossing.destination_reset_sync (+1 merged)              1      2.71                   20.00       17.29
+sdram                 core       reset synchronizer                      capture_report_crossing.read_reset_sync (+4 merged)          1      2.90                   20.00       17.10
+sdram                 dac        reset synchronizer                      replay_crossing.read_reset_sync (+1 merged)                  1      1.81                   16.67       14.86
+usb                   core       reset synchronizer                      command_crossing.read_reset_sync (+1 merged)                 1      3.56                   20.00       16.44
+osc                   adc        reset of CLKDIVF and IDDR71B            ADC receiver reset                                           6      4.88                   n/a         n/a
+osc                   dac        DCSC select and mode                    DAC clock mux select                                         1                             n/a         n/a
+osc                   dac_90     DCSC select and mode                    DAC clock mux select                                         1                             n/a         n/a
+sdram                 sdram_pin  reset of the forwarded clock's ODDRX1F  SDRAM clock output reset                                     2                             n/a         n/a
+====================  =========  ======================================  ===========================================================  =====  ==========  =========  ==========  ===========
+
+.. end of generated crossings table
