@@ -42,20 +42,26 @@ Regions
 ====================  ========================  ==========================================
 Region                Tiles (x, y)              Cells
 ====================  ========================  ==========================================
-lane 0 to lane 3      a quarter of x 1 to 125,  each lane with its delay banks and gate
-                      y 23 to 46                enable register, multiplier row 34 and
-                                                block RAM row 46
-lane 4 to lane 7      a quarter of x 1 to 125,  the same, multiplier row 58 and block
-                      y 47 to 70                RAM row 70
+lane 0 to lane 3      a quarter of x 1 to 125   each lane with its delay banks and gate
+                      and four columns more on  enable register, multiplier row 34 and
+                      each side, y 22 to 48     block RAM rows 22 and 46
+lane 4 to lane 7      the same quarters,        the same, multiplier row 58 and block
+                      y 46 to 71                RAM rows 46 and 70
 kinematics            x 1 to 125, y 70 to 94    the kinematics unit except its
                                                 multipliers, block RAM rows 70 and 82
+sdram_pin_reset       x 56 to 70, y 40 to 52    the SDRAM controller's pin reset
+                                                synchronizer
 sdram_command_middle  x 88 to 125, y 71 to 85   the last alignment stage of the SDRAM
                                                 command, address, write and mask
 sdram_command         x 90 to 125, y 86 to 94   the command stage beside the address pins
 ====================  ========================  ==========================================
 
 The quarters are x 1 to 31, 32 to 60, 61 to 91 and 92 to 125. Each holds
-exactly 13 multiplier columns and 13 block RAM columns.
+exactly 13 multiplier columns and 13 block RAM columns. The lane regions
+reach four columns into their neighbours and the two bands share three rows,
+because with regions of exactly one quarter each, two of four seeds stopped
+in the placer's legalisation: the ADC and DAC logic sits beside its pins
+inside the band and left the lanes at its edges no room.
 
 Reasons
 -------
@@ -68,8 +74,8 @@ made the hottest tiles there. Each lane's clock gate, which is a clock
 enable in the FPGA binding, also reaches every register of its lane. With
 one lane to a region, these nets stay within about 31 by 24 tiles. A quarter
 of a multiplier row holds exactly one lane's multipliers, so the two rows
-below the top band take all eight lanes, and the lane regions fill about
-60 % of their flip-flop sites. The place-and-route record gives the figures
+below the top band take all eight lanes, and each lane fills about half of the
+flip-flop sites of its region. The place-and-route record gives the figures
 that led here.
 
 Kinematics. The engine's motion tables are 64 block RAMs read through one
@@ -86,7 +92,9 @@ passes through three alignment stages and a bottom stage before its pad
 register, so that the write data can be read from the staging memory in
 time. The last alignment stage sits in the middle band and the bottom stage
 beside the pins, which splits the 95-row trip into cycles of about half of
-it each.
+it each. The pin reset synchronizer drives the pad registers on both edges,
+so it sits at the centre of the device, where neither side is more than
+about 104 tiles away.
 
 Left free. The scheduler, combiner, register file, host bridge, capture,
 replay and trace units, the crossings and the remaining block RAMs (rows 22

@@ -45,7 +45,7 @@ KINEMATICS_CELL = re.compile(r"chip\.core\.kinematics\.")
 MULTIPLIER_CELL = re.compile(r"_multiplier\.")
 COMMAND_CELL = re.compile(r"chip\.memory\.bottom_")
 COMMAND_MIDDLE_CELL = re.compile(r"chip\.memory\.aligned_[a-z]+\[2\]")
-PIN_RESET_CELL = re.compile(r"chip\.memory\.(pin_reset\.stage|command_pads\.rst_n_TRELLIS_FF)")
+PIN_RESET_CELL = re.compile(r"chip\.memory\.(pin_reset\.stage|command_pads\.rst_n_(TRELLIS_FF|LUT4_D$))")
 
 counts = {}
 
@@ -82,7 +82,8 @@ for name, cell in ctx.cells:
         constrain(name, command_region)
     elif cell.type == "TRELLIS_FF" and COMMAND_MIDDLE_CELL.match(name):
         constrain(name, command_middle_region)
-    elif cell.type == "TRELLIS_FF" and PIN_RESET_CELL.match(name):
+    elif cell.type in ("TRELLIS_FF", "TRELLIS_COMB") and PIN_RESET_CELL.match(name):
+        # The synchronizer and the inverter that drives the pad registers' resets
         constrain(name, pin_reset_region)
 
 # Every region must hold its block RAMs and multipliers, or the legaliser
@@ -104,6 +105,9 @@ for (region_name, kind), need in sorted(hard_blocks.items()):
 print(f"floorplan: {counts.get('gates', 0)} lane gate registers placed with their lanes")
 if counts.get("gates", 0) != 8:
     raise SystemExit("floorplan: expected one gate register a lane")
+
+if counts.get("sdram_pin_reset", 0) != 3:
+    raise SystemExit("floorplan: expected the pin reset synchronizer's two flops and its inverter")
 
 for region_name in REGIONS:
     print(f"floorplan: {counts.get(region_name, 0)} cells in {region_name} {REGIONS[region_name]}")
