@@ -240,3 +240,63 @@ together:
   with two block RAM rows for its motion tables, and holds the SDRAM
   controller's last command stages beside the address pins. The floorplan
   document explains the regions.
+
+## First floorplan, seeds 1 to 4
+
+The netlist of commit 28d5de9 (the registered gate enables) was placed and
+routed with the first floorplan, lane regions of exactly one quarter of a
+band (x 1 to 31, 32 to 60, 61 to 91, 92 to 125; y 23 to 46 and 47 to 70),
+by `make pnr-seeds`, the four seeds side by side on a machine that carried
+other jobs at a load of 25 to 70 on 15 cores. A first start had given the
+kinematics band a single block RAM row for its 64 motion-table blocks, and
+the static placer's legaliser searched for 7 minutes without end. That run
+was stopped, and the floorplan script now counts each region's block RAMs
+and multipliers against its sites.
+
+Seeds 2 and 4 then stopped in the static placer's strict legalisation with
+"Unable to find legal placement for all cells". Seeds 1 and 3 placed, with a
+wire length of 383,549 and 391,115 against 512,862 without the floorplan.
+Seed 1 routed in 35 minutes (router1, 183,836 arcs, against 66 to 83
+minutes of routing that had left 56,000 to 149,000 arcs unrouted) and met
+every clock with no hold violation:
+
+    Info: Max frequency for clock '$glbnet$usb_clkout$TRELLIS_IO_IN': 72.87 MHz (PASS at 60.00 MHz)
+    Info: Max frequency for clock                   'chip.dac_clock': 82.40 MHz (PASS at 60.01 MHz)
+    Info: Max frequency for clock         '$glbnet$chip.sdram_clock': 140.31 MHz (PASS at 133.33 MHz)
+    Info: Max frequency for clock    '$glbnet$osc_clk$TRELLIS_IO_IN': 77.66 MHz (PASS at 25.00 MHz)
+    Info: Max frequency for clock           '$glbnet$chip.adc_clock': 94.78 MHz (PASS at 60.01 MHz)
+    Info: Max frequency for clock          '$glbnet$chip.core_clock': 57.70 MHz (PASS at 50.00 MHz)
+
+Seed 3 routed in 53 minutes and met every clock as well (MHz):
+
+| Clock | Target | Seed 1 | Seed 3 |
+|---|---|---|---|
+| adc | 60.0 | 94.8 | 94.5 |
+| core | 50.0 | 57.7 | 61.9 |
+| dac | 60.0 | 82.4 | 85.3 |
+| sdram | 133.3 | 140.3 | 148.9 |
+| osc | 25.0 | 77.7 | 76.2 |
+| usb | 60.0 | 72.9 | 76.3 |
+
+Seed 1's worst sdram path was no longer logic: the pin reset synchronizer, placed
+near the top at (66, 16), drove an inverter at (92, 16) and from there the
+reset of the address pads at (119, 95), 0.68 ns of logic and 6.45 ns of
+routing in 7.13 ns. The core clock's worst path ran from a set-up port
+register to the dac_spi_sclk pad, 2.92 ns of logic and 14.41 ns of routing
+in 17.33 ns.
+
+What changed for the final netlist, from these runs and from the crossing
+report and I/O budgets made on seed 1 (the sign-off run record):
+
+- The lane regions reach four columns into their neighbours and the two
+  bands share three rows, for the two seeds that did not legalise.
+- The pin reset synchronizer and its inverter sit at the centre of the
+  device, between the two SDRAM pin sides.
+- The write ports read their staging memories through the block RAMs'
+  output registers (0.97 ns clock-to-output in nextpnr's model instead of
+  4.26 ns), in place of the controller's word registers.
+- Each bidirectional pad keeps its own output-enable flop, which synthesis
+  had merged into one for the 64 DQ pins.
+- The clock monitor's activity bit is registered before its crossing.
+- The design gained the host bridge's falling-edge TXE# sample and the END
+  priority of port 3 (work done alongside this run).
