@@ -11,12 +11,14 @@ TB_TESTS_ALL := pedestrian cyclist wheels trigger_jitter missing_extra early_tri
 	loss_wrong_rate loss_recovery latency_fixed
 # trace, host, counter, set-up and gating tests
 TB_TESTS_ALL += trace_readout error_counters stream_underrun usb_stale_answer setup_ports clock_gating
+# host flag drops, register file reset, END report bound and ADC power cycle
+TB_TESTS_ALL += usb_txe_drops sys_reset_alone end_report_bound adc_power_cycle
 TESTS ?= $(TB_TESTS_ALL)
 TB_PLANT_TEST ?= trigger_jitter
 TB_TIMEOUT_US ?= 50000
 
 TB_SOURCES := tb/tb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/tb_top.sv
-TB_INCLUDES := tb/scoreboard.svh tb/measurements.svh tb/tests.svh
+TB_INCLUDES := tb/scoreboard.svh tb/measurements.svh tb/tests.svh tb/fault_tests.svh
 TB_CPP = $(abspath tb/dpi/tb_support.cpp) $(MODEL_SOURCES)
 TB_VERILATOR_FLAGS = --binary --timing --timescale 1ps/1ps -j 8 --top-module tb_top -Itb -Imodel/include \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign unique --x-initial unique \

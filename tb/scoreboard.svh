@@ -46,6 +46,10 @@ typedef struct {
     byte unsigned expected;
 } host_request_t;
 host_request_t host_requests[$];
+byte unsigned loose_answer[$];
+longint loose_answer_time[$];
+int loose_expected = 0;
+longint loose_wait = 0;
 logic [31:0] host_block_words[$];
 logic [31:0] host_result;
 int pair_address;
@@ -116,6 +120,33 @@ initial begin
                 if (error_count == errors_before) usb.receive(host_block_status, "a block read");
                 else host_block_status = 8'hFF;
                 host_block_finished = $time;
+                usb.busy = 0;
+            end
+            // queued commands whose answers may be cut short: every answer byte that
+            // arrives before the expected count or the wait runs out, with its time
+            13: begin
+                longint deadline;
+                usb.acquire();
+                loose_answer.delete();
+                loose_answer_time.delete();
+                foreach (host_queue[k]) begin
+                    usb.send_command(host_queue[k].opcode, 24'(host_queue[k].address), host_queue[k].value);
+                    if (host_queue[k].opcode == 8'h03)
+                        foreach (host_block_words[w]) begin
+                            usb.send(host_block_words[w][31:24]);
+                            usb.send(host_block_words[w][23:16]);
+                            usb.send(host_block_words[w][15:8]);
+                            usb.send(host_block_words[w][7:0]);
+                        end
+                end
+                deadline = $time + loose_wait;
+                while (loose_answer.size() < loose_expected && $time < deadline) begin
+                    @(posedge usb_clkout);
+                    while (usb.from_device.size() > 0) begin
+                        loose_answer.push_back(usb.from_device.pop_front());
+                        loose_answer_time.push_back($time);
+                    end
+                end
                 usb.busy = 0;
             end
             // queued writes, of which only the first answer is waited for
@@ -687,6 +718,7 @@ function automatic void check_number_rises(input longint start_time, input int n
 endfunction
 int frame_numbers_checked = 0;
 bit frame_numbers_reset = 0;    // a core or sdram reset drops captured frames and their numbers
+bit frame_numbers_restart = 0;  // a register file reset also takes the numbers back to zero
 longint numbers_reset_time = -1; // the latest such reset
 
 // DAC check, run at the end of a test
@@ -797,10 +829,12 @@ function automatic void check_dac();
         end_cycle = last + 1 < dac_cycle_of.size() ? dac_cycle_of[last + 1] : dac.records[$].cycle;
         length = int'(end_cycle - first_cycle);
         foreach (reset_windows[k])
-            if ((reset_windows[k].domain == "core" || reset_windows[k].domain == "sdram") &&
+            if ((reset_windows[k].domain == "core" || reset_windows[k].domain == "sdram" ||
+                 reset_windows[k].domain == "registers") &&
                 reset_windows[k].start_time < start_time && reset_windows[k].start_time > numbers_reset_time) begin
                 frame_numbers_reset = 1;
                 numbers_reset_time = reset_windows[k].start_time;
+                if (reset_windows[k].domain == "registers") frame_numbers_restart = 1;
             end
         foreach (reset_windows[k])
             if (reset_windows[k].start_time >= start_time && reset_windows[k].start_time < start_time + 2_000_000_000 &&
@@ -861,6 +895,8 @@ function automatic void check_dac();
                     trig.fired[captured[echoes[sessions[chosen].echo].t0].first_trigger].time_ps > numbers_reset_time)) begin
                     frame_number_base = expected_base;
                     frame_numbers_reset = 0;
+                    if (frame_numbers_restart) last_number = -1;
+                    frame_numbers_restart = 0;
                 end else if (expected_base != frame_number_base) begin
                     tb_error($sformatf("dac frame at %0t ps reports frame %0d for the echo of capture %0d", start_time,
                                        number, capture_index(echoes[sessions[chosen].echo].t0)));

@@ -95,4 +95,5 @@ module tb_top;
     `include "scoreboard.svh"
     `include "measurements.svh"
     `include "tests.svh"
+    `include "fault_tests.svh"
 endmodule

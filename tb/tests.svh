@@ -170,6 +170,8 @@ function automatic bit configure(input string name);
         // clock loss and fixed latency
         "loss_during_replay", "loss_stale_lock", "loss_power_on_mode", "loss_during_capture", "loss_during_processing",
         "loss_glitch", "loss_wrong_rate", "loss_recovery", "latency_fixed": configure_loss(name);
+        // host flag drops, register file reset, END report bound and ADC power cycle
+        "usb_txe_drops", "sys_reset_alone", "end_report_bound", "adc_power_cycle": configure_fault(name);
         default: return 0;
     endcase
     return 1;
@@ -241,6 +243,7 @@ function automatic void plan_first(input string name);
         // the clock-loss tests plan their triggers in radar time
         "loss_during_replay", "loss_stale_lock", "loss_power_on_mode", "loss_during_capture", "loss_during_processing",
         "loss_glitch", "loss_wrong_rate", "loss_recovery", "latency_fixed": ;
+        "usb_txe_drops", "sys_reset_alone", "end_report_bound", "adc_power_cycle": plan_fault(name);
         default: repeat (6) radar_frame(shape_chirps, chirp_interval);
     endcase
 endfunction
@@ -312,7 +315,7 @@ task automatic check_counters();
     get_register('h17, skipped);
     tb_note($sformatf("counters: captured %0d processed %0d early %0d incomplete %0d extra %0d skipped %0d",
                       captured_count, processed, early, incomplete, extra, skipped));
-    if (captured_count < captures_verified) tb_error("FRAMES_CAPTURED is below the captures seen");
+    if (captured_count < captures_verified - captures_not_counted()) tb_error("FRAMES_CAPTURED is below the captures seen");
     if (expect_early != (early != 0)) tb_error($sformatf("EARLY_TRIGGERS is %0d", early));
     if (expect_incomplete != (incomplete != 0)) tb_error($sformatf("INCOMPLETE_FRAMES is %0d", incomplete));
     if (expect_extra != (extra != 0)) tb_error($sformatf("EXTRA_TRIGGERS is %0d", extra));
@@ -1402,6 +1405,10 @@ endtask
 
 // Action in the middle of traffic
 task automatic middle(input string name);
+    if (is_fault_test(name)) begin
+        fault_stimulus(name);
+        return;
+    end
     if (is_protocol_test(name)) begin
         protocol_stimulus(name);
         return;
@@ -1588,6 +1595,7 @@ initial begin
     endcase
     if (name == "latency_fixed") latency_verdict();
     else if (is_loss_test(name)) loss_verdict(name);
+    else if (is_fault_test(name)) fault_verdict(name);
     tb_note($sformatf("simulated %0d us, traffic %0d us", $time / 1_000_000, ($time - started) / 1_000_000));
     if (error_count == 0) $display("PASS %s", name);
     else $display("FAIL %s (%0d errors)", name, error_count);

@@ -7,8 +7,8 @@
 // no hold at the rising edge. A byte moves from the chip at each rising edge
 // with RXF#, OE# and RD# low, and into it at each edge with TXE# and WR# low.
 // Both chip buffers hold 1 KB. The interface rules of usb_fifo_rules fail the
-// test, and TXE# stays high for at least two edges once it rises, which the
-// bridge relies on to keep its response bytes in order.
+// test. TXE# stays high for at least two edges once the chip's own buffer
+// state raises it, and a flag drop can raise RXF# or TXE# for a single edge.
 `timescale 1ps/1ps
 
 module usb_fifo_host #(
@@ -40,6 +40,22 @@ module usb_fifo_host #(
     int rx_gap_percent = 0;
     int tx_stall_percent = 0;
     int timeout_cycles = 200_000;
+
+    // Flag drops: RXF# or TXE# high at chosen edges whatever the buffers hold, for one
+    // edge in every 7, two edges in every 9, or a quarter of the edges at random.
+    // The two-edge minimum of TXE# applies only to the chip's own highs.
+    localparam int DROP_NONE = 0, DROP_ONE_EDGE = 1, DROP_TWO_EDGES = 2, DROP_RANDOM = 3;
+    int rxf_drop_pattern = DROP_NONE, txe_drop_pattern = DROP_NONE;
+    longint rxf_drops = 0, txe_drops = 0;    // edges at which a drop raised the flag
+
+    function automatic bit drop_at(input int pattern, input longint edge_number);
+        case (pattern)
+            DROP_ONE_EDGE: return edge_number % 7 == 0;
+            DROP_TWO_EDGES: return edge_number % 9 < 2;
+            DROP_RANDOM: return $urandom_range(3) == 0;
+            default: return 0;
+        endcase
+    endfunction
 
     // Statistics
     longint bytes_to_device = 0;
@@ -82,6 +98,8 @@ module usb_fifo_host #(
         automatic real t = PERIOD;
         bit rx_ready;
         bit tx_ready;
+        bit rx_drop, tx_drop;
+        bit tx_refused = 1;
         int txe_high_edges = 0;
         clkout = 0;
         rxf_n = 1;
@@ -107,7 +125,7 @@ module usb_fifo_host #(
                 tb_error({NAME, ": WR# low while OE# holds the bus for reads"});
             if (!rxf_n && !oe_n && !rd_n)
                 void'(rx_buffer.pop_front());
-            txe_high_edges = txe_n ? txe_high_edges + 1 : 0;
+            txe_high_edges = tx_refused ? txe_high_edges + 1 : 0;
             if (!txe_n && !wr_n) begin
                 if ($time - last_data_change < T_SETUP)
                     tb_error($sformatf("%s: write data changed %0d ps before CLKOUT", NAME,
@@ -128,11 +146,16 @@ module usb_fifo_host #(
             tx_ready = tx_buffer.size() < BUFFER_BYTES &&
                        (tx_stall_percent == 0 || $urandom_range(99) >= tx_stall_percent) &&
                        txe_high_edges != 1;
+            tx_refused = !tx_ready;
+            rx_drop = drop_at(rxf_drop_pattern, cycle + 1);
+            tx_drop = drop_at(txe_drop_pattern, cycle + 1);
+            if (rx_drop && rx_ready) rxf_drops++;
+            if (tx_drop && tx_ready) txe_drops++;
             fork
                 begin
                     #(T_CO);
-                    rxf_n = !rx_ready;
-                    txe_n = !tx_ready;
+                    rxf_n = !rx_ready || rx_drop;
+                    txe_n = !tx_ready || tx_drop;
                     drive_enable = !oe_n;
                     if (drive_enable) drive_value = rx_buffer.size() > 0 ? rx_buffer[0] : 8'hxx;
                 end
