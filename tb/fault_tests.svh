@@ -14,21 +14,28 @@ localparam longint USB_PERIOD_PS = 16_667;
 localparam longint PORT3_DONE_BOUND = 1_013_000, PORT3_REPORT_BOUND = 1_148_000;
 localparam longint PORT0_DONE_BOUND = 2_093_000, PORT0_REPORT_BOUND = 2_228_000;
 
-// Flag drops in the USB FIFO model, one flag at a time: none, one edge, two edges or random
+// Flag drops in the USB FIFO model, one flag at a time: none, one edge in every 7,
+// two edges in every 9, or a quarter of the edges at random
 function automatic void usb_flag_drops(input string flag, input string pattern);
-    int value;
-    case (pattern)
-        "one edge": value = 1;
-        "two edges": value = 2;
-        "random": value = 3;
-        default: value = 0;
-    endcase
-    if (flag == "RXF#") usb.rxf_drop_pattern = value;
-    else usb.txe_drop_pattern = value;
+    int edges = pattern == "one edge" ? 1 : pattern == "two edges" ? 2 : 0;
+    int percent = pattern == "random" ? 25 : 0;
+    usb.drop_period = pattern == "one edge" ? 7 : pattern == "two edges" ? 9 : 0;
+    usb.txe_drop_edges = flag == "TXE#" ? edges : 0;
+    usb.rxf_drop_edges = flag == "RXF#" ? edges : 0;
+    usb.txe_drop_percent = flag == "TXE#" ? percent : 0;
+    usb.rxf_drop_percent = flag == "RXF#" ? percent : 0;
 endfunction
 
+// Edges at which a flag was high although the chip had a byte or room for one
+longint rxf_dropped = 0, txe_dropped = 0;
+
+always @(posedge usb_clkout) begin
+    if (usb.running && usb_rxf_n && usb.rx_buffer.size() > 0) rxf_dropped++;
+    if (usb.running && usb_txe_n && usb.tx_buffer.size() < 1024) txe_dropped++;
+end
+
 function automatic longint usb_drop_count(input string flag);
-    return flag == "RXF#" ? usb.rxf_drops : usb.txe_drops;
+    return flag == "RXF#" ? rxf_dropped : txe_dropped;
 endfunction
 
 int captures_uncounted = 0;      // captures verified before the register file reset cleared the counters

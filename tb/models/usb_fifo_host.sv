@@ -7,8 +7,9 @@
 // no hold at the rising edge. A byte moves from the chip at each rising edge
 // with RXF#, OE# and RD# low, and into it at each edge with TXE# and WR# low.
 // Both chip buffers hold 1 KB. The interface rules of usb_fifo_rules fail the
-// test. TXE# stays high for at least two edges once the chip's own buffer
-// state raises it, and a flag drop can raise RXF# or TXE# for a single edge.
+// test. RXF# and TXE# may rise for any number of edges.
+// Flag drops: drop_flags(txe_edges, rxf_edges, period, txe_percent, rxf_percent) or
+// +USB_DROP=txe_edges,rxf_edges,period,txe_percent,rxf_percent forces TXE# and RXF# high.
 `timescale 1ps/1ps
 
 module usb_fifo_host #(
@@ -41,21 +42,30 @@ module usb_fifo_host #(
     int tx_stall_percent = 0;
     int timeout_cycles = 200_000;
 
-    // Flag drops: RXF# or TXE# high at chosen edges whatever the buffers hold, for one
-    // edge in every 7, two edges in every 9, or a quarter of the edges at random.
-    // The two-edge minimum of TXE# applies only to the chip's own highs.
-    localparam int DROP_NONE = 0, DROP_ONE_EDGE = 1, DROP_TWO_EDGES = 2, DROP_RANDOM = 3;
-    int rxf_drop_pattern = DROP_NONE, txe_drop_pattern = DROP_NONE;
-    longint rxf_drops = 0, txe_drops = 0;    // edges at which a drop raised the flag
+    // Flag drops: each flag held high for its edges at the start of every period, and at random
+    // edges with its percent, whatever the buffers hold. Two edges in every four starve any bridge,
+    // because no edge then has the flag low at it and two edges before.
+    int drop_period = 0;
+    int txe_drop_edges = 0;
+    int rxf_drop_edges = 0;
+    int txe_drop_percent = 0;
+    int rxf_drop_percent = 0;
 
-    function automatic bit drop_at(input int pattern, input longint edge_number);
-        case (pattern)
-            DROP_ONE_EDGE: return edge_number % 7 == 0;
-            DROP_TWO_EDGES: return edge_number % 9 < 2;
-            DROP_RANDOM: return $urandom_range(3) == 0;
-            default: return 0;
-        endcase
-    endfunction
+    task automatic drop_flags(input int txe_edges, input int rxf_edges, input int period,
+                              input int txe_percent = 0, input int rxf_percent = 0);
+        txe_drop_edges = txe_edges;
+        rxf_drop_edges = rxf_edges;
+        drop_period = period;
+        txe_drop_percent = txe_percent;
+        rxf_drop_percent = rxf_percent;
+    endtask
+
+    initial begin
+        string setting;
+        if ($value$plusargs("USB_DROP=%s", setting))
+            void'($sscanf(setting, "%d,%d,%d,%d,%d", txe_drop_edges, rxf_drop_edges, drop_period,
+                          txe_drop_percent, rxf_drop_percent));
+    end
 
     // Statistics
     longint bytes_to_device = 0;
@@ -81,6 +91,11 @@ module usb_fifo_host #(
     longint cycle = 0;
     bit running = 0;      // the chip drives RXF# and TXE# only once the FPGA is out of reset
 
+    function automatic bit dropped(input int edges, input int percent);
+        return (drop_period != 0 && cycle % drop_period < edges) ||
+               (percent != 0 && $urandom_range(99) < percent);
+    endfunction
+
     always @(rd_n or wr_n or oe_n) last_input_change = $time;
     always @(data) if (!drive_enable) last_data_change = $time;
 
@@ -98,9 +113,6 @@ module usb_fifo_host #(
         automatic real t = PERIOD;
         bit rx_ready;
         bit tx_ready;
-        bit rx_drop, tx_drop;
-        bit tx_refused = 1;
-        int txe_high_edges = 0;
         clkout = 0;
         rxf_n = 1;
         txe_n = 1;
@@ -125,7 +137,6 @@ module usb_fifo_host #(
                 tb_error({NAME, ": WR# low while OE# holds the bus for reads"});
             if (!rxf_n && !oe_n && !rd_n)
                 void'(rx_buffer.pop_front());
-            txe_high_edges = tx_refused ? txe_high_edges + 1 : 0;
             if (!txe_n && !wr_n) begin
                 if ($time - last_data_change < T_SETUP)
                     tb_error($sformatf("%s: write data changed %0d ps before CLKOUT", NAME,
@@ -142,20 +153,16 @@ module usb_fifo_host #(
             end
             if (tx_stall_percent == 0 || $urandom_range(99) >= tx_stall_percent)
                 while (tx_buffer.size() > 0) from_device.push_back(tx_buffer.pop_front());
-            rx_ready = rx_buffer.size() > 0 && (rx_gap_percent == 0 || $urandom_range(99) >= rx_gap_percent);
+            rx_ready = rx_buffer.size() > 0 && (rx_gap_percent == 0 || $urandom_range(99) >= rx_gap_percent) &&
+                       !dropped(rxf_drop_edges, rxf_drop_percent);
             tx_ready = tx_buffer.size() < BUFFER_BYTES &&
                        (tx_stall_percent == 0 || $urandom_range(99) >= tx_stall_percent) &&
-                       txe_high_edges != 1;
-            tx_refused = !tx_ready;
-            rx_drop = drop_at(rxf_drop_pattern, cycle + 1);
-            tx_drop = drop_at(txe_drop_pattern, cycle + 1);
-            if (rx_drop && rx_ready) rxf_drops++;
-            if (tx_drop && tx_ready) txe_drops++;
+                       !dropped(txe_drop_edges, txe_drop_percent);
             fork
                 begin
                     #(T_CO);
-                    rxf_n = !rx_ready || rx_drop;
-                    txe_n = !tx_ready || tx_drop;
+                    rxf_n = !rx_ready;
+                    txe_n = !tx_ready;
                     drive_enable = !oe_n;
                     if (drive_enable) drive_value = rx_buffer.size() > 0 ? rx_buffer[0] : 8'hxx;
                 end
