@@ -34,7 +34,9 @@ check-host:
 # The same testbench must fail on each bug planted from tb/unit/host_plants.txt: reads past the
 # room or at half rate, RD# or WR# without their flags, answers at half rate or without the
 # rewind after a refusal, untagged answers, block reads with a lost status, a skipped address
-# or a stale block left running, and a register file that accepts 2,401 samples per chirp
+# or a stale block left running, a register file that accepts 2,401 samples per chirp, TXE#
+# judged on the rising edge, RD# retried at a fixed spacing, and a register file reset that is
+# ignored, answered with 0x03 or answered before a cut table load's bytes are read
 check-host-planted:
 	@rm -rf $(HOST_BUILD)/planted
 	$(PYTHON) tb/unit/host_plant.py --build $(HOST_BUILD)/planted --jobs 3
@@ -71,3 +73,20 @@ check-clock-reset-planted:
 	    || { echo "check-clock-reset-planted: FAIL, the testbench did not run to its verdict"; exit 1; }
 	@grep ERROR $(CLOCK_RESET_BUILD)/planted/run.log | head -3
 	@echo "check-clock-reset-planted: PASS, the testbench caught the planted bug"
+
+# A timestamp that runs through the monitor's hold must fail the testbench
+.PHONY: check-clock-reset-timestamp-planted
+check-clock-reset-timestamp-planted:
+	@mkdir -p $(CLOCK_RESET_BUILD)/timestamp_planted
+	sed 's/timestamp_hold <= loss_hold_adc;/timestamp_hold <= 1'"'"'b0;/' rtl/top/clock_reset.sv \
+	    > $(CLOCK_RESET_BUILD)/timestamp_planted/clock_reset.sv
+	@! cmp -s rtl/top/clock_reset.sv $(CLOCK_RESET_BUILD)/timestamp_planted/clock_reset.sv \
+	    || { echo "check-clock-reset-timestamp-planted: FAIL, the planted change did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory check-clock-reset CLOCK_RESET_BUILD=$(CLOCK_RESET_BUILD)/timestamp_planted \
+	    CLOCK_RESET_SOURCE=$(CLOCK_RESET_BUILD)/timestamp_planted/clock_reset.sv \
+	    > $(CLOCK_RESET_BUILD)/timestamp_planted/make.log 2>&1; \
+	then echo "check-clock-reset-timestamp-planted: FAIL, the planted bug was not caught"; exit 1; fi
+	@grep -q "^ERROR: timestamp still running in the monitor's hold" $(CLOCK_RESET_BUILD)/timestamp_planted/run.log \
+	    || { echo "check-clock-reset-timestamp-planted: FAIL, the timestamp check did not fire"; exit 1; }
+	@grep ERROR $(CLOCK_RESET_BUILD)/timestamp_planted/run.log | head -3
+	@echo "check-clock-reset-timestamp-planted: PASS, the testbench caught the planted bug"
