@@ -20,7 +20,8 @@ TB_TIMEOUT_US ?= 50000
 TB_SOURCES := tb/tb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/tb_top.sv
 TB_INCLUDES := tb/scoreboard.svh tb/measurements.svh tb/tests.svh tb/fault_tests.svh
 TB_CPP = $(abspath tb/dpi/tb_support.cpp) $(MODEL_SOURCES)
-TB_VERILATOR_FLAGS = --binary --timing --timescale 1ps/1ps -j 8 --top-module tb_top -Itb -Imodel/include \
+TB_BUILD_JOBS ?= 8
+TB_VERILATOR_FLAGS = --binary --timing --timescale 1ps/1ps -j $(TB_BUILD_JOBS) --top-module tb_top -Itb -Imodel/include \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign unique --x-initial unique \
 	-CFLAGS "$(MODEL_CFLAGS) -O1" -O2 --output-split 20000
 # The read data comes back later than the clock and commands by the FPGA's output
@@ -109,6 +110,14 @@ check-tb-usb-plant: $(TB_CHIP_BIN)
 TB_FAULTS ?=
 check-tb-protocol-plants:
 	@tb/protocol_plants.sh $(TB_BUILD)/protocol_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $(TB_FAULTS)
+
+# Each host, reset, END report and power-cycle test against a copy of the design without
+# the rule it checks (tb/fault_plants.txt), outside CI. TB_FAULT_PLANTS names some of them.
+TB_FAULT_PLANTS ?=
+.PHONY: check-tb-fault-plants
+check-tb-fault-plants:
+	@PLANT_LIST=tb/fault_plants.txt PLANT_CHECK=check-tb-fault-plants PLANT_JOBS=2 \
+	    tb/protocol_plants.sh $(TB_BUILD)/fault_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $(TB_FAULT_PLANTS)
 
 # The two builds must give the same DAC stream in every test that both ran
 check-tb-builds:

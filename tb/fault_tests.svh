@@ -252,13 +252,13 @@ typedef struct {
 
 task automatic read_across_drop(input longint drop_at, input longint drop_length, output cut_read_t result);
     int reads = bridge_reads.size(), starts = register_reset_starts.size(), ends = register_reset_ends.size();
+    longint lead = drop_at < -1_000_000 ? 1_000_000 - drop_at : 2_000_000;
     host_queue.delete();
     host_queue.push_back('{8'h02, 'h000000, 0, 8'hFF, 0, -1});
     loose_expected = 5;
     loose_wait = drop_at + drop_length + 20_000_000;
-    // the read goes out 1 ns after a CLKOUT edge at least 2 us ahead, so that the lock can
-    // drop before it
-    result.issue = longint'($ceil(real'($time + 2_000_000) / (1.0e12 / 60.0e6)) * (1.0e12 / 60.0e6)) + 1_000;
+    // the read goes out 1 ns after a CLKOUT edge far enough ahead for the lock to drop before it
+    result.issue = longint'($ceil(real'($time + lead) / (1.0e12 / 60.0e6)) * (1.0e12 / 60.0e6)) + 1_000;
     fork
         begin
             #(result.issue - $time);
@@ -304,10 +304,12 @@ function automatic string judge_read(input cut_read_t r, input string when);
         if (r.reset_end + BRIDGE_SLACK < r.last_byte)
             tb_error($sformatf("register file reset %s: 0x06 although the reset ended %0d ns before the last command byte",
                                when, (r.last_byte - r.reset_end) / 1000));
+        // a read that arrives during the reset is answered without waiting for its end, and
+        // one cut short within 8 USB cycles of the reset's start
         if (r.reset_start < r.last_byte) begin
-            if (r.status_time > r.reset_end)
-                tb_error($sformatf("register file reset %s: the read that arrived during the reset was answered %0d ns after it ended",
-                                   when, (r.status_time - r.reset_end) / 1000));
+            if (r.status_time - r.last_byte > 8 * USB_PERIOD_PS)
+                tb_error($sformatf("register file reset %s: the read that arrived during the reset was answered %0d ns after its last byte",
+                                   when, (r.status_time - r.last_byte) / 1000));
             return "held";
         end
         if (r.status_time - r.reset_start > 8 * USB_PERIOD_PS)
@@ -567,7 +569,8 @@ function automatic void check_end_latencies();
 endfunction
 
 // The hit of one aimed reset: an END of the port popped before it began and
-// reported after, with the other two write and read ports busy around the pop
+// reported after. Ports 0 and 1 each move a 64-word burst about every 2.1 us
+// when they stream, so their words within 3 us of the pop show the traffic.
 typedef struct {
     int port;
     int domain;
@@ -589,11 +592,11 @@ function automatic bit find_end_hit(input int port, input int domain, input int 
             hit.domain = domain;
             hit.report = k;
             hit.reset = reset;
-            hit.port0_words = words_between(port0_words, end_reports[k].pop_time - 1_000_000, end_reports[k].done_time);
-            hit.port1_words = words_between(port1_words, end_reports[k].pop_time - 1_000_000, end_reports[k].done_time);
+            hit.port0_words = words_between(port0_words, end_reports[k].pop_time - 3_000_000, end_reports[k].pop_time + 3_000_000);
+            hit.port1_words = words_between(port1_words, end_reports[k].pop_time - 3_000_000, end_reports[k].pop_time + 3_000_000);
             hit.frame = longint'(memory_word(slot_address(int'(end_reports[k].data[3:1]), 0, 0))[47:0]);
             end_hits.push_back(hit);
-            tb_note($sformatf("%s reset began %0d ns after port %0d popped its END and %0d ns before write_done; ports 0 and 1 moved %0d and %0d words from 1 us before the pop",
+            tb_note($sformatf("%s reset began %0d ns after port %0d popped its END and %0d ns before write_done; ports 0 and 1 moved %0d and %0d words within 3 us of the pop",
                               domain_names[domain], (start - end_reports[k].pop_time) / 1000, port,
                               (end_reports[k].done_time - start) / 1000, hit.port0_words, hit.port1_words));
             return 1;

@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
-# Each protocol test against a copy of the design carrying the fault it was written for
+# Each protocol test against a copy of the design carrying the fault it was written for.
+# PLANT_LIST names a file of further plants in the same form, which replace these, and
+# PLANT_CHECK the check's name in the verdicts.
 set -u
 build=$1
 flags=$2
 shift 2
-jobs=4
+jobs=${PLANT_JOBS:-4}
+check=${PLANT_CHECK:-check-tb-protocol-plants}
 mkdir -p "$build"
 sources=$(make -s --no-print-directory top-sources | sed -n 's/^CHIP_SOURCES = //p')
-[ -n "$sources" ] || { echo "check-tb-protocol-plants: FAIL, no source list"; exit 1; }
+[ -n "$sources" ] || { echo "$check: FAIL, no source list"; exit 1; }
 
 # fault | test that must fail | file | sed expression
 plants=(
@@ -22,6 +25,10 @@ plants=(
     "echo_kept|sdram_reset_clears|rtl/core/frame_sequencer.sv|/if (sdram_reset_event) begin/,/^      end/s/newest_valid <= 1'b0;/newest_valid <= newest_valid;/"
     "numbers_fall|sdram_reset_clears|rtl/core/frame_sequencer.sv|s/frame_counter <= frame_counter + 1'b1;/frame_counter <= frame_counter - 1'b1;/"
 )
+if [ -n "${PLANT_LIST:-}" ]; then
+    [ -f "$PLANT_LIST" ] || { echo "$check: FAIL, no plant list $PLANT_LIST"; exit 1; }
+    mapfile -t plants < <(grep -v '^#' "$PLANT_LIST" | grep -v '^$')
+fi
 
 run_plant() {
     local fault test file expression dir planted
@@ -55,7 +62,7 @@ selected=()
 for plant in "${plants[@]}"; do
     if [ $# -eq 0 ] || [[ " $* " == *" ${plant%%|*} "* ]]; then selected+=("$plant"); fi
 done
-[ ${#selected[@]} -gt 0 ] || { echo "check-tb-protocol-plants: FAIL, no fault named $*"; exit 1; }
+[ ${#selected[@]} -gt 0 ] || { echo "$check: FAIL, no fault named $*"; exit 1; }
 
 printf '%s\n' "${selected[@]}" | xargs -d '\n' -P "$jobs" -I{} bash -c 'run_plant "$1"' _ {} > "$build/verdicts.txt"
 cat "$build/verdicts.txt"
@@ -63,8 +70,8 @@ passed=$(grep -c '^PASS' "$build/verdicts.txt")
 failed=$((${#selected[@]} - passed))
 echo "$passed passed, $failed failed"
 if [ "$failed" -eq 0 ]; then
-    echo "check-tb-protocol-plants: PASS (each fault caught by its test)"
+    echo "$check: PASS (each fault caught by its test)"
 else
-    echo "check-tb-protocol-plants: FAIL ($failed faults not caught)"
+    echo "$check: FAIL ($failed faults not caught)"
     exit 1
 fi
