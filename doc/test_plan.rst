@@ -43,7 +43,9 @@ USB host           FT232H synchronous 245 FIFO: 60 MHz CLKOUT, flags and read da
                    after the rising edge, 8 ns setup on RD#, WR#, OE# and data, 1 KB buffers.
                    Tasks write_register, read_register, block_write and block_read check the
                    status byte of every response. The interface rules of the Host protocol
-                   fail the test, and TXE# stays high for at least two edges once it rises.
+                   fail the test. RXF# and TXE# can each be held high for the first edges of
+                   every period or at random edges, whatever the buffers hold (drop_flags,
+                   ``+USB_DROP``).
 Trigger source     Triggers placed on the ADC's frame grid at a bit boundary (1.19 ns from
                    every DCO edge) and at least 500 ps from every internal DAC clock edge,
                    with jitter in whole samples and in phase, missing, extra and early
@@ -657,6 +659,87 @@ other setting, so latency_fixed cannot cover it.
 PLLs take the data sheet's 15 ms to lock. On the clock-loss commit 9998a86
 it passed, recovering 28.5 ms after the stop, in about 56 ms of simulated
 time and 15 minutes (the clock-loss run record).
+
+Host flags, register file reset, END reports and power cycle
+-------------------------------------------------------------
+
+Four tests check the rules of the interface's Host protocol for RXF# and TXE#
+and for a register file reset, the specification's END report latency and
+its rule that the timestamp pauses for the whole of a clock loss. PLL_SYS's
+lock output cannot be reached from the pins without the board reset, so
+sys_reset_alone forces ``tb_top.dut.chip.clocks.system_lock`` low while the
+PLL's clocks run on. The testbench follows the register file's reset
+(``register_rst_n``), the bridge's command reads at the FIFO pins, the END
+tokens and reports of ports 0 and 3 and the adc clock through the same
+hierarchy in both builds.
+
+================  =============================================================================
+Test              Stimulus and what it asserts
+================  =============================================================================
+usb_txe_drops     The scenario is loaded with RXF# high at a random quarter of the edges. Then
+                  twelve writes of the trace settings, each followed by its read-back and an ID
+                  read, go in one transfer, repeated with RXF# and then TXE# high for one edge
+                  in every 7, two edges in every 9 and a random quarter of the edges. Two
+                  scatterers' motion tables are read back under each TXE# pattern, and all 16
+                  with steady flags. A trace arm is read back whole (16,384 register words)
+                  with TXE# dropped at random and checked as in trace_readout, and read twice
+                  more with one-edge and two-edge drops, which must return the same words.
+                  Every answer must be exact, and no byte may reach the host in the 3 us after
+                  each batch of commands.
+sys_reset_alone   After three frames, one ID read goes out against each of 26 lock drops of
+                  3 us whose register file reset starts from about 500 ns before to 500 ns
+                  after the read's last byte reaches the bridge, in 40 ns steps, and against
+                  26 more whose reset ends in that range. A read that arrives during the reset
+                  must be answered 0x06 and four zero bytes within 8 USB cycles of its last
+                  byte, one cut short within 8 USB cycles of the reset's start, and any other
+                  with 0x00 and the ID. A reset that starts or ends within 6 USB cycles of the
+                  answer or of the last byte may go either way, because the bridge sees it
+                  through a synchronizer. The first sweep must give all three outcomes and the
+                  second both answers. After the first drop the registers read their board
+                  reset values. A block write of 4,096 table words cut by a 20 us drop must be
+                  answered with 0x06 alone once all its data bytes are read, and a block read
+                  of 4,096 words cut the same way must return exact words up to the reset,
+                  zeros after it and 0x06. TIMESTAMP must have counted on. The host then loads
+                  the settings and the scenario again, and the next four frames must replay
+                  exactly, with frame numbers starting again.
+end_report_bound  Frames of one chirp of 1,600 samples. Frames W and A are captured 100 us
+                  apart, W's time from its first START to its END on port 3 predicts when A's
+                  END pops, and frame B's trigger comes 7 us before that, so that port 0
+                  captures B and port 1 fetches W's echo for B around the pop. A core reset is
+                  aimed 60 ns after the pop, in up to four attempts, each corrected by the one
+                  before. With REPLAY_LATENCY 1,300 the replay's fetch then overlaps the end of
+                  a capture, and an adc reset is aimed 60 ns after port 0's END pop, from the
+                  frame before. One core reset must begin between port 3's pop and its
+                  write_done while ports 0 and 1 move words within 3 us of the pop, and one
+                  adc reset the same way for port 0 while port 1 moves words. The frame whose
+                  END port 0 held must be captured and replayed. Every port 3 END must reach
+                  write_done within 1,013 ns of its pop and the sequencer within 1,148 ns, and
+                  every port 0 END within 2,093 ns and 2,228 ns. The checks of reports across
+                  resets and of reset length run as in every test.
+adc_power_cycle   The power cycle of loss_power_on_mode, with the checks of every loss. The
+                  testbench counts the adc clock's rising edges with the adc domain out of
+                  reset from a point before the loss, and reads the count at every trigger.
+                  The first frame captured after the loss must have timestamps that moved
+                  against the ADC's frames by the edges counted up to its first trigger less
+                  the frames sent meanwhile, to within one sample, because word alignment may
+                  move the trigger's sampling edge by one cycle against its frame. The ADC
+                  must be back in two-lane mode before the adc domain is released.
+================  =============================================================================
+
+``make check-tb-fault-plants`` (outside CI) builds the chip build once for each
+fault below, in a copy of one design file (tb/fault_plants.txt), and passes
+only if the matching test fails. ``TB_FAULT_PLANTS`` names some of them.
+
+================  ================  ==========================================================
+Test              Fault             What the copy does
+================  ================  ==========================================================
+usb_txe_drops     txe_rising        the bridge takes TXE# at the rising CLKOUT edge
+sys_reset_alone   lost_ignored      the bridge never answers a command cut short by a
+                                    register file reset
+end_report_bound  no_end_priority   a port 3 holding an END does not go first
+adc_power_cycle   timestamp_runs    the timestamp counts while the monitor holds the adc
+                                    domain
+================  ================  ==========================================================
 
 Not yet covered
 ---------------
