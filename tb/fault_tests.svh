@@ -152,9 +152,6 @@ string drop_patterns [3] = '{"one edge", "two edges", "random"};
 
 
 task automatic flag_drop_sequence();
-    logic [31:0] value;
-    bit waiting = 0;
-
     // the scenario went in with RXF# dropped at random, and echoes play
     usb_flag_drops("RXF#", "none");
     wait (trig.consumed == trig.planned);
@@ -367,7 +364,6 @@ task automatic register_reset_sequence();
     longint stamp_before, stamp_after, stamp_time, read_delay;
     int seen [string];
     string outcome;
-    byte unsigned status;
 
     wait (trig.consumed == trig.planned);
     for (int polls = 0; polls < 100 && sessions.size() == 0; polls++) #10_000_000;
@@ -791,7 +787,7 @@ task automatic power_cycle_sequence();
 endtask
 
 task automatic power_cycle_verdict();
-    longint two_lane_time = -1, expected = 0, first_after = -1;
+    longint two_lane_time = -1, expected = 0;
     int trigger = -1;
     logic [31:0] replay_frame_after;
     if (losses.size() != 1) begin
