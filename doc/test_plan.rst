@@ -689,13 +689,15 @@ usb_txe_drops     The scenario is loaded with RXF# high at a random quarter of t
 sys_reset_alone   After three frames, one ID read goes out against each of 26 lock drops of
                   3 us whose register file reset starts from about 500 ns before to 500 ns
                   after the read's last byte reaches the bridge, in 40 ns steps, and against
-                  26 more whose reset ends in that range. A read that arrives during the reset
-                  must be answered 0x06 and four zero bytes within 8 USB cycles of its last
-                  byte, one cut short within 8 USB cycles of the reset's start, and any other
-                  with 0x00 and the ID. A reset that starts or ends within 6 USB cycles of the
-                  answer or of the last byte may go either way, because the bridge sees it
-                  through a synchronizer. The first sweep must give all three outcomes and the
-                  second both answers. After the first drop the registers read their board
+                  26 more whose reset ends in that range. A read whose reset begins after its
+                  last byte and before its answer must be answered 0x06 and four zero bytes
+                  within 8 USB cycles of the reset's start. A read that arrives during the
+                  reset must wait for its end and then be answered 0x00 with the ID, as must
+                  any other. A reset that starts within 6 USB cycles of the last byte or of
+                  the answer may go either way, because the bridge sees it through a
+                  synchronizer. The first sweep must give a read that waited, one cut short
+                  and one answered before the reset, and the second a read that waited and
+                  one that came after the reset. After the first drop the registers read their board
                   reset values. A block write of 4,096 table words cut by a 20 us drop must be
                   answered with 0x06 alone once all its data bytes are read, and a block read
                   of 4,096 words cut the same way must return exact words up to the reset,

@@ -274,10 +274,11 @@ task automatic read_across_drop(input longint drop_at, input longint drop_length
     result.reset_end = register_reset_ends.size() > ends ? register_reset_ends[ends] : -1;
 endtask
 
-// The outcome the bridge must give, from the times seen. A reset that starts within
-// a few edges of the answer's first byte may fall either side of the bridge taking
-// the answer word, and one that ends within a few edges of the last command byte
-// either side of the bridge seeing it end.
+// The outcome the bridge must give, from the times seen. Only a reset that begins
+// after the read's last byte cuts it short, and a read that arrives during the reset
+// waits for its end. The bridge sees the reset through a synchronizer, so a reset
+// that begins within a few edges of the last byte or of the answer may fall either
+// side of it.
 localparam longint BRIDGE_SLACK = 6 * USB_PERIOD_PS;
 
 function automatic string judge_read(input cut_read_t r, input string when);
@@ -295,20 +296,12 @@ function automatic string judge_read(input cut_read_t r, input string when);
     end
     if (r.answer[0] == 8'h06) begin
         if (data != 0) tb_error($sformatf("register file reset %s: 0x06 with data 0x%h", when, data));
+        if (r.reset_start < r.last_byte - BRIDGE_SLACK)
+            tb_error($sformatf("register file reset %s: 0x06 for a read that arrived %0d ns into the reset", when,
+                               (r.last_byte - r.reset_start) / 1000));
         if (r.reset_start >= r.status_time)
             tb_error($sformatf("register file reset %s: 0x06 although the reset began %0d ns after the answer", when,
                                (r.reset_start - r.status_time) / 1000));
-        if (r.reset_end + BRIDGE_SLACK < r.last_byte)
-            tb_error($sformatf("register file reset %s: 0x06 although the reset ended %0d ns before the last command byte",
-                               when, (r.last_byte - r.reset_end) / 1000));
-        // a read that arrives during the reset is answered without waiting for its end, and
-        // one cut short within 8 USB cycles of the reset's start
-        if (r.reset_start < r.last_byte) begin
-            if (r.status_time - r.last_byte > 8 * USB_PERIOD_PS)
-                tb_error($sformatf("register file reset %s: the read that arrived during the reset was answered %0d ns after its last byte",
-                                   when, (r.status_time - r.last_byte) / 1000));
-            return "held";
-        end
         if (r.status_time - r.reset_start > 8 * USB_PERIOD_PS)
             tb_error($sformatf("register file reset %s: 0x06 came %0d ns after the reset began, beyond 8 USB cycles", when,
                                (r.status_time - r.reset_start) / 1000));
@@ -316,10 +309,16 @@ function automatic string judge_read(input cut_read_t r, input string when);
     end
     if (r.answer[0] == 8'h00) begin
         if (data != 32'h4A52) tb_error($sformatf("register file reset %s: ID reads 0x%h", when, data));
-        if (r.reset_start < r.status_time - BRIDGE_SLACK && r.reset_end > r.last_byte)
-            tb_error($sformatf("register file reset %s: answered 0x00 although the reset began %0d ns before the answer and ended %0d ns after the last command byte",
-                               when, (r.status_time - r.reset_start) / 1000, (r.reset_end - r.last_byte) / 1000));
-        return r.reset_start >= r.status_time - BRIDGE_SLACK ? "after" : "over";
+        if (r.reset_start >= r.last_byte && r.reset_start < r.status_time - BRIDGE_SLACK)
+            tb_error($sformatf("register file reset %s: answered 0x00 although the reset began %0d ns after the last command byte and %0d ns before the answer",
+                               when, (r.reset_start - r.last_byte) / 1000, (r.status_time - r.reset_start) / 1000));
+        if (r.reset_start < r.last_byte && r.reset_end > r.last_byte) begin
+            if (r.status_time < r.reset_end)
+                tb_error($sformatf("register file reset %s: the read that arrived during the reset was answered %0d ns before it ended",
+                                   when, (r.reset_end - r.status_time) / 1000));
+            return "held";
+        end
+        return r.reset_start >= r.last_byte ? "after" : "over";
     end
     tb_error($sformatf("register file reset %s: the read answered 0x%02h", when, r.answer[0]));
     return "wrong";
@@ -396,7 +395,7 @@ task automatic register_reset_sequence();
         if (step == 0) expect_board_values("after the first register file reset");
     end
     if (!seen.exists("held") || !seen.exists("cut") || !seen.exists("after"))
-        tb_error($sformatf("register file reset: the start sweep did not give a read that arrived during the reset, one cut short and one answered before it (%p)",
+        tb_error($sformatf("register file reset: the start sweep did not give a read that waited for the reset, one cut short and one answered before it (%p)",
                            seen));
 
     // the lock returns from 600 ns before to 400 ns after the read's last byte
@@ -411,7 +410,7 @@ task automatic register_reset_sequence();
         expect_no_stray_bytes("after a read across the end of a register file reset");
     end
     if (!seen.exists("held") || !seen.exists("over"))
-        tb_error($sformatf("register file reset: the end sweep did not give a read answered 0x06 and one answered after the reset (%p)",
+        tb_error($sformatf("register file reset: the end sweep did not give a read that waited for the reset's end and one that came after it (%p)",
                            seen));
     watch_bridge_reads = 0;
     wait_domains_up();

@@ -1530,22 +1530,10 @@ initial begin
     if (`PLL_LOCK_TIME_NS >= 1_000_000) #(longint'(`PLL_LOCK_TIME_NS) * 1000 + 100_000_000);
 `endif
     usb.running = 1;
-    // The register file is held until PLL_SYS locks, and the bridge answers a command
-    // that arrives before with status 0x06, so ID is read until it answers 0x00
     begin
-        int tries = 0;
-        do begin
-            if (tries > 0) #2_000_000;
-            host_queue.delete();
-            host_queue.push_back('{8'h02, 'h000000, 0, 8'hFF, 0, -1});
-            loose_expected = 5;
-            loose_wait = 20_000_000;
-            host_access(13, 0, 0, 0);
-            tries++;
-        end while (loose_answer.size() == 5 && loose_answer[0] == 8'h06 && tries < 50);
-        if (loose_answer.size() != 5 || loose_answer[0] != 8'h00 ||
-            {loose_answer[1], loose_answer[2], loose_answer[3], loose_answer[4]} != 32'h4A52)
-            tb_error($sformatf("ID read after start-up answered %p", loose_answer));
+        logic [31:0] id;
+        get_register('h00, id);
+        if (id != 32'h4A52) tb_error($sformatf("ID reads 0x%h", id));
     end
     // The clock-loss monitor holds adc and dac until PLL_ADC locks and the capture aligns
     begin
