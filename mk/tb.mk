@@ -114,9 +114,10 @@ check-tb-protocol-plants:
 # Each host, reset, END report and power-cycle test against a copy of the design without
 # the rule it checks (tb/fault_plants.txt), outside CI. TB_FAULT_PLANTS names some of them.
 TB_FAULT_PLANTS ?=
+TB_PLANT_JOBS ?= 2
 .PHONY: check-tb-fault-plants
 check-tb-fault-plants:
-	@PLANT_LIST=tb/fault_plants.txt PLANT_CHECK=check-tb-fault-plants PLANT_JOBS=2 \
+	@PLANT_LIST=tb/fault_plants.txt PLANT_CHECK=check-tb-fault-plants PLANT_JOBS=$(TB_PLANT_JOBS) \
 	    tb/protocol_plants.sh $(TB_BUILD)/fault_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $(TB_FAULT_PLANTS)
 
 # The two builds must give the same DAC stream in every test that both ran
