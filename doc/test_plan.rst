@@ -743,6 +743,46 @@ adc_power_cycle   timestamp_runs    the timestamp counts while the monitor holds
                                     domain
 ================  ================  ==========================================================
 
+The four tests were run with the testbench of commit 822b4e6 on three
+designs: the design files of commit 790826e, from before these rules (a chip
+build made with ``make tb-chip`` and CHIP_SOURCES pointing at those files),
+and the design of commit 822b4e6 on both builds (``tb/run_tests.sh`` on the
+binaries of ``make tb-chip`` and ``make tb-fpga``, as ``make check-tb-chip``
+runs it). Each failed on the earlier design and passed on both builds of the
+later one, where the chip and FPGA builds gave identical DAC digests. The
+figures are the simulator's CPU times, with two to four runs at a time on a
+shared machine.
+
+================  ==========================================  ===========  ===========  =========
+Test              Earlier design, chip build                  Chip (s)     FPGA (s)     Simulated
+================  ==========================================  ===========  ===========  =========
+usb_txe_drops     With TXE# high for one edge in every 7,     116          213          8.5 ms
+                  the answers of the first queued commands
+                  come shifted by a byte (ID reads
+                  0x00000000).
+sys_reset_alone   A reset that begins 26 ns after a read's    54           83           3.5 ms
+                  last byte is answered 0x00 once it ends,
+                  and at 56 ns the answer is lost and the
+                  bridge answers nothing more.
+end_report_bound  A port 3 END reaches write_done 1,020 ns     78           136          5.4 ms
+                  after its pop under capture and replay
+                  traffic, beyond 1,013 ns.
+adc_power_cycle   The timestamps run 594,612 samples ahead    410          715          24.2 ms
+                  of the ADC's frames after the loss, where
+                  the counted cycles give -1,347,649.
+================  ==========================================  ===========  ===========  =========
+
+On the later design the longest port 3 END took 232 ns to write_done and
+297 ns to reach the sequencer, and the longest port 0 END 367 ns and 487 ns
+(end_report_bound, chip build). The first core reset aimed at port 3's END
+began 40 ns before the pop, and the second, corrected by that, 215 ns after
+it with ports 0 and 1 moving 98 and 128 words within 3 us of the pop. After
+the power cycle the timestamps fell 1,347,682 samples behind the ADC's
+frames against 1,347,681 from the counted cycles. In sys_reset_alone the
+start sweep gave 13 reads that waited for the reset, 7 cut short and 6
+answered before it, and the cut block read returned 1,495 exact words before
+its zeros.
+
 Not yet covered
 ---------------
 
