@@ -738,10 +738,16 @@ Test              Fault             What the copy does
 usb_txe_drops     txe_rising        the bridge takes TXE# at the rising CLKOUT edge
 sys_reset_alone   lost_ignored      the bridge never answers a command cut short by a
                                     register file reset
-end_report_bound  no_end_priority   a port 3 holding an END does not go first
+end_report_bound  end_not_first     port 3 stages 128 words in bursts of 64 and does not go
+                                    first while it holds an END, as before the rule
 adc_power_cycle   timestamp_runs    the timestamp counts while the monitor holds the adc
                                     domain
 ================  ================  ==========================================================
+
+The priority alone is not enough of a fault for end_report_bound. With the
+write port's ``end_held`` tied low and port 3's 16-word bursts kept, its END
+took 810 ns to write_done under the test's traffic, inside the bound, so the
+planted copy also restores the earlier staging and burst length.
 
 The four tests were run with the testbench of commit 822b4e6 on three
 designs: the design files of commit 790826e, from before these rules (a chip

@@ -696,10 +696,59 @@ task automatic port0_attempts();
     end
 endtask
 
+// Port 3's END under capture and replay traffic at phases swept against the other
+// ports' bursts. Each frame is processed as soon as the one before is done, and the
+// next frame's trigger is placed a lead before the END is due, which grows by
+// 0.55 us a frame across about three of the other ports' 2.1 us burst periods.
+localparam int SWEEP_FRAMES = 12;
+
+task automatic end_latency_sweep();
+    int starts = echo_starts.size(), reports = end_reports.size();
+    longint w_start = -1, w_pop = -1, start = -1, processing;
+    next_frame_start = adc.frame_index + 600;
+    radar_frame(1, chirp_interval, 0, 0, -1, 0, 6000);
+    radar_frame(1, chirp_interval, 0, 0, -1, 0, 6000);
+    for (int polls = 0; polls < 3000 && w_pop < 0; polls++) begin
+        #1_000_000;
+        for (int k = reports; k < end_reports.size(); k++)
+            if (w_pop < 0 && end_reports[k].port == 3 && end_reports[k].pop_time >= 0) w_pop = end_reports[k].pop_time;
+    end
+    for (int k = starts; k < echo_starts.size(); k++)
+        if (w_start < 0 && echo_starts[k].chirp == 0) w_start = echo_starts[k].time_ps;
+    if (w_start < 0 || w_pop < 0) begin
+        tb_error("END latency sweep: the first frame was not processed");
+        return;
+    end
+    processing = w_pop - w_start;
+    watch_ports = 1;
+    for (int k = 0; k < SWEEP_FRAMES; k++) begin
+        longint due, lead = 3_500_000 + 550_000 * k;
+        start = -1;
+        for (int polls = 0; polls < 3000 && start < 0; polls++) begin
+            #100_000;
+            foreach (echo_starts[e])
+                if (start < 0 && echo_starts[e].chirp == 0 && echo_starts[e].time_ps > w_pop) start = echo_starts[e].time_ps;
+        end
+        if (start < 0) begin
+            tb_error("END latency sweep: a frame was not processed");
+            return;
+        end
+        due = start + processing;
+        next_frame_start = adc.frame_index + (due - lead - $time) / SAMPLE_PS;
+        radar_frame(1, chirp_interval, 0, 0, -1, 0, 6000);
+        while ($time < due + 2_000_000) #1_000_000;
+        w_pop = due - 1_000_000;
+    end
+    wait (trig.consumed == trig.planned);
+    #700_000_000;
+    watch_ports = 0;
+endtask
+
 task automatic end_report_sequence();
     longint aim_after = 60_000, correction;
     bit hit = 0;
     wait (trig.consumed == trig.planned);
+    end_latency_sweep();
     for (int attempt = 0; attempt < 4 && !hit; attempt++) begin
         port3_attempt(aim_after, hit, correction);
         aim_after += correction;

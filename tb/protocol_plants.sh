@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Each protocol test against a copy of the design carrying the fault it was written for.
-# PLANT_LIST names a file of further plants in the same form, which replace these, and
+# PLANT_LIST names a file of plants in the same form to run instead of these, and
 # PLANT_CHECK the check's name in the verdicts.
 set -u
 build=$1
