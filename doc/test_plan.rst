@@ -704,20 +704,24 @@ sys_reset_alone   After three frames, one ID read goes out against each of 26 lo
                   zeros after it and 0x06. TIMESTAMP must have counted on. The host then loads
                   the settings and the scenario again, and the next four frames must replay
                   exactly, with frame numbers starting again.
-end_report_bound  Frames of one chirp of 1,600 samples. Frames W and A are captured 100 us
-                  apart, W's time from its first START to its END on port 3 predicts when A's
-                  END pops, and frame B's trigger comes 7 us before that, so that port 0
-                  captures B and port 1 fetches W's echo for B around the pop. A core reset is
-                  aimed 60 ns after the pop, in up to four attempts, each corrected by the one
-                  before. With REPLAY_LATENCY 1,300 the replay's fetch then overlaps the end of
-                  a capture, and an adc reset is aimed 60 ns after port 0's END pop, from the
-                  frame before. One core reset must begin between port 3's pop and its
-                  write_done while ports 0 and 1 move words within 3 us of the pop, and one
-                  adc reset the same way for port 0 while port 1 moves words. The frame whose
-                  END port 0 held must be captured and replayed. Every port 3 END must reach
-                  write_done within 1,013 ns of its pop and the sequencer within 1,148 ns, and
-                  every port 0 END within 2,093 ns and 2,228 ns. The checks of reports across
-                  resets and of reset length run as in every test.
+end_report_bound  Frames of one chirp of 1,600 samples. Twelve frames first sweep port 3's END
+                  across the other ports' bursts. Each is processed as soon as it is captured,
+                  and the next frame's trigger comes a lead before the END is due, so that port
+                  0 captures it and port 1 fetches an echo for it around the pop. The lead
+                  grows from 3.5 us by 0.55 us a frame, across about three of the 2.1 us
+                  periods at which ports 0 and 1 ask for bursts. Then frames W and A are
+                  captured 100 us apart, W's time from its first START to its END on port 3
+                  predicts when A's END pops, and frame B's trigger comes 7 us before that. A
+                  core reset is aimed 60 ns after the pop, in up to four attempts, each
+                  corrected by the one before. With REPLAY_LATENCY 1,300 the replay's fetch
+                  then overlaps the end of a capture, and an adc reset is aimed 60 ns after
+                  port 0's END pop, from the frame before. One core reset must begin between
+                  port 3's pop and its write_done while ports 0 and 1 move words within 3 us of
+                  the pop, and one adc reset the same way for port 0 while port 1 moves words.
+                  The frame whose END port 0 held must be captured and replayed. Every port 3
+                  END must reach write_done within 1,013 ns of its pop and the sequencer within
+                  1,148 ns, and every port 0 END within 2,093 ns and 2,228 ns. The checks of
+                  reports across resets and of reset length run as in every test.
 adc_power_cycle   The power cycle of loss_power_on_mode, with the checks of every loss. The
                   testbench counts the adc clock's rising edges with the adc domain out of
                   reset from a point before the loss, and reads the count at every trigger.
