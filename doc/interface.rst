@@ -94,7 +94,10 @@ up the byte for edge k + 1, the next byte if the chip takes the one at k and
 the same byte again if not. WR# low still needs TXE# low two edges before,
 so a refused byte is offered once more at the next edge, and the strobe after
 that waits until TXE# has been seen low again. The table shows TXE# high at
-edge 5 alone, with bytes b3 onwards waiting.
+edge 5 alone, with bytes b3 onwards waiting. A Murphi model of the answer
+path with TXE# free at every edge checks this rule, and gives the
+out-of-order trace for a bridge that samples on rising edges only (the
+Murphi run record).
 
 ======  =====  =====  =====  =====  =====  =====
 Edge    3      4      5      6      7      8
@@ -105,9 +108,10 @@ Bus     b3     b4     b5     b5     --     b6
 Taken   b3     b4     --     b5     --     b6
 ======  =====  =====  =====  =====  =====  =====
 
-The falling-edge sample leaves 1.18 ns at the chip's pins, which the board
-traces and the FPGA's input and clock insertion delays share. That window is
-an assumed figure and has not been checked against routed delays. The chip
+The falling-edge sample leaves 1.18 ns at the chip's pins. The FPGA's clock
+insertion delay adds to that window, and the board traces, the input buffer
+and the route to the register take from it. The window is an assumed figure
+and has not been checked against routed delays. The chip
 build takes TXE# in a falling-edge register in its I/O cell. The FPGA build
 uses a fabric flip-flop on the inverted clock, because the nextpnr packer
 gives an I/O cell's input register the plain clock only.
