@@ -752,15 +752,17 @@ write port's ``end_held`` tied low and port 3's 16-word bursts kept, its END
 took 810 ns to write_done under the test's traffic, inside the bound, so the
 planted copy also restores the earlier staging and burst length.
 
-The four tests were run with the testbench of commit 822b4e6 on three
+The four tests were run with the testbench of commit 46812cd on three
 designs: the design files of commit 790826e, from before these rules (a chip
 build made with ``make tb-chip`` and CHIP_SOURCES pointing at those files),
-and the design of commit 822b4e6 on both builds (``tb/run_tests.sh`` on the
+and the design of commit 46812cd on both builds (``tb/run_tests.sh`` on the
 binaries of ``make tb-chip`` and ``make tb-fpga``, as ``make check-tb-chip``
-runs it). Each failed on the earlier design and passed on both builds of the
-later one, where the chip and FPGA builds gave identical DAC digests. The
-figures are the simulator's CPU times, with two to four runs at a time on a
-shared machine.
+runs it). usb_txe_drops, sys_reset_alone and adc_power_cycle were run on
+commit 822b4e6, whose testbench and design differ from 46812cd only in
+end_report_bound's sweep. Each test failed on the earlier design and passed
+on both builds of the later one, where the chip and FPGA builds gave
+identical DAC digests. The figures are the simulator's CPU times, with two to
+four runs at a time on a shared machine.
 
 ================  ==========================================  ===========  ===========  =========
 Test              Earlier design, chip build                  Chip (s)     FPGA (s)     Simulated
@@ -773,24 +775,25 @@ sys_reset_alone   A reset that begins 26 ns after a read's    54           83   
                   last byte is answered 0x00 once it ends,
                   and at 56 ns the answer is lost and the
                   bridge answers nothing more.
-end_report_bound  A port 3 END reaches write_done 1,020 ns     78           136          5.4 ms
-                  after its pop under capture and replay
-                  traffic, beyond 1,013 ns.
+end_report_bound  Port 3 ENDs reach write_done up to 1,342    194          288          12.0 ms
+                  ns after their pop, and the sequencer up
+                  to 1,457 ns, in three of the twelve sweep
+                  frames.
 adc_power_cycle   The timestamps run 594,612 samples ahead    410          715          24.2 ms
                   of the ADC's frames after the loss, where
                   the counted cycles give -1,347,649.
 ================  ==========================================  ===========  ===========  =========
 
-On the later design the longest port 3 END took 232 ns to write_done and
-297 ns to reach the sequencer, and the longest port 0 END 367 ns and 487 ns
-(end_report_bound, chip build). The first core reset aimed at port 3's END
-began 40 ns before the pop, and the second, corrected by that, 215 ns after
-it with ports 0 and 1 moving 98 and 128 words within 3 us of the pop. After
-the power cycle the timestamps fell 1,347,682 samples behind the ADC's
-frames against 1,347,681 from the counted cycles. In sys_reset_alone the
-start sweep gave 13 reads that waited for the reset, 7 cut short and 6
-answered before it, and the cut block read returned 1,495 exact words before
-its zeros.
+On the later design the longest port 3 END took 592 ns to write_done and
+700 ns to reach the sequencer, and the longest port 0 END 367 ns and 487 ns
+(end_report_bound, chip build). The core reset aimed at port 3's END began
+135 ns after the pop and 165 ns before write_done, with ports 0 and 1 moving
+95 and 128 words within 3 us of the pop, and the adc reset 72 ns after port
+0's pop. After the power cycle the timestamps fell 1,347,682 samples behind
+the ADC's frames against 1,347,681 from the counted cycles. In
+sys_reset_alone the start sweep gave 13 reads that waited for the reset, 7
+cut short and 6 answered before it, and the cut block read returned 1,495
+exact words before its zeros.
 
 Not yet covered
 ---------------
