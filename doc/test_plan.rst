@@ -747,10 +747,15 @@ adc_power_cycle   timestamp_runs    the timestamp counts while the monitor holds
                                     domain
 ================  ================  ==========================================================
 
-The priority alone is not enough of a fault for end_report_bound. With the
-write port's ``end_held`` tied low and port 3's 16-word bursts kept, its END
-took 810 ns to write_done under the test's traffic, inside the bound, so the
-planted copy also restores the earlier staging and burst length.
+end_report_bound does not catch the priority taken out alone. With the write
+port's ``end_held`` tied low and port 3's 16-word bursts kept, its longest END
+took 877 ns to write_done and 980 ns to reach the sequencer under the test's
+traffic, inside the bounds, so the test's traffic does not reach the case
+that the priority guards against. The planted copy therefore also restores
+the earlier staging and burst length, with which the longest END took
+1,057 ns. Both runs were made on
+commit 46812cd (``tb/protocol_plants.sh`` with a one-line PLANT_LIST for the
+priority alone).
 
 The four tests were run with the testbench of commit 46812cd on three
 designs: the design files of commit 790826e, from before these rules (a chip
