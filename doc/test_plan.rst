@@ -747,6 +747,13 @@ adc_power_cycle   timestamp_runs    the timestamp counts while the monitor holds
                                     domain
 ================  ================  ==========================================================
 
+On commit 46812cd ``make check-tb-fault-plants`` caught all four. The
+copies failed on the FIFO model's rule for WR# two edges after a high TXE#
+(txe_rising), a read answered 0x00 although the reset began 13 ns after its
+last byte (lost_ignored), a port 3 END 1,035 ns to write_done
+(end_not_first) and timestamps 594,612 samples ahead of the ADC's frames
+(timestamp_runs).
+
 end_report_bound does not catch the priority taken out alone. With the write
 port's ``end_held`` tied low and port 3's 16-word bursts kept, its longest END
 took 877 ns to write_done and 980 ns to reach the sequencer under the test's
