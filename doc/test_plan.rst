@@ -698,6 +698,154 @@ PLLs take the data sheet's 15 ms to lock. On the clock-loss commit 9998a86
 it passed, recovering 28.5 ms after the stop, in about 56 ms of simulated
 time and 15 minutes (the clock-loss run record).
 
+Host flags, register file reset, END reports and power cycle
+-------------------------------------------------------------
+
+Four tests check the rules of the interface's Host protocol for RXF# and TXE#
+and for a register file reset, the specification's END report latency and
+its rule that the timestamp pauses for the whole of a clock loss. PLL_SYS's
+lock output cannot be reached from the pins without the board reset, so
+sys_reset_alone forces ``tb_top.dut.chip.clocks.system_lock`` low while the
+PLL's clocks run on. The testbench follows the register file's reset
+(``register_rst_n``), the bridge's command reads at the FIFO pins, the END
+tokens and reports of ports 0 and 3 and the adc clock through the same
+hierarchy in both builds.
+
+================  =============================================================================
+Test              Stimulus and what it asserts
+================  =============================================================================
+usb_txe_drops     The scenario is loaded with RXF# high at a random quarter of the edges. Then
+                  twelve writes of the trace settings, each followed by its read-back and an ID
+                  read, go in one transfer, repeated with RXF# and then TXE# high for one edge
+                  in every 7, two edges in every 9 and a random quarter of the edges. Two
+                  scatterers' motion tables are read back under each TXE# pattern, and all 16
+                  with steady flags. A trace arm is read back whole (16,384 register words)
+                  with TXE# dropped at random and checked as in trace_readout, and read twice
+                  more with one-edge and two-edge drops, which must return the same words.
+                  Every answer must be exact, and no byte may reach the host in the 3 us after
+                  each batch of commands.
+sys_reset_alone   After three frames, one ID read goes out against each of 26 lock drops of
+                  3 us whose register file reset starts from about 500 ns before to 500 ns
+                  after the read's last byte reaches the bridge, in 40 ns steps, and against
+                  26 more whose reset ends in that range. A read whose reset begins after its
+                  last byte and before its answer must be answered 0x06 and four zero bytes
+                  within 8 USB cycles of the reset's start. A read that arrives during the
+                  reset must wait for its end and then be answered 0x00 with the ID, as must
+                  any other. A reset that starts within 6 USB cycles of the last byte or of
+                  the answer may go either way, because the bridge sees it through a
+                  synchronizer. The first sweep must give a read that waited, one cut short
+                  and one answered before the reset, and the second a read that waited and
+                  one that came after the reset. After the first drop the registers read their board
+                  reset values. A block write of 4,096 table words cut by a 20 us drop must be
+                  answered with 0x06 alone once all its data bytes are read, and a block read
+                  of 4,096 words cut the same way must return exact words up to the reset,
+                  zeros after it and 0x06. TIMESTAMP must have counted on. The host then loads
+                  the settings and the scenario again, and the next four frames must replay
+                  exactly, with frame numbers starting again.
+end_report_bound  Frames of one chirp of 1,600 samples. Twelve frames first sweep port 3's END
+                  across the other ports' bursts. Each is processed as soon as it is captured,
+                  and the next frame's trigger comes a lead before the END is due, so that port
+                  0 captures it and port 1 fetches an echo for it around the pop. The lead
+                  grows from 3.5 us by 0.55 us a frame, across about three of the 2.1 us
+                  periods at which ports 0 and 1 ask for bursts. Then frames W and A are
+                  captured 100 us apart, W's time from its first START to its END on port 3
+                  predicts when A's END pops, and frame B's trigger comes 7 us before that. A
+                  core reset is aimed 60 ns after the pop, in up to four attempts, each
+                  corrected by the one before. With REPLAY_LATENCY 1,300 the replay's fetch
+                  then overlaps the end of a capture, and an adc reset is aimed 60 ns after
+                  port 0's END pop, from the frame before. One core reset must begin between
+                  port 3's pop and its write_done while ports 0 and 1 move words within 3 us of
+                  the pop, and one adc reset the same way for port 0 while port 1 moves words.
+                  The frame whose END port 0 held must be captured and replayed. Every port 3
+                  END must reach write_done within 1,013 ns of its pop and the sequencer within
+                  1,148 ns, and every port 0 END within 2,093 ns and 2,228 ns. The checks of
+                  reports across resets and of reset length run as in every test.
+adc_power_cycle   The power cycle of loss_power_on_mode, with the checks of every loss. The
+                  testbench counts the adc clock's rising edges with the adc domain out of
+                  reset from a point before the loss, and reads the count at every trigger.
+                  The first frame captured after the loss must have timestamps that moved
+                  against the ADC's frames by the edges counted up to its first trigger less
+                  the frames sent meanwhile, to within one sample, because word alignment may
+                  move the trigger's sampling edge by one cycle against its frame. The ADC
+                  must be back in two-lane mode before the adc domain is released.
+================  =============================================================================
+
+``make check-tb-fault-plants`` (outside CI) builds the chip build once for each
+fault below, in a copy of one design file (tb/fault_plants.txt), and passes
+only if the matching test fails. ``TB_FAULT_PLANTS`` names some of them.
+
+================  ================  ==========================================================
+Test              Fault             What the copy does
+================  ================  ==========================================================
+usb_txe_drops     txe_rising        the bridge takes TXE# at the rising CLKOUT edge
+sys_reset_alone   lost_ignored      the bridge never answers a command cut short by a
+                                    register file reset
+end_report_bound  end_not_first     port 3 stages 128 words in bursts of 64 and does not go
+                                    first while it holds an END, as before the rule
+adc_power_cycle   timestamp_runs    the timestamp counts while the monitor holds the adc
+                                    domain
+================  ================  ==========================================================
+
+On commit 46812cd ``make check-tb-fault-plants`` caught all four. The
+copies failed on the FIFO model's rule for WR# two edges after a high TXE#
+(txe_rising), a read answered 0x00 although the reset began 13 ns after its
+last byte (lost_ignored), a port 3 END 1,035 ns to write_done
+(end_not_first) and timestamps 594,612 samples ahead of the ADC's frames
+(timestamp_runs).
+
+end_report_bound does not catch the priority taken out alone. With the write
+port's ``end_held`` tied low and port 3's 16-word bursts kept, its longest END
+took 877 ns to write_done and 980 ns to reach the sequencer under the test's
+traffic, inside the bounds, so the test's traffic does not reach the case
+that the priority guards against. The planted copy therefore also restores
+the earlier staging and burst length, with which the longest END took
+1,057 ns. Both runs were made on
+commit 46812cd (``tb/protocol_plants.sh`` with a one-line PLANT_LIST for the
+priority alone).
+
+The four tests were run with the testbench of commit 46812cd on three
+designs: the design files of commit 790826e, from before these rules (a chip
+build made with ``make tb-chip`` and CHIP_SOURCES pointing at those files),
+and the design of commit 46812cd on both builds (``tb/run_tests.sh`` on the
+binaries of ``make tb-chip`` and ``make tb-fpga``, as ``make check-tb-chip``
+runs it). usb_txe_drops, sys_reset_alone and adc_power_cycle were run on
+commit 822b4e6, whose testbench and design differ from 46812cd only in
+end_report_bound's sweep. Each test failed on the earlier design and passed
+on both builds of the later one, where the chip and FPGA builds gave
+identical DAC digests. The figures are the simulator's CPU times, with two to
+four runs at a time on a shared machine.
+
+================  ==========================================  ===========  ===========  =========
+Test              Earlier design, chip build                  Chip (s)     FPGA (s)     Simulated
+================  ==========================================  ===========  ===========  =========
+usb_txe_drops     With TXE# high for one edge in every 7,     116          213          8.5 ms
+                  the answers of the first queued commands
+                  come shifted by a byte (ID reads
+                  0x00000000).
+sys_reset_alone   A reset that begins 26 ns after a read's    54           83           3.5 ms
+                  last byte is answered 0x00 once it ends,
+                  and at 56 ns the answer is lost and the
+                  bridge answers nothing more.
+end_report_bound  Port 3 ENDs reach write_done up to 1,342    194          288          12.0 ms
+                  ns after their pop, and the sequencer up
+                  to 1,457 ns, in three of the twelve sweep
+                  frames.
+adc_power_cycle   The timestamps run 594,612 samples ahead    410          715          24.2 ms
+                  of the ADC's frames after the loss, where
+                  the counted cycles give -1,347,649.
+================  ==========================================  ===========  ===========  =========
+
+On the later design the longest port 3 END took 592 ns to write_done and
+700 ns to reach the sequencer, and the longest port 0 END 367 ns and 487 ns
+(end_report_bound, chip build). The core reset aimed at port 3's END began
+135 ns after the pop and 165 ns before write_done, with ports 0 and 1 moving
+95 and 128 words within 3 us of the pop, and the adc reset 72 ns after port
+0's pop. After the power cycle the timestamps fell 1,347,682 samples behind
+the ADC's frames against 1,347,681 from the counted cycles. In
+sys_reset_alone the start sweep gave 13 reads that waited for the reset, 7
+cut short and 6 answered before it, and the cut block read returned 1,495
+exact words before its zeros.
+
 Not yet covered
 ---------------
 

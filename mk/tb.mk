@@ -11,14 +11,17 @@ TB_TESTS_ALL := pedestrian cyclist wheels trigger_jitter missing_extra early_tri
 	loss_wrong_rate loss_recovery latency_fixed
 # trace, host, counter, set-up and gating tests
 TB_TESTS_ALL += trace_readout error_counters stream_underrun usb_stale_answer setup_ports clock_gating
+# host flag drops, register file reset, END report bound and ADC power cycle
+TB_TESTS_ALL += usb_txe_drops sys_reset_alone end_report_bound adc_power_cycle
 TESTS ?= $(TB_TESTS_ALL)
 TB_PLANT_TEST ?= trigger_jitter
 TB_TIMEOUT_US ?= 50000
 
 TB_SOURCES := tb/tb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/tb_top.sv
-TB_INCLUDES := tb/scoreboard.svh tb/measurements.svh tb/tests.svh
+TB_INCLUDES := tb/scoreboard.svh tb/measurements.svh tb/tests.svh tb/fault_tests.svh
 TB_CPP = $(abspath tb/dpi/tb_support.cpp) $(MODEL_SOURCES)
-TB_VERILATOR_FLAGS = --binary --timing --timescale 1ps/1ps -j 8 --top-module tb_top -Itb -Imodel/include \
+TB_BUILD_JOBS ?= 8
+TB_VERILATOR_FLAGS = --binary --timing --timescale 1ps/1ps -j $(TB_BUILD_JOBS) --top-module tb_top -Itb -Imodel/include \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign unique --x-initial unique \
 	-CFLAGS "$(MODEL_CFLAGS) -O1" -O2 --output-split 20000
 # The read data comes back later than the clock and commands by the FPGA's output
@@ -107,6 +110,15 @@ check-tb-usb-plant: $(TB_CHIP_BIN)
 TB_FAULTS ?=
 check-tb-protocol-plants:
 	@tb/protocol_plants.sh $(TB_BUILD)/protocol_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $(TB_FAULTS)
+
+# Each host, reset, END report and power-cycle test against a copy of the design without
+# the rule it checks (tb/fault_plants.txt), outside CI. TB_FAULT_PLANTS names some of them.
+TB_FAULT_PLANTS ?=
+TB_PLANT_JOBS ?= 2
+.PHONY: check-tb-fault-plants
+check-tb-fault-plants:
+	@PLANT_LIST=tb/fault_plants.txt PLANT_CHECK=check-tb-fault-plants PLANT_JOBS=$(TB_PLANT_JOBS) \
+	    tb/protocol_plants.sh $(TB_BUILD)/fault_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $(TB_FAULT_PLANTS)
 
 # The two builds must give the same DAC stream in every test that both ran
 check-tb-builds:
