@@ -30,11 +30,15 @@ if [ $# -eq 0 ]; then
     echo "no tests given"
     exit 1
 fi
-printf '%s\n' "$@" | xargs -P "$jobs" -I{} bash -c 'run_one {}' > "$logs/verdicts.txt"
+# Each call keeps its own verdict file, because the check list runs single tests
+# of one build side by side in the same log folder
+verdicts=$(mktemp "$logs/verdicts.XXXXXX")
+printf '%s\n' "$@" | xargs -P "$jobs" -I{} bash -c 'run_one {}' > "$verdicts"
 status=0
-cat "$logs/verdicts.txt"
-passed=$(grep -c '^PASS' "$logs/verdicts.txt")
-failed=$(grep -c '^FAIL' "$logs/verdicts.txt")
+cat "$verdicts"
+passed=$(grep -c '^PASS' "$verdicts")
+failed=$(grep -c '^FAIL' "$verdicts")
+rm -f "$verdicts"
 missing=$(( $# - passed - failed ))
 [ "$failed" -eq 0 ] && [ "$missing" -eq 0 ] || status=1
 echo "$passed passed, $((failed + missing)) failed"
