@@ -6,10 +6,16 @@ IVERILOG ?= iverilog
 YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 
-.PHONY: all test
+.PHONY: all test test-long
 all: test
 
 test:
 	$(PYTHON) tests/run.py $(CHECKS)
+
+# The checks too long for CI, by the same runner
+LONG_CHECK_TIMEOUT ?= 5400
+
+test-long:
+	$(PYTHON) tests/run.py --list tests/long_checks.txt --logs $(BUILD)/tests-long --timeout $(LONG_CHECK_TIMEOUT) $(CHECKS)
 
 include $(sort $(wildcard mk/*.mk))

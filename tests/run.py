@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Run every check listed in tests/checks.txt and print the totals."""
+"""Run every check of a check list (tests/checks.txt unless told) and print the totals."""
 
 import argparse
-import concurrent.futures
 import os
 import pathlib
 import subprocess
@@ -10,6 +9,8 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+COMMITTED_TIMES = ROOT / "tests" / "check_times.txt"
+CHECK_LISTS = [ROOT / "tests" / "checks.txt", ROOT / "tests" / "long_checks.txt"]
 
 
 def read_list(path):
@@ -23,102 +24,320 @@ def read_list(path):
     return entries
 
 
-def needs_of(entries):
-    """A check line may end in 'needs A,B' (it runs after A and B and fails if they
-    did) or 'after A,B' (it only waits for them)."""
-    needs = {}
+def parse_options(path, entries):
+    """A check line may add 'needs A,B' (it runs after A and B and fails if either
+    failed), 'after A,B' (it only waits for them), 'cores N' (it runs N jobs of its
+    own, passed to it as CHECK_CORES) and 'record F' (its run record is runs/F)."""
+    waits, cores, records = {}, {}, {}
     for name, rest, number in entries:
-        for word, required in (("needs ", True), ("after ", False)):
-            if rest.startswith(word):
-                items = rest[len(word):].replace(",", " ").split()
-                needs[name] = [(item, required) for item in items]
-    return needs
+        words = rest.split()
+        while words:
+            word = words.pop(0)
+            if word in ("needs", "after") and words:
+                items = words.pop(0).split(",")
+                waits.setdefault(name, []).extend((item, word == "needs") for item in items if item)
+            elif word == "cores" and words and words[0].isdigit() and int(words[0]) > 0:
+                cores[name] = int(words.pop(0))
+            elif word == "record" and words:
+                records[name] = words.pop(0)
+            else:
+                sys.exit(f"{path.name} line {number}: cannot read '{rest}'")
+    return waits, cores, records
 
 
-def run_check(target, timeout, log_dir, waits=()):
-    for name, required, future in waits:
-        if future.result()[1] != "pass" and required:
-            log_path = log_dir / f"{target}.log"
-            log_path.write_text(f"not run: {name} failed\n")
-            return target, f"not run, {name} failed", 0.0, log_path
-    log_path = log_dir / f"{target}.log"
-    start = time.monotonic()
-    with open(log_path, "w") as log:
-        try:
-            result = subprocess.run(["make", "--no-print-directory", target], cwd=ROOT,
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-            status = "pass" if result.returncode == 0 else f"exit {result.returncode}"
-        except subprocess.TimeoutExpired:
-            status = f"timed out after {timeout} s"
-    return target, status, time.monotonic() - start, log_path
+def read_times(local):
+    """Seconds each check took when last run here, or in the committed record"""
+    times = {}
+    for path in (COMMITTED_TIMES, local):
+        if path.exists():
+            for name, rest, number in read_list(path):
+                try:
+                    times[name] = float(rest)
+                except ValueError:
+                    sys.exit(f"{path} line {number}: '{rest}' is not a time in seconds")
+    return times
+
+
+def write_times(local, times):
+    partial = local.with_suffix(".partial")
+    partial.write_text("".join(f"{name} {seconds:.0f}\n" for name, seconds in sorted(times.items())))
+    partial.replace(local)
+
+
+def path_lengths(targets, waits, times):
+    """Longest chain of check times from each check to the end of the run"""
+    followers = {name: [] for name in targets}
+    for name in targets:
+        for item, _ in waits.get(name, []):
+            if item in followers:
+                followers[item].append(name)
+    lengths, open_chain = {}, []
+
+    def length(name):
+        if name in open_chain:
+            sys.exit(f"the checks wait for each other in a loop: {' -> '.join(open_chain + [name])}")
+        if name not in lengths:
+            open_chain.append(name)
+            lengths[name] = times[name] + max((length(f) for f in followers[name]), default=0.0)
+            open_chain.pop()
+        return lengths[name]
+
+    for name in targets:
+        length(name)
+    return lengths
+
+
+def critical_path(targets, waits, seconds):
+    """The chain of checks, each waiting for the one before, with the longest run time"""
+    best = {}
+
+    def chain(name):
+        if name not in best:
+            before = [chain(item) for item, _ in waits.get(name, []) if item in seconds]
+            longest = max(before, key=lambda c: c[0], default=(0.0, []))
+            best[name] = (longest[0] + seconds[name], longest[1] + [name])
+        return best[name]
+
+    return max((chain(name) for name in targets if name in seconds), key=lambda c: c[0], default=(0.0, []))
+
+
+def estimate(pending, waits, cores, times, jobs):
+    """Wall time of the run that the scheduler below would make from these times"""
+    pending, running, ended, now = list(pending), [], {}, 0.0
+    while pending or running:
+        free = jobs - sum(slots for _, _, slots in running)
+        for target in list(pending):
+            slots = min(cores.get(target, 1), jobs)
+            if all(item in ended for item, _ in waits.get(target, [])) and slots <= free:
+                pending.remove(target)
+                free -= slots
+                running.append((now + times[target], target, slots))
+        running.sort()
+        now, target, _ = running.pop(0)
+        ended[target] = now
+    return now
+
+
+def load_average():
+    try:
+        return pathlib.Path("/proc/loadavg").read_text().split()[0]
+    except OSError:
+        return "unknown"
+
+
+def minutes(seconds):
+    seconds = int(round(seconds))
+    return f"{seconds // 60} min {seconds % 60} s" if seconds >= 60 else f"{seconds} s"
+
+
+def git(*words):
+    result = subprocess.run(["git", *words], cwd=ROOT, capture_output=True, text=True)
+    return result.stdout.strip() if result.returncode == 0 else None
+
+
+def record_title(folder):
+    """The title line of a run record folder's record, or None"""
+    for name in ("README.md", "record.md"):
+        path = ROOT / "runs" / folder / name
+        if path.exists():
+            for line in path.read_text(errors="replace").splitlines():
+                if line.startswith("# "):
+                    return line[2:].strip()
+    return None
+
+
+def write_summary(path, source, targets, results, seconds, codes, log_dir, records, wall, jobs, loads):
+    commit, changes = source
+    tree = "clean" if changes == [] else (
+        "unknown" if changes is None else f"not clean ({len(changes)} changed or untracked files)")
+    lines = ["# Release summary", "",
+             f"Written by `tests/run.py --summary` for the targets below, on commit {commit or 'unknown'}. "
+             f"The working tree was {tree} when the run began.", "",
+             "| Target | Result | Exit code | Wall time | Log | Run record |",
+             "|---|---|---|---|---|---|"]
+    for target in targets:
+        status = results.get(target, "not run")
+        result = "pass" if status == "pass" else "fail"
+        code = codes.get(target, status)
+        title = record_title(records[target]) if target in records else None
+        record = title or (f"missing ({records[target]})" if target in records else "none")
+        took = minutes(seconds.get(target, 0))
+        log = log_dir / f"{target}.log"
+        log = log.relative_to(ROOT) if log.is_relative_to(ROOT) else log
+        lines.append(f"| {target} | {result} | {code} | {took} | {log} | {record} |")
+    failed = [target for target in targets if results.get(target) != "pass"]
+    lines += ["", f"The release took {minutes(wall)} of wall time with {jobs} jobs, at a load average of "
+              f"{loads[0]} at the start and {loads[1]} at the end. "
+              + (f"{len(failed)} of {len(targets)} targets failed: {', '.join(failed)}."
+                 if failed else f"All {len(targets)} targets passed."), ""]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_JOBS", "5")))
+    parser.add_argument("--list", default="tests/checks.txt")
+    parser.add_argument("--logs", default="build/tests")
+    parser.add_argument("--jobs", type=int,
+                        default=int(os.environ.get("CHECK_CORES") or os.environ.get("CHECK_JOBS") or "5"))
     parser.add_argument("--timeout", type=int, default=int(os.environ.get("CHECK_TIMEOUT", "2400")))
+    parser.add_argument("--summary", help="write a Markdown summary of the run to this file")
+    parser.add_argument("--estimate", action="store_true",
+                        help="print the wall time and critical path from the last known times, and run nothing")
     parser.add_argument("targets", nargs="*")
     arguments = parser.parse_args()
+    jobs = max(1, arguments.jobs)
 
-    checks = read_list(ROOT / "tests" / "checks.txt")
-    known = {name: reason for name, reason, _ in read_list(ROOT / "tests" / "known_misses.txt")}
+    list_path = ROOT / arguments.list
+    checks = read_list(list_path)
+    listed = [name for name, _, _ in checks]
+    duplicates = sorted({name for name in listed if listed.count(name) > 1})
+    if duplicates:
+        sys.exit(f"{list_path.name} lists twice: {' '.join(duplicates)}")
+    waits, cores, records = parse_options(list_path, checks)
+
+    # A known miss may sit in either check list, and must give its reason
+    known = {}
     for name, reason, number in read_list(ROOT / "tests" / "known_misses.txt"):
         if not reason:
             sys.exit(f"known_misses.txt line {number}: {name} has no reason")
-    targets = arguments.targets or [name for name, _, _ in checks]
-    unknown = [name for name in known if name not in {c for c, _, _ in checks}]
+        known[name] = reason
+    everywhere = {name for path in CHECK_LISTS if path.exists() for name, _, _ in read_list(path)}
+    unknown = [name for name in known if name not in everywhere]
     if unknown:
         sys.exit(f"known_misses.txt names checks that are not listed: {' '.join(unknown)}")
 
-    log_dir = ROOT / "build" / "tests"
-    log_dir.mkdir(parents=True, exist_ok=True)
-
-    needs = needs_of(checks)
-    for name, wanted in needs.items():
-        missing = [item for item, _ in wanted if item not in {c for c, _, _ in checks}]
+    for name, wanted in waits.items():
+        missing = [item for item, _ in wanted if item not in listed]
         if missing:
-            sys.exit(f"checks.txt: {name} needs unlisted checks: {' '.join(missing)}")
+            sys.exit(f"{list_path.name}: {name} waits for unlisted checks: {' '.join(missing)}")
+    targets = list(dict.fromkeys(arguments.targets or listed))
+    chosen = set(targets)
+    waits = {name: [(item, required) for item, required in wanted if item in chosen]
+             for name, wanted in waits.items()}
 
+    # Longest chain first, from the last known times; a check never timed counts as
+    # the longest, so that it starts early, and ties keep the order of the list
+    log_dir = ROOT / arguments.logs
+    log_dir.mkdir(parents=True, exist_ok=True)
+    local_times = log_dir / f"{list_path.stem}_times.txt"
+    history = read_times(local_times)
+    fallback = max(history.values(), default=60.0)
+    estimates = {name: history.get(name, fallback) for name in targets}
+    priority = path_lengths(targets, waits, estimates)
+    order = {name: index for index, name in enumerate(listed + targets)}
+
+    pending = sorted(targets, key=lambda name: (-priority[name], order[name]))
+    if arguments.estimate:
+        unknown = [name for name in targets if name not in history]
+        length, chain = critical_path(targets, waits, estimates)
+        wall = estimate(pending, waits, cores, estimates, jobs)
+        print(f"critical path {minutes(length)}: " + " -> ".join(f"{name} ({estimates[name]:.0f} s)" for name in chain))
+        print(f"estimated wall time {minutes(wall)} with {jobs} jobs, from {minutes(sum(estimates.values()))} "
+              f"of check time" + (f", {len(unknown)} checks never timed: {' '.join(unknown)}" if unknown else ""))
+        return 0
+
+    status = git("status", "--porcelain")
+    source = (git("rev-parse", "HEAD"), None if status is None else status.splitlines())
+    start_load = load_average()
+    run_start = time.monotonic()
+    running = {}
+    results, seconds, codes, cpu = {}, {}, {}, {}
     passed, failed, unexpected = [], [], []
-    # Checks that others wait for are started first, so a waiting check never holds
-    # every worker while the check it needs is still queued
-    ordered = sorted(targets, key=lambda name: name in needs)
-    waiting_pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(needs)))
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        submitted = {}
-        futures = []
-        for target in ordered:
-            if target in needs:
-                waits = [(name, required, submitted[name]) for name, required in needs[target]
-                         if name in submitted]
-                gate = waiting_pool.submit(lambda w=waits: [f.result() for _, _, f in w])
-                future = pool.submit(lambda t=target, w=waits, g=gate: (g.result(), run_check(
-                    t, arguments.timeout, log_dir, w))[1])
-            else:
-                future = pool.submit(run_check, target, arguments.timeout, log_dir)
-            submitted[target] = future
-            futures.append(future)
-        for future in concurrent.futures.as_completed(futures):
-            target, status, seconds, log_path = future.result()
-            if status == "pass":
-                passed.append(target)
-                note = "  (listed as a known miss, but it passed: remove it from the list)" \
-                    if target in known else ""
-                if note:
-                    unexpected.append(target)
-                print(f"PASS {target} ({seconds:.0f} s){note}", flush=True)
-            else:
-                failed.append(target)
-                if target in known:
-                    print(f"FAIL {target} ({status}, {seconds:.0f} s), known miss: {known[target]}",
-                          flush=True)
-                else:
-                    unexpected.append(target)
-                    print(f"FAIL {target} ({status}, {seconds:.0f} s)", flush=True)
-                    tail = log_path.read_text(errors="replace").splitlines()[-25:]
-                    for line in tail:
-                        print(f"    | {line}")
 
+    def report(target, status, took, code):
+        results[target] = status
+        seconds[target] = took
+        codes[target] = code
+        log_path = log_dir / f"{target}.log"
+        if status == "pass":
+            passed.append(target)
+            note = ""
+            if target in known:
+                note = "  (listed as a known miss, but it passed: remove it from the list)"
+                unexpected.append(target)
+            print(f"PASS {target} ({took:.0f} s, {cpu.get(target, 0):.0f} s CPU){note}", flush=True)
+            return
+        failed.append(target)
+        if target in known:
+            print(f"FAIL {target} ({status}, {took:.0f} s, {cpu.get(target, 0):.0f} s CPU), known miss: "
+                  f"{known[target]}", flush=True)
+            return
+        unexpected.append(target)
+        print(f"FAIL {target} ({status}, {took:.0f} s, {cpu.get(target, 0):.0f} s CPU)", flush=True)
+        for line in log_path.read_text(errors="replace").splitlines()[-25:]:
+            print(f"    | {line}")
+
+    # A check left running when the runner stops is stopped with it
+    try:
+        while pending or running:
+            # Start every ready check that fits, in order of priority
+            free = jobs - sum(entry["slots"] for entry in running.values())
+            for target in list(pending):
+                wanted = waits.get(target, [])
+                if any(item not in results for item, _ in wanted):
+                    continue
+                broken = [item for item, required in wanted if required and results[item] != "pass"]
+                if broken:
+                    pending.remove(target)
+                    (log_dir / f"{target}.log").write_text(f"not run: {broken[0]} failed\n")
+                    report(target, f"not run, {broken[0]} failed", 0.0, "not run")
+                    continue
+                slots = min(cores.get(target, 1), jobs)
+                if slots > free:
+                    continue
+                pending.remove(target)
+                free -= slots
+                log = open(log_dir / f"{target}.log", "w")
+                environment = dict(os.environ, CHECK_CORES=str(slots))
+                process = subprocess.Popen(["make", "--no-print-directory", target], cwd=ROOT, stdout=log,
+                                           stderr=subprocess.STDOUT, env=environment, start_new_session=True)
+                running[target] = {"process": process, "log": log, "start": time.monotonic(), "slots": slots}
+
+            if pending and not running:
+                sys.exit(f"{list_path.name}: nothing can start, check the waits of: {' '.join(pending)}")
+
+            time.sleep(0.5)
+            for target, entry in list(running.items()):
+                took = time.monotonic() - entry["start"]
+                pid = entry["process"].pid
+                if took > arguments.timeout:
+                    os.killpg(pid, 9)
+                # wait4 gives the CPU time of the check with all its waited-for children
+                done, state, usage = os.wait4(pid, os.WNOHANG)
+                if done == 0:
+                    continue
+                entry["log"].close()
+                del running[target]
+                cpu[target] = usage.ru_utime + usage.ru_stime
+                code = os.waitstatus_to_exitcode(state)
+                if took > arguments.timeout:
+                    report(target, f"timed out after {arguments.timeout} s", took, "timed out")
+                else:
+                    report(target, "pass" if code == 0 else f"exit {code}", took, code)
+    finally:
+        for entry in running.values():
+            try:
+                os.killpg(entry["process"].pid, 9)
+            except ProcessLookupError:
+                pass
+
+    # Keep this run's times for the next run's order
+    times = read_times(local_times)
+    times.update({name: took for name, took in seconds.items() if took > 0})
+    write_times(local_times, times)
+
+    wall = time.monotonic() - run_start
+    end_load = load_average()
+    length, chain = critical_path(targets, waits, seconds)
+    print(f"critical path {minutes(length)}: "
+          + " -> ".join(f"{name} ({seconds[name]:.0f} s)" for name in chain))
+    print(f"wall time {minutes(wall)} with {jobs} jobs, {minutes(sum(cpu.values()))} of CPU time, load average "
+          f"{start_load} at the start and {end_load} at the end")
+    if arguments.summary:
+        write_summary(ROOT / arguments.summary, source, targets, results, seconds, codes, log_dir, records,
+                      wall, jobs, (start_load, end_load))
+        print(f"summary written to {arguments.summary}")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if unexpected else 0
 
