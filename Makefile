@@ -6,7 +6,7 @@ IVERILOG ?= iverilog
 YOSYS ?= yosys
 NEXTPNR ?= nextpnr-ecp5
 
-.PHONY: all test test-long
+.PHONY: all test test-long check-times
 all: test
 
 test:
@@ -17,5 +17,9 @@ LONG_CHECK_TIMEOUT ?= 5400
 
 test-long:
 	$(PYTHON) tests/run.py --list tests/long_checks.txt --logs $(BUILD)/tests-long --timeout $(LONG_CHECK_TIMEOUT) $(CHECKS)
+
+# The committed check times, from the last make test and make test-long here
+check-times:
+	$(PYTHON) tests/run.py --save-times
 
 include $(sort $(wildcard mk/*.mk))

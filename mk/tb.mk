@@ -12,13 +12,19 @@ TB_TESTS_ALL := pedestrian cyclist wheels trigger_jitter missing_extra early_tri
 # trace, host, counter, set-up and gating tests
 TB_TESTS_ALL += trace_readout error_counters stream_underrun usb_stale_answer setup_ports clock_gating
 TESTS ?= $(TB_TESTS_ALL)
+# Tests of many milliseconds, run by make test-long and not in CI
+TB_TESTS_LONG := loss_during_replay loss_power_on_mode loss_during_capture loss_during_processing loss_glitch \
+	loss_wrong_rate loss_recovery
+TB_TESTS_CI := $(filter-out $(TB_TESTS_LONG),$(TB_TESTS_ALL))
 TB_PLANT_TEST ?= trigger_jitter
 TB_TIMEOUT_US ?= 50000
 
 TB_SOURCES := tb/tb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/tb_top.sv
 TB_INCLUDES := tb/scoreboard.svh tb/measurements.svh tb/tests.svh
 TB_CPP = $(abspath tb/dpi/tb_support.cpp) $(MODEL_SOURCES)
-TB_VERILATOR_FLAGS = --binary --timing --timescale 1ps/1ps -j 8 --top-module tb_top -Itb -Imodel/include \
+# Verilation and C++ compile jobs of one build; the check list passes each check its share
+TB_BUILD_JOBS ?= $(or $(CHECK_CORES),4)
+TB_VERILATOR_FLAGS = --binary --timing --timescale 1ps/1ps -j $(TB_BUILD_JOBS) --top-module tb_top -Itb -Imodel/include \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign unique --x-initial unique \
 	-CFLAGS "$(MODEL_CFLAGS) -O1" -O2 --output-split 20000
 # The read data comes back later than the clock and commands by the FPGA's output
@@ -42,7 +48,7 @@ endif
 TB_CHIP_BIN := $(TB_BUILD)/$(TB_DUT)_chip/Vtb_top
 TB_FPGA_BIN := $(TB_BUILD)/$(TB_DUT)_fpga/Vtb_top
 
-.PHONY: tb-chip tb-fpga check-tb-chip check-tb-fpga check-tb-plant check-tb-builds check-tb-protocol-plants \
+.PHONY: tb-chip tb-fpga check-tb-chip check-tb-fpga check-tb-plant check-tb-builds check-tb-builds-long check-tb-protocol-plants \
 	check-tb-test-plants check-tb-reset-plant check-tb-loss-plant
 
 tb-chip: $(TB_CHIP_BIN)
@@ -108,10 +114,12 @@ TB_FAULTS ?=
 check-tb-protocol-plants:
 	@tb/protocol_plants.sh $(TB_BUILD)/protocol_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" $(TB_FAULTS)
 
-# The two builds must give the same DAC stream in every test that both ran
-check-tb-builds:
+# The two builds must give the same DAC stream in every test of the list
+check-tb-builds: TB_COMPARED ?= $(TB_TESTS_CI)
+check-tb-builds-long: TB_COMPARED ?= $(TB_TESTS_LONG)
+check-tb-builds check-tb-builds-long:
 	@chip=$(TB_BUILD)/$(TB_DUT)_chip/logs; fpga=$(TB_BUILD)/$(TB_DUT)_fpga/logs; compared=0; differ=0; \
-	for test in $(TESTS); do \
+	for test in $(TB_COMPARED); do \
 	    a=$$(grep -h "^DAC stream digest $$test:" $$chip/$$test.log 2>/dev/null); \
 	    b=$$(grep -h "^DAC stream digest $$test:" $$fpga/$$test.log 2>/dev/null); \
 	    if [ -z "$$a" ] || [ -z "$$b" ]; then echo "FAIL $$test: no digest from both builds"; differ=$$((differ + 1)); \
@@ -139,7 +147,8 @@ check-tb-fpga-reset_core_holder: $(TB_FPGA_BIN)
 
 # The trace, host, counter, set-up and gating tests, each on a bad input it must reject
 check-tb-test-plants: $(TB_CHIP_BIN)
-	@tb/test_plants.sh $< $(TB_BUILD)/$(TB_DUT)_chip/logs_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" 3
+	@tb/test_plants.sh $< $(TB_BUILD)/$(TB_DUT)_chip/logs_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" \
+	    $(or $(CHECK_CORES),3)
 
 # One full frame shape (128 chirps of 2,400 samples, all 128 scatterers) on both builds side by
 # side, outside CI, with the one-holder check on. Each build runs from its own copy of the

@@ -4,7 +4,7 @@ set -u
 build=$1
 flags=$2
 shift 2
-jobs=4
+jobs=${CHECK_CORES:-4}
 mkdir -p "$build"
 sources=$(make -s --no-print-directory top-sources | sed -n 's/^CHIP_SOURCES = //p')
 [ -n "$sources" ] || { echo "check-tb-protocol-plants: FAIL, no source list"; exit 1; }
@@ -34,7 +34,9 @@ run_plant() {
         echo "FAIL $fault: it did not apply to $file"
         return 1
     fi
-    if ! make --no-print-directory tb-chip BUILD="$dir" CHIP_SOURCES="${sources/$file/$planted}" > "$dir/make.log" 2>&1; then
+    # one compile job a build, because the builds themselves run side by side
+    if ! make --no-print-directory tb-chip BUILD="$dir" TB_BUILD_JOBS=1 CHIP_SOURCES="${sources/$file/$planted}" \
+        > "$dir/make.log" 2>&1; then
         echo "FAIL $fault: build, see $dir/make.log"
         return 1
     fi

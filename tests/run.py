@@ -10,7 +10,9 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 COMMITTED_TIMES = ROOT / "tests" / "check_times.txt"
-CHECK_LISTS = [ROOT / "tests" / "checks.txt", ROOT / "tests" / "long_checks.txt"]
+# Each check list with the folder where make runs it keeps its logs and times
+CHECK_LISTS = {ROOT / "tests" / "checks.txt": ROOT / "build" / "tests",
+               ROOT / "tests" / "long_checks.txt": ROOT / "build" / "tests-long"}
 
 
 def read_list(path):
@@ -58,10 +60,29 @@ def read_times(local):
     return times
 
 
-def write_times(local, times):
+def write_times(local, times, source):
+    commit, changes = source
     partial = local.with_suffix(".partial")
-    partial.write_text("".join(f"{name} {seconds:.0f}\n" for name, seconds in sorted(times.items())))
+    partial.write_text(f"# run on commit {(commit or 'unknown')[:7]}{' with local changes' if changes else ''}\n"
+                       + "".join(f"{name} {seconds:.0f}\n" for name, seconds in sorted(times.items())))
     partial.replace(local)
+
+
+def save_times():
+    """Write the times of the last CI and long runs here into the committed record"""
+    times, runs = {}, []
+    for list_path, log_dir in CHECK_LISTS.items():
+        local = log_dir / f"{list_path.stem}_times.txt"
+        if not local.exists():
+            sys.exit(f"no times from a run of {list_path.relative_to(ROOT)} in {local.relative_to(ROOT)}")
+        listed = {name for name, _, _ in read_list(list_path)}
+        times.update({name: seconds for name, seconds in read_times(local).items() if name in listed})
+        runs.append(f"{list_path.name} {local.read_text().splitlines()[0].lstrip('# ')}")
+    COMMITTED_TIMES.write_text(
+        "# Wall seconds of each check in the last runs of the check lists here, which order a run from a clean\n"
+        f"# checkout. Written by make check-times (tests/run.py --save-times) from: {', '.join(runs)}\n"
+        + "".join(f"{name} {seconds:.0f}\n" for name, seconds in sorted(times.items())))
+    print(f"{len(times)} check times written to {COMMITTED_TIMES.relative_to(ROOT)}")
 
 
 def path_lengths(targets, waits, times):
@@ -184,9 +205,14 @@ def main():
     parser.add_argument("--summary", help="write a Markdown summary of the run to this file")
     parser.add_argument("--estimate", action="store_true",
                         help="print the wall time and critical path from the last known times, and run nothing")
+    parser.add_argument("--save-times", action="store_true",
+                        help="write the times of the last runs of both check lists into tests/check_times.txt")
     parser.add_argument("targets", nargs="*")
     arguments = parser.parse_args()
     jobs = max(1, arguments.jobs)
+    if arguments.save_times:
+        save_times()
+        return 0
 
     list_path = ROOT / arguments.list
     checks = read_list(list_path)
@@ -222,7 +248,7 @@ def main():
     log_dir.mkdir(parents=True, exist_ok=True)
     local_times = log_dir / f"{list_path.stem}_times.txt"
     history = read_times(local_times)
-    fallback = max(history.values(), default=60.0)
+    fallback = max((history[name] for name in targets if name in history), default=60.0)
     estimates = {name: history.get(name, fallback) for name in targets}
     priority = path_lengths(targets, waits, estimates)
     order = {name: index for index, name in enumerate(listed + targets)}
@@ -234,7 +260,7 @@ def main():
         wall = estimate(pending, waits, cores, estimates, jobs)
         print(f"critical path {minutes(length)}: " + " -> ".join(f"{name} ({estimates[name]:.0f} s)" for name in chain))
         print(f"estimated wall time {minutes(wall)} with {jobs} jobs, from {minutes(sum(estimates.values()))} "
-              f"of check time" + (f", {len(unknown)} checks never timed: {' '.join(unknown)}" if unknown else ""))
+              f"of check time" + (f", {len(unknown)} checks never timed" if unknown else ""))
         return 0
 
     status = git("status", "--porcelain")
@@ -325,7 +351,7 @@ def main():
     # Keep this run's times for the next run's order
     times = read_times(local_times)
     times.update({name: took for name, took in seconds.items() if took > 0})
-    write_times(local_times, times)
+    write_times(local_times, times, source)
 
     wall = time.monotonic() - run_start
     end_load = load_average()
