@@ -122,17 +122,32 @@ def critical_path(targets, waits, seconds):
     return max((chain(name) for name in targets if name in seconds), key=lambda c: c[0], default=(0.0, []))
 
 
+def shadow_time(slots, free, now, ends):
+    """When a check needing this many slots can start, from the expected ends of the running checks"""
+    for end, held in sorted(ends):
+        if free >= slots:
+            break
+        free += held
+        now = max(now, end)
+    return now
+
+
 def estimate(pending, waits, cores, times, jobs):
     """Wall time of the run that the scheduler below would make from these times"""
     pending, running, ended, now = list(pending), [], {}, 0.0
     while pending or running:
         free = jobs - sum(slots for _, _, slots in running)
+        shadow = None
         for target in list(pending):
+            if not all(item in ended for item, _ in waits.get(target, [])):
+                continue
             slots = min(cores.get(target, 1), jobs)
-            if all(item in ended for item, _ in waits.get(target, [])) and slots <= free:
+            if slots <= free and (shadow is None or now + times[target] <= shadow):
                 pending.remove(target)
                 free -= slots
                 running.append((now + times[target], target, slots))
+            elif slots > free and shadow is None:
+                shadow = shadow_time(slots, free, now, [(end, held) for end, _, held in running])
         running.sort()
         now, target, _ = running.pop(0)
         ended[target] = now
@@ -297,8 +312,13 @@ def main():
     # A check left running when the runner stops is stopped with it
     try:
         while pending or running:
-            # Start every ready check that fits, in order of priority
+            # Start every ready check that fits, in order of priority. Once one does not fit,
+            # a later one starts only if it should end before the first can start, so that
+            # a check of several cores is not starved by single ones.
             free = jobs - sum(entry["slots"] for entry in running.values())
+            now = time.monotonic()
+            ends = [(entry["start"] + estimates[name], entry["slots"]) for name, entry in running.items()]
+            shadow = None
             for target in list(pending):
                 wanted = waits.get(target, [])
                 if any(item not in results for item, _ in wanted):
@@ -311,9 +331,14 @@ def main():
                     continue
                 slots = min(cores.get(target, 1), jobs)
                 if slots > free:
+                    if shadow is None:
+                        shadow = shadow_time(slots, free, now, ends)
+                    continue
+                if shadow is not None and now + estimates[target] > shadow:
                     continue
                 pending.remove(target)
                 free -= slots
+                ends.append((now + estimates[target], slots))
                 log = open(log_dir / f"{target}.log", "w")
                 environment = dict(os.environ, CHECK_CORES=str(slots))
                 process = subprocess.Popen(["make", "--no-print-directory", target], cwd=ROOT, stdout=log,
