@@ -656,13 +656,14 @@ meanwhile. The stops are kept to 0.2 to 0.3 ms because a PLL model whose
 reference has stopped places each output edge by stepping from its last
 alignment, which costs time in proportion to the length of the stop.
 
-Because of that length, the seven tests that wait for a recovery from a stop,
-a glitch, a power cycle or a wrong rate run outside CI, in ``make test-long``
-on both builds, whose own comparison of the two builds' DAC streams is
-check-tb-builds-long. CI keeps loss_stale_lock and latency_fixed on both
-builds. loss_stale_lock simulates 1.5 ms and checks that the loss is detected
-within the bound, that the DAC outputs zero from then on and that dac_clk runs
-on the fallback clock. latency_fixed goes through a loss and relock.
+Because of that length, the seven tests that run on for four rate windows or
+more after a pause, a glitch, a power cycle or a wrong rate run outside CI, in
+``make test-long`` on both builds, whose own comparison of the two builds' DAC
+streams is check-tb-builds-long. CI keeps loss_stale_lock and latency_fixed on
+both builds. loss_stale_lock simulates 1.5 ms and checks that the loss is
+detected within the bound, that the DAC outputs zero from then on and that
+dac_clk runs on the fallback clock. latency_fixed goes through a loss and
+relock.
 
 ``make check-tb-loss-plant`` runs loss_stale_lock with DAC data bit 5 held
 high at the pins and passes only if the zero-output check then fails.
