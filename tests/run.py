@@ -137,17 +137,24 @@ def estimate(pending, waits, cores, times, jobs):
     pending, running, ended, now = list(pending), [], {}, 0.0
     while pending or running:
         free = jobs - sum(slots for _, _, slots in running)
-        shadow = None
+        shadow, first_blocked, held_back = None, None, False
         for target in list(pending):
             if not all(item in ended for item, _ in waits.get(target, [])):
                 continue
             slots = min(cores.get(target, 1), jobs)
-            if slots <= free and (shadow is None or now + times[target] <= shadow):
+            if slots > free:
+                if shadow is None:
+                    shadow = shadow_time(slots, free, now, [(end, held) for end, _, held in running])
+                    first_blocked = target
+            elif shadow is not None and now + times[target] > shadow:
+                held_back = True
+            else:
                 pending.remove(target)
                 free -= slots
                 running.append((now + times[target], target, slots))
-            elif slots > free and shadow is None:
-                shadow = shadow_time(slots, free, now, [(end, held) for end, _, held in running])
+        if shadow is not None and not held_back and 0 < free:
+            pending.remove(first_blocked)
+            running.append((now + times[first_blocked], first_blocked, free))
         running.sort()
         now, target, _ = running.pop(0)
         ended[target] = now
@@ -318,7 +325,16 @@ def main():
             free = jobs - sum(entry["slots"] for entry in running.values())
             now = time.monotonic()
             ends = [(entry["start"] + estimates[name], entry["slots"]) for name, entry in running.items()]
-            shadow = None
+            shadow, first_blocked, held_back = None, None, False
+
+            def start(target, slots):
+                pending.remove(target)
+                log = open(log_dir / f"{target}.log", "w")
+                environment = dict(os.environ, CHECK_CORES=str(slots))
+                process = subprocess.Popen(["make", "--no-print-directory", target], cwd=ROOT, stdout=log,
+                                           stderr=subprocess.STDOUT, env=environment, start_new_session=True)
+                running[target] = {"process": process, "log": log, "start": time.monotonic(), "slots": slots}
+
             for target in list(pending):
                 wanted = waits.get(target, [])
                 if any(item not in results for item, _ in wanted):
@@ -333,17 +349,18 @@ def main():
                 if slots > free:
                     if shadow is None:
                         shadow = shadow_time(slots, free, now, ends)
+                        first_blocked = target
                     continue
                 if shadow is not None and now + estimates[target] > shadow:
+                    held_back = True
                     continue
-                pending.remove(target)
+                start(target, slots)
                 free -= slots
                 ends.append((now + estimates[target], slots))
-                log = open(log_dir / f"{target}.log", "w")
-                environment = dict(os.environ, CHECK_CORES=str(slots))
-                process = subprocess.Popen(["make", "--no-print-directory", target], cwd=ROOT, stdout=log,
-                                           stderr=subprocess.STDOUT, env=environment, start_new_session=True)
-                running[target] = {"process": process, "log": log, "start": time.monotonic(), "slots": slots}
+
+            # A check of several cores takes what is free when nothing else can use it
+            if shadow is not None and not held_back and 0 < free:
+                start(first_blocked, free)
 
             if pending and not running:
                 sys.exit(f"{list_path.name}: nothing can start, check the waits of: {' '.join(pending)}")
