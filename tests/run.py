@@ -76,7 +76,11 @@ def save_times():
         if not local.exists():
             sys.exit(f"no times from a run of {list_path.relative_to(ROOT)} in {local.relative_to(ROOT)}")
         listed = {name for name, _, _ in read_list(list_path)}
-        times.update({name: seconds for name, seconds in read_times(local).items() if name in listed})
+        # a check in both lists, such as a build, keeps its longer time, since the
+        # second list usually finds it made
+        for name, seconds in read_times(local).items():
+            if name in listed:
+                times[name] = max(seconds, times.get(name, 0.0))
         runs.append(f"{list_path.name} {local.read_text().splitlines()[0].lstrip('# ')}")
     COMMITTED_TIMES.write_text(
         "# Wall seconds of each check in the last runs of the check lists here, which order a run from a clean\n"

@@ -30,13 +30,71 @@ the constraints check, yosys synth_ecp5 of the whole design, nextpnr
 --pack-only and the planted faults) and ends with the pass and fail totals.
 A check listed in tests/known_misses.txt still runs and counts as failed,
 with its reason printed. `bash .ci/run` installs the Debian packages it needs
-and then runs `make test`. It expects yosys, Verilator 5, Icarus Verilog,
-nextpnr-ecp5 and the Trellis database, which come with the machine image.
+and then runs `make test` with CHECK_JOBS=12. It expects yosys, Verilator 5,
+Icarus Verilog, nextpnr-ecp5 and the Trellis database, which come with the
+machine image.
+
+The runner (tests/run.py) keeps CHECK_JOBS checks running (5 unless set). A
+check starts once the checks named after `needs` or `after` on its line have
+ended, and among the ready checks the one with the longest chain of work
+still ahead goes first. The times come from the last run in the same build
+folder, or else from tests/check_times.txt, which `make check-times` writes
+from the last runs of both lists. A line ending in `cores N` gives the check
+N slots and CHECK_CORES=N, which the testbench builds pass to Verilator as
+`-j`. Each verdict shows the check's wall and CPU time, and the run ends with
+its critical path, its wall time and the load average.
+`tests/run.py --estimate --jobs 12` predicts a run's wall time from the
+recorded times without running anything.
+
+`make test-long` runs tests/long_checks.txt with the same runner and the
+same totals line. These checks are kept out of CI by their length. The
+clock-loss tests in it wait for a full recovery, four rate windows of
+2.62 ms at least. CI keeps loss_stale_lock on both builds, which checks
+detection, zero DAC output and the fallback clock, and latency_fixed.
+
+| Check | Why it is outside CI | Last result |
+|---|---|---|
+| check-tb-chip-loss_during_replay | 13.7 ms simulated | pass, 215 s, commit 7abd2d3 |
+| check-tb-fpga-loss_during_replay | 13.7 ms simulated | pass, 339 s, commit 7abd2d3 |
+| check-tb-chip-loss_during_capture | 13.7 ms simulated | pass, 231 s, commit 7abd2d3 |
+| check-tb-fpga-loss_during_capture | 13.7 ms simulated | pass, 337 s, commit 7abd2d3 |
+| check-tb-chip-loss_during_processing | 13.7 ms simulated | pass, 168 s, commit 7abd2d3 |
+| check-tb-fpga-loss_during_processing | 13.7 ms simulated | pass, 343 s, commit 7abd2d3 |
+| check-tb-chip-loss_glitch | 13.7 ms simulated | pass, 240 s, commit 7abd2d3 |
+| check-tb-fpga-loss_glitch | 13.7 ms simulated | pass, 357 s, commit 7abd2d3 |
+| check-tb-chip-loss_recovery | 13.7 ms simulated | pass, 228 s, commit 7abd2d3 |
+| check-tb-fpga-loss_recovery | 13.7 ms simulated | pass, 375 s, commit 7abd2d3 |
+| check-tb-chip-loss_wrong_rate | 14.6 ms simulated | pass, 251 s, commit 7abd2d3 |
+| check-tb-fpga-loss_wrong_rate | 14.6 ms simulated | pass, 402 s, commit 7abd2d3 |
+| check-tb-chip-loss_power_on_mode | 24.2 ms simulated | pass, 468 s, commit 7abd2d3 |
+| check-tb-fpga-loss_power_on_mode | 24.2 ms simulated | pass, 716 s, commit 7abd2d3 |
+| check-tb-builds-long | compares the DAC streams of the 14 runs above | pass, 1 s, commit 7abd2d3 |
+| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds; it timed out after 40 min under heavy load | pass, 671 s, commit 7abd2d3 |
+| check-io-planted | a unit build and run for each capture and replay plant | pass, 584 s, commit 7abd2d3 |
+| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | pass, 706 s, commit 7abd2d3 |
+
+The CI time was measured with `make test` at CHECK_JOBS=4 on four cores of
+the shared 15-core machine (the CI time run record):
+
+| Run | Commit | Result | Wall time | Load average |
+|---|---|---|---|---|
+| `bash .ci/run`, clean clone, 12 jobs, old list | 933b14d | 139 passed | 45 min 43 s | 15 to 50 |
+| `make test`, clean clone, 4 jobs, old list | 790826e | stopped after 75 min with 104 of 139 ended, check-sequencer-plants timed out | | 4 to 74 |
+| `make test`, empty build folder, 4 jobs | e96e420 | 122 passed | 43 min 51 s | 14 to 49 |
+| `make test-long`, 4 jobs, after the run above | 7abd2d3 | 20 passed | 41 min 22 s | 11 to 39 |
+
+From the times of the 4-job run, `tests/run.py --estimate` puts `make test`
+at 14 min 19 s with 12 jobs, with check-lib-cells (715 s) as the critical
+path. No run with 12 jobs has been made since the change.
 
 Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
+| `make test-long` | the checks of tests/long_checks.txt, above |
+| `make release` | every check and full-size run from a clean checkout, with a summary (below) |
+| `make release-planted` | a short release with one target that exits 1 and one that does not exist, which must fail with both shown in its summary |
+| `make check-times` | tests/check_times.txt from the last `make test` and `make test-long` |
 | `make pnr` | nextpnr-ecp5 place and route of fpga_top on the committed seed, with the summary and placement picture |
 | `make pnr-seeds` | the committed seed and three others |
 | `make model` | the C++ model build and the Murphi models of the frame-buffer protocol |
@@ -50,6 +108,20 @@ Full-size runs are outside CI:
 | `make check-tb-datasheet-lock` | loss_recovery on the chip build with the data sheet's 15 ms PLL lock time instead of CI's 10 us |
 | `make trace-size` | one trace side synthesized out of context |
 | `make full-frame` | one frame shape of 128 chirps of 2,400 samples with all 128 scatterers through fpga_top on the chip and FPGA builds side by side, checked against the model, with the processing time, SDRAM use per port and replay FIFO fill (the full-frame run record) |
+
+`make release` runs `make test`, `make test-long`, coverage, netlist-smoke,
+four-state, full-frame, check-tb-datasheet-lock, pnr-seeds, crossings,
+io-budgets and bitstream with the same runner and the list in
+tests/release_targets.txt. One build of the two testbenches and of the
+synthesis, which several targets share, comes first. The longest targets
+start first and independent ones run side by side in RELEASE_JOBS slots (12),
+while crossings and bitstream wait for pnr-seeds. A target that fails or does
+not exist is reported and the others go on, and the release then fails.
+runs/release/summary.md names the commit and whether the tree was clean, and
+gives each target's result, exit code, wall time and run record.
+RELEASE_TARGETS chooses the targets. coverage, netlist-smoke, four-state,
+crossings and io-budgets do not exist in this tree yet, so a release made
+here now fails on them. `make release` has not been run.
 
 ## Layout
 
