@@ -69,18 +69,18 @@ detection, zero DAC output and the fallback clock, and latency_fixed.
 | check-tb-chip-loss_power_on_mode | 24.2 ms simulated | pass, 468 s, commit 7abd2d3 |
 | check-tb-fpga-loss_power_on_mode | 24.2 ms simulated | pass, 716 s, commit 7abd2d3 |
 | check-tb-builds-long | compares the DAC streams of the 14 runs above | pass, 1 s, commit 7abd2d3 |
-| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds; it timed out after 40 min under heavy load | pass, 671 s, commit 7abd2d3 |
+| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds, which timed out after 40 min under heavy load | pass, 671 s, commit 7abd2d3 |
 | check-io-planted | a unit build and run for each capture and replay plant | pass, 584 s, commit 7abd2d3 |
 | check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | pass, 706 s, commit 7abd2d3 |
 
-The CI time was measured with `make test` at CHECK_JOBS=4 on four cores of
-the shared 15-core machine (the CI time run record):
+These runs measured the CI time on the shared 15-core machine, the 4-job runs
+on four of its cores (the CI time run record):
 
 | Run | Commit | Result | Wall time | Load average |
 |---|---|---|---|---|
 | `bash .ci/run`, clean clone, 12 jobs, old list | 933b14d | 139 passed | 45 min 43 s | 15 to 50 |
 | `make test`, clean clone, 4 jobs, old list | 790826e | stopped after 75 min with 104 of 139 ended, check-sequencer-plants timed out | | 4 to 74 |
-| `make test`, empty build folder, 4 jobs | e96e420 | 122 passed | 43 min 51 s | 14 to 49 |
+| `make test`, no build products, 4 jobs | e96e420 | 122 passed | 43 min 51 s | 14 to 49 |
 | `make test-long`, 4 jobs, after the run above | 7abd2d3 | 20 passed | 41 min 22 s | 11 to 39 |
 
 From the times of the 4-job run, `tests/run.py --estimate` puts `make test`
