@@ -117,6 +117,6 @@ that moved out.
 `make test` was not run again with the runner fixes of commits 7abd2d3 and
 82f7e8a, and no run used 12 jobs, so the CI time at 12 jobs is an estimate.
 `make release` was not run. Its summary writer was checked on commit 2c555ad
-with `make release- planted`, whose short release of four targets failed as it
-must on release- planted-failure (exit 1 in its recipe, 2 from make) and on a
+with `make release-planted`, whose short release of four targets failed as it
+must on release-planted-failure (exit 1 in its recipe, 2 from make) and on a
 target that does not exist, with the other two passed.
