@@ -17,14 +17,18 @@ def expand_inside(match):
     return "(" + " || ".join(f"{match.group(1)} == {item}" for item in items) + ")"
 
 
-# Icarus 13 has no "inside" operator, and it asks for a cast on a conditional of two
-# enum constants assigned to a variable of that enum.
+# Icarus 13 has no "inside" operator, it asks for a cast on a conditional of two
+# enum constants assigned to a variable of that enum, and it takes no string-typed
+# localparam set from a conditional. The untyped form gives the same text to the
+# primitive models' compares.
 INSIDE = re.compile(r"\b(\w+) inside \{([^{}]*)\}")
 ENUM_CONDITIONAL = re.compile(r"state <= (block_read \? STREAM_BLOCK : AWAIT_RESPONSE);")
+STRING_LOCALPARAM = re.compile(r"localparam string (REGISTER_MODE = )")
 
 REWRITES = {
     "rtl/top/clock_monitor.sv": [(INSIDE, expand_inside, 3)],
     "rtl/top/host_bridge.sv": [(ENUM_CONDITIONAL, r"state <= state_t'(\1);", 1)],
+    "fpga/lib/block_ram_array.sv": [(STRING_LOCALPARAM, r"localparam \1", 1)],
 }
 
 
@@ -55,7 +59,9 @@ def main():
         copy.write_text(text + f"// Icarus copy of {source}, written by scripts/icarus_sources.py\n")
         listed.append(str(copy))
         done.add(source)
-    missing = set(REWRITES) - done
+    # The FPGA binding's rewrites apply only to a build that uses it
+    fpga_build = any(source.startswith("fpga/lib/") for source in arguments.sources)
+    missing = {source for source in set(REWRITES) - done if fpga_build or not source.startswith("fpga/")}
     if missing:
         sys.exit(f"icarus_sources: {' '.join(sorted(missing))} not among the sources")
     print(" ".join(listed))
