@@ -12,7 +12,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCOPE = ["rtl/**/*.sv", "fpga/lib/*.sv"]
 PROCEDURAL = re.compile(r"^\s*(always\w*|initial|final|function|task)\b", re.M)
-RULE_KINDS = ("file", "match", "ifndef SYNTHESIS")
+RULE_KINDS = ("file", "match", "function", "ifndef SYNTHESIS")
 
 
 class ReportError(Exception):
@@ -74,7 +74,7 @@ def read_rules(path):
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
-        fields = [field.strip() for field in line.split("|")]
+        fields = [field.strip() for field in line.split(" | ", 2)]
         if len(fields) != 3 or not all(fields):
             raise ReportError(f"{path} line {number}: expected 'file | selector | reason'")
         name, selector, reason = fields
@@ -87,7 +87,9 @@ def read_rules(path):
                 pattern = re.compile(pattern)
             except re.error as error:
                 raise ReportError(f"{path} line {number}: bad pattern: {error}")
-        elif pattern:
+        elif kind == "function" and not re.fullmatch(r"\w+", pattern):
+            raise ReportError(f"{path} line {number}: function takes one name")
+        elif kind not in ("match", "function") and pattern:
             raise ReportError(f"{path} line {number}: {kind} takes no argument")
         if not (ROOT / name).is_file():
             raise ReportError(f"{path} line {number}: no file {name}")
@@ -101,6 +103,16 @@ def rule_lines(rule, text):
         return set(range(1, len(lines) + 1))
     if rule["kind"] == "match":
         return {n for n, line in enumerate(lines, 1) if rule["pattern"].search(line)}
+    if rule["kind"] == "function":
+        selected, inside = set(), False
+        start = re.compile(r"^\s*function\b.*\b" + rule["pattern"] + r"\s*\(")
+        for number, line in enumerate(lines, 1):
+            inside = inside or bool(start.search(line))
+            if inside:
+                selected.add(number)
+                if re.match(r"\s*endfunction\b", line):
+                    inside = False
+        return selected
     # Lines compiled only when SYNTHESIS is not defined
     selected, stack = set(), []
     for number, line in enumerate(lines, 1):
@@ -144,6 +156,7 @@ def main():
     parser.add_argument("--runs", type=pathlib.Path, help="verdicts of the top-level runs")
     parser.add_argument("--scope", nargs="*", default=SCOPE, help="file patterns under the repository")
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--uncovered", type=pathlib.Path, help="listing of every uncovered line")
     arguments = parser.parse_args()
 
     try:
@@ -236,7 +249,9 @@ def main():
     if excluded_rows:
         out += ["| Excluded | Selector | Lines | Reached anyway | Reason |", "|---|---|---:|---:|---|"]
         for rule, count, reached in excluded_rows:
-            selector = rule["kind"] + (f" {rule['pattern'].pattern}" if rule["kind"] == "match" else "")
+            pattern = rule["pattern"]
+            selector = rule["kind"] + (f" {getattr(pattern, 'pattern', pattern)}" if pattern else "")
+            selector = selector.replace("|", "\\|")
             out.append(f"| {rule['file']} | `{selector}` | {count} | {reached} | {rule['reason']} |")
         out.append("")
     verdict = "PASS" if not problems and not below else "FAIL"
@@ -245,6 +260,14 @@ def main():
                + (f" ({'; '.join(reasons)})" if reasons else ""))
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(out) + "\n")
+
+    if arguments.uncovered:
+        listing = []
+        for name, _, _, _, _, missing in rows:
+            if missing:
+                text = (ROOT / name).read_text(errors="replace").splitlines()
+                listing += [f"{name}:{n}: {text[n - 1].rstrip()}" for n in missing]
+        arguments.uncovered.write_text("\n".join(listing) + "\n")
 
     for name, counted, covered, excluded, percent, _ in rows:
         if percent is not None:
