@@ -1778,7 +1778,9 @@ with the lock held high, a gap of five adc cycles that must not trip, a rate
 0.5 % fast for 41 ms that never recovers, a doubled rate (which reads
 314,572 to 314,573), an alignment failure, a board reset without an ADC
 clock, the 10 ms resend period and the order of the recovery steps with the
-minimum hold.
+minimum hold. A lock drop in steps 1, 3 and 4 and a stop in step 2 must each
+send the monitor back to the loss with both domains held and nothing
+counted, and the recovery that follows must again take four windows.
 ``make check-clock-monitor-planted`` runs it on two faulty copies, one that
 recovers after two windows and one whose detector waits 50 osc cycles, and
 passes only if both fail.

@@ -439,6 +439,32 @@ trace_readout       PLANT_ECHO_LATENCY  the echo bit expected one cycle later
 clock_gating        PLANT_GATING        object 0 taken as disabled
 ==================  ==================  ======================================================
 
+Register access rules
+~~~~~~~~~~~~~~~~~~~~~
+
+register_rules checks the interface's rules for refused register writes while
+the usual frames play (six frames of 4 x 64 samples, the DAC stream compared
+with the model as in every test). Once two triggers have fired, the test
+writes each of the 21 read-only registers and ten addresses without a
+register, each of which must answer 0x04. It then writes 25 values that do
+not fit their field or lie outside their range, for example
+SAMPLES_PER_CHIRP 0 and 2,401, FRAME_GAP 0, GAIN_SHIFT 64, DOMAIN_RESET 0x10,
+TRACE_CHIRP 128 and R0_HIGH of objects 0 and 7 with bit 24 set. Each must
+answer 0x05, and the register must read the same before and after.
+
+The stored ADC set-up is filled with eight words for the addresses 0x100 to
+0x107, and a word for a ninth address must answer 0x05. A new value for the
+stored address 0x103 is still taken. After a write of 1 to ADC_SETUP_CLEAR
+the ninth address is taken. The ADC set-up port must send exactly the ten
+accepted words in order, and never the refused one, and the DAC set-up port
+its one word.
+
+``make check-tb-test-plants`` also runs register_rules twice on a planted
+input. With ``+PLANT_REGISTER_RANGE`` the test takes REPLAY_LATENCY 4,095,
+which is in range, for a refused write and must fail on the changed
+register. With ``+PLANT_SETUP_CLEAR`` it leaves out the write to
+ADC_SETUP_CLEAR and must fail on the ninth address refused with 0x05.
+
 Full frame
 ~~~~~~~~~~
 

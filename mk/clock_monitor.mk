@@ -16,10 +16,12 @@ check-clock-monitor:
 	$(CLOCK_MONITOR_BUILD)/obj/clock_monitor_tb | tee $(CLOCK_MONITOR_BUILD)/run.log
 	@grep -q "^check-clock-monitor: PASS" $(CLOCK_MONITOR_BUILD)/run.log
 
-# Each copy must fail the testbench: release after two good windows instead of four, and
-# an activity detector that waits 50 osc cycles instead of 25
+# Each copy must fail the testbench: release after two good windows instead of four, an
+# activity detector that waits 50 osc cycles instead of 25, and a switch step that ignores
+# a trip
 CLOCK_MONITOR_PLANTS := two_windows:s/GOOD_WINDOWS[[:space:]]=[[:space:]]4,/GOOD_WINDOWS=2,/ \
-                        slow_trip:s/ACTIVITY_LIMIT[[:space:]]=[[:space:]]25,/ACTIVITY_LIMIT=50,/
+                        slow_trip:s/ACTIVITY_LIMIT[[:space:]]=[[:space:]]25,/ACTIVITY_LIMIT=50,/ \
+                        switch_trip:/SWITCH:/,/SETTLE:/s/trouble/1==0/
 
 check-clock-monitor-planted:
 	@for plant in $(CLOCK_MONITOR_PLANTS); do \
@@ -34,4 +36,4 @@ check-clock-monitor-planted:
 	        || { echo "check-clock-monitor-planted: FAIL, $$name did not run to its verdict"; exit 1; }; \
 	    echo "$$name: $$(grep -m1 ERROR $$build/run.log)"; \
 	done
-	@echo "check-clock-monitor-planted: PASS, the testbench caught both planted faults"
+	@echo "check-clock-monitor-planted: PASS, the testbench caught all three planted faults"

@@ -52,11 +52,16 @@ coverage-top: coverage-tb
 	passed=$$(grep -c '^[a-z]* PASS ' $(COVERAGE_BUILD)/top/verdicts.txt); \
 	echo "coverage-top: $$passed of $$runs runs passed"; [ $$passed -eq $$runs ]
 
-# Each unit check on its own build folder under build/coverage/unit
+# Each unit check on its own build folder under build/coverage/unit. The cell runners
+# build several testbenches at once, each on one core.
+COVERAGE_UNIT_JOBS ?= $(TB_JOBS)
+COVERAGE_PARALLEL_UNITS := check-lib-cells check-crossings
+
 coverage-units: coverage-wrapper
 	@mkdir -p $(COVERAGE_BUILD)/unit
 	@failed=0; for check in $(COVERAGE_UNITS); do \
-	    $(call coverage_env,$$check,4) CELL_JOBS=$(TB_JOBS) $(MAKE) --no-print-directory $$check \
+	    case " $(COVERAGE_PARALLEL_UNITS) " in *" $$check "*) jobs=1;; *) jobs=$(COVERAGE_UNIT_JOBS);; esac; \
+	    $(call coverage_env,$$check,$$jobs) CELL_JOBS=$(COVERAGE_UNIT_JOBS) $(MAKE) --no-print-directory $$check \
 	        BUILD=$(COVERAGE_BUILD)/unit VERILATOR=verilator > $(COVERAGE_BUILD)/unit/$$check.log 2>&1 \
 	        && echo "PASS $$check" || { echo "FAIL $$check ($(COVERAGE_BUILD)/unit/$$check.log)"; failed=1; }; \
 	done; exit $$failed

@@ -11,6 +11,8 @@ TB_TESTS_ALL := pedestrian cyclist wheels trigger_jitter missing_extra early_tri
 	loss_wrong_rate loss_recovery latency_fixed
 # trace, host, counter, set-up and gating tests
 TB_TESTS_ALL += trace_readout error_counters stream_underrun usb_stale_answer setup_ports clock_gating
+# register access rules
+TB_TESTS_ALL += register_rules
 TESTS ?= $(TB_TESTS_ALL)
 TB_PLANT_TEST ?= trigger_jitter
 TB_TIMEOUT_US ?= 50000
@@ -137,7 +139,7 @@ check-tb-fpga-reset_core_holder: $(TB_FPGA_BIN)
 	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_fpga/logs_holder 1 \
 	    "$(TB_RUN_FLAGS) +HOLDER_CHECK +TIMEOUT_US=$(TB_TIMEOUT_US)" reset_core
 
-# The trace, host, counter, set-up and gating tests, each on a bad input it must reject
+# The trace, host, counter, set-up, gating and register tests, each on a bad input it must reject
 check-tb-test-plants: $(TB_CHIP_BIN)
 	@tb/test_plants.sh $< $(TB_BUILD)/$(TB_DUT)_chip/logs_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" 3
 

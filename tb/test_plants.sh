@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The trace, host, counter, set-up and gating tests on a bad input each: every
+# The trace, host, counter, set-up, gating and register tests on a bad input each: every
 # run must fail with the error that its planted input targets
 set -u
 binary=$1
@@ -19,6 +19,8 @@ plants=(
     "trace_pretrigger|trace_readout|+PLANT_TRACE|ADC word"
     "trace_echo_latency|trace_readout|+PLANT_ECHO_LATENCY|DAC word"
     "gating_enable|clock_gating|+PLANT_GATING|ERROR clock gating: lane 0 of a disabled object ran"
+    "register_range|register_rules|+PLANT_REGISTER_RANGE|ERROR register rules: 0x07 went from"
+    "setup_clear|register_rules|+PLANT_SETUP_CLEAR|answered status 0x05, expected 0x00"
 )
 
 run_plant() {

@@ -139,6 +139,7 @@ function automatic bit configure(input string name);
             frame_period = 10000;
             minimum_echo_frames = 1;
         end
+        "register_rules": middle_action = "extra";
         // objects 0 and 2 only, frames 10,000 samples apart
         "clock_gating": begin
             middle_action = "extra";
@@ -1575,7 +1576,8 @@ initial begin
             if (grant_margin_after < 0 || grant_margin_after > 50_000_000)
                 tb_error("no echo completed within 50 us after a grant that passed it over");
         end
-        "trace_readout", "error_counters", "stream_underrun", "usb_stale_answer", "setup_ports", "clock_gating":
+        "trace_readout", "error_counters", "stream_underrun", "usb_stale_answer", "setup_ports", "clock_gating",
+        "register_rules":
             extra_verdict(name);
         "full_frame": begin
 `ifdef TB_STUB
@@ -2012,6 +2014,7 @@ task automatic extra_stimulus(input string name);
         "usb_stale_answer": stale_answer_sequence();
         "setup_ports": setup_sequence();
         "clock_gating": gating_sequence();
+        "register_rules": register_rules_sequence();
         default: tb_error({"no sequence for ", name});
     endcase
 endtask
@@ -2043,4 +2046,77 @@ task automatic extra_verdict(input string name);
         "clock_gating": check_gating();
         default: ;
     endcase
+endtask
+
+// ===========================================================================
+// Register access rules: refused writes and the stored ADC set-up
+// ===========================================================================
+
+typedef struct {
+    int address;
+    logic [31:0] value;
+} register_write_t;
+
+// A write to a read-only register or to an address without a register is answered with
+// 0x04, and a value outside the field or range with 0x05, and neither changes anything
+task automatic refused_writes();
+    int read_only [] = '{'h00, 'h02, 'h10, 'h11, 'h12, 'h13, 'h14, 'h15, 'h16, 'h17, 'h18, 'h19, 'h1A, 'h1B,
+                         'h1E, 'h20, 'h21, 'h22, 'h23, 'h24, 'h2C};
+    int unmapped [] = '{'h0E, 'h0F, 'h25, 'h27, 'h2D, 'h3F, 'h46, 'h47, 'h80, 'h0F_FFFF};
+    register_write_t out_of_range [$] = '{
+        '{'h01, 8}, '{'h03, 0}, '{'h03, 2401}, '{'h04, 0}, '{'h04, 129}, '{'h05, 'h1_0000}, '{'h06, 0},
+        '{'h06, 'h100_0000}, '{'h07, 'h1_0000}, '{'h08, 64}, '{'h09, 'h100_0000}, '{'h0A, 'h100},
+        '{'h0C, 'h1_0000}, '{'h0D, 'h10}, '{'h1C, 'h100_0000}, '{'h1D, 'h100_0000}, '{'h1F, 2},
+        '{'h28, 2}, '{'h29, 'h1_0000}, '{'h2A, 128}, '{'h2B, 4096},
+        '{'h41, 'h100_0000}, '{'h44, 'h100}, '{'h79, 'h100_0000}, '{'h7C, 'h100}};
+
+    // planted: REPLAY_LATENCY 4,095 is in range, so the test must see it taken
+    if ($test$plusargs("PLANT_REGISTER_RANGE")) out_of_range.push_back('{'h07, 'h0FFF});
+
+    foreach (read_only[k]) set_register(read_only[k], 0, 8'h04);
+    foreach (unmapped[k]) set_register(unmapped[k], 0, 8'h04);
+    foreach (out_of_range[k]) begin
+        logic [31:0] stored, read_back;
+        get_register(out_of_range[k].address, stored);
+        set_register(out_of_range[k].address, out_of_range[k].value, 8'h05);
+        get_register(out_of_range[k].address, read_back);
+        if (read_back != stored)
+            tb_error($sformatf("register rules: 0x%02h went from 0x%h to 0x%h on a refused write of 0x%h",
+                               out_of_range[k].address, stored, read_back, out_of_range[k].value));
+    end
+    tb_note($sformatf("register rules: %0d read-only, %0d unmapped and %0d out-of-range writes refused",
+                      read_only.size(), unmapped.size(), out_of_range.size()));
+endtask
+
+// The stored ADC set-up holds eight addresses. A ninth is refused and never sent, a new
+// value for a stored address is taken, and ADC_SETUP_CLEAR makes room again.
+function automatic logic [23:0] setup_word(input int address, input int data);
+    return 24'((address << 8) | (data & 'hFF));
+endfunction
+
+task automatic stored_setup_rules();
+    int sent_before;
+    for (int k = 0; k < 8; k++) begin
+        set_register(REG_ADC_SPI, setup_word('h100 + k, 'h30 + k));
+        adc_setup_expected.push_back(setup_word('h100 + k, 'h30 + k));
+    end
+    sent_before = adc_setup_expected.size();
+    set_register(REG_ADC_SPI, setup_word('h108, 'h38), 8'h05);
+    set_register(REG_ADC_SPI, setup_word('h103, 'hC3));
+    adc_setup_expected.push_back(setup_word('h103, 'hC3));
+    // planted: without the clear the list stays full and the next new address is refused
+    if (!$test$plusargs("PLANT_SETUP_CLEAR")) set_register('h1F, 1);
+    set_register(REG_ADC_SPI, setup_word('h108, 'h38));
+    adc_setup_expected.push_back(setup_word('h108, 'h38));
+    set_register(REG_DAC_SPI, 24'h3C_0F_A5);
+    dac_setup_expected.push_back(24'h3C_0F_A5);
+    #10_000_000;
+    if (adc.spi.frames.size() > sent_before && adc.spi.frames[sent_before].value[23:0] == setup_word('h108, 'h38))
+        tb_error("register rules: the ninth ADC set-up address was sent although it was refused");
+endtask
+
+task automatic register_rules_sequence();
+    wait (trig.consumed >= 2);
+    refused_writes();
+    stored_setup_rules();
 endtask

@@ -1,6 +1,6 @@
 // clock_monitor with its adc-domain probe and synchronizers: trip time, rate window
 // edges, lock drop, stale lock, short glitch, wrong and doubled rate, alignment failure,
-// periodic resend and the order of the recovery steps
+// periodic resend, the order of the recovery steps and a trip in each of them
 `timescale 1ns / 1ps
 
 module clock_monitor_tb;
@@ -346,6 +346,51 @@ module clock_monitor_tb;
     expect_true(losses == 5, "a power-up without a clock counted as a loss");
     #(4 * OSC_PERIOD);
     expect_true(status == 6'b111000, $sformatf("CLOCK_STATUS %b after a late clock at power-up", status));
+
+    // A trip during recovery steps 1 to 4 sends the monitor back to the loss, counts
+    // nothing, and the four windows start again: a lock drop in the set-up, switch and
+    // settle steps, and a stop while the capture aligns
+    begin
+      string names [4] = '{"set-up", "alignment", "switch", "settle"};
+      for (int step = 0; step < 4; step++) begin
+        string what;
+        what = {"a trip in the ", names[step], " step"};
+        wait_windows(1.2);
+        adc_running = 0;
+        expect_trip({"before ", what}, 6 + step);
+        #(1e5);
+        adc_returns(NOMINAL);
+        case (step)
+          0: wait (dut.state == dut.SETUP);
+          1: wait (dut.state == dut.ALIGN);
+          2: wait (dut.state == dut.SWITCH);
+          default: wait (dut.state == dut.SETTLE);
+        endcase
+        held_from = $realtime;
+        if (step == 1) adc_running = 0;
+        else pll_lock = 0;
+        #(40 * OSC_PERIOD);
+        expect_true(dut.state == dut.LOST && hold_adc && hold_dac && select_fallback && immediate,
+                    $sformatf("%s: state %s, holds adc %b dac %b, fallback %b", what, dut.state.name(), hold_adc,
+                              hold_dac, select_fallback));
+        expect_true(losses == 6 + step && failures == 1,
+                    $sformatf("%s: %0d losses and %0d failures counted", what, losses, failures));
+        // the next step's action must not have happened since the trip
+        case (step)
+          0: expect_true(adc_hold_fell < held_from, {what, ": the adc domain was released after it"});
+          1: expect_true(fallback_fell < held_from, {what, ": the muxes left the fallback after it"});
+          2: expect_true(immediate_fell < held_from, {what, ": immediate fell after it"});
+          default: expect_true(dac_hold_fell < held_from, {what, ": the dac domain was released after it"});
+        endcase
+        expect_true(status[0] && status[1], $sformatf("%s: CLOCK_STATUS %b back in the loss", what, status));
+        if (step == 1) adc_returns(NOMINAL);
+        else pll_lock = 1;
+        expect_recovery({"after ", what}, held_from);
+        expect_true(losses == 6 + step && failures == 1, $sformatf("%s: counts changed on recovery", what));
+        $display("%s: back to the loss, dac released %0.3f ms after the trip", what,
+                 (dac_hold_fell - held_from) / 1e6);
+      end
+    end
 
     $display("clock_monitor_tb: %0d losses, %0d alignment failures, %0d resends", losses, failures,
              resend_times.size());
