@@ -6,6 +6,9 @@ CASES = [
          parameters=dict(KIND=1, WIDTH=66, DEPTH=512)),
     dict(name="sram_2p_20x5000", top="sram_tb", files=["tb/unit/lib/sram_tb.sv"],
          parameters=dict(KIND=1, WIDTH=20, DEPTH=5000)),
+    # one DP16KD in its x18 shape, which takes its byte enables from the address
+    dict(name="sram_2p_18x1024", top="sram_tb", files=["tb/unit/lib/sram_tb.sv"],
+         parameters=dict(KIND=1, WIDTH=18, DEPTH=1024)),
     dict(name="sram_dual_36x4096", top="sram_tb", files=["tb/unit/lib/sram_tb.sv"],
          parameters=dict(KIND=2, WIDTH=36, DEPTH=4096)),
     dict(name="sram_dual_66x512", top="sram_tb", files=["tb/unit/lib/sram_tb.sv"],
