@@ -26,7 +26,7 @@ coverage-wrapper:
 	@test -n "$(COVERAGE_REAL_VERILATOR)" || { echo "coverage: FAIL, no $(VERILATOR)"; exit 1; }
 	@case "$(COVERAGE_REAL_VERILATOR)" in $(COVERAGE_BIN_DIR)/*) \
 	    echo "coverage: FAIL, the wrapper would call itself"; exit 1;; esac
-	@mkdir -p $(COVERAGE_BIN_DIR)
+	@mkdir -p $(COVERAGE_BIN_DIR) $(COVERAGE_DATA_DIR)
 	@ln -sf $(abspath scripts/coverage_verilator.sh) $(COVERAGE_BIN_DIR)/verilator
 
 # Both top-level builds, with the flags of tb.mk

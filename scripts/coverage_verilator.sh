@@ -52,8 +52,10 @@ fi
 program=$(cd "$(dirname "$program")" && pwd)/$(basename "$program")
 data=$(mkdir -p "$data" && cd "$data" && pwd)
 mv "$program" "$program.instrumented"
+# Verilator writes no data, and the run fails, if the folder is missing
 cat > "$program" <<EOF
 #!/bin/sh
+mkdir -p "$data" || exit 1
 exec "$program.instrumented" "\$@" +verilator+coverage+file+$data/$label.$(basename "$program").\$\$.\$(date +%s%N).dat
 EOF
 chmod +x "$program"
