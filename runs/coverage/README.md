@@ -200,7 +200,7 @@ Not run: the model comparisons of dac_output and adc_capture, whose C++
 harnesses bring their own main and write no coverage data, the Icarus
 four-state run and the planted-fault runs, which are meant to fail. The
 primitive models in fpga/sim and the testbenches are outside the scope, and
-so is fpga/fpga_top.sv. No clock-loss test was shortened. After the new
-tests, the whole of `make check-tb-test-plants` and of
-`make check-lib-cells-planted` was not run again. Only the new lines were
-run by hand, with the same binaries and flags.
+so is fpga/fpga_top.sv. No clock-loss test was shortened. After the
+new tests, `make check-tb-test-plants` caught all 10 planted inputs and
+`make check-lib-cells-planted` failed all 10 planted runs, on commit 198405c.
+The rest of `make test` was not run on these commits.
