@@ -13,6 +13,8 @@ TB_TESTS_ALL := pedestrian cyclist wheels trigger_jitter missing_extra early_tri
 TB_TESTS_ALL += trace_readout error_counters stream_underrun usb_stale_answer setup_ports clock_gating
 # host flag drops, register file reset, END report bound and ADC power cycle
 TB_TESTS_ALL += usb_txe_drops sys_reset_alone end_report_bound adc_power_cycle
+# register access rules
+TB_TESTS_ALL += register_rules
 TESTS ?= $(TB_TESTS_ALL)
 # Tests of many milliseconds, run by make test-long and not in CI
 TB_TESTS_LONG := loss_during_replay loss_power_on_mode loss_during_capture loss_during_processing loss_glitch \
@@ -156,7 +158,7 @@ check-tb-fpga-reset_core_holder: $(TB_FPGA_BIN)
 	@tb/run_tests.sh $< $(TB_BUILD)/$(TB_DUT)_fpga/logs_holder 1 \
 	    "$(TB_RUN_FLAGS) +HOLDER_CHECK +TIMEOUT_US=$(TB_TIMEOUT_US)" reset_core
 
-# The trace, host, counter, set-up and gating tests, each on a bad input it must reject
+# The trace, host, counter, set-up, gating and register tests, each on a bad input it must reject
 check-tb-test-plants: $(TB_CHIP_BIN)
 	@tb/test_plants.sh $< $(TB_BUILD)/$(TB_DUT)_chip/logs_plants "$(TB_RUN_FLAGS) +TIMEOUT_US=$(TB_TIMEOUT_US)" \
 	    $(or $(CHECK_CORES),3)
