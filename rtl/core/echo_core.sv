@@ -273,7 +273,7 @@ module echo_core
 `ifndef SYNTHESIS
   // Armed by the first reset, like the round tracker's check
   always_ff @(posedge clk) begin
-    if (round_check_armed && rst_n && lane_gate != (lane_active & frame_object_enable))
+    if (round_check_armed && lane_gate != (lane_active & frame_object_enable))
       $error("%m: lane gate %b where the lanes' activity gives %b", lane_gate,
              lane_active & frame_object_enable);
   end
