@@ -266,7 +266,8 @@ by model runs, the Murphi model, unit tests and the top-level testbench.
      - Every replay reader and write port decision leaves from a register,
        and the out-of-context harness includes the crossings at a 200 MHz
        target.
-     - the out-of-context timing run record, the place-and-route record
+     - the out-of-context timing run record, the place-and-route record (the
+       final netlist meets 133.33 MHz on every seed that routed)
    * - D12
      - A grant that a core reset ended before its FRAME token still took a
        sequence number, so after several core resets an end request for an
@@ -359,3 +360,30 @@ by model runs, the Murphi model, unit tests and the top-level testbench.
        pseudo-random 0 to 3 of its next chances to strobe go by.
      - check-host (RXF# high for one and two edges at periods 3, 5 and 7),
        check-host-planted (read_retry_fixed)
+   * - D22
+     - The complete design placed but did not finish routing on any of four
+       seeds. Every lane's cells spread over the device, so the buses into
+       the multipliers of all eight lanes met in the multiplier rows, and each
+       lane's clock gate became one LUT-driven clock enable of 2,949 loads.
+     - high
+     - Each gate enable is a register of its own (asserted equal to the
+       expression it replaces), and a floorplan keeps each lane in a quarter
+       of one multiplier row with its delay banks, the kinematics unit in the
+       bottom band and the SDRAM command stages beside their pins.
+     - the place-and-route record (four seeds of the final netlist),
+       check-core-echo with the planted mutant lane_gate_stale
+   * - D23
+     - Synthesis merged the 64 SDRAM DQ output-enable flops into one, which
+       reached the far pads 4.4 to 8.2 ns after the clock, and the eight USB
+       data enables likewise.
+     - high
+     - Each bidirectional pad keeps its own enable flop. The first write word
+       after the enable still misses its budget, because the flops sit in
+       the fabric (the I/O timing budgets).
+     - io-budgets on the committed seed, io-budgets-planted
+   * - D24
+     - The clock monitor's activity bit reached the core domain's status
+       synchronizer straight from a counter compare.
+     - medium
+     - The bit is registered in the osc domain first.
+     - crossings on the committed seed, crossings-planted
