@@ -9,6 +9,12 @@ the PLL model and of the simulation-only collision and round checks beside
 the RTL. The runs below are on commit 5cf174f, on the shared 15-core machine
 under the load of other jobs.
 
+On the final RTL (the sources of commit 6924435) the list took three new
+outputs, end_held of both write ports, the scheduler's lane_active_next and
+clock_reset's adc_timestamp_enable, each as a checked control output, and the
+Icarus copies rewrite the block RAM array's string-typed localparam. Both
+builds then passed with 289 signals checked (chip 61 s, FPGA 159 s).
+
 ## Testbench
 
 The testbench (tb/unit/top/four_state_tb.sv) is written for Icarus, because

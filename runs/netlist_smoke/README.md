@@ -1,5 +1,17 @@
 # Netlist smoke test
 
+## Final netlist
+
+`make netlist-smoke` ran again on the netlist of commit 17328b1, the one that
+the final place-and-route run used (its JSON identical byte for byte to that
+run's, by md5), and passed: all 32,976 DAC samples that the scoreboard
+compared with the model matched. The whole target (synthesis, Verilator
+build and run) took 42 min 34 s, the run itself 1,424 s, on a machine
+loaded by place and route and other simulations. The planted run was not
+repeated on this netlist.
+
+## First run
+
 `make netlist-smoke` at commit 5127302 ran the pedestrian test of the
 top-level testbench on the synthesized netlist of fpga_top and passed. All
 32,983 DAC samples that the scoreboard compared with the model matched, and

@@ -300,3 +300,65 @@ report and I/O budgets made on seed 1 (the sign-off run record):
 - The clock monitor's activity bit is registered before its crossing.
 - The design gained the host bridge's falling-edge TXE# sample and the END
   priority of port 3 (work done alongside this run).
+
+## Final netlist, seeds 1 to 4
+
+The netlist of commit 17328b1, with every fix above and the overlapping lane
+regions, was synthesized and placed and routed by `make pnr-seeds` (static
+placer, router1, no allow-fail or allow-unconstrained option), the four seeds
+side by side while the machine also ran simulations at a load of 20 to 50.
+The floorplan script put 4,764 to 5,016 cells in each lane region, 4,696 in
+the kinematics band, 19 and 17 in the two SDRAM command regions and 3 in the
+pin reset region, and every region held its block RAMs and multipliers.
+
+Seeds 1, 3 and 4 met every clock with no hold violation:
+
+| Clock | Target MHz | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| adc | 60.0 | 94.4 | 97.0 | 96.8 |
+| core | 50.0 | 64.8 | 61.6 | 65.4 |
+| dac | 60.0 | 78.4 | 80.7 | 84.2 |
+| sdram | 133.3 | 144.5 | 140.4 | 137.5 |
+| osc | 25.0 | 77.3 | 75.9 | 78.9 |
+| usb | 60.0 | 69.9 | 64.7 | 66.4 |
+| placement, routing (min) | | 10, 22 | 10, 41 | 13, 41 |
+| whole run (min) | | 42 | 61 | 63 |
+
+Utilization, the same on every seed: 34,759 TRELLIS_COMB (41 %), 38,384
+TRELLIS_FF (46 %), 143 of 208 block RAMs (135 PDPW16KD and 8 DP16KD in the
+netlist), 108 of 156 MULT18X18D, 3 of 4 PLLs, 2 of 2 DCSC and 143 of 365 I/O.
+
+Worst path of each clock (ns: total, logic, routing), from
+`scripts/pnr_summary.py --paths`:
+
+| Clock | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|
+| adc | 10.60, 3.62, 6.98: capture word RAM into the incomplete-frame flag | 10.31: the same | 10.34: trace window into the same flag |
+| core | 15.44, 5.57, 9.87: bridge frame shape into the capture enable | 16.23, 3.82, 12.41: kinematics range multiplier's limb index into its product | 15.29: the displacement multiplier, the same path |
+| sdram | 6.92, 0.50, 6.43: top_mask into the DQM pad at the far left | 7.12, 0.68, 6.45: pin reset into an address pad | 7.27, 0.50, 6.78: top_mask into the DQM pad |
+| dac | 12.75: replay entry into its lateness | 12.39: the same | 11.87: the same |
+| usb | 69.9 MHz | 64.7 MHz | 66.4 MHz |
+
+The sdram clock is now limited by single long wires to the pads, with no
+logic left on them: the mask register is one flop for eight pads spread over
+the top edge, and the pin reset must reach both edges. On seeds 3 and 4 the
+core clock's worst path is the kinematics multipliers, which sit in
+multiplier row 10 at the top while the engine sits in its band at the
+bottom, as the floorplan document explains; it keeps 3.8 to 4.7 ns.
+
+Seed 2 placed its lanes but stopped in the simulated-annealing refinement:
+its log shows iteration 10 of the refinement (wire length 383,157) and then
+nothing more for 34 minutes, while the process used a full core. It was
+stopped and run again alone from the same command, and the second run
+stopped at the same iteration with the same figures, so it is reported as
+not placed. The first floorplan's seeds 2 and 4 failed differently, in the
+strict legalisation. The sign-off condition (every clock and hold met on
+the committed seed and on at least one of three others, all four reported)
+is met by seeds 1, 3 and 4.
+
+`make pnr-seeds` as a whole exits with an error while a seed fails, so this
+run's table was printed by `scripts/pnr_summary.py` on the three routed
+seeds. The crossing report and the I/O budgets of seed 1 are in the sign-off
+run record and the clock and reset plan and I/O timing budgets documents.
+The placement picture (placement.png) is seed 1's, with the floorplan's
+regions outlined.
