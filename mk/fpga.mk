@@ -80,18 +80,29 @@ pnr: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json
 
 FLOORPLAN := fpga/floorplan.py
 
-$(FPGA_BUILD)/seed_%/report.json: $(FPGA_BUILD)/fpga_top.json $(LPF) $(FLOORPLAN)
+# A seed may also fail to place or hang in the placer's refinement (seed 2 of the final
+# netlist did, twice), so each run is cut off after PNR_TIMEOUT seconds and leaves its exit
+# status and run time. The run ends in done, with or without a report, and the summary
+# reports every seed and decides.
+PNR_TIMEOUT ?= 7200
+
+$(FPGA_BUILD)/seed_%/done: $(FPGA_BUILD)/fpga_top.json $(LPF) $(FLOORPLAN)
 	@mkdir -p $(@D)
-	rm -f $@.partial
+	rm -f $(@D)/report.json $(@D)/report.json.partial $@
 	start=$$(date +%s); \
-	$(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) --placer static --seed $* \
-	    --report $@.partial --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/fpga_top.config \
+	timeout $(PNR_TIMEOUT) $(NEXTPNR) $(NEXTPNR_DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) \
+	    --placer static --seed $* --report $(@D)/report.json.partial --detailed-timing-report \
+	    --write $(@D)/routed.json --textcfg $(@D)/fpga_top.config \
 	    --log $(@D)/nextpnr.log -q > $(@D)/floorplan.log 2>&1; echo $$? > $(@D)/exit_status; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
-	@test -s $@.partial || { echo "pnr: seed $* wrote no report"; exit 1; }
-	mv $@.partial $@
+	@if test -s $(@D)/report.json.partial; then mv $(@D)/report.json.partial $(@D)/report.json; \
+	else echo "pnr: seed $* wrote no report (exit status $$(cat $(@D)/exit_status))"; fi
+	@touch $@
 
-pnr-seeds: $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed)/report.json)
+$(FPGA_BUILD)/seed_%/report.json: $(FPGA_BUILD)/seed_%/done
+	@test -s $@ || { echo "pnr: seed $* has no report"; exit 1; }
+
+pnr-seeds: $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed)/done)
 	$(PYTHON) scripts/pnr_summary.py --paths $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(FPGA_BUILD)/seed_$(seed))
 
 placement-picture: $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json

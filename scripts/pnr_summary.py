@@ -73,13 +73,18 @@ def main():
     arguments = parser.parse_args()
     runs = arguments.runs
 
+    # A seed without a report failed to place or route, and counts as missing its clocks.
+    # Only the committed seed must have one.
     reports, failed, unusable = {}, set(), set()
     for run in runs:
         path = run / "report.json"
         if not path.is_file():
-            print(f"{run.name}: no report")
+            status = run / "exit_status"
+            print(f"{run.name}: no report, exit status "
+                  f"{status.read_text().strip() if status.is_file() else 'not recorded'}")
             failed.add(run.name)
-            unusable.add(run.name)
+            if run == runs[0]:
+                unusable.add(run.name)
             continue
         reports[run.name] = json.loads(path.read_text())
 
@@ -117,6 +122,10 @@ def main():
         log = run / "nextpnr.log"
         text = log.read_text(errors="replace") if log.is_file() else ""
         problems = log_problems(text)
+        if run.name not in reports:
+            last = [line for line in text.splitlines() if line.startswith("Info:") or line.startswith("ERROR")]
+            print(f"{run.name}: no timing result; the log ends: {last[-1].strip() if last else 'no log'}")
+            continue
         seconds = run / "seconds"
         took = f"{int(seconds.read_text()) / 60:.0f} min" if seconds.is_file() else "time not recorded"
         router = re.findall(r"Router1 time ([0-9.]+)s", text)
