@@ -11,6 +11,7 @@
 module block_ram_array #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
+  parameter bit OUTPUT_REGISTER = 1'b0,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic                    write_clk,
@@ -90,8 +91,18 @@ module block_ram_array #(
     if (read_enable) read_row <= row_of(read_address);
   end
 
+  // With the blocks' output registers the row select follows a cycle later
+  localparam string REGISTER_MODE = OUTPUT_REGISTER ? "OUTREG" : "NOREG";
+  logic [ROW_BITS-1:0] output_row;
+
+  if (OUTPUT_REGISTER) begin : registered_row
+    always_ff @(posedge read_clk) output_row <= read_row;
+  end else begin : latched_row
+    assign output_row = read_row;
+  end
+
   logic [COLUMNS*TILE_WIDTH-1:0] selected_row;
-  assign selected_row = row_data[ROWS > 1 ? read_row : 0];
+  assign selected_row = row_data[ROWS > 1 ? output_row : 0];
   assign read_data = selected_row[WIDTH-1:0];
 
   for (genvar row = 0; row < ROWS; row++) begin : block_row
@@ -115,7 +126,7 @@ module block_ram_array #(
         assign adr = read_block_address;
 
         PDPW16KD #(
-          .DATA_WIDTH_W(36), .DATA_WIDTH_R(36), .REGMODE("NOREG"), .RESETMODE("SYNC"),
+          .DATA_WIDTH_W(36), .DATA_WIDTH_R(36), .REGMODE(REGISTER_MODE), .RESETMODE("SYNC"),
           .CSDECODE_W("0b000"), .CSDECODE_R("0b000"), .GSR("DISABLED")
         ) ram (
           .DI0(di[0]), .DI1(di[1]), .DI2(di[2]), .DI3(di[3]), .DI4(di[4]), .DI5(di[5]),
@@ -153,7 +164,7 @@ module block_ram_array #(
 
         DP16KD #(
           .DATA_WIDTH_A(TILE_WIDTH), .DATA_WIDTH_B(TILE_WIDTH), .REGMODE_A("NOREG"),
-          .REGMODE_B("NOREG"), .RESETMODE("SYNC"), .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+          .REGMODE_B(REGISTER_MODE), .RESETMODE("SYNC"), .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
           .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
         ) ram (
           .DIA0(dia[0]), .DIA1(dia[1]), .DIA2(dia[2]), .DIA3(dia[3]), .DIA4(dia[4]), .DIA5(dia[5]),

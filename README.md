@@ -148,152 +148,191 @@ one command; its parts ran separately on the final RTL (Status below).
 ## Status
 
 Each figure below names the run record or check that holds it. The RTL was
-last changed for synthesis in commit 4c321bc, whose netlist the place and
-route run of the complete design used. Later commits change the testbench,
-a simulation-only check in the echo core, the PLL cell's chip binding and
-simulation model (not synthesized) and documents.
+last changed for synthesis in commit 17328b1, whose netlist the four seeds
+of the place-and-route record, the crossing report, the I/O budgets, the
+netlist smoke test and the full-frame run used. Later commits change
+checks (a simulation-only assertion in the echo core among them, which
+synthesis does not read), testbenches, the flow and documents.
 
 Met:
 
-- `bash .ci/run` on a clean clone of commit 933b14d, with CI=true and an
-  empty HOME, passed all 139 checks in 45 min 43 s, while the machine also
-  carried place-and-route and simulation jobs (load average 15 to 50 on 15
-  cores). The later merge of the PLL models' fix for long unlocked stretches
-  (commit 423b21c) was checked with check-lib-cells, check-primitives, their
-  planted faults and check-clock-monitor, and with all eight loss tests,
-  latency_fixed, reset_core and trigger_jitter on both builds, all passing
-  with identical DAC streams. Later commits change documents only.
+- `bash .ci/run` on a clean clone of commit @CI_COMMIT@, with CI=true and an
+  empty HOME, @CI_RESULT@, while the machine also carried place-and-route and
+  simulation jobs (load average @CI_LOAD@ on 15 cores). The clock-loss
+  recovery tests, the ADC power cycle and the long planted runs are in
+  `make test-long` (below).
+- Every clock meets its target at full size, with no hold violation, on the
+  committed seed and on seeds 3 and 4 (`make pnr-seeds` on the netlist of commit
+  17328b1, the place-and-route record). On seed 1: sdram 144.5 MHz against
+  133.33, core 64.8 against 50, dac 78.4, adc 94.4 and usb 69.9 against 60,
+  osc 77.3 against 25, placed in 10 minutes and routed in 22. The design uses
+  34,759 LUTs, 38,384 flip-flops, 143 block RAMs (135 PDPW16KD and 8 DP16KD),
+  108 multipliers, 3 PLLs, 2 DCSCs and 143 I/O. The routes stalled before
+  because every lane spread over the device; a floorplan and registered
+  gate enables fixed that (the floorplan document, the place-and-route
+  record).
+- The flow fails on a hold violation and on a log without timing analysis
+  after routing, shown on a small planted design whose launching register
+  is clocked through fabric routing (check-pnr-summary-planted).
+- Every clock-domain crossing of the netlist, 128 in all, goes through a
+  library synchronizer, a Gray-coded FIFO pointer, a dual-clock RAM of a
+  FIFO or a handshake with held data, and its routed delay on seed 1 is
+  within its bound (`make crossings`, the clock and reset plan's Clock-domain
+  crossings; crossings-planted rejects a direct crossing).
 - The bit-exact model, its float reference, the scenario generators and the
   spectra. The quantization error is -43.8 dB (pedestrian), -43.9 dB
   (cyclist) and -44.3 dB (wheels) (the model figures run record).
-- Both builds match the model sample for sample in all 38 top-level tests,
-  and their DAC streams are identical in each (check-tb-builds). The tests
-  cover short frames with trigger jitter, missing, extra and early triggers,
-  the reset of each domain alone in mid-traffic, the frame-buffer protocol's
-  counterexamples, clock loss and recovery (eight tests), fixed latency, the
-  trace capture, the error counters, the host bridge and set-up ports and the
+- Both builds match the model sample for sample in every top-level test,
+  and their DAC streams are identical in each (check-tb-builds,
+  check-tb-builds-long). The tests cover short frames with trigger jitter,
+  missing, extra and early triggers, the reset of each domain alone in
+  mid-traffic, the frame-buffer protocol's counterexamples, clock loss and
+  recovery, an ADC power cycle, fixed latency, the trace capture, the error
+  counters, the host bridge under TXE# and RXF# drops at any edge, a
+  register file reset alone, the END report bounds, the set-up ports and the
   clock gates (the test plan).
+- The pedestrian test passes on the synthesized netlist of fpga_top with
+  yosys's ECP5 cell models, all 32,976 DAC samples compared matching the model, on the netlist of
+  commit 17328b1 that the final place and route used (`make netlist-smoke`, the
+  netlist smoke run record; netlist-smoke-planted catches an inverted LUT4).
+- A four-state run of the whole design under Icarus shows no unknown value
+  on 289 listed control outputs and pins after their resets, on both builds,
+  through a capture, processing and replay (`make four-state` on commit
+  6924435, the four-state run record). The scheduler's lane_last and the USB
+  data pins are unknown after reset and are checked only under lane_issue
+  and WR# low.
+- Line coverage of rtl/ and fpga/lib over the testbenches: 98.6 % of the 2,810
+  lines that carry a coverage point, with 41 lines excluded for stated
+  reasons, and no file under 90 % (`make coverage` on the coverage work's
+  commits 64a7b58 and b812b62, before the final merges; the line coverage
+  run record). It was not run again on the final RTL.
+- The host bridge loses and repeats no byte whatever TXE# and RXF# do at any
+  edge, sampling TXE# on the falling edge as well, and keeps the trace
+  readout at 1,092 us (59.97 MB/s) (usb_txe_drops, trace_readout,
+  check-host, the answer-path Murphi model). A register file reset that
+  begins during a command is answered with status 0x06, and the next command
+  works (sys_reset_alone, check-host).
+- A port 3 END report reaches the sequencer within 1,148 ns whatever the
+  other ports do, because port 3 goes first while it holds an END, and a
+  port 0 report within 2,228 ns, against the 2.56 us of a DOMAIN_RESET (the
+  spec's END report latency; end_report_bound, check-sdram, and the
+  testbench's assertion on every report in every test).
+- The timestamp counter stops for the whole of a clock-loss hold, so the
+  scenario pauses across a loss, the ADC's one-lane stretch after a power
+  cycle included (adc_power_cycle, loss_power_on_mode).
 - The clock-loss monitor detects a stopped ADC clock within 1.14 us, also
-  while PLL_ADC holds its lock, holds the adc and dac domains, runs the DAC on
-  the fallback clock with zero output, resends the stored ADC set-up every
-  10 ms, and recovers without host action about 12 ms after the clock
-  returns, with replay resuming sample-exact on the first complete frame. A
-  clock that returns at 65 MS/s is never accepted (the clock-loss tests on
-  both builds, the clock-loss run record).
+  while PLL_ADC holds its lock, holds the adc and dac domains, runs the DAC
+  on the fallback clock with zero output, resends the stored ADC set-up
+  every 10 ms, and recovers without host action, with replay resuming
+  sample-exact on the first complete frame (the clock-loss tests on both
+  builds, the clock-loss run record).
 - Trigger-to-DAC latency stays at REPLAY_LATENCY + 13 DAC cycles before and
   after a reset of each of the adc, core, sdram and dac domains, a missed
-  chirp, a missed frame and a loss with relock (latency_fixed on both
-  builds). An adc or core reset is checked in every test to outlast the
-  END-report bound of 1,845 ns.
-- Trace capture reads both 4,096 x 36 buffers back over USB in 1,092 us
-  (60.0 MB/s) and matches the ADC stimulus and the DAC pins word for word
-  (trace_readout on both builds).
+  chirp, a missed frame and a loss with relock (latency_fixed).
+- Trace capture reads both 4,096 x 36 buffers back over USB in 1,092 us and
+  matches the ADC stimulus and the DAC pins word for word (trace_readout).
 - The kinematics engine runs on core / 2 from the chip's clock divider, and
-  each lane, the combiner and the engine sit behind their own clock gate.
-  The chip and FPGA builds agree on the engine's ports cycle for cycle
-  (check-core-kinematics), and a disabled object's lane is gated all the
-  time (clock_gating).
+  each lane, the combiner and the engine sit behind their own clock gate
+  (check-core-kinematics, clock_gating).
 - The RTL matches the model's capture and DAC-side rules cycle for cycle on
-  400 random seeds each (check-capture-model-compare, check-dac-model-compare).
-- The Murphi models of the frame-buffer protocol and the replay stream, with
-  every reset seen through its own synchronizer and requests carrying the
-  2-bit sequence number, pass in 7 runs, and each of 12 removed rules or
-  planted bugs gives its trace (the Murphi run record). The one fault they
-  found in the RTL, aborted grants, is fixed.
-- The full frame shape runs end to end on both builds (`make full-frame` on
-  commit be3da39, before the clock gates, the clock-loss monitor and the
-  DAC-side fix). A frame of 128 chirps of 2,400 samples with all 128
-  scatterers is captured at 60 MS/s, processed in 101.3 ms (19.8 times its
-  chirp time) and replayed exactly on three later frames, with identical DAC
-  streams from the two builds. Capture, processing and replay together moved
-  468 MB/s over the SDRAM, 48 % of its cycles, and the replay FIFO never fell
-  below 424 of its 512 tokens (the full-frame run record).
+  400 random seeds each (check-capture-model-compare,
+  check-dac-model-compare).
+- The Murphi models of the frame-buffer protocol, the replay stream and the
+  host bridge's answer path pass in 9 runs, and each of 14 removed rules or
+  planted bugs gives its trace (the Murphi run record). The replay reader's
+  unit testbench reproduces the aborted_grants trace, and the reader from
+  before its fix fails it (check-io-old-reader).
+- @FULL_FRAME@
+- The pin and bank plan, the clock and reset plan, the floorplan and the
+  I/O budgets are in doc/, and the interface says what is seen at every port
+  and register and what happens wherever requests meet. check-pin-plan holds
+  the pin tables to the pin plan, the LPF, the RTL's I/O cells and iodb.json.
 - Every LPF line is checked against the pin plan, the clock table and
   iodb.json, and twelve mutated LPFs are rejected (check-constraints-mutants).
 - Every planted fault of the committed table is caught or shown equivalent
   (check-mutants), and each check written here is seen to fail on its own
   planted inputs.
-- Out of context the echo lane meets 67 MHz behind its gate (122 to
-  133 MHz), the kinematics unit 75.8 to 76.3 MHz, the DAC side 87.0 to
-  93.7 MHz against 80 MHz and the sdram side 180.0 to 192.0 MHz against
-  200 MHz (the echo lane, timing and stream underrun run records).
 
-- Every LPF line has its pin and I/O standard, the netlist packs for the
-  LFE5U-85F (check-pack) and uses 34,657 LUTs, 38,430 FFs, 143 block RAMs,
-  108 multipliers, 3 PLLs, 2 DCSCs and 143 I/O (the place-and-route run
-  record). Resources by unit are in the spec.
-
-Open: the known issues below.
+Open: the known issues below. `make release` has not been run as one
+command from a clean checkout, so release 1.0 is not declared.
 
 ## Known issues
 
-1. Timing closure at full size is open. The complete design did not finish
-   routing on any of the four seeds within the session (they were stopped
-   after 66 to 83 minutes of routing with 56,000 to 149,000 of about
-   184,500 arcs left), so no clock is signed off on it. The placer's
-   estimates are 76 to 94 MHz for the sdram clock and 48.8 to 53.9 MHz for
-   the core clock, 10 to 20 % below those of the smaller netlist of commit
-   9d10562, which routed at 130.3 and 124.3 MHz sdram against 133.33 MHz and
-   met every other clock (the place-and-route run record). Out of context
-   the sdram side now reaches 180 to 192 MHz, short of the 200 MHz aimed at,
-   limited by the staging RAM outputs and the port choice into a write port's
-   grant (the out-of-context timing run record). ecppack ran on an earlier
-   netlist only.
-2. Hold is unchecked, because nextpnr reports no hold analysis for the ECP5
-   in this flow.
-3. Release items not yet run: line coverage, the netlist smoke test, the
-   Icarus four-state run of the whole design (the echo core has one), the
-   crossing report with routed delays and a release from a clean checkout.
-4. `make test` takes longer than the 20 minutes aimed at: 45 min 43 s in
-   the clean-clone run above, on a shared machine. The clock-loss tests need
-   four rate windows of 2.62 ms each and simulate 14 to 24 ms, and
-   loss_power_on_mode took 13 to 14 minutes on each build in that run.
-5. `make full-frame` was not run again after the clock gates, the
-   clock-loss monitor and the DAC-side fix, so its figures are those of
-   commit be3da39. A rerun on commit d482e26 was started and stopped
-   at 10 ms of its 130 ms, because under the machine's load it would have
-   needed about six hours.
-6. The data sheet's 15 ms PLL lock time (`make check-tb-datasheet-lock`)
-   was run on the clock-loss monitor's own branch (commit 9998a86), whose
-   monitor and PLL models are the final ones but which lacks the units and
-   tests merged beside it, and not again after the merge. loss_recovery
-   passed, with the DAC back on PLL_ADC 28.5 ms after the stop (the
-   clock-loss run record). The DCSC's MODESEL behaviour and the
-   15 ms lock time are assumed readings of Lattice's documents, which the
-   search corpora here did not hold (the spec's PLL and clock mux cells).
-7. The host bridge sends an answer byte every USB cycle on the assumption
-   that TXE# stays high for at least two edges once it rises, which the FIFO
-   chip's data sheet does not state (the interface's Host protocol). With
-   registered pins, RD# and WR# stay low for two edges after RXF# or TXE#
-   rises. A reset of the register file alone (PLL_SYS losing lock) drops the
-   answer that the bridge waits for, and the bridge waits until the next
-   board reset. No pin resets the usb domain alone, so usb_stale_answer
-   forces the domain's reset net.
-8. The SDRAM pin timing margins are about 0.3 ns and rest on assumed board
-   and part figures (the spec's SDRAM controller section). The testbench
-   models a 4.5 ns read data return from the same figures, and its command
-   spacing checks allow 2 ps for edges placed to the picosecond.
-9. After an ADC power cycle the timestamp counter runs on the one-lane
-   120 MHz clock until the set-up is resent, so the scenario moves on by
-   about 9.9 ms instead of pausing, and the spec is silent on this case. An
-   83 ns glitch drops PLL_ADC's lock and costs about 12 ms of zero output.
-   No top-level test provokes an alignment failure or a second loss during a
-   recovery; the monitor's unit testbench covers both.
-10. A port 3 END report waits behind ports 0 and 1, so its latency has no
-    general bound against the 2.56 us of a DOMAIN_RESET. The longest seen in
-    the tests was 615 ns. After a core reset the DAC side still plays up to
-    two frames already in the replay FIFO, which the spec's domain reset
-    table does not say.
-11. With all eight objects enabled, chirps shorter than about 143 samples
+1. `make release` has not been run as one command from a clean checkout.
+   Its parts ran separately on the final RTL (commit 17328b1 or later
+   checks-only commits, each run record names its commit), and the results
+   are those given in this README.
+2. The I/O budgets fail four paths on seed 1 (`make io-budgets`, the I/O
+   timing budgets document). The first SDRAM write word after the DQ
+   output enable misses by 2.86 ns and the first USB answer byte after the
+   data enable by 3.04 ns, because the enable flops sit in the fabric: the
+   ECP5's I/O logic has no tristate register that nextpnr fills, and each
+   pad's own enable flop still arrives 3.7 and 5.6 ns after the clock. The
+   USB read hold at the FPGA misses by 2.00 ns on assumed ECP5 pin figures
+   for an input register with no input delay. The falling-edge TXE# sample
+   is a slice flip-flop on the inverted clock, for which the budget script
+   has no case, so its 1.18 ns window at the FIFO chip (an assumed figure)
+   is not checked against routed delays. nextpnr's ECP5 model has no pad
+   delays, so every pad-side figure is assumed; the SDRAM margins of about
+   0.3 ns rest on assumed board and part figures.
+3. `make check-tb-datasheet-lock` (loss_recovery with the data sheet's
+   15 ms PLL lock time) fails on commit 17328b1: SETUP_RESENDS reads 5 while
+   the ADC saw 3 resends of the stored list. It passed on the monitor's own
+   branch (commit 9998a86). The cause is not found. With CI's 10 us lock
+   time, loss_recovery passes on both builds (`make test-long`).
+4. Seed 2 of the final netlist did not place: the static placer's refinement stopped
+   making progress at its tenth iteration, twice from the same command
+   (34 minutes and 30 minutes without a line of log at a full core, the
+   place-and-route record). The sign-off condition is met by seeds 1, 3
+   and 4.
+5. Out of context the sdram side reaches 180.5 to 194.4 MHz (`make
+   ooc-sdram-side`), short of the 200 MHz aimed at. Its worst paths are the
+   port choice into a write port's grant and next address, five LUT levels,
+   now with port 3's END priority in front. At full size the sdram clock
+   meets 133.33 MHz with 137.5 to 144.5 MHz on the three seeds that routed, its
+   worst paths single wires from the mask register and the pin reset to the
+   far pads.
+6. `make test` took @CI_TIME@ in the clean-clone run, @CI_VS_20@ the twenty
+   minutes aimed at, on a machine loaded by other jobs. The testbench builds
+   are limited by one large coroutine that Verilator compiles on one core
+   (about 3 minutes each).
+7. The DCSC's MODESEL behaviour and the 15 ms PLL lock time are assumed
+   readings of Lattice's documents, which the search corpora here did not
+   hold (the spec's PLL and clock mux cells).
+8. An 83 ns glitch drops PLL_ADC's lock and costs about 12 ms of zero
+   output. No top-level test provokes an alignment failure or a second loss
+   during a recovery; the monitor's unit testbench covers both.
+9. Port 0's END bound of 2,228 ns assumes at most one port 3 END within it
+   and leaves 0.33 us against a DOMAIN_RESET. end_report_bound catches the
+   END priority taken out only together with the old staging of port 3.
+10. With all eight objects enabled, chirps shorter than about 143 samples
     are limited by the kinematics engine on core / 2. No multicycle path is
     declared, so the FPGA build times the engine's paths at the full core
-    clock.
-12. The Murphi models leave out addresses, trigger matching, the FRAME_GAP
+    clock, and they meet it.
+11. The Murphi models leave out addresses, trigger matching, the FRAME_GAP
     rule, the enables, the settings crossings, the port 2 read crossing, the
     write ports' flush of staged words and chirp offsets. The aborted-grants
-    trace needs a grant to overtake a request within about 230 ns after
-    several core resets, and no top-level test reproduces it.
-13. A capture overrun is provoked at the top level only in the SDRAM's
+    trace is reproduced at unit level only (the replay reader testbench).
+12. A capture overrun is provoked at the top level only in the SDRAM's
     power-up after an sdram reset, and a stream underrun only by a core
     reset. The model comparison never lets a chirp run dry.
-14. The later change (pedaling-leg tables for cyclists) is not started.
+13. A flag pattern that is never low at two edges two apart starves any
+    bridge. A register file reset between commands is not reported to the
+    host. With registered pins RD# and WR# stay low for two edges after RXF#
+    or TXE# rises, and the second WR# resends the refused byte. No pin
+    resets the usb domain alone, so usb_stale_answer forces the domain's
+    reset net.
+14. An sdram reset stops the forwarded SDRAM clock at once, while the
+    command pins follow two cycles later, so the last clock pulse can be cut
+    short (the interface's Top-level ports). No test checks this. The ADC
+    receiver's divider and deserializers leave the board reset without a
+    synchronized release sequence, which was not checked against the
+    device's documents.
+15. The crossing report accepts four crossings with written reasons (the
+    board reset into the ADC receiver, the DCSC selects and the sdram reset
+    into the sdram_clk DDR cell); nextpnr does not time a PLL's LOCK output,
+    a DCSC select or an ODDRX1F reset, so those have no routed figure.
+16. The scheduler's lane_last and the USB data pins are unknown after reset
+    until first written, which the four-state run allows because both are
+    read only under a qualifier.
+17. The later change (pedaling-leg tables for cyclists) is not started.
