@@ -242,7 +242,13 @@ Met:
   planted bugs gives its trace (the Murphi run record). The replay reader's
   unit testbench reproduces the aborted_grants trace, and the reader from
   before its fix fails it (check-io-old-reader).
-- @FULL_FRAME@
+- The full frame shape runs end to end on the final RTL (`make full-frame`
+  on commit 17328b1, the full-frame run record). On the chip build a frame of
+  128 chirps of 2,400 samples with all 128 scatterers is captured at 60 MS/s,
+  processed in 104.29 ms (20.4 times its chirp time) and replayed exactly on
+  three later frames; capture, processing and replay together moved
+  467.3 MB/s over the SDRAM, 48.3 % of its cycles, and the replay FIFO never
+  fell below 424 of its 512 tokens. @FPGA_FULL_FRAME@
 - The pin and bank plan, the clock and reset plan, the floorplan and the
   I/O budgets are in doc/, and the interface says what is seen at every port
   and register and what happens wherever requests meet. check-pin-plan holds

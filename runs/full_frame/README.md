@@ -1,5 +1,31 @@
 # Full-frame run on both builds
 
+## Final RTL
+
+`make full-frame` ran again on commit 17328b1, the final RTL, with the same
+scenario and settings as below, while the machine carried place and route,
+CI runs and other simulations (load average 20 to 50 on 15 cores).
+
+| Figure | Chip build | FPGA build |
+|---|---|---|
+| Verdict | PASS | @FPGA_VERDICT@ |
+| Simulated time | 135.9 ms | @FPGA_SIM@ |
+| Wall time | 4,879 s | @FPGA_WALL@ |
+| DAC samples compared with the model | 7,883,991 | @FPGA_SAMPLES@ |
+| DAC stream digest | 1e94bb90dc0297ea over 7,884,004 cycles | @FPGA_DIGEST@ |
+| Processing of one frame | 5,214,354 core cycles, 104.29 ms, 20.37 times the 5.12 ms of chirp time | |
+| SDRAM during replay, capture and processing | 467.3 MB/s, 43.8 % (bus busy 48.3 % of cycles, refresh 1.0 %) | |
+| Replay FIFO, lowest level | 424 of 512 tokens, no stream underrun | |
+
+Both captures and the first echo matched the model, and the echo played on
+three radar frames with their frame numbers checked. Processing took
+104.29 ms against 101.34 ms in the first run. The clock gates, the
+kinematics engine on half the core clock and the END priority of port 3 came
+in between, and which of them costs the 2.9 % was not analysed. The second
+processing had not finished when the run ended, as before.
+
+## First run
+
 `make full-frame -j2` ran the full_frame test of the top-level testbench on
 the chip build and the FPGA build side by side, from commit be3da39 with the
 one-holder check on (`+HOLDER_CHECK`, the target's default). Both builds use
