@@ -56,26 +56,34 @@ clock-loss tests in it wait for a full recovery, four rate windows of
 2.62 ms at least. CI keeps loss_stale_lock on both builds, which checks
 detection, zero DAC output and the fallback clock, and latency_fixed.
 
+The results are from `make test-long` on a clean clone of commit f4d31aa
+(the final RTL) with 10 jobs, at a load of 20 to 50. That run stopped when
+the machine's disk filled, after 19 checks had passed; the checks it left
+without a result ran again in the same clone (the rows so marked).
+
 | Check | Why it is outside CI | Last result |
 |---|---|---|
-| check-tb-chip-loss_during_replay | 13.7 ms simulated | pass, 215 s, commit 7abd2d3 |
-| check-tb-fpga-loss_during_replay | 13.7 ms simulated | pass, 339 s, commit 7abd2d3 |
-| check-tb-chip-loss_during_capture | 13.7 ms simulated | pass, 231 s, commit 7abd2d3 |
-| check-tb-fpga-loss_during_capture | 13.7 ms simulated | pass, 337 s, commit 7abd2d3 |
-| check-tb-chip-loss_during_processing | 13.7 ms simulated | pass, 168 s, commit 7abd2d3 |
-| check-tb-fpga-loss_during_processing | 13.7 ms simulated | pass, 343 s, commit 7abd2d3 |
-| check-tb-chip-loss_glitch | 13.7 ms simulated | pass, 240 s, commit 7abd2d3 |
-| check-tb-fpga-loss_glitch | 13.7 ms simulated | pass, 357 s, commit 7abd2d3 |
-| check-tb-chip-loss_recovery | 13.7 ms simulated | pass, 228 s, commit 7abd2d3 |
-| check-tb-fpga-loss_recovery | 13.7 ms simulated | pass, 375 s, commit 7abd2d3 |
-| check-tb-chip-loss_wrong_rate | 14.6 ms simulated | pass, 251 s, commit 7abd2d3 |
-| check-tb-fpga-loss_wrong_rate | 14.6 ms simulated | pass, 402 s, commit 7abd2d3 |
-| check-tb-chip-loss_power_on_mode | 24.2 ms simulated | pass, 468 s, commit 7abd2d3 |
-| check-tb-fpga-loss_power_on_mode | 24.2 ms simulated | pass, 716 s, commit 7abd2d3 |
-| check-tb-builds-long | compares the DAC streams of the 14 runs above | pass, 1 s, commit 7abd2d3 |
-| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds, which timed out after 40 min under heavy load | pass, 671 s, commit 7abd2d3 |
-| check-io-planted | a unit build and run for each capture and replay plant | pass, 584 s, commit 7abd2d3 |
-| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | pass, 706 s, commit 7abd2d3 |
+| check-tb-chip-loss_during_replay | 13.7 ms simulated | pass, 299 s |
+| check-tb-fpga-loss_during_replay | 13.7 ms simulated | pass, 393 s |
+| check-tb-chip-loss_during_capture | 13.7 ms simulated | pass, 358 s |
+| check-tb-fpga-loss_during_capture | 13.7 ms simulated | pass, 384 s |
+| check-tb-chip-loss_during_processing | 13.7 ms simulated | pass, 220 s (run again) |
+| check-tb-fpga-loss_during_processing | 13.7 ms simulated | pass, 343 s |
+| check-tb-chip-loss_glitch | 13.7 ms simulated | pass, 364 s |
+| check-tb-fpga-loss_glitch | 13.7 ms simulated | pass, 371 s |
+| check-tb-chip-loss_recovery | 13.7 ms simulated | pass, 246 s |
+| check-tb-fpga-loss_recovery | 13.7 ms simulated | pass, 355 s |
+| check-tb-chip-loss_wrong_rate | 14.6 ms simulated | pass, 386 s |
+| check-tb-fpga-loss_wrong_rate | 14.6 ms simulated | pass, 400 s |
+| check-tb-chip-loss_power_on_mode | 24.2 ms simulated | pass, 494 s |
+| check-tb-fpga-loss_power_on_mode | 24.2 ms simulated | pass, 990 s |
+| check-tb-chip-adc_power_cycle | about 24 ms simulated | pass, 675 s |
+| check-tb-fpga-adc_power_cycle | about 24 ms simulated | pass, 990 s |
+| check-tb-builds-long | compares the DAC streams of the two builds in the eight tests above | pass, all eight identical (run again) |
+| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds | pass, 924 s |
+| check-io-planted | a unit build and run for each capture and replay plant | pass, 1,239 s |
+| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | @PROTOCOL@ |
+| check-tb-fault-plants | four planted copies of the whole design, for the host, reset, END and power-cycle tests | @FAULT@ |
 
 These runs measured the CI time on the shared 15-core machine, the 4-job runs
 on four of its cores (the CI time run record):
@@ -86,10 +94,13 @@ on four of its cores (the CI time run record):
 | `make test`, clean clone, 4 jobs, old list | 790826e | stopped after 75 min with 104 of 139 ended, check-sequencer-plants timed out | | 4 to 74 |
 | `make test`, no build products, 4 jobs | e96e420 | 122 passed | 43 min 51 s | 14 to 49 |
 | `make test-long`, 4 jobs, after the run above | 7abd2d3 | 20 passed | 41 min 22 s | 11 to 39 |
+| `bash .ci/run`, clean clone, 12 jobs | 6924435 | 134 passed, 1 failed (check-core-lint on a new assertion, fixed in the next commits) | 18 min 45 s | 9 to 24 |
+| `bash .ci/run`, clean clone, 12 jobs | f4d31aa | 137 passed, 1 failed (check-lib-cells-planted on a stale planted copy, fixed in the next commits) | 26 min 49 s | 5 to 25 |
+| `bash .ci/run`, clean clone, 12 jobs | @CI_COMMIT@ | @CI_RESULT_SHORT@ | @CI_TIME@ | @CI_LOAD@ |
 
-From the times of the 4-job run, `tests/run.py --estimate` puts `make test`
-at 14 min 19 s with 12 jobs, with check-lib-cells (715 s) as the critical
-path. No run with 12 jobs has been made since the change.
+The critical path of the 12-job runs is check-lib-cells alone (715 to
+1,021 s), and the testbench builds are limited by one large coroutine that
+Verilator compiles on one core.
 
 Full-size runs are outside CI:
 
@@ -171,6 +182,9 @@ Met:
   because every lane spread over the device; a floorplan and registered
   gate enables fixed that (the floorplan document, the place-and-route
   record).
+- The committed seed's configuration packs into a bitstream with ecppack
+  (seed 1 of the final netlist, 1,299,267 bytes compressed; the
+  place-and-route record).
 - The flow fails on a hold violation and on a log without timing analysis
   after routing, shown on a small planted design whose launching register
   is clocked through fabric routing (check-pnr-summary-planted).
@@ -264,10 +278,11 @@ command from a clean checkout, so release 1.0 is not declared.
 
 ## Known issues
 
-1. `make release` has not been run as one command from a clean checkout.
-   Its parts ran separately on the final RTL (commit 17328b1 or later
-   checks-only commits, each run record names its commit), and the results
-   are those given in this README.
+1. `make release` has not been run as one command from a clean checkout,
+   so release 1.0 is not declared. Its parts ran separately on the final RTL
+   (commit 17328b1 or later commits that change checks and documents, each
+   run record naming its commit), except line coverage, which ran on the
+   coverage work's commits before the final merges.
 2. The I/O budgets fail four paths on seed 1 (`make io-budgets`, the I/O
    timing budgets document). The first SDRAM write word after the DQ
    output enable misses by 2.86 ns and the first USB answer byte after the

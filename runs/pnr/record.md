@@ -363,4 +363,6 @@ the four seed folders. The target now cuts a seed off after PNR_TIMEOUT
 four, in which a seed without a report counts as failed. The crossing report and the I/O budgets of seed 1 are in the sign-off
 run record and the clock and reset plan and I/O timing budgets documents.
 The placement picture (placement.png) is seed 1's, with the floorplan's
-regions outlined.
+regions outlined. ecppack packed seed 1's configuration into a compressed
+bitstream of 1,299,267 bytes in 10 s (`ecppack --compress`, the command of
+`make bitstream`), which stays under build only.
