@@ -82,8 +82,8 @@ without a result ran again in the same clone (the rows so marked).
 | check-tb-builds-long | compares the DAC streams of the two builds in the eight tests above | pass, all eight identical (run again) |
 | check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds | pass, 924 s |
 | check-io-planted | a unit build and run for each capture and replay plant | pass, 1,239 s |
-| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | @PROTOCOL@ |
-| check-tb-fault-plants | four planted copies of the whole design, for the host, reset, END and power-cycle tests | @FAULT@ |
+| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | pass: 9 of 10 plants caught in the run; capture_keeps_grant's build had been broken by the full disk, and it was caught when run again |
+| check-tb-fault-plants | four planted copies of the whole design, for the host, reset, END and power-cycle tests | pass, 473 s (run again) |
 
 These runs measured the CI time on the shared 15-core machine, the 4-job runs
 on four of its cores (the CI time run record):
@@ -96,7 +96,7 @@ on four of its cores (the CI time run record):
 | `make test-long`, 4 jobs, after the run above | 7abd2d3 | 20 passed | 41 min 22 s | 11 to 39 |
 | `bash .ci/run`, clean clone, 12 jobs | 6924435 | 134 passed, 1 failed (check-core-lint on a new assertion, fixed in the next commits) | 18 min 45 s | 9 to 24 |
 | `bash .ci/run`, clean clone, 12 jobs | f4d31aa | 137 passed, 1 failed (check-lib-cells-planted on a stale planted copy, fixed in the next commits) | 26 min 49 s | 5 to 25 |
-| `bash .ci/run`, clean clone, 12 jobs | @CI_COMMIT@ | @CI_RESULT_SHORT@ | @CI_TIME@ | @CI_LOAD@ |
+| `bash .ci/run`, clean clone, 12 jobs | bfb6f5a | 138 passed | 17 min 21 s | 1 to 13 |
 
 The critical path of the 12-job runs is check-lib-cells alone (715 to
 1,021 s), and the testbench builds are limited by one large coroutine that
@@ -167,14 +167,15 @@ synthesis does not read), testbenches, the flow and documents.
 
 Met:
 
-- `bash .ci/run` on a clean clone of commit @CI_COMMIT@, with CI=true and an
-  empty HOME, @CI_RESULT@, while the machine also carried place-and-route and
-  simulation jobs (load average @CI_LOAD@ on 15 cores). The clock-loss
+- `bash .ci/run` on a clean clone of commit bfb6f5a, with CI=true and an
+  empty HOME, passed all 138 checks in 17 min 21 s, while the machine also
+  carried a simulation (load average 0.9 at the start and 12.7 at the end on
+  15 cores). The clock-loss
   recovery tests, the ADC power cycle and the long planted runs are in
   `make test-long` (below).
 - Every clock meets its target at full size, with no hold violation, on the
-  committed seed and on seeds 3 and 4 (`make pnr-seeds` on the netlist of commit
-  17328b1, the place-and-route record). On seed 1: sdram 144.5 MHz against
+  committed seed and on seeds 3 and 4 (`make pnr-seeds` on the netlist of
+  commit 17328b1, the place-and-route record). On seed 1: sdram 144.5 MHz against
   133.33, core 64.8 against 50, dac 78.4, adc 94.4 and usb 69.9 against 60,
   osc 77.3 against 25, placed in 10 minutes and routed in 22. The design uses
   34,759 LUTs, 38,384 flip-flops, 143 block RAMs (135 PDPW16KD and 8 DP16KD),
@@ -206,9 +207,10 @@ Met:
   register file reset alone, the END report bounds, the set-up ports and the
   clock gates (the test plan).
 - The pedestrian test passes on the synthesized netlist of fpga_top with
-  yosys's ECP5 cell models, all 32,976 DAC samples compared matching the model, on the netlist of
-  commit 17328b1 that the final place and route used (`make netlist-smoke`, the
-  netlist smoke run record; netlist-smoke-planted catches an inverted LUT4).
+  yosys's ECP5 cell models, all 32,976 DAC samples compared matching the
+  model, on the netlist of commit 17328b1 that the final place and route
+  used (`make netlist-smoke`, the netlist smoke run record;
+  netlist-smoke-planted catches an inverted LUT4).
 - A four-state run of the whole design under Icarus shows no unknown value
   on 289 listed control outputs and pins after their resets, on both builds,
   through a capture, processing and replay (`make four-state` on commit
@@ -301,10 +303,10 @@ command from a clean checkout, so release 1.0 is not declared.
    the ADC saw 3 resends of the stored list. It passed on the monitor's own
    branch (commit 9998a86). The cause is not found. With CI's 10 us lock
    time, loss_recovery passes on both builds (`make test-long`).
-4. Seed 2 of the final netlist did not place: the static placer's refinement stopped
-   making progress at its tenth iteration, twice from the same command
-   (34 minutes and 30 minutes without a line of log at a full core, the
-   place-and-route record). The sign-off condition is met by seeds 1, 3
+4. Seed 2 of the final netlist did not place: the static placer's
+   refinement stopped making progress at its tenth iteration, twice from
+   the same command (34 and 30 minutes without a line of log at a full core,
+   the place-and-route record). The sign-off condition is met by seeds 1, 3
    and 4.
 5. Out of context the sdram side reaches 180.5 to 194.4 MHz (`make
    ooc-sdram-side`), short of the 200 MHz aimed at. Its worst paths are the
@@ -313,47 +315,43 @@ command from a clean checkout, so release 1.0 is not declared.
    meets 133.33 MHz with 137.5 to 144.5 MHz on the three seeds that routed, its
    worst paths single wires from the mask register and the pin reset to the
    far pads.
-6. `make test` took @CI_TIME@ in the clean-clone run, @CI_VS_20@ the twenty
-   minutes aimed at, on a machine loaded by other jobs. The testbench builds
-   are limited by one large coroutine that Verilator compiles on one core
-   (about 3 minutes each).
-7. The DCSC's MODESEL behaviour and the 15 ms PLL lock time are assumed
+6. The DCSC's MODESEL behaviour and the 15 ms PLL lock time are assumed
    readings of Lattice's documents, which the search corpora here did not
    hold (the spec's PLL and clock mux cells).
-8. An 83 ns glitch drops PLL_ADC's lock and costs about 12 ms of zero
+7. An 83 ns glitch drops PLL_ADC's lock and costs about 12 ms of zero
    output. No top-level test provokes an alignment failure or a second loss
    during a recovery; the monitor's unit testbench covers both.
-9. Port 0's END bound of 2,228 ns assumes at most one port 3 END within it
+8. Port 0's END bound of 2,228 ns assumes at most one port 3 END within it
    and leaves 0.33 us against a DOMAIN_RESET. end_report_bound catches the
    END priority taken out only together with the old staging of port 3.
-10. With all eight objects enabled, chirps shorter than about 143 samples
-    are limited by the kinematics engine on core / 2. No multicycle path is
-    declared, so the FPGA build times the engine's paths at the full core
-    clock, and they meet it.
-11. The Murphi models leave out addresses, trigger matching, the FRAME_GAP
+9. With all eight objects enabled, chirps shorter than about 143 samples
+   are limited by the kinematics engine on core / 2. No multicycle path is
+   declared, so the FPGA build times the engine's paths at the full core
+   clock, and they meet it.
+10. The Murphi models leave out addresses, trigger matching, the FRAME_GAP
     rule, the enables, the settings crossings, the port 2 read crossing, the
     write ports' flush of staged words and chirp offsets. The aborted-grants
     trace is reproduced at unit level only (the replay reader testbench).
-12. A capture overrun is provoked at the top level only in the SDRAM's
+11. A capture overrun is provoked at the top level only in the SDRAM's
     power-up after an sdram reset, and a stream underrun only by a core
     reset. The model comparison never lets a chirp run dry.
-13. A flag pattern that is never low at two edges two apart starves any
+12. A flag pattern that is never low at two edges two apart starves any
     bridge. A register file reset between commands is not reported to the
     host. With registered pins RD# and WR# stay low for two edges after RXF#
     or TXE# rises, and the second WR# resends the refused byte. No pin
     resets the usb domain alone, so usb_stale_answer forces the domain's
     reset net.
-14. An sdram reset stops the forwarded SDRAM clock at once, while the
+13. An sdram reset stops the forwarded SDRAM clock at once, while the
     command pins follow two cycles later, so the last clock pulse can be cut
     short (the interface's Top-level ports). No test checks this. The ADC
     receiver's divider and deserializers leave the board reset without a
     synchronized release sequence, which was not checked against the
     device's documents.
-15. The crossing report accepts four crossings with written reasons (the
+14. The crossing report accepts four crossings with written reasons (the
     board reset into the ADC receiver, the DCSC selects and the sdram reset
     into the sdram_clk DDR cell); nextpnr does not time a PLL's LOCK output,
     a DCSC select or an ODDRX1F reset, so those have no routed figure.
-16. The scheduler's lane_last and the USB data pins are unknown after reset
+15. The scheduler's lane_last and the USB data pins are unknown after reset
     until first written, which the four-state run allows because both are
     read only under a qualifier.
-17. The later change (pedaling-leg tables for cyclists) is not started.
+16. The later change (pedaling-leg tables for cyclists) is not started.
