@@ -120,3 +120,19 @@ that moved out.
 with `make release-planted`, whose short release of four targets failed as it
 must on release-planted-failure (exit 1 in its recipe, 2 from make) and on a
 target that does not exist, with the other two passed.
+
+## Runs with 12 jobs after the merges
+
+Three clean clones later ran `bash .ci/run` with CI=true, an empty HOME and
+12 jobs, on the checks list that the other work of the release had grown to
+138 checks:
+
+| Commit | Result | Wall time | Critical path | Load average |
+|---|---|---|---|---|
+| 6924435 | 134 passed, 1 failed (check-core-lint on a new assertion) | 18 min 45 s | | 9 to 24 |
+| f4d31aa | 137 passed, 1 failed (check-lib-cells-planted on a stale planted copy) | 26 min 49 s | check-lib-cells, 17 min 1 s | 5 to 25 |
+| bfb6f5a | 138 passed | 17 min 21 s | tb-fpga and latency_fixed on the FPGA build, 10 min 9 s | 1 to 13 |
+
+Both failures were fixed before the last run. The wall time follows the
+machine's load more than the list: at a load near 25 check-lib-cells alone
+took 17 minutes.
