@@ -8,17 +8,18 @@ CI runs and other simulations (load average 20 to 50 on 15 cores).
 
 | Figure | Chip build | FPGA build |
 |---|---|---|
-| Verdict | PASS | @FPGA_VERDICT@ |
-| Simulated time | 135.9 ms | @FPGA_SIM@ |
-| Wall time | 4,879 s | @FPGA_WALL@ |
-| DAC samples compared with the model | 7,883,991 | @FPGA_SAMPLES@ |
-| DAC stream digest | 1e94bb90dc0297ea over 7,884,004 cycles | @FPGA_DIGEST@ |
+| Verdict | PASS | PASS |
+| Simulated time | 135.9 ms | 135.9 ms |
+| Wall time | 4,879 s | 2,745 s (run again alone after the first run was stopped at 109 ms by a full disk) |
+| DAC samples compared with the model | 7,883,991 | 7,883,991 |
+| DAC stream digest | 1e94bb90dc0297ea over 7,884,004 cycles | the same |
 | Processing of one frame | 5,214,354 core cycles, 104.29 ms, 20.37 times the 5.12 ms of chirp time | |
 | SDRAM during replay, capture and processing | 467.3 MB/s, 43.8 % (bus busy 48.3 % of cycles, refresh 1.0 %) | |
 | Replay FIFO, lowest level | 424 of 512 tokens, no stream underrun | |
 
-Both captures and the first echo matched the model, and the echo played on
-three radar frames with their frame numbers checked. Processing took
+Both builds passed with identical DAC streams and the same processing,
+SDRAM and FIFO figures. Both captures and the first echo matched the model,
+and the echo played on three radar frames with their frame numbers checked. Processing took
 104.29 ms against 101.34 ms in the first run. The clock gates, the
 kinematics engine on half the core clock and the END priority of port 3 came
 in between, and which of them costs the 2.9 % was not analysed. The second
