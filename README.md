@@ -154,7 +154,7 @@ one command; its parts ran separately on the final RTL (Status below).
 | model | bit-exact model, float reference, tables generator, scenarios, spectra, model tests, Murphi |
 | tb | top-level testbench and device models; tb/unit the unit testbenches |
 | tests/cases | test inputs written by the project |
-| scripts | constraints, clock, documents and planted-fault checks, place-and-route summary, congestion estimate, placement picture, crossing report, I/O budgets, pin plan tables, coverage report, netlist and four-state helpers |
+| scripts | constraints, clock, documents and planted-fault checks, place-and-route summary, congestion estimate, placement picture, crossing report, I/O budgets, pin plan tables, coverage report, netlist and four-state scripts |
 
 ## Status
 
