@@ -97,6 +97,7 @@ on four of its cores (the CI time run record):
 | `bash .ci/run`, clean clone, 12 jobs | 6924435 | 134 passed, 1 failed (check-core-lint on a new assertion, fixed in the next commits) | 18 min 45 s | 9 to 24 |
 | `bash .ci/run`, clean clone, 12 jobs | f4d31aa | 137 passed, 1 failed (check-lib-cells-planted on a stale planted copy, fixed in the next commits) | 26 min 49 s | 5 to 25 |
 | `bash .ci/run`, clean clone, 12 jobs | bfb6f5a | 138 passed | 17 min 21 s | 1 to 13 |
+| `bash .ci/run`, clean clone, 12 jobs | 3614a7a | 138 passed | 15 min 19 s | 0.5 to 12 |
 
 The critical path of the 12-job runs is check-lib-cells alone (715 to
 1,021 s), and the testbench builds are limited by one large coroutine that
@@ -167,10 +168,10 @@ synthesis does not read), testbenches, the flow and documents.
 
 Met:
 
-- `bash .ci/run` on a clean clone of commit bfb6f5a, with CI=true and an
-  empty HOME, passed all 138 checks in 17 min 21 s, while the machine also
-  carried a simulation (load average 0.9 at the start and 12.7 at the end on
-  15 cores). The clock-loss
+- `bash .ci/run` on a clean clone of commit 3614a7a, with CI=true and an
+  empty HOME, passed all 138 checks in 15 min 19 s (load average 0.5 at the
+  start and 11.7 at the end on 15 cores). Later commits change this README
+  only. The clock-loss
   recovery tests, the ADC power cycle and the long planted runs are in
   `make test-long` (below).
 - Every clock meets its target at full size, with no hold violation, on the
