@@ -16,8 +16,9 @@ Byte      Command
 ========  ==========================================================
 
 A write is answered with one status byte. A read is answered with a status
-byte and four data bytes, most significant first. An unknown opcode is
-answered with status 0x01 and the bridge waits for the next command.
+byte and four data bytes, most significant first. When the status is not 0x00,
+the four data bytes are zero. An unknown opcode is answered with status 0x01
+and the bridge waits for the next command.
 
 A block write (opcode 0x03) loads tables quickly. Bytes 1 to 3 give the
 first address, bytes 4 and 5 the word count (1 to 65,535), bytes 6 and 7 are
@@ -344,12 +345,12 @@ Register map
 ------------
 
 All registers are 32 bits wide on the bus, with unused high bits reading as
-zero. Configuration registers are cleared only by the board reset, and the
-Reset column gives their value from the board reset on. A register whose
-Reset is "--" shows the hardware from the first cycle. "Frame start" means
-the start of the next frame seen by the capture, processing or replay, as
-listed, and "at once" means within the crossing times given in Where
-requests meet.
+zero. Configuration registers are cleared only by the board reset and a loss
+of PLL_SYS lock, and the Reset column gives their value after either. A
+register whose Reset is "--" shows the hardware from the first cycle. "Frame
+start" means the start of the next frame seen by the capture, processing or
+replay, as listed, and "at once" means within the crossing times given in
+Where requests meet.
 
 =========  ==================  ======  ======  ==============================================
 Address    Name                Access  Reset   Field and when a write takes effect
@@ -404,7 +405,8 @@ Address    Name                Access  Reset   Field and when a write takes effe
 0x00001D   DAC_SPI             W       0       [23:0] sent on the DAC set-up port
 0x00001E   ADC_RATE            R       0       [19:0] adc cycles in the last window of
                                                2^16 osc cycles, saturating
-0x00001F   ADC_SETUP_CLEAR     W       0       writing 1 empties the stored ADC set-up
+0x00001F   ADC_SETUP_CLEAR     W       0       [0] writing 1 empties the stored ADC
+                                               set-up, 0 does nothing
 0x000020   CLOCK_LOSSES        R       0       count
 0x000021   ALIGNMENT_FAILURES  R       0       count
 0x000022   CAPTURE_OVERRUNS    R       0       count

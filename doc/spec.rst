@@ -1109,13 +1109,15 @@ Frames, capture and replay
 Trigger and frames
 ~~~~~~~~~~~~~~~~~~
 
-The radar's chirp trigger is sampled by the adc domain and, separately, by
-the dac domain, each through a two-stage synchronizer. A trigger is a rising
-edge of the synchronized signal, and it occurs at the cycle (timestamp) in
-which the edge is seen. A frame begins at the first trigger after at least
-FRAME_GAP samples without one. After any reset of the domain the count of
-samples without a trigger starts from zero, so a frame already under way is
-never joined halfway.
+The radar's chirp trigger is sampled by the adc domain and, separately, by the
+dac domain, each through a two-stage synchronizer. The trigger pin
+(chirp_trigger) must stay high for at least 20 ns and low for at least 20 ns
+between pulses, so that the synchronizers of both domains see every rise. A
+trigger is a rising edge of the synchronized signal, and it occurs at the
+cycle (timestamp) in which the edge is seen. A frame begins at the first
+trigger after at least FRAME_GAP samples without one. After any reset of the
+domain the count of samples without a trigger starts from zero, so a frame
+already under way is never joined halfway.
 
 A frame holds CHIRPS_PER_FRAME chirps (C, 1 to 128) of SAMPLES_PER_CHIRP
 samples (N, 1 to 2,400). Chirp k's window holds the N samples from timestamp
@@ -1128,7 +1130,9 @@ Case              Rule
 Early trigger     A trigger before the previous chirp's window has ended. The
                   frame is aborted and EARLY_TRIGGERS counts it.
 Incomplete frame  FRAME_GAP samples pass without a trigger before C chirps.
-                  The frame is aborted and INCOMPLETE_FRAMES counts it.
+                  The frame is aborted and INCOMPLETE_FRAMES counts it. A
+                  frame already aborted by an early trigger is not counted
+                  again.
 Extra trigger     A trigger after C chirps and before the next gap, even
                   one inside the last chirp's window. It is counted in
                   EXTRA_TRIGGERS and ignored.
@@ -1204,7 +1208,9 @@ chirp's header tokens are still waiting, or a sample word that finds the
 buffer full, aborts the frame and pulses ``capture_overrun``. The buffer fills
 only when the capture FIFO is full or when chirps follow each other faster
 than the tokens can leave, which takes chirps closer than ``3 + ceil(N / 2)``
-cycles apart. An aborted frame stops at a token boundary, and its END token
+cycles apart. A frame of five or more such chirps always overruns, and a
+shorter one may be captured.
+An aborted frame stops at a token boundary, and its END token
 follows the words already written, with the abort bit set and the number of
 START tokens written as chirps written.
 
@@ -1292,7 +1298,7 @@ takes its echo and decides its triggers as an enabled frame would, so the
 first frame after the replay is enabled again plays a fresh echo. Its chirps
 still occupy their output cycles for the overlap rule. Its triggers are not
 counted as skipped, except those that find the trigger queue full, and its
-frame number is not reported.
+frame number is not reported and FRAMES_REPLAYED does not count it.
 
 Replay reader
 ~~~~~~~~~~~~~
@@ -1354,9 +1360,10 @@ matched chirps wait for their due cycle.
 * At a frame's first trigger the frame takes the echo whose FRAME token is at
   the head of the stream, and reports its number in REPLAY_FRAME and a pulse
   for FRAMES_REPLAYED. Taking the echo costs a cycle, and the trigger is
-  decided in the next. The frame takes an echo only if its first trigger
-  reaches the front with a FRAME token at the head at least four cycles
-  before its due cycle. Otherwise the frame has no echo, its triggers get
+  decided in the next. The frame takes an echo only if a FRAME token is at
+  the head while its first trigger is at the front, up to four cycles before
+  its due cycle. Until then the trigger waits for it.
+  Otherwise the frame has no echo, its triggers get
   zero without being counted, and a FRAME token that comes later stays at
   the head for the next frame.
 * A trigger is matched with the HEADER at the head when
@@ -1508,8 +1515,9 @@ capture is enabled and no capture grant is open. The capture ends every
 grant with exactly one END token, with the abort bit set for a frame it gave
 up, so port 0 has at most one report outstanding and its report crossing
 never overruns. A complete frame takes the next frame number when port 0
-reports it. The number is 16 bits wide, only the board reset clears it, and
-an aborted frame takes none.
+reports it. The number is 16 bits wide, only the board reset and a loss of
+PLL_SYS lock clear it, and an aborted frame takes none. The first complete
+frame after either takes number 0.
 
 While processing is enabled and the bridge is idle, the sequencer starts
 the oldest captured frame (by frame number, modulo 2^16) into the lowest
@@ -2164,14 +2172,14 @@ Errors and counters
 
 Every error the design can see is counted in a register of the interface's
 register map, and none of them stops the design. The counters are cleared
-only by the board reset and wrap at 2^32.
+only by the board reset and a loss of PLL_SYS lock, and wrap at 2^32.
 
 ==================  ==============================================================
 Counter             Counts
 ==================  ==============================================================
 FRAMES_CAPTURED     frames whose END report came back without the abort bit
 FRAMES_PROCESSED    echoes whose END report came back from port 3
-FRAMES_REPLAYED     replay frames that took an echo
+FRAMES_REPLAYED     replay frames that took an echo with the replay enabled
 EARLY_TRIGGERS      triggers inside the previous chirp's window
 INCOMPLETE_FRAMES   frames that lost their triggers before C chirps
 EXTRA_TRIGGERS      triggers after C chirps and before the next gap
