@@ -431,21 +431,28 @@ from the destination's own clock, and the report does not say which launch
 an arrival belongs to, so we take the latest one. The figure is then an upper
 bound.
 
-Two crossings are accepted outside the library structures, each for a
+Three crossings are accepted outside the library structures, each for a
 written reason. The reasons are repeated in the report of ``make crossings``.
 
 =============================  =====================================================
 Crossing                       Reason
 =============================  =====================================================
-board reset into the ADC       The RST of the CLKDIVF and the five IDDR71B is the
-receiver (osc to adc)          board reset, not synchronized to the edge clock. It
-                               is released once after power-up or the button,
-                               before the ADC set-up is sent, and the capture
-                               aligns its words on the frame clock after every
-                               release.
+reset of the ADC receiver's    The receiver's RST is an osc register of
+CLKDIVF and IDDR71B (osc to    ``clock_reset``'s receiver restart, which changes it
+adc)                           only while the ECLKSYNCB has stopped the edge clock
+                               for three osc cycles, and starts the edge clock three
+                               osc cycles after the release. The adc domain is held
+                               until the restart ends, so the capture aligns its
+                               words after every release.
+STOP of the ADC edge clock's   STOP is an osc register of ``clock_reset``'s receiver
+ECLKSYNCB (osc to adc)         restart. The ECLKSYNCB takes it only while its input
+                               clock is low, so the edge clock stops and starts
+                               without a short pulse, and it changes only while the
+                               adc domain is held.
 select and immediate of the    They come from osc registers of the clock-loss
 two DCSC (osc to dac, dac_90)  monitor and change only while the dac domain is
-                               held (Clock muxes above).
+                               held (Clock muxes above), so no register on the
+                               DAC clocks sees a switch.
 =============================  =====================================================
 
 The SDRAM clock enable (sdram to sdram_pin) is a plain single-bit crossing
