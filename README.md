@@ -254,13 +254,13 @@ Met:
 - The bit-exact model, its float reference, the scenario generators and the
   spectra. The quantization error is -43.8 dB (pedestrian), -43.9 dB
   (cyclist) and -44.3 dB (wheels) (the model figures run record).
-- Both builds match the model sample for sample in every top-level test,
-  and their DAC streams are identical in each (check-tb-builds,
-  check-tb-builds-long). The tests cover short frames with trigger jitter,
-  missing, extra and early triggers, the reset of each domain alone in
-  mid-traffic, the frame-buffer protocol's counterexamples, clock loss and
-  recovery, an ADC power cycle, fixed latency, the trace capture, the error
-  counters, the host bridge under TXE# and RXF# drops at any edge, a
+- Both builds match the model sample for sample in every top-level test of
+  the CI and long lists, and their DAC streams are identical in each test of
+  the CI list (check-tb-builds). The tests cover short frames with trigger
+  jitter, missing, extra and early triggers, the reset of each domain alone
+  in mid-traffic, the frame-buffer protocol's counterexamples, clock loss
+  and recovery, an ADC power cycle, fixed latency, the trace capture, the
+  error counters, the host bridge under TXE# and RXF# drops at any edge, a
   register file reset alone, the END report bounds, the set-up ports and the
   clock gates (the test plan).
 - The host bridge loses and repeats no byte whatever TXE# and RXF# do at any
