@@ -92,7 +92,8 @@ First review
      - The loss reset cleared the timestamp counter, so objects jumped after
        a loss.
      - high
-     - Only the board reset clears the timestamp counter and frame numbers.
+     - Only the board reset clears the timestamp counter, and only the board
+       reset and a loss of PLL_SYS lock clear the frame numbers.
      - the timestamp counter and the monitor's probe have the board reset
        only (check-io, check-clock-monitor), loss_recovery and the other
        loss tests on both builds (timestamps behind the ADC's frames by

@@ -264,8 +264,9 @@ reset_button_n, chirp_trigger   asynchronous, synchronized    --
                                 inside
 led                             several domains, no register  each bit shows its source
 adc_fco, adc_data               both edges of adc_dco         --
-adc_spi_*, dac_spi_*            core, 6.25 MHz SPI (Register  board reset only: CS# high, SCLK
-                                map)                          and MOSI low
+adc_spi_*, dac_spi_*            core, 6.25 MHz SPI (Register  board reset and loss of PLL_SYS
+                                map)                          lock only: CS# high, SCLK and MOSI
+                                                              low
 dac_clk                         dac_90                        keeps running, never reset
 dac_data                        both edges of dac             dac: every bit low (I and Q zero)
 sdram_clk                       sdram_pin                     sdram: stops low about seven
@@ -681,14 +682,15 @@ Host commands and resets
 =====================================  =================================================  ======================
 Requests                               Outcome                                            Shown by
 =====================================  =================================================  ======================
-A host command while the core, sdram,  Taken and answered, because the register file      reset_core,
-adc or dac domain is in reset          has only the board reset. A motion table access    reset_sdram,
-                                       (core) and a TRACE_CONTROL write (adc or dac)      reset_adc, reset_dac
-                                       are answered 0x03, as above. Every other access    (a read in the first
-                                       is carried out: settings written during the        cycle after STATUS
-                                       reset reach the domain within two handshake        clears), check-host
-                                       round trips after it ends, the domain's            and check-trace
-                                       counters stand still, ADC_SPI and DAC_SPI words    (0x03)
+A host command while the core, sdram,  Taken and answered, because only the board reset   reset_core,
+adc or dac domain is in reset          and a loss of PLL_SYS lock reset the register      reset_sdram,
+                                       file (Host protocol). A motion table access        reset_adc, reset_dac
+                                       (core) and a TRACE_CONTROL write (adc or dac)      (a read in the first
+                                       are answered 0x03, as above. Every other access    cycle after STATUS
+                                       is carried out: settings written during the        clears), check-host
+                                       reset reach the domain within two handshake        and check-trace
+                                       round trips after it ends, the domain's            (0x03)
+                                       counters stand still, ADC_SPI and DAC_SPI words
                                        are sent, and the trace buffers can be read.
 A DOMAIN_RESET write for a domain      The holds add up: the domain leaves reset when     check-clock-reset
 already in reset                       every source has ended. A second write to the      (two domains at once);

@@ -2164,8 +2164,9 @@ read order of the side's last finished trace are kept. A reset before the
 side is done leaves it neither waiting nor done, with a buffer that mixes old
 and new words, and the host must arm again. A TRACE_CONTROL write while the
 adc or dac domain is in reset is answered with status 0x03 and changes
-nothing. The register file and the core side of both buffers take the board
-reset only, so a core reset leaves the trace alone.
+nothing. The register file and the core side of both buffers take only the
+board reset and a loss of PLL_SYS lock, so a core reset leaves the trace
+alone.
 
 Errors and counters
 -------------------

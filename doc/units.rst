@@ -581,11 +581,11 @@ command_tag            out  8      usb     tag of the command word, above it in 
 response_tag           in   8      usb     tag of the response word
 =====================  ===  =====  ======  ================================================
 
-``register_file`` runs on the core clock with the board reset only
-(``register_rst_n`` of ``clock_reset``), so a core reset leaves the
-registers and counters alone. Its settings outputs carry the registers of
-the same names in the register map, as stored. The core, adc and dac units
-latch them at their own frame starts.
+``register_file`` runs on the core clock and is reset only by the board
+reset and a loss of PLL_SYS lock (``register_rst_n`` of ``clock_reset``), so
+a core reset leaves the registers and counters alone. Its settings outputs
+carry the registers of the same names in the register map, as stored. The
+core, adc and dac units latch them at their own frame starts.
 
 ===================  ===  =====  ======  ==================================================
 register_file        Dir  Width  Clock   Function
