@@ -293,7 +293,7 @@ module frame_sequencer (
     end
   end
 
-  // Frame numbers survive every reset but the board reset
+  // Frame numbers survive every reset but the board reset and a loss of PLL_SYS lock
   always_ff @(posedge clk or negedge board_rst_n) begin
     if (!board_rst_n) frame_counter <= '0;
     else if (capture_report_event && capture_granted && !capture_report_data[0] &&

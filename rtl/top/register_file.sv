@@ -1,6 +1,7 @@
 // Host registers in the core domain.
 // Commands from the USB bridge are taken one at a time, and each gets exactly one response.
-// The file runs on the board reset only, so a core reset keeps every setting and counter.
+// The file is reset only by the board reset and a loss of PLL_SYS lock, so a core reset keeps
+// every setting and counter.
 // Motion table accesses go to the echo core's table port, and only while processing is
 // disabled, the sequencer is idle and the core domain is out of reset.
 module register_file (
