@@ -16,8 +16,9 @@ Byte      Command
 ========  ==========================================================
 
 A write is answered with one status byte. A read is answered with a status
-byte and four data bytes, most significant first. An unknown opcode is
-answered with status 0x01 and the bridge waits for the next command.
+byte and four data bytes, most significant first. When the status is not 0x00,
+the four data bytes are zero. An unknown opcode is answered with status 0x01
+and the bridge waits for the next command.
 
 A block write (opcode 0x03) loads tables quickly. Bytes 1 to 3 give the
 first address, bytes 4 and 5 the word count (1 to 65,535), bytes 6 and 7 are
@@ -263,8 +264,9 @@ reset_button_n, chirp_trigger   asynchronous, synchronized    --
                                 inside
 led                             several domains, no register  each bit shows its source
 adc_fco, adc_data               both edges of adc_dco         --
-adc_spi_*, dac_spi_*            core, 6.25 MHz SPI (Register  board reset only: CS# high, SCLK
-                                map)                          and MOSI low
+adc_spi_*, dac_spi_*            core, 6.25 MHz SPI (Register  board reset and loss of PLL_SYS
+                                map)                          lock only: CS# high, SCLK and MOSI
+                                                              low
 dac_clk                         dac_90                        keeps running, never reset
 dac_data                        both edges of dac             dac: every bit low (I and Q zero)
 sdram_clk                       sdram_pin                     sdram: stops low about seven
@@ -344,12 +346,12 @@ Register map
 ------------
 
 All registers are 32 bits wide on the bus, with unused high bits reading as
-zero. Configuration registers are cleared only by the board reset, and the
-Reset column gives their value from the board reset on. A register whose
-Reset is "--" shows the hardware from the first cycle. "Frame start" means
-the start of the next frame seen by the capture, processing or replay, as
-listed, and "at once" means within the crossing times given in Where
-requests meet.
+zero. Configuration registers are cleared only by the board reset and a loss
+of PLL_SYS lock, and the Reset column gives their value after either. A
+register whose Reset is "--" shows the hardware from the first cycle. "Frame
+start" means the start of the next frame seen by the capture, processing or
+replay, as listed, and "at once" means within the crossing times given in
+Where requests meet.
 
 =========  ==================  ======  ======  ==============================================
 Address    Name                Access  Reset   Field and when a write takes effect
@@ -404,7 +406,8 @@ Address    Name                Access  Reset   Field and when a write takes effe
 0x00001D   DAC_SPI             W       0       [23:0] sent on the DAC set-up port
 0x00001E   ADC_RATE            R       0       [19:0] adc cycles in the last window of
                                                2^16 osc cycles, saturating
-0x00001F   ADC_SETUP_CLEAR     W       0       writing 1 empties the stored ADC set-up
+0x00001F   ADC_SETUP_CLEAR     W       0       [0] writing 1 empties the stored ADC
+                                               set-up, 0 does nothing
 0x000020   CLOCK_LOSSES        R       0       count
 0x000021   ALIGNMENT_FAILURES  R       0       count
 0x000022   CAPTURE_OVERRUNS    R       0       count
@@ -679,14 +682,15 @@ Host commands and resets
 =====================================  =================================================  ======================
 Requests                               Outcome                                            Shown by
 =====================================  =================================================  ======================
-A host command while the core, sdram,  Taken and answered, because the register file      reset_core,
-adc or dac domain is in reset          has only the board reset. A motion table access    reset_sdram,
-                                       (core) and a TRACE_CONTROL write (adc or dac)      reset_adc, reset_dac
-                                       are answered 0x03, as above. Every other access    (a read in the first
-                                       is carried out: settings written during the        cycle after STATUS
-                                       reset reach the domain within two handshake        clears), check-host
-                                       round trips after it ends, the domain's            and check-trace
-                                       counters stand still, ADC_SPI and DAC_SPI words    (0x03)
+A host command while the core, sdram,  Taken and answered, because only the board reset   reset_core,
+adc or dac domain is in reset          and a loss of PLL_SYS lock reset the register      reset_sdram,
+                                       file (Host protocol). A motion table access        reset_adc, reset_dac
+                                       (core) and a TRACE_CONTROL write (adc or dac)      (a read in the first
+                                       are answered 0x03, as above. Every other access    cycle after STATUS
+                                       is carried out: settings written during the        clears), check-host
+                                       reset reach the domain within two handshake        and check-trace
+                                       round trips after it ends, the domain's            (0x03)
+                                       counters stand still, ADC_SPI and DAC_SPI words
                                        are sent, and the trace buffers can be read.
 A DOMAIN_RESET write for a domain      The holds add up: the domain leaves reset when     check-clock-reset
 already in reset                       every source has ended. A second write to the      (two domains at once);
