@@ -1,5 +1,8 @@
 // Event pulse crossing through a toggle. Pulses must be at least three
-// destination cycles apart, or they merge. Reset works as in cdc_fifo.
+// destination cycles apart, or they merge. Either reset clears the source side at
+// once. The destination side is cleared at once only by its own reset, and takes the
+// source's through a synchronizer, so that the pulse it hands on never falls between
+// two of its own edges.
 module pulse_sync (
   input  logic source_clk,
   input  logic source_rst_n,
@@ -17,8 +20,11 @@ module pulse_sync (
   assign both_rst_n = source_rst_n && destination_rst_n;
 
   chip_sync source_reset_sync (.clk(source_clk), .rst_n(both_rst_n), .d(1'b1), .q(source_active));
+  // The source reset clears the toggle after it has cleared source_rst_n, so through two
+  // stages it reaches destination_active at most one edge after the cleared toggle reaches
+  // toggle_seen, and the pulse that the cleared toggle would raise is reset at that edge.
   chip_sync destination_reset_sync (
-    .clk(destination_clk), .rst_n(both_rst_n), .d(1'b1), .q(destination_active));
+    .clk(destination_clk), .rst_n(destination_rst_n), .d(source_rst_n), .q(destination_active));
 
   logic toggle;
   logic toggle_seen;

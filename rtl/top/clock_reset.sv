@@ -2,10 +2,11 @@
 // Three PLLs make the core, SDRAM and DAC clocks, and two glitch-free muxes pick the DAC
 // clock from PLL_ADC or PLL_FALLBACK as the clock-loss monitor asks. Every domain reset is
 // held from the osc domain (board reset, PLL lock, a DOMAIN_RESET request for 64 osc
-// cycles, the clock-loss monitor), asserted asynchronously and released by a synchronizer
-// on the domain's clock. The ADC receiver is restarted from the osc domain instead, with
-// its edge clock stopped around the reset, after the board reset, while PLL_ADC is
-// unlocked and each time the monitor ends its adc hold.
+// cycles, the clock-loss monitor) and released by a synchronizer on the domain's clock.
+// The core and sdram resets take a DOMAIN_RESET through that synchronizer too, and only the
+// board reset and PLL_SYS lock assert them asynchronously. The ADC receiver is restarted
+// from the osc domain, with its edge clock stopped around the reset, after the board reset,
+// while PLL_ADC is unlocked and each time the monitor ends its adc hold.
 module clock_reset #(
   parameter int SDRAM_READ_PHASE = 9,
   parameter int DOMAIN_RESET_CYCLES = 64
@@ -116,8 +117,13 @@ module clock_reset #(
     .clk(osc_clk), .rst_n(board_rst_n), .d({adc_lock, system_lock}), .q(lock_osc)
   );
 
+  // The toggles are cleared with the register file, so their osc side is too
+  logic register_hold, register_osc_rst_n;
+
+  assign register_osc_rst_n = !register_hold;
+
   chip_sync #(.WIDTH(4)) request_sync (
-    .clk(osc_clk), .rst_n(board_rst_n), .d(domain_reset_toggle), .q(request_toggle_osc)
+    .clk(osc_clk), .rst_n(register_osc_rst_n), .d(domain_reset_toggle), .q(request_toggle_osc)
   );
 
   assign adc_pll_lock = lock_osc[1];
@@ -129,12 +135,15 @@ module clock_reset #(
   logic [COUNT_BITS-1:0] request_count [4];
   logic [3:0]            request_hold;
 
+  always_ff @(posedge osc_clk or negedge register_osc_rst_n) begin
+    if (!register_osc_rst_n) request_toggle_seen <= '0;
+    else request_toggle_seen <= request_toggle_osc;
+  end
+
   always_ff @(posedge osc_clk or negedge board_rst_n) begin
     if (!board_rst_n) begin
-      request_toggle_seen <= '0;
       for (int d = 0; d < 4; d++) request_count[d] <= '0;
     end else begin
-      request_toggle_seen <= request_toggle_osc;
       for (int d = 0; d < 4; d++) begin
         if (request_toggle_osc[d] != request_toggle_seen[d])
           request_count[d] <= COUNT_BITS'(DOMAIN_RESET_CYCLES);
@@ -157,6 +166,7 @@ module clock_reset #(
   receiver_state_t receiver_state, receiver_next;
   logic [1:0]      receiver_timer;
   logic            receiver_step_done, loss_hold_adc_last, loss_hold_adc_ended;
+  logic            receiver_stopped;
 
   assign receiver_step_done = receiver_timer == 2'(RECEIVER_STEP_CYCLES - 1);
   assign loss_hold_adc_ended = loss_hold_adc_last && !loss_hold_adc;
@@ -188,6 +198,7 @@ module clock_reset #(
       loss_hold_adc_last <= 1'b1;
       adc_receiver_stop <= 1'b1;
       adc_receiver_rst_n <= 1'b1;
+      receiver_stopped <= 1'b1;
     end else begin
       receiver_state <= receiver_next;
       receiver_timer <= receiver_next != receiver_state || receiver_step_done ? '0
@@ -196,12 +207,12 @@ module clock_reset #(
       adc_receiver_stop <= receiver_next == STOP_EDGE || receiver_next == RESET_RECEIVER ||
                            receiver_next == RELEASE_RECEIVER;
       adc_receiver_rst_n <= receiver_next != RESET_RECEIVER;
+      receiver_stopped <= receiver_next == RESET_RECEIVER || receiver_next == RELEASE_RECEIVER;
     end
   end
 
   // Reset holds, registered so that no glitch reaches an asynchronous reset
   logic [4:0] hold;
-  logic       register_hold;
   logic       timestamp_hold;
 
   always_ff @(posedge osc_clk or negedge board_rst_n) begin
@@ -212,8 +223,8 @@ module clock_reset #(
       dac_select <= 1'b1;
       dac_immediate <= 1'b1;
     end else begin
-      hold[CORE]  <= !lock_osc[0] || request_hold[CORE];
-      hold[SDRAM] <= !lock_osc[0] || request_hold[SDRAM];
+      hold[CORE]  <= request_hold[CORE];
+      hold[SDRAM] <= request_hold[SDRAM];
       hold[ADC]   <= !lock_osc[1] || request_hold[ADC] || loss_hold_adc || receiver_next != RECEIVING;
       hold[DAC]   <= !lock_osc[1] || request_hold[DAC] || loss_hold_dac;
       hold[USB]   <= 1'b0;
@@ -224,13 +235,16 @@ module clock_reset #(
     end
   end
 
-  // Release in each domain
+  // Release in each domain. A DOMAIN_RESET of the core or sdram domain also asserts through
+  // the synchronizer, so that their reset changes only on their own clock, which runs
+  // whenever PLL_SYS is locked. Registers of other resets in the same clock, the register
+  // file's counters among them, then never see a flop of the domain clear between edges.
   chip_sync #(.WIDTH(1)) core_release (
-    .clk(core_clk), .rst_n(!hold[CORE]), .d(1'b1), .q(core_rst_n)
+    .clk(core_clk), .rst_n(register_osc_rst_n), .d(!hold[CORE]), .q(core_rst_n)
   );
 
   chip_sync #(.WIDTH(1)) sdram_release (
-    .clk(sdram_clk), .rst_n(!hold[SDRAM]), .d(1'b1), .q(sdram_rst_n)
+    .clk(sdram_clk), .rst_n(register_osc_rst_n), .d(!hold[SDRAM]), .q(sdram_rst_n)
   );
 
   chip_sync #(.WIDTH(1)) adc_release (
@@ -242,10 +256,13 @@ module clock_reset #(
     .clk(adc_clk), .rst_n(board_rst_n), .d(1'b1), .q(adc_board_rst_n)
   );
 
-  // The timestamp stops for the whole of a monitor hold, whatever the ADC clock does meanwhile,
-  // and starts again in the same adc cycle as the domain's release
+  // The timestamp's count enable follows the hold through a synchronizer, so it changes only
+  // on an adc edge while the ADC clock runs and the 48 counter flops all see it settled. It
+  // is cleared asynchronously only in receiver steps 2 and 3, with adc_edge already stopped,
+  // so that a clock that stopped before the hold reached it cannot count on a stale enable
+  // after the restart. It starts again in the same adc cycle as the domain's release.
   chip_sync #(.WIDTH(1)) timestamp_release (
-    .clk(adc_clk), .rst_n(!timestamp_hold), .d(1'b1), .q(adc_timestamp_enable)
+    .clk(adc_clk), .rst_n(!receiver_stopped), .d(!timestamp_hold), .q(adc_timestamp_enable)
   );
 
   chip_sync #(.WIDTH(1)) dac_release (
@@ -258,7 +275,7 @@ module clock_reset #(
 
   // Register file reset: board reset and PLL_SYS lock only
   chip_sync #(.WIDTH(1)) register_release (
-    .clk(core_clk), .rst_n(!register_hold), .d(1'b1), .q(register_rst_n)
+    .clk(core_clk), .rst_n(register_osc_rst_n), .d(1'b1), .q(register_rst_n)
   );
 
   // Reset state for STATUS, in the core domain
