@@ -162,10 +162,17 @@ Resets
 
 ``clock_reset`` makes every reset. In the osc domain it registers one hold a
 domain, each the OR of that domain's sources, so no glitch reaches an
-asynchronous reset. Each hold resets a ``chip_sync`` on the domain's own clock
-whose input is tied high. The domain's reset therefore asserts as soon as its
-hold register rises, without a clock, and releases at the second rising edge
-of the domain clock after the hold falls.
+asynchronous reset. For the adc, dac and usb domains the hold resets a
+``chip_sync`` on the domain's own clock whose input is tied high. Their reset
+therefore asserts as soon as the hold register rises, without a clock, and
+releases at the second rising edge of the domain clock after the hold falls.
+The core and sdram domains run on PLL_SYS, so their clocks run whenever a
+DOMAIN_RESET can be written. Their synchronizer is reset only by the board
+reset and the loss of PLL_SYS lock (the register file's hold), and takes the
+DOMAIN_RESET hold at its input, so such a reset asserts and releases at the
+second rising edge of the domain clock after the hold changes. The register
+file, which a DOMAIN_RESET leaves alone, then never sees a core register clear
+between two of its edges (Reset crossings below).
 
 ===================  ======  ===================================================  ==================================
 Reset                Clock   Held by                                              Units
@@ -329,7 +336,8 @@ resets_into_sdram            sdram      the capture FIFO's write   write port fl
                                         reset, the core reset      replay reader
 dac_reset_into_sdram         sdram      dac reset                  the replay reader
 sdram_reset_into_dac         dac        sdram reset                the DAC side drops its frame
-register_reset_into_usb      usb        register file reset        the host bridge's tag counter
+register_reset_into_usb      usb        register file reset,       the host bridge's tag counter
+                                        asserted through it
 sdram_clock_gate             sdram_pin  the SDRAM controller's     the rising half of the forwarded SDRAM
                                         clock enable               clock
 grant_rst_n                  core       sdram reset, as the        the capture grant, replay ask and replay
@@ -616,3 +624,84 @@ osc                   dac_90     DCSC select and mode            DAC clock mux s
 ====================  =========  ==============================  ===========================================================  =====  ==========  =========  ==========  ===========
 
 .. end of generated crossings table
+
+Reset crossings
+---------------
+
+A register that its reset clears asynchronously can change between two edges
+of its own clock. A register of the same clock that takes it and is not
+cleared by the same reset may then catch it in its setup and hold window, and
+a counter or state register may take the change in some bits and not in
+others. We call such a path a reset crossing. The DOMAIN_RESET toggles of the
+register file are one case across clocks, because ``clock_reset`` clears the
+osc side of their synchronizer with the register file (Length of each reset
+above).
+
+The design avoids the crossings where a reset can land while the clock runs:
+
+* A DOMAIN_RESET of the core or sdram domain asserts through the domain's
+  release synchronizer (Resets above). The register file's counters take
+  FRAMES_CAPTURED, FRAMES_PROCESSED and SATURATED_SAMPLES from core registers,
+  and the echo core takes the register file's settings, only on core edges.
+* The destination side of ``pulse_sync`` takes the source's reset through a
+  synchronizer, and the toggle through three stages, so the event pulses into
+  the register file and the monitor's set-up done pulse change only on the
+  destination's edges, and a toggle cleared by the source's reset is never
+  seen as an event.
+* The timestamp counter's enable (``adc_timestamp_enable``) follows the osc
+  hold through a synchronizer, so the 48 counter flops see it change only on
+  an adc edge while the ADC clock runs. The counter therefore stops at the
+  second adc edge after the hold register rises and starts again at the
+  second after it falls, in the same adc cycle as the domain's release. The
+  enable is still cleared asynchronously in steps 2 and 3 of the receiver
+  restart, when adc_edge is stopped, so that a clock that stopped before the
+  hold reached the adc domain cannot count on a stale enable after the
+  restart.
+* The host bridge's tag counter takes the register file's reset through
+  ``register_reset_into_usb`` as data, clocked and reset by the usb domain.
+
+``make check-reset-crossings`` lists every reset crossing of the synthesized
+netlist that place and route uses. For each asynchronously reset register it
+traces the reset back through logic and through registers of its own clock,
+and through reset synchronizers, to the first registers of another clock, the
+pins and PLL locks behind it. These are the register's reset roots. A path
+from a register to one of the same clock whose roots do not include all of
+the first one's is a reset crossing. Each must match a row of the accepted
+list in ``tests/cases/crossings/fpga_top.json``, which gives the reason, and a
+row that matches nothing fails too. ``make check-reset-crossings-planted``
+shows the check rejecting a counter on another reset than its event.
+
+Three kinds remain, each accepted for the reason below.
+
+=================================  ====================================================
+Crossing                           Reason
+=================================  ====================================================
+timestamp count enable             Cleared asynchronously only in steps 2 and 3 of the
+                                   receiver restart, with adc_edge stopped, and released
+                                   with the hold still high.
+the other side of a cdc_fifo or    Either reset clears both sides of the crossing at
+cdc_handshake                      once, because no port may accept a transfer while the
+                                   logic behind it is in reset. The other side's reset
+                                   then clears the port's valid, ready, data or level
+                                   between the edges of the registers that take them,
+                                   which are not reset with it. This is not mended and
+                                   is listed in the known issues.
+registers without a reset          Data, block RAM, multiplier and ALIGNWD inputs. Each
+                                   is written under an enable or valid that the same
+                                   reset clears, so a word taken as the reset lands is
+                                   never used, and the capture aligns its words again
+                                   after every adc reset.
+=================================  ====================================================
+
+.. generated by scripts/reset_crossings.py: reset crossings (make reset-crossings-document, netlist of commit 9d46d76)
+
+=============================================  ===========================  ==============================  =========
+Group                                          Clocks                       Modules taking it               Registers
+=============================================  ===========================  ==============================  =========
+registers without a reset                      adc, core, dac, sdram, usb   block_ram_array and 13 more     28738
+the other side of a cdc_fifo or cdc_handshake  adc, core, dac, sdram, usb   adc_capture and 11 more         1622
+timestamp count enable                         adc                          adc_capture                     48
+=============================================  ===========================  ==============================  =========
+
+.. end of generated reset crossings table
+

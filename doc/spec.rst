@@ -1808,8 +1808,12 @@ tb_protocol_sdram_reset_clears           An sdram reset while a frame is process
 Domain resets
 -------------
 
-Every domain has its own reset, asserted asynchronously and released
-synchronously in that domain. The board reset (the reset button, or power-up
+Every domain has its own reset, released synchronously in that domain. The
+adc, dac and usb resets assert asynchronously, so that they also reach a
+stopped clock. The core and sdram resets assert asynchronously only for the
+board reset and the loss of PLL_SYS lock, and a DOMAIN_RESET of either
+asserts at the second edge of the domain's clock (Echo generator clock and
+reset plan, Resets). The board reset (the reset button, or power-up
 through the osc domain) resets every domain. Apart from the loss of PLL_SYS
 lock, which also resets the register file (below), it is the only reset that
 clears the configuration registers, the counters and the frame numbers, and
@@ -1926,11 +1930,14 @@ loss.
 The timestamp counter and the probe run on the board reset alone, so a loss
 clears neither. The counter counts an adc cycle only while the monitor does
 not hold the adc domain and the ADC receiver is not restarting, which the adc
-domain sees through a synchronizer of its own, released in the same adc cycle
-as the domain's reset. The scenario
-therefore pauses from the first adc cycle of the hold until step 2 of the
-recovery, whatever the ADC clock does meanwhile, and a frame captured after
-the loss carries timestamps that go on from the last count before it. For
+domain sees through a synchronizer of its own. The counter stops at the
+second adc edge after the hold register rises and counts again from the
+second after it falls, in the same adc cycle as the domain's release. The
+scenario therefore pauses for the hold until step 2 of the recovery,
+whatever the ADC clock does meanwhile, and a frame captured after the loss
+carries timestamps that go on from the last count before it. An ADC clock
+that stops before the hold has reached the adc domain and comes back while
+the hold lasts adds at most two counts. For
 example, an ADC that lost its power returns in its power-on mode with the
 bit clock doubled, so the adc domain runs at 120 MHz until a periodic resend
 of the set-up brings back the two-lane mode. None of those cycles, nor those

@@ -2,8 +2,9 @@ Echo generator units
 ====================
 
 The design is split into units that meet at the ports below. Every domain has
-an active-low reset, asserted asynchronously and released synchronously,
-named ``rst_n`` inside the unit. Valid and ready follow the usual rule: a
+an active-low reset, released synchronously, named ``rst_n`` inside the
+unit. It asserts asynchronously, or at a clock edge for a DOMAIN_RESET of
+the core or sdram domain. Valid and ready follow the usual rule: a
 word moves at a rising edge where both are high, and valid never waits for
 ready.
 
@@ -27,10 +28,13 @@ Crossings
 
 Every crossing is one of three generic units in rtl/core, apart from the two
 trace rings (see Trace capture below). Each is reset as
-one unit from either side. A low ``rst_n`` on either side clears both sides at
-once, and each side leaves reset two of its own clock edges after both resets
-are high, so neither side accepts a transfer while the other is in reset. A
-word accepted before the reset is lost.
+one unit from either side. A low ``rst_n`` on either side clears both sides of
+a ``cdc_fifo`` or ``cdc_handshake`` at once, and each side leaves reset two of
+its own clock edges after both resets are high, so neither side accepts a
+transfer while the other is in reset. A word accepted before the reset is
+lost. The destination side of ``pulse_sync`` takes the source's reset through
+a synchronizer instead, because it accepts nothing and its pulse must change
+only on its own edges.
 
 ``cdc_fifo #(WIDTH, ADDRESS_BITS)``, a first-word-fall-through dual-clock
 FIFO of ``2^ADDRESS_BITS`` words with Gray-coded pointers::

@@ -110,3 +110,38 @@ io-budgets-planted: scripts/io_budget.py $(IO_PARTS) $(IO_CELL_SOURCES)
 	    && [ "$$(cat $(IO_BUDGETS_PLANTED)/late_release.status)" != 0 ] \
 	    || { cat $(IO_BUDGETS_PLANTED)/late_release.log; echo "io-budgets-planted: FAIL, the late DQ release passed"; exit 1; }
 	@echo "io-budgets-planted: PASS, a tAC of 6.4 ns gives a negative read setup margin, a tHZ of 11 ns a negative turnaround and a missing tOH is reported"
+
+# Reset crossings of the synthesized design: every register cleared asynchronously that feeds
+# a register of the same clock with other resets must be in the accepted list
+.PHONY: check-reset-crossings check-reset-crossings-planted reset-crossings-document
+RESET_CROSSINGS_PLANTED := $(BUILD)/reset_crossings_planted
+RESET_CROSSING_CASE := tests/cases/reset_crossings
+
+check-reset-crossings: $(FPGA_BUILD)/fpga_top.json
+	$(PYTHON) scripts/reset_crossings.py --netlist $(FPGA_BUILD)/fpga_top.json --design $(CROSSING_DESIGN) \
+	    > $(FPGA_BUILD)/reset_crossings.txt || { cat $(FPGA_BUILD)/reset_crossings.txt; exit 1; }
+	@tail -1 $(FPGA_BUILD)/reset_crossings.txt
+
+reset-crossings-document: $(FPGA_BUILD)/fpga_top.json
+	$(PYTHON) scripts/reset_crossings.py --netlist $(FPGA_BUILD)/fpga_top.json --design $(CROSSING_DESIGN) \
+	    --document doc/clock_reset_plan.rst --run "make reset-crossings-document, netlist of commit $$(git rev-parse --short HEAD)"
+
+# The small case passes with the counter on its event's reset and fails with it on another
+check-reset-crossings-planted: scripts/reset_crossings.py $(RESET_CROSSING_CASE)/reset_small.sv
+	@rm -rf $(RESET_CROSSINGS_PLANTED) && mkdir -p $(RESET_CROSSINGS_PLANTED)
+	@for variant in clean planted; do \
+	    define=$$([ $$variant = planted ] && echo -DPLANT_OTHER_RESET); \
+	    TMPDIR=/tmp $(YOSYS) -q -p "read_slang $$define --top reset_small $(RESET_CROSSING_CASE)/reset_small.sv; \
+	        synth_ecp5 -top reset_small -json $(RESET_CROSSINGS_PLANTED)/$$variant.json" \
+	        || { echo "check-reset-crossings-planted: FAIL, synthesis of $$variant"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/reset_crossings.py --netlist $(RESET_CROSSINGS_PLANTED)/clean.json \
+	    --design $(RESET_CROSSING_CASE)/reset_small.json > $(RESET_CROSSINGS_PLANTED)/clean.log \
+	    || { cat $(RESET_CROSSINGS_PLANTED)/clean.log; echo "check-reset-crossings-planted: FAIL, the clean case failed"; exit 1; }
+	@if $(PYTHON) scripts/reset_crossings.py --netlist $(RESET_CROSSINGS_PLANTED)/planted.json \
+	        --design $(RESET_CROSSING_CASE)/reset_small.json > $(RESET_CROSSINGS_PLANTED)/planted.log; then \
+	    echo "check-reset-crossings-planted: FAIL, the counter on another reset passed"; exit 1; fi
+	@grep -q "^NEW      fast   reset    reset_small -> reset_small: 1 source and 8 destination registers, reset from hold_a" \
+	    $(RESET_CROSSINGS_PLANTED)/planted.log \
+	    || { cat $(RESET_CROSSINGS_PLANTED)/planted.log; echo "check-reset-crossings-planted: FAIL, it failed for another reason"; exit 1; }
+	@echo "check-reset-crossings-planted: PASS, the counter on another reset was rejected, the clean case passed"

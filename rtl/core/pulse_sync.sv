@@ -20,9 +20,8 @@ module pulse_sync (
   assign both_rst_n = source_rst_n && destination_rst_n;
 
   chip_sync source_reset_sync (.clk(source_clk), .rst_n(both_rst_n), .d(1'b1), .q(source_active));
-  // The source reset clears the toggle after it has cleared source_rst_n, so through two
-  // stages it reaches destination_active at most one edge after the cleared toggle reaches
-  // toggle_seen, and the pulse that the cleared toggle would raise is reset at that edge.
+  // The source reset clears the toggle, which has three stages to pass, so the destination
+  // side is in reset before the cleared toggle could raise a pulse
   chip_sync destination_reset_sync (
     .clk(destination_clk), .rst_n(destination_rst_n), .d(source_rst_n), .q(destination_active));
 
@@ -35,7 +34,7 @@ module pulse_sync (
     else if (source_pulse) toggle <= !toggle;
   end
 
-  chip_sync toggle_sync (
+  chip_sync #(.STAGES(3)) toggle_sync (
     .clk(destination_clk), .rst_n(destination_active), .d(toggle), .q(toggle_seen));
 
   always_ff @(posedge destination_clk or negedge destination_active) begin

@@ -95,12 +95,14 @@ module echo_generator (
   logic [39:0] register_response_data;
 
   // Host command tags: each command's tag rides through both crossings with it, and the
-  // bridge keeps its tag counter through a usb reset, clearing it only with the register file
+  // bridge keeps its tag counter through a usb reset, clearing it only with the register file.
+  // The register file's reset reaches the counter through a synchronizer, so that the rest
+  // of the bridge never sees the tag clear between two usb edges.
   logic [7:0] host_command_tag, host_response_tag, register_command_tag, register_response_tag;
   logic       host_tag_rst_n;
 
   chip_sync #(.WIDTH(1)) register_reset_into_usb (
-    .clk(usb_clkout), .rst_n(register_rst_n), .d(1'b1), .q(host_tag_rst_n)
+    .clk(usb_clkout), .rst_n(usb_rst_n), .d(register_rst_n), .q(host_tag_rst_n)
   );
 
   host_bridge host (

@@ -13,9 +13,11 @@ lint_off -rule UNOPTFLAT -file "*/rtl/lib/chip_clock_mux.sv"
 // Each user takes only part of the generated tables
 lint_off -rule UNUSEDPARAM -file "*/rtl/core/echo_tables_pkg.sv"
 
-// Pack test tops leave some outputs open and some bits unused
+// Pack test tops leave some outputs open and some bits unused, and their resets
+// also reach the crossings' reset synchronizers as data
 lint_off -rule UNUSEDSIGNAL -file "*/tests/cases/lib/pack/*"
 lint_off -rule PINCONNECTEMPTY -file "*/tests/cases/lib/pack/*"
+lint_off -rule SYNCASYNCNET -file "*/tests/cases/lib/pack/*"
 
 // The primitive models follow the vendor port lists, most of which they ignore
 lint_off -file "*/fpga/sim/*"
