@@ -83,6 +83,20 @@ module tb_clock_reset;
     expect_true(!adc_receiver_stop && receiver_start_time > hold_end_time,
                 "adc domain released before the ADC receiver restarted");
 
+  // The timestamp's enable changes only at an adc edge while the ADC clock runs, except while
+  // the receiver restart has adc_edge stopped, and counts at most the first two adc edges
+  // after the hold register rises
+  realtime adc_edge_time = 0.0;
+  int counted_in_hold = 0;
+  always @(posedge adc_clk) begin
+    adc_edge_time = $realtime;
+    if (dut.timestamp_hold && adc_timestamp_enable) counted_in_hold++;
+  end
+  always @(posedge loss_hold_adc) counted_in_hold = 0;
+  always @(adc_timestamp_enable)
+    if (reset_button_n && dco_running && !adc_receiver_stop)
+      expect_true($realtime - adc_edge_time < 0.5, "timestamp enable changed off an adc edge");
+
   // The timestamp runs again in the adc cycle in which the monitor's hold releases the domain
   realtime adc_release_time = -1.0, timestamp_start_time = -1.0;
   always @(posedge adc_rst_n) adc_release_time = $realtime;
@@ -142,6 +156,15 @@ module tb_clock_reset;
     expect_true(adc_timestamp_enable, "timestamp stopped by a DOMAIN_RESET of the adc domain");
     wait (adc_rst_n && dac_rst_n);
 
+    // A monitor hold with the ADC clock running stops the timestamp at an adc edge
+    loss_hold_adc = 1;
+    #400;
+    expect_true(!adc_timestamp_enable, "timestamp still running in the monitor's hold");
+    expect_true(counted_in_hold <= 2, $sformatf("timestamp counted %0d adc edges in the monitor's hold",
+                                                counted_in_hold));
+    loss_hold_adc = 0;
+    wait (adc_rst_n);
+
     // The ADC clock stops: PLL_ADC's lock holds, so only the monitor's holds take the domains
     dco_running = 0;
     #2000;
@@ -150,7 +173,6 @@ module tb_clock_reset;
     loss_hold_dac = 1;
     #200;
     expect_true(!adc_rst_n && !dac_rst_n, "adc and dac not held by the loss holds");
-    expect_true(!adc_timestamp_enable, "timestamp still running in the monitor's hold");
     expect_true(core_rst_n && sdram_rst_n && usb_rst_n, "other domains disturbed by the loss");
     select_fallback = 1;
     fallback_immediate = 1;
@@ -166,6 +188,8 @@ module tb_clock_reset;
     wait (adc_pll_lock);
     #2000;
     expect_true(!adc_timestamp_enable, "timestamp running with the adc clock back but the domain held");
+    expect_true(counted_in_hold <= 2, $sformatf("timestamp counted %0d adc edges in the monitor's hold",
+                                                counted_in_hold));
     loss_hold_adc = 0;
     select_fallback = 0;
     wait (adc_rst_n);
