@@ -1204,9 +1204,18 @@ chirp's header tokens are still waiting, or a sample word that finds the
 buffer full, aborts the frame and pulses ``capture_overrun``. The buffer fills
 only when the capture FIFO is full or when chirps follow each other faster
 than the tokens can leave, which takes chirps closer than ``3 + ceil(N / 2)``
-cycles apart. An aborted frame stops at a token boundary, and its END token
-follows the words already written, with the abort bit set and the number of
-START tokens written as chirps written.
+cycles apart.
+
+An aborted frame takes no further chirp or sample. A chirp whose START has
+already left still sends both header words and the sample words waiting in
+the buffer, while the waiting words of a chirp whose START has not left are
+dropped. The END token then follows, with the abort bit set and the number of
+START tokens written as chirps written, so every START of an aborted frame is
+followed by both of its header words. For example, with N = 1 and triggers
+two cycles apart, chirp 1 comes while chirp 0's header is leaving, and the
+frame sends chirp 0's START, its two header words and its sample word, then
+END. A frame that starts before the previous frame's END has left is not
+captured and adds nothing to that frame.
 
 Processing
 ~~~~~~~~~~

@@ -303,10 +303,14 @@ module adc_capture (
 
   // Capture of one frame. A chirp's three header tokens go out ahead of its sample words,
   // which wait in a short word FIFO meanwhile. Words of the previous chirp that are still
-  // queued when a chirp is accepted are counted and leave before its headers.
+  // queued when a chirp is accepted are counted and leave before its headers. No chirp joins
+  // a frame that has aborted or taken its last sample. After an abort, a header that has begun
+  // is finished and its queued words follow, but the queued words of a chirp whose START has
+  // not left are dropped, so END never splits a header.
   localparam int WORD_DEPTH = 4;
 
   logic capturing, aborting, finishing;
+  logic frame_open, capture_start, chirp_join, chirp_open, header_begun;
   logic [7:0] chirps_written;
   logic header_pending;
   logic [1:0] header_step;
@@ -329,7 +333,14 @@ module adc_capture (
   logic emit_word, emit_header, emit_end;
   logic [65:0] header_token;
 
-  assign window_sample = capturing && !aborting && window_left != 0 && window_countdown == 0;
+  assign frame_open = capturing && !aborting && !finishing;
+  assign capture_start = !capturing && !link_reset && frame_start && have_buffer &&
+                         setting_enable && aligned;
+  assign chirp_join = chirp_accept && !frame_start && frame_open && !overrun && !abort_now;
+  assign chirp_open = capture_start || chirp_join;
+  assign header_begun = header_step != 0;
+
+  assign window_sample = frame_open && window_left != 0 && window_countdown == 0;
   assign window_last = window_sample && window_left == 12'd1;
   assign window_word = {{2{window_q[13]}}, window_q, {2{window_i[13]}}, window_i};
   assign abort_now = capturing && !aborting &&
@@ -341,9 +352,12 @@ module adc_capture (
   // Next token, in stream order
   assign output_load = !token_valid || token_ready;
   assign emit_word = output_load && word_count != 0 && (older_words != 0 || !header_pending);
-  assign emit_header = output_load && capturing && !aborting && header_pending && older_words == 0;
-  assign emit_end = output_load && capturing && (aborting || finishing) && !header_pending &&
-                    word_count == 0 && !word_push;
+  assign emit_header = output_load && capturing && header_pending && older_words == 0 &&
+                       (!aborting || header_begun);
+  assign emit_end = output_load && capturing && !word_push &&
+                    (aborting ? (header_pending ? !header_begun && older_words == 0
+                                                : word_count == 0)
+                              : finishing && !header_pending && word_count == 0);
   assign word_pop = emit_word;
 
   always_comb begin
@@ -355,7 +369,7 @@ module adc_capture (
   end
 
   assign word_overrun = word_push && word_count == 3'(WORD_DEPTH) && !word_pop;
-  assign header_overrun = chirp_accept && capturing && header_pending;
+  assign header_overrun = chirp_accept && !frame_start && frame_open && header_pending;
   assign overrun = capturing && !aborting && (word_overrun || header_overrun);
   assign end_pushed = emit_end;
 
@@ -384,7 +398,7 @@ module adc_capture (
       word_read <= '0;
       word_count <= '0;
       older_words <= '0;
-    end else if (link_reset) begin
+    end else if (link_reset || end_pushed) begin
       word_read <= word_write;
       word_count <= '0;
       older_words <= '0;
@@ -392,7 +406,7 @@ module adc_capture (
       word_write <= word_write + 2'(word_push && !word_overrun);
       word_read <= word_read + 2'(word_pop);
       word_count <= word_count + 3'(word_push && !word_overrun) - 3'(word_pop);
-      if (chirp_accept && capturing)
+      if (chirp_join)
         older_words <= word_count + 3'(word_push && !word_overrun) - 3'(word_pop);
       else if (word_pop && older_words != 0)
         older_words <= older_words - 1'b1;
@@ -423,7 +437,7 @@ module adc_capture (
         aborting <= 1'b0;
         finishing <= 1'b0;
       end else if (!capturing) begin
-        if (frame_start && have_buffer && setting_enable && aligned) begin
+        if (capture_start) begin
           capturing <= 1'b1;
           aborting <= 1'b0;
           finishing <= 1'b0;
@@ -446,13 +460,13 @@ module adc_capture (
         header_step <= header_step == 2'd2 ? 2'd0 : header_step + 1'b1;
         if (header_step == 2'd0) chirps_written <= chirps_written + 1'b1;
       end
-      if (chirp_accept && !header_overrun) begin
+      if (chirp_open) begin
         header_pending <= 1'b1;
         header_step <= '0;
         header_chirp <= frame_start ? 7'd0 : chirps_seen[6:0];
         header_timestamp <= timestamp;
         header_offset <= frame_start ? 32'd0 : 32'(timestamp - frame_first);
-      end else if ((emit_header && header_step == 2'd2) || aborting) begin
+      end else if (!capturing || (emit_header && header_step == 2'd2)) begin
         header_pending <= 1'b0;
       end
 

@@ -52,7 +52,8 @@ module adc_capture_tb;
   string scenario;
   int trigger_cycles[$];
   int run_cycles = 3000;
-  int stall_from = -1, stall_to = -1;
+  int pulse_cycles = 3;
+  int stall_from[$], stall_to[$];
   int ready_percent = 100;
   int reset_cycle = -1, reset_length = 0;
   int core_reset_cycle = -1;
@@ -64,6 +65,8 @@ module adc_capture_tb;
   int link_reset_cycles[$];       // sdram or core reset, 160 cycles from each
   bit link_reset_core = 1'b0;
   int expect_link_drops = 0;
+  int expect_abort_tokens[$];     // tokens before each aborted END, in order
+  int slip_cycles[$];             // cycles in which every lane slips by one bit
 
   function automatic void add_frame(int start, int chirps, int interval, int missing_from = -1,
                                     int early_chirp = -1, int early_by = 0, int extra = 0);
@@ -102,8 +105,8 @@ module adc_capture_tb;
       "overrun": begin
         add_frame(400, 4, 40);
         add_frame(800, 4, 40);
-        stall_from = 420;
-        stall_to = 700;
+        stall_from = '{420};
+        stall_to = '{700};
         expect_overruns = 1;
         run_cycles = 1400;
       end
@@ -150,6 +153,77 @@ module adc_capture_tb;
         ready_percent = 70;
         run_cycles = 2600;
       end
+      "abort_header": begin
+        // one-sample chirps two cycles apart, so chirp 1 comes while chirp 0's header is
+        // leaving, the second time with the FIFO full over the header
+        samples_per_chirp = 12'd1;
+        chirps_per_frame = 8'd16;
+        capture_offset = 16'd0;
+        pulse_cycles = 1;
+        add_frame(400, 16, 2);
+        add_frame(800, 16, 10);
+        add_frame(1200, 16, 2);
+        stall_from = '{1205};
+        stall_to = '{1215};
+        expect_overruns = 2;
+        expect_abort_tokens = '{4, 4};
+        run_cycles = 1600;
+      end
+      "abort_early": begin
+        // an early trigger in chirp 0's header cycles, the same with the FIFO full over the
+        // header, and one while chirp 0's last words still wait ahead of chirp 1's START
+        capture_offset = 16'd0;
+        pulse_cycles = 1;
+        add_frame(400, 4, 40, -1, 1, 38);
+        add_frame(800, 4, 40, -1, 1, 38);
+        stall_from.push_back(805);
+        stall_to.push_back(815);
+        add_frame(1200, 4, 20, -1, 2, 18);
+        stall_from.push_back(1220);
+        stall_to.push_back(1240);
+        add_frame(1600, 4, 40);
+        expect_abort_tokens = '{4, 4, 13};
+        run_cycles = 2000;
+      end
+      "abort_overrun": begin
+        // the word buffer overflows with the FIFO full after chirp 0's START, and again while
+        // chirp 0's last words wait ahead of chirp 1's START
+        samples_per_chirp = 12'd40;
+        chirps_per_frame = 8'd2;
+        capture_offset = 16'd0;
+        add_frame(400, 2, 60);
+        stall_from.push_back(404);
+        stall_to.push_back(430);
+        add_frame(800, 2, 40);
+        stall_from.push_back(840);
+        stall_to.push_back(870);
+        add_frame(1200, 2, 60);
+        expect_overruns = 2;
+        expect_abort_tokens = '{7, 23};
+        run_cycles = 1600;
+      end
+      "abort_align": begin
+        // the lanes slip while chirp 0's header is leaving, and have aligned again by the
+        // next frame
+        capture_offset = 16'd0;
+        add_frame(400, 4, 40);
+        slip_cycles = '{404};
+        add_frame(800, 4, 40);
+        expect_abort_tokens = '{4};
+        run_cycles = 1200;
+      end
+      "end_held": begin
+        // the FIFO holds the frame's last words and END past the next frame start, which
+        // finds the capture busy and must leave that frame alone
+        chirps_per_frame = 8'd2;
+        frame_gap = 24'd60;
+        add_frame(400, 2, 40);
+        add_frame(520, 2, 40);
+        stall_from = '{464};
+        stall_to = '{600};
+        add_frame(800, 2, 40);
+        run_cycles = 1200;
+      end
       default: $fatal(1, "unknown scenario %s", scenario);
     endcase
   end
@@ -176,6 +250,7 @@ module adc_capture_tb;
   always @(posedge clk) begin
     #1;
     if (cycle == slip_change) slip = (slip + 2) % 7;
+    foreach (slip_cycles[k]) if (cycle == slip_cycles[k]) slip = (slip + 1) % 7;
     for (int lane = 0; lane < 5; lane++) begin
       logic [6:0] word;
       for (int j = 0; j < 7; j++) word[6 - j] = lane_bit(lane, 7 * longint'(cycle) + slip + j);
@@ -190,8 +265,9 @@ module adc_capture_tb;
   always @(posedge clk) begin
     #(PERIOD / 3);
     chirp_trigger = 1'b0;
-    foreach (trigger_cycles[k]) if (cycle >= trigger_cycles[k] && cycle < trigger_cycles[k] + 3)
-      chirp_trigger = 1'b1;
+    foreach (trigger_cycles[k])
+      if (cycle >= trigger_cycles[k] && cycle < trigger_cycles[k] + pulse_cycles)
+        chirp_trigger = 1'b1;
   end
 
   // Settings on the core side
@@ -282,6 +358,9 @@ module adc_capture_tb;
         stale_grant = 1'b1;
       end
 
+      // A loss of alignment aborts the frame being captured
+      if (!aligned && current >= 0) frames[current].aborted = 1'b1;
+
       trigger = trigger_seen(cycle);
       held = active && !dead && seen == frame_chirps &&
              cycle + (trigger ? 0 : 1) - last_chirp < frame_offset + frame_samples;
@@ -314,7 +393,7 @@ module adc_capture_tb;
           frame_offset = int'(capture_offset);
           frame_first = ts;
           accept = 1'b1;
-          if (!grant_ready && !link_reset && aligned && enable_now) begin
+          if (!grant_ready && !dut.capturing && !link_reset && aligned && enable_now) begin
             frame_t f;
             if (stale_grant) begin
               errors++;
@@ -403,13 +482,20 @@ module adc_capture_tb;
   // FIFO sink. Its write side is reset by the sdram reset or by fifo_rst_n and, as in
   // cdc_fifo, takes words again two edges after both are released.
   int tokens_received = 0, frames_complete = 0, frames_aborted = 0;
+  int since_start = 0, abort_errors = 0;
+  bit show_tokens = $test$plusargs("tokens");
   logic ready_draw, fifo_active;
 
   chip_sync fifo_reset_sync (
     .clk(clk), .rst_n(sdram_rst_n && fifo_rst_n), .d(1'b1), .q(fifo_active));
 
+  function automatic bit stalled(int c);
+    foreach (stall_from[k]) if (c >= stall_from[k] && c < stall_to[k]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge clk) begin
-    ready_draw <= !(cycle >= stall_from && cycle < stall_to) && $urandom_range(99) < ready_percent;
+    ready_draw <= !stalled(cycle) && $urandom_range(99) < ready_percent;
   end
 
   assign token_ready = ready_draw && fifo_active;
@@ -431,13 +517,22 @@ module adc_capture_tb;
     // a word taken as the reset is first seen is lost with the FIFO's reset
     if (token_valid && token_ready && rst_n && !link_reset) begin
       tokens_received++;
+      if (show_tokens) $display("cycle %0d: token %h", cycle, token_data);
       if (frame_index >= frames.size()) begin
         errors++;
         if (errors < 10) $display("cycle %0d: token %h with no frame expected", cycle, token_data);
       end else if (token_data[65:64] == 2'b10 && token_data[0]) begin
-        // aborted: everything so far matched, and the descriptor counts the chirps sent
+        // aborted: everything so far matched, the last chirp's header is whole, and the
+        // descriptor counts the chirps sent
         if (!frames[frame_index].aborted && expect_overruns == 0) errors++;
         if (token_data[31:24] != 8'(starts)) errors++;
+        if ((starts != 0 && since_start < 3) ||
+            (frames_aborted < expect_abort_tokens.size() &&
+             token_index != expect_abort_tokens[frames_aborted])) begin
+          abort_errors++;
+          $display("cycle %0d: frame %0d aborted after %0d tokens, %0d since its last START",
+                   cycle, frame_index, token_index, since_start);
+        end
         frames_aborted++;
         frame_index++;
         token_index = 0;
@@ -452,7 +547,11 @@ module adc_capture_tb;
                      token_index < frames[frame_index].tokens.size()
                          ? frames[frame_index].tokens[token_index] : 66'bx);
         end
-        if (token_data[65:64] == 2'b01) starts++;
+        if (token_data[65:64] == 2'b01) begin
+          starts++;
+          since_start = 0;
+        end
+        since_start++;
         token_index++;
         if (token_data[65:64] == 2'b10) begin
           frames_complete++;
@@ -526,6 +625,8 @@ module adc_capture_tb;
     if (frame_index != frames.size()) errors++;
     if (timestamp_errors != 0 || grants_in_reset != 0 || fifo_reset_errors != 0) errors++;
     if (trace_errors != 0 || trace_checked == 0) errors++;
+    if (abort_errors != 0) errors++;
+    if (expect_abort_tokens.size() != 0 && frames_aborted != expect_abort_tokens.size()) errors++;
     if (link_drops != expect_link_drops) errors++;
     if (!aligned) errors++;
     $display("adc_capture %s: %0d tokens, %0d frames complete and %0d aborted of %0d, early %0d (%0d), incomplete %0d (%0d), extra %0d (%0d), overruns %0d, align pulses %0d, timestamp errors %0d, grants %0d (%0d in reset), frames dropped by sdram or core resets %0d (%0d), FIFO reset errors %0d, trace errors %0d of %0d",
