@@ -1357,8 +1357,8 @@ part of the fixed pipeline below.
 The stream side takes one decision a cycle, always for the trigger at the
 front of the queue and from the cycle after the trigger is seen at the
 earliest. It decides only after the previous chirp's last word has been taken
-from the FIFO into the 16-sample output queue and while fewer than two
-matched chirps wait for their due cycle.
+from the FIFO into the 16-sample output queue, or that chirp has run dry,
+and while fewer than two matched chirps wait for their due cycle.
 
 * At a frame's first trigger the frame takes the echo whose FRAME token is at
   the head of the stream, and reports its number in REPLAY_FRAME and a pulse
@@ -1436,14 +1436,18 @@ A chirp runs dry when one of its samples is due but is not at the head of the
 output queue. The DAC side pulses ``stream_underrun``, once for the chirp,
 and sends zero from that sample to the chirp's end. Nothing of the chirp is
 owed afterwards. If the stream side is still taking the chirp's words, it
-reads the rest of them as they arrive and drops them, one a cycle, and goes on
-at the next HEADER or FRAME token. A chirp whose words stop early, because the
-reader dropped its frame at a core reset, plays the samples that came and
-runs dry after the last of them. A later chirp's samples may already wait in
-the output queue behind them, and they stay there for their own chirp. For
-example, a 300-sample chirp whose words stop after sample 119 plays samples 0
-to 119, counts one underrun and sends 180 zeros, and the next frame plays its
-own echo from its due cycle.
+stops in that cycle and goes back to deciding triggers. A DATA token at the
+head of the stream is dropped, one a cycle, before any decision is taken, so
+the rest of the chirp's words are dropped as they arrive and never played,
+and while the stream is empty the next trigger is decided as for any empty
+stream. A chirp whose words stop early, because the reader dropped its frame
+at a core reset, plays the samples that came and runs dry after the last of
+them. A later chirp's samples may already wait in the output queue behind
+them, and they stay there for their own chirp. For example, a 300-sample
+chirp whose words stop after sample 119 plays samples 0 to 119, counts one
+underrun and sends 180 zeros. Each later trigger of its frame gets zero and
+counts as skipped, at the latest four cycles before its due cycle, and the
+next frame plays its own echo from its due cycle.
 
 After a reset of the dac domain the outputs are zero at once, the queue and
 the stream state are empty, and the replay FIFO is reset as one unit. The

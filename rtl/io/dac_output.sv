@@ -287,7 +287,7 @@ module dac_output (
   logic descriptor_free;
   logic [1:0] sample_push;
   logic [1:0] push_tag;
-  logic push_abandoned, push_starved;
+  logic push_starved;
 
   logic request_new;
   logic [1:0] request_kind;
@@ -355,11 +355,10 @@ module dac_output (
           end
         end
 
-        // A chirp that has run dry gives up the rest of its words, so none is played late
         PUSH: begin
-          if (head_data && (push_abandoned || sample_count <= 5'(SAMPLE_DEPTH - 2))) begin
+          if (head_data && sample_count <= 5'(SAMPLE_DEPTH - 2)) begin
             fifo_read_enable = 1'b1;
-            if (!push_abandoned) sample_push = push_left == 12'd1 ? 2'd1 : 2'd2;
+            sample_push = push_left == 12'd1 ? 2'd1 : 2'd2;
           end
         end
 
@@ -396,7 +395,6 @@ module dac_output (
       words_left <= '0;
       push_left <= '0;
       push_tag <= '0;
-      push_abandoned <= 1'b0;
       seek_offset <= '0;
       replay_frame <= '0;
       frame_replayed <= 1'b0;
@@ -435,7 +433,6 @@ module dac_output (
               words_left <= 11'((head_samples + 12'd1) >> 1);
               push_left <= head_samples;
               push_tag <= push_tag + 1'b1;
-              push_abandoned <= 1'b0;
               if (head_last) echo_exhausted <= 1'b1;
             end
             if (seek) begin
@@ -444,8 +441,10 @@ module dac_output (
             end
           end
 
+          // A chirp that has run dry gives the stream back at once. HEAD drops the rest of
+          // its words as they come, so none is played late, and decides the next trigger
+          // even if they never come, as after a core reset.
           PUSH: begin
-            if (push_starved) push_abandoned <= 1'b1;
             if (fifo_read_enable) begin
               words_left <= words_left - 1'b1;
               push_left <= push_left - 12'(sample_push);
@@ -453,6 +452,7 @@ module dac_output (
             end else if (stream_valid && !head_data) begin
               state <= HEAD;
             end
+            if (push_starved) state <= HEAD;
           end
 
           SEEK: begin

@@ -66,6 +66,7 @@ module dac_output_tb;
   int bubble_percent = 0;
   int request_ready_percent = 100;
   int stall_from = -1, stall_length = 0, expected_underruns = 0;
+  int skips_due = -1;          // cycle by which every expected skip must have been counted
   string scenario;
 
   function automatic logic [13:0] sample_value(int number, int chirp, int index, bit q);
@@ -297,6 +298,22 @@ module dac_output_tb;
         add_frame_triggers(1500, 3, 120);
         expected_underruns = 1;
         run_cycles = 2600;
+      end
+      "cut_empty": begin
+        // chirp 0 of 2 is cut after 600 of its 2,400 samples and nothing follows it in the
+        // stream for a long time: chirp 1's trigger must get zero and count as skipped by its
+        // due cycle, and the next frame, which has no echo, must not fill the trigger queue
+        frame_gap = 24'd6000;
+        replay_latency = 16'd100;
+        add_echo(1, 2400, 2, 2410);
+        add_echo(2, 40, 4, 100, 20000);
+        cut_echo(0, 0, 300);
+        add_frame_triggers(7000, 2, 2410);
+        add_frame_triggers(16410, 40, 50);
+        add_frame_triggers(27000, 4, 100);
+        skips_due = 7000 + 2410 + SYNC_CYCLES + 100 + 10;
+        expected_underruns = 1;
+        run_cycles = 28000;
       end
       default: $fatal(1, "unknown scenario %s", scenario);
     endcase
@@ -698,10 +715,15 @@ module dac_output_tb;
   end
 
   // Events
-  int skips = 0, underruns = 0;
+  int skips = 0, underruns = 0, late_skips = 0;
   int frames[$];
   always @(posedge clk) begin
     if (skipped_chirp) skips++;
+    if (skips_due >= 0 && cycle == skips_due && skips != expected_skips) begin
+      late_skips++;
+      $display("cycle %0d: %0d skips counted by the due cycle, expected %0d", cycle, skips,
+               expected_skips);
+    end
     // a sample lost with the replay FIFO may be missed before the loss is seen
     if (stream_underrun && !(sdram_reset_cycle >= 0 && cycle >= sdram_reset_cycle &&
                              cycle < sdram_reset_cycle + 4)) underruns++;
@@ -747,7 +769,7 @@ module dac_output_tb;
     #1;
     if (frames.size() != expected_frames.size()) errors++;
     else foreach (frames[k]) if (frames[k] != expected_frames[k]) errors++;
-    if (skips != expected_skips) errors++;
+    if (skips != expected_skips || late_skips != 0) errors++;
     if (underruns != expected_underruns) errors++;
     if (starved_played != 0) errors++;
     if (seen_errors != 0) errors++;

@@ -28,7 +28,7 @@ BENCHES = {
     "adc_receiver": ("adc_receiver_tb", [], ["adc_capture"], CROSSING + ["rtl/lib/chip_lvds_rx7.sv"],
                      ["receiver"]),
     "dac_output": ("dac_output_tb", [], ["dac_output"], CROSSING + ["rtl/lib/chip_ddr_out.sv"],
-                   DAC_SCENARIOS + ["starved", "starved_edge", "cut", "cut_overlap"]),
+                   DAC_SCENARIOS + ["starved", "starved_edge", "cut", "cut_overlap", "cut_empty"]),
     # the scripted stream holds whole frames, so only the chain drops 64 full chirps in time
     "replay_chain": ("dac_output_tb", ["-DCHAIN"], ["dac_output", "replay_reader"],
                      CROSSING + FIFO + ["rtl/lib/chip_ddr_out.sv"],
