@@ -1210,9 +1210,17 @@ only when the capture FIFO is full or when chirps follow each other faster
 than the tokens can leave, which takes chirps closer than ``3 + ceil(N / 2)``
 cycles apart. A frame of five or more such chirps always overruns, and a
 shorter one may be captured.
-An aborted frame stops at a token boundary, and its END token
-follows the words already written, with the abort bit set and the number of
-START tokens written as chirps written.
+
+An aborted frame takes no further chirp or sample. A chirp whose START has
+already left still sends both header words and the sample words waiting in
+the buffer, while the waiting words of a chirp whose START has not left are
+dropped. The END token then follows, with the abort bit set and the number of
+START tokens written as chirps written, so every START of an aborted frame is
+followed by both of its header words. For example, with N = 1 and triggers
+two cycles apart, chirp 1 comes while chirp 0's header is leaving, and the
+frame sends chirp 0's START, its two header words and its sample word, then
+END. A frame that starts before the previous frame's END has left is not
+captured and adds nothing to that frame.
 
 Processing
 ~~~~~~~~~~
@@ -1354,8 +1362,8 @@ part of the fixed pipeline below.
 The stream side takes one decision a cycle, always for the trigger at the
 front of the queue and from the cycle after the trigger is seen at the
 earliest. It decides only after the previous chirp's last word has been taken
-from the FIFO into the 16-sample output queue and while fewer than two
-matched chirps wait for their due cycle.
+from the FIFO into the 16-sample output queue, or that chirp has run dry,
+and while fewer than two matched chirps wait for their due cycle.
 
 * At a frame's first trigger the frame takes the echo whose FRAME token is at
   the head of the stream, and reports its number in REPLAY_FRAME and a pulse
@@ -1434,14 +1442,18 @@ A chirp runs dry when one of its samples is due but is not at the head of the
 output queue. The DAC side pulses ``stream_underrun``, once for the chirp,
 and sends zero from that sample to the chirp's end. Nothing of the chirp is
 owed afterwards. If the stream side is still taking the chirp's words, it
-reads the rest of them as they arrive and drops them, one a cycle, and goes on
-at the next HEADER or FRAME token. A chirp whose words stop early, because the
-reader dropped its frame at a core reset, plays the samples that came and
-runs dry after the last of them. A later chirp's samples may already wait in
-the output queue behind them, and they stay there for their own chirp. For
-example, a 300-sample chirp whose words stop after sample 119 plays samples 0
-to 119, counts one underrun and sends 180 zeros, and the next frame plays its
-own echo from its due cycle.
+stops in that cycle and goes back to deciding triggers. A DATA token at the
+head of the stream is dropped, one a cycle, before any decision is taken, so
+the rest of the chirp's words are dropped as they arrive and never played,
+and while the stream is empty the next trigger is decided as for any empty
+stream. A chirp whose words stop early, because the reader dropped its frame
+at a core reset, plays the samples that came and runs dry after the last of
+them. A later chirp's samples may already wait in the output queue behind
+them, and they stay there for their own chirp. For example, a 300-sample
+chirp whose words stop after sample 119 plays samples 0 to 119, counts one
+underrun and sends 180 zeros. Each later trigger of its frame gets zero and
+counts as skipped, at the latest four cycles before its due cycle, and the
+next frame plays its own echo from its due cycle.
 
 After a reset of the dac domain the outputs are zero at once, the queue and
 the stream state are empty, and the replay FIFO is reset as one unit. The
