@@ -660,14 +660,10 @@ The design avoids the crossings where a reset can land while the clock runs:
   an adc edge while the ADC clock runs. The counter therefore stops at the
   second adc edge after the hold register rises and starts again at the
   second after it falls, in the same adc cycle as the domain's release. The
-  enable is still cleared asynchronously where the adc clock has stopped: in
-  steps 2 and 3 of the receiver restart, with adc_edge stopped, and in a
-  monitor hold while the activity detector finds the clock idle (CLOCK_STATUS
-  bit 4 low in the osc domain). A clock that stopped before the hold reached
-  the adc domain therefore cannot count on a stale enable when it comes back.
-  A clock still running below about 16 MHz when the detector trips would see
-  the enable clear between its edges. The ADC makes no such clock, so we
-  accept it.
+  enable is still cleared asynchronously in steps 2 and 3 of the receiver
+  restart, when adc_edge is stopped, so that a clock that stopped before the
+  hold reached the adc domain cannot count on a stale enable after the
+  restart.
 * The host bridge's tag counter takes the register file's reset through
   ``register_reset_into_usb`` as data, clocked and reset by the usb domain.
 
@@ -688,9 +684,8 @@ Three kinds remain, each accepted for the reason below.
 Crossing                           Reason
 =================================  ====================================================
 timestamp count enable             Cleared asynchronously only in steps 2 and 3 of the
-                                   receiver restart, with adc_edge stopped, and in a
-                                   monitor hold with the clock found idle. The clear
-                                   ends with the hold still high.
+                                   receiver restart, with adc_edge stopped, and released
+                                   with the hold still high.
 the other side of a cdc_fifo or    Either reset clears both sides of the crossing at
 cdc_handshake                      once, because no port may accept a transfer while the
                                    logic behind it is in reset. The other side's reset

@@ -1955,7 +1955,9 @@ second adc edge after the hold register rises and counts again from the
 second after it falls, in the same adc cycle as the domain's release. The
 scenario therefore pauses for the hold until step 2 of the recovery,
 whatever the ADC clock does meanwhile, and a frame captured after the loss
-carries timestamps that go on from the last count before it. For
+carries timestamps that go on from the last count before it. An ADC clock
+that stops before the hold has reached the adc domain and comes back while
+the hold lasts adds at most two counts. For
 example, an ADC that lost its power returns in its power-on mode with the
 bit clock doubled, so the adc domain runs at 120 MHz until a periodic resend
 of the set-up brings back the two-lane mode. None of those cycles, nor those

@@ -24,7 +24,6 @@ module clock_reset #(
   // the clock muxes switched at once instead of glitch-free
   input  logic       loss_hold_adc,
   input  logic       loss_hold_dac,
-  input  logic       adc_clock_idle,
   input  logic       select_fallback,
   input  logic       fallback_immediate,
 
@@ -167,6 +166,7 @@ module clock_reset #(
   receiver_state_t receiver_state, receiver_next;
   logic [1:0]      receiver_timer;
   logic            receiver_step_done, loss_hold_adc_last, loss_hold_adc_ended;
+  logic            receiver_stopped;
 
   assign receiver_step_done = receiver_timer == 2'(RECEIVER_STEP_CYCLES - 1);
   assign loss_hold_adc_ended = loss_hold_adc_last && !loss_hold_adc;
@@ -198,6 +198,7 @@ module clock_reset #(
       loss_hold_adc_last <= 1'b1;
       adc_receiver_stop <= 1'b1;
       adc_receiver_rst_n <= 1'b1;
+      receiver_stopped <= 1'b1;
     end else begin
       receiver_state <= receiver_next;
       receiver_timer <= receiver_next != receiver_state || receiver_step_done ? '0
@@ -206,19 +207,19 @@ module clock_reset #(
       adc_receiver_stop <= receiver_next == STOP_EDGE || receiver_next == RESET_RECEIVER ||
                            receiver_next == RELEASE_RECEIVER;
       adc_receiver_rst_n <= receiver_next != RESET_RECEIVER;
+      receiver_stopped <= receiver_next == RESET_RECEIVER || receiver_next == RELEASE_RECEIVER;
     end
   end
 
   // Reset holds, registered so that no glitch reaches an asynchronous reset
   logic [4:0] hold;
-  logic       timestamp_hold, timestamp_clear;
+  logic       timestamp_hold;
 
   always_ff @(posedge osc_clk or negedge board_rst_n) begin
     if (!board_rst_n) begin
       hold <= '1;
       register_hold <= 1'b1;
       timestamp_hold <= 1'b1;
-      timestamp_clear <= 1'b1;
       dac_select <= 1'b1;
       dac_immediate <= 1'b1;
     end else begin
@@ -229,8 +230,6 @@ module clock_reset #(
       hold[USB]   <= 1'b0;
       register_hold <= !lock_osc[0];
       timestamp_hold <= loss_hold_adc || receiver_next != RECEIVING;
-      timestamp_clear <= receiver_next == RESET_RECEIVER || receiver_next == RELEASE_RECEIVER ||
-                         (loss_hold_adc && adc_clock_idle);
       dac_select  <= select_fallback;
       dac_immediate <= fallback_immediate;
     end
@@ -259,13 +258,11 @@ module clock_reset #(
 
   // The timestamp's count enable follows the hold through a synchronizer, so it changes only
   // on an adc edge while the ADC clock runs and the 48 counter flops all see it settled. It
-  // is cleared asynchronously only where the adc clock has stopped: in receiver steps 2 and
-  // 3, with adc_edge stopped, and in a monitor hold whose activity detector finds the clock
-  // idle. A clock that stopped before the hold reached the synchronizer then cannot count
-  // on a stale enable when it comes back. The clear ends with the hold still high, and the
-  // count starts again in the same adc cycle as the domain's release.
+  // is cleared asynchronously only in receiver steps 2 and 3, with adc_edge already stopped,
+  // so that a clock that stopped before the hold reached it cannot count on a stale enable
+  // after the restart. It starts again in the same adc cycle as the domain's release.
   chip_sync #(.WIDTH(1)) timestamp_release (
-    .clk(adc_clk), .rst_n(!timestamp_clear), .d(!timestamp_hold), .q(adc_timestamp_enable)
+    .clk(adc_clk), .rst_n(!receiver_stopped), .d(!timestamp_hold), .q(adc_timestamp_enable)
   );
 
   chip_sync #(.WIDTH(1)) dac_release (

@@ -59,12 +59,10 @@ module echo_generator (
   logic sdram_pin_clock;
   logic loss_hold_adc, loss_hold_dac, select_fallback, fallback_immediate;
 
-  logic adc_clock_idle;
-
   clock_reset clocks (
     .osc_clk, .reset_button_n, .adc_reference(adc_dco), .adc_clk(adc_clock),
     .usb_clk(usb_clkout), .domain_reset_toggle,
-    .loss_hold_adc, .loss_hold_dac, .adc_clock_idle, .select_fallback, .fallback_immediate,
+    .loss_hold_adc, .loss_hold_dac, .select_fallback, .fallback_immediate,
     .core_clk(core_clock), .sdram_clk(sdram_clock), .sdram_read_clk(sdram_pin_clock),
     .dac_clk(dac_clock), .dac_clk_90(dac_clock_90),
     .osc_rst_n, .adc_receiver_rst_n, .adc_receiver_stop, .adc_board_rst_n, .adc_timestamp_enable,
@@ -698,9 +696,6 @@ module echo_generator (
     .destination_clk(core_clock), .destination_rst_n(register_rst_n),
     .destination_pulse(alignment_failed_core)
   );
-
-  // The activity bit, registered in the monitor, tells clock_reset that the adc clock has stopped
-  assign adc_clock_idle = !clock_status_osc[4];
 
   // CLOCK_STATUS bits are independent levels, each synchronized on its own
   chip_sync #(.WIDTH(6)) clock_status_crossing (

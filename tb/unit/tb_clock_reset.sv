@@ -8,7 +8,6 @@ module tb_clock_reset;
   logic reset_button_n = 0;
   logic [3:0] domain_reset_toggle = '0;
   logic loss_hold_adc = 0, loss_hold_dac = 0, select_fallback = 0, fallback_immediate = 0;
-  logic adc_clock_idle = 0;
 
   always #20.0 osc_clk = !osc_clk;
   always #2.381 if (dco_running) dco = !dco;
@@ -23,7 +22,7 @@ module tb_clock_reset;
 
   clock_reset dut (
     .osc_clk, .reset_button_n, .adc_reference(dco), .adc_clk, .usb_clk, .domain_reset_toggle,
-    .loss_hold_adc, .loss_hold_dac, .adc_clock_idle, .select_fallback, .fallback_immediate,
+    .loss_hold_adc, .loss_hold_dac, .select_fallback, .fallback_immediate,
     .core_clk, .sdram_clk, .sdram_read_clk, .dac_clk, .dac_clk_90,
     .osc_rst_n, .adc_receiver_rst_n, .adc_receiver_stop, .adc_board_rst_n, .adc_timestamp_enable, .register_rst_n,
     .core_rst_n, .sdram_rst_n, .adc_rst_n, .dac_rst_n, .usb_rst_n,
@@ -172,10 +171,8 @@ module tb_clock_reset;
     expect_true(adc_pll_lock, "PLL_ADC lock fell although its reference only stopped");
     loss_hold_adc = 1;
     loss_hold_dac = 1;
-    adc_clock_idle = 1;
     #200;
     expect_true(!adc_rst_n && !dac_rst_n, "adc and dac not held by the loss holds");
-    expect_true(!adc_timestamp_enable, "timestamp enable kept with the adc clock stopped in the hold");
     expect_true(core_rst_n && sdram_rst_n && usb_rst_n, "other domains disturbed by the loss");
     select_fallback = 1;
     fallback_immediate = 1;
@@ -184,9 +181,7 @@ module tb_clock_reset;
 
     // Back: lock falls at the first edge, relocks, and the holds end after the switch back
     dco_running = 1;
-    #300;
-    adc_clock_idle = 0;
-    #200;
+    #500;
     expect_true(!adc_pll_lock, "PLL_ADC lock did not fall when its reference returned");
     #200;
     expect_true(adc_receiver_stop && !adc_receiver_rst_n, "ADC receiver running while PLL_ADC is unlocked");
