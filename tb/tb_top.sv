@@ -109,6 +109,18 @@ module tb_top;
         .ras_n(sdram_ras_n), .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
         .dqm(sdram_dqm[7:6]), .dq(sdram_dq[63:48]), .dq_released(dq_released[3]));
 
+`ifndef TB_PINS_ONLY
+    // The timestamp enable and the event pulses may change only at a rising edge of their
+    // clock while it runs; on only in the clock_edge_changes test
+    bit edge_rules_enable = 0;
+    clock_edge_rules #(.NAME("capture.timestamp_enable"), .CLOCK("capture.clk")) timestamp_enable_rules (
+        .clk(dut.chip.capture.clk), .watched(dut.chip.capture.timestamp_enable), .enable(edge_rules_enable)
+    );
+    clock_edge_rules #(.NAME("registers.events"), .CLOCK("registers.clk"), .WIDTH(7)) event_rules (
+        .clk(dut.chip.registers.clk), .watched(dut.chip.registers.events), .enable(edge_rules_enable)
+    );
+`endif
+
     `include "scoreboard.svh"
     `include "measurements.svh"
     `include "tests.svh"

@@ -5,8 +5,8 @@
 // bit time (1.19 ns) from every DCO edge. A slot whose rising edge would come
 // within MARGIN of an internal dac clock edge (a quarter period before each
 // dac_clk rising edge at the pins) moves to the next slot, so neither domain
-// samples the trigger on an edge. The pulse lasts WIDTH frames and falls at
-// the same phase.
+// samples the trigger on an edge. The pulse lasts width frames (WIDTH unless
+// a test sets it) and falls at the same phase.
 //
 // A trigger can also be planned at a time, as the radar keeps its own timing
 // whatever the ADC does. It then rises in the first ADC frame that starts
@@ -41,6 +41,7 @@ module trigger_source #(
 
     plan_t plan[$];
     fired_t fired[$];
+    int width = WIDTH;
     int planned = 0;       // counts kept apart from the queues so that wait() can sense them
     int consumed = 0;
 
@@ -80,7 +81,7 @@ module trigger_source #(
     task automatic pulse(input longint frame, input int slot, input bit off_grid);
         trigger = 1;
         fired.push_back('{frame, slot, $time, off_grid});
-        #(real'(WIDTH) * 7.0 * bit_time);
+        #(real'(width) * 7.0 * bit_time);
         trigger = 0;
     endtask
 
