@@ -15,6 +15,8 @@ TB_TESTS_ALL += trace_readout error_counters stream_underrun usb_stale_answer se
 TB_TESTS_ALL += usb_txe_drops sys_reset_alone end_report_bound adc_power_cycle
 # register access rules
 TB_TESTS_ALL += register_rules
+# aborted capture tokens, a dry chirp, PLL_SYS lock drops and clock-edge rules
+TB_TESTS_ALL += capture_abort_headers dry_chirp_skips sys_lock_domains clock_edge_changes
 TESTS ?= $(TB_TESTS_ALL)
 # Tests of many milliseconds, run by make test-long and not in CI
 TB_TESTS_LONG := loss_during_replay loss_power_on_mode loss_during_capture loss_during_processing loss_glitch \
@@ -24,7 +26,7 @@ TB_PLANT_TEST ?= trigger_jitter
 TB_TIMEOUT_US ?= 50000
 
 TB_SOURCES := tb/tb_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/tb_top.sv
-TB_INCLUDES := tb/scoreboard.svh tb/measurements.svh tb/tests.svh tb/fault_tests.svh
+TB_INCLUDES := tb/scoreboard.svh tb/measurements.svh tb/tests.svh tb/fault_tests.svh tb/rule_tests.svh
 TB_CPP = $(abspath tb/dpi/tb_support.cpp) $(MODEL_SOURCES)
 # Verilation and C++ compile jobs of one build; the check list passes each check its share
 TB_BUILD_JOBS ?= $(or $(CHECK_CORES),4)

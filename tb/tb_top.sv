@@ -125,4 +125,5 @@ module tb_top;
     `include "measurements.svh"
     `include "tests.svh"
     `include "fault_tests.svh"
+    `include "rule_tests.svh"
 endmodule

@@ -173,6 +173,8 @@ function automatic bit configure(input string name);
         "loss_glitch", "loss_wrong_rate", "loss_recovery", "latency_fixed": configure_loss(name);
         // host flag drops, register file reset, END report bound and ADC power cycle
         "usb_txe_drops", "sys_reset_alone", "end_report_bound", "adc_power_cycle": configure_fault(name);
+        // aborted capture tokens, a dry chirp, PLL_SYS lock drops and clock-edge rules
+        "capture_abort_headers", "dry_chirp_skips", "sys_lock_domains", "clock_edge_changes": configure_rule(name);
         default: return 0;
     endcase
     return 1;
@@ -245,6 +247,7 @@ function automatic void plan_first(input string name);
         "loss_during_replay", "loss_stale_lock", "loss_power_on_mode", "loss_during_capture", "loss_during_processing",
         "loss_glitch", "loss_wrong_rate", "loss_recovery", "latency_fixed": ;
         "usb_txe_drops", "sys_reset_alone", "end_report_bound", "adc_power_cycle": plan_fault(name);
+        "capture_abort_headers", "dry_chirp_skips", "sys_lock_domains", "clock_edge_changes": plan_rule(name);
         default: repeat (6) radar_frame(shape_chirps, chirp_interval);
     endcase
 endfunction
@@ -1413,6 +1416,10 @@ task automatic middle(input string name);
         fault_stimulus(name);
         return;
     end
+    if (is_rule_test(name)) begin
+        rule_stimulus(name);
+        return;
+    end
     if (is_protocol_test(name)) begin
         protocol_stimulus(name);
         return;
@@ -1604,6 +1611,7 @@ initial begin
     if (name == "latency_fixed") latency_verdict();
     else if (is_loss_test(name)) loss_verdict(name);
     else if (is_fault_test(name)) fault_verdict(name);
+    else if (is_rule_test(name)) rule_verdict(name);
     tb_note($sformatf("simulated %0d us, traffic %0d us", $time / 1_000_000, ($time - started) / 1_000_000));
     if (error_count == 0) $display("PASS %s", name);
     else $display("FAIL %s (%0d errors)", name, error_count);
