@@ -479,9 +479,9 @@ task automatic reset_on_pulse(input int domain, input int bit_index, input int e
         rise = pulse_after(bit_index, planned - 1_000_000);
         if (rise >= 0 && rise < planned + 25_000_000) delay = rise - planned;
         if (pulse_at(bit_index, domain_resets[index].start_time)) live_resets[domain]++;
-        tb_note($sformatf("%s reset %0d ns after the frame's planned first trigger, its pulse %0d ns after it: %s",
+        tb_note($sformatf("%s reset %0d ns after the frame's planned first trigger, its pulse %0d ns after it, %0d resets on the pulse",
                           domain_names[domain], (domain_resets[index].start_time - planned) / 1000, delay / 1000,
-                          live_resets[domain] > 0 ? "on the pulse" : "missed"));
+                          live_resets[domain]));
         #2_000_000;
         dac.checks_enabled = 1;
         wait (trig.consumed == trig.planned);

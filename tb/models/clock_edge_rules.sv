@@ -13,7 +13,7 @@ module clock_edge_rules #(
 );
     import tb_pkg::*;
 
-    longint last_rise = -1, previous_rise = -1;
+    longint rises[$];             // the latest rising edges of the clock
     int changes = 0;              // time steps with a change while enabled
     int violations = 0;
     longint first_change = -1, last_change = -1;
@@ -22,8 +22,8 @@ module clock_edge_rules #(
     longint pending = -1;
 
     always @(posedge clk) begin
-        previous_rise = last_rise;
-        last_rise = $time;
+        rises.push_back($time);
+        if (rises.size() > 4) void'(rises.pop_front());
     end
 
     initial begin
@@ -43,15 +43,20 @@ module clock_edge_rules #(
     // a period being the time between its last two rising edges.
     task automatic judge(input longint t);
         logic [WIDTH-1:0] earlier = settled;
-        longint rise, period, next_rise = -1, nearest;
+        longint rise = -1, previous_rise = -1, period, next_rise = -1, nearest;
+        string side;
         #1;
         settled = watched;
         if (!enable) return;
         changes++;
         if (first_change < 0) first_change = t;
         last_change = t;
-        rise = last_rise;
-        if (rise == t || rise < 0 || previous_rise < 0) return;
+        foreach (rises[k])
+            if (rises[k] <= t) begin
+                previous_rise = rise;
+                rise = rises[k];
+            end
+        if (rise == t || previous_rise < 0) return;
         period = rise - previous_rise;
         if (t - rise > 2 * period) return;
 
@@ -68,9 +73,10 @@ module clock_edge_rules #(
         join_any
         disable fork;
         nearest = next_rise >= 0 && next_rise - t < t - rise ? next_rise : rise;
+        side = nearest > t ? "later" : "earlier";
         tb_error($sformatf("%s changed from %b to %b at %0t ps, where %s has no rising edge; the nearest is at %0t ps (%0d ps %s, period %0d ps)",
-                           NAME, earlier, settled, t, CLOCK, nearest, nearest > t ? nearest - t : t - nearest,
-                           nearest > t ? "later" : "earlier", period));
+                           NAME, earlier, settled, t, CLOCK, nearest, nearest > t ? nearest - t : t - nearest, side,
+                           period));
     endtask
 
     function automatic void summary();
