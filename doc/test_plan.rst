@@ -53,7 +53,8 @@ Trigger source     Triggers placed on the ADC's frame grid at a bit boundary (1.
                    with jitter in whole samples and in phase, missing, extra and early
                    triggers and frame gaps. A trigger can also be planned at a time, as the
                    radar's own timing. It then rises in the first ADC frame after that time,
-                   or, while the ADC clock is stopped, at the time itself.
+                   or, while the ADC clock is stopped, at the time itself. A pulse is eight
+                   ADC frames high unless a test sets its width.
 SPI set-up ports   One SPI slave on each set-up port records every CS# frame and checks the
                    Register map's rules for ADC_SPI and DAC_SPI: mode 0 (SCLK low when CS#
                    falls), 80 ns half periods within 2 ns, the first rising SCLK 80 ns after
@@ -1145,8 +1146,114 @@ reset_sdram, chip build             fails, 74 late enables (lead -7,500 ps) and 
                                     contention (smallest margin 260,312 ps)
 ==================================  ===========================================================
 
+Aborted frames, dry chirps, lock drops and clock edges
+------------------------------------------------------
+
+Four tests check rules of the specification that the tests above do not
+reach: the token order of an aborted capture frame (Capture tokens), the
+triggers that follow a chirp run dry at a core reset (DAC side and Domain
+resets), what a loss of PLL_SYS lock resets (Domain resets), and that the
+timestamp counter's enable and the counters' event pulses change only with
+their own clock (Timestamps and Lost clock). The testbench follows port 0's
+tokens, the domain resets, the register file's reset, the capture's
+``timestamp_enable`` and the register file's ``events`` through the same
+hierarchy in both builds.
+
+PLL_SYS's lock is dropped as in sys_reset_alone, by forcing
+``tb_top.dut.chip.clocks.system_lock`` low for 10 us, about the time the PLL
+takes to lock again. A single oscillator period 5 % long also drops the lock,
+but in an earlier version of this test that used it, one of five drops came at
+an edge where the PLL model re-aligns its outputs. The sdram clock then had
+one period of 10 ns instead of 7.5 ns, and all four SDRAM parts flagged it as
+a clock stop with CKE high, which is not the rule under test.
+
+``clock_edge_rules`` (tb/models) watches a signal against a clock. A change
+in a time step without a rising edge of the clock fails the test while the
+clock runs, that is, while it rose within the last two of its periods. The
+report names the signal, the bits before and after, the time and the nearest
+rising edge. It is off except in clock_edge_changes.
+
+=====================  ===============================================================================
+Test                   Stimulus and what it asserts
+=====================  ===============================================================================
+capture_abort_headers  Capture alone enabled, CHIRPS_PER_FRAME 16, CAPTURE_OFFSET 0, FRAME_GAP 100.
+                       Three frames for each SAMPLES_PER_CHIRP of 1, 2 and 3, at bit slots 1, 3 and
+                       5, whose 16 triggers are pulses one ADC frame high and one low, so that the
+                       capture sees them two cycles apart. The second chirp (a header overrun, for N
+                       of 1 and 2) or an early trigger (N of 3) aborts each frame within the first
+                       chirp's header tokens. In every frame that port 0 takes, the first DATA token
+                       after a chirp's START must be header word 0 with the chirp's number and the
+                       second header word 1 with N and the chirp's offset. An aborted frame may stop
+                       after any whole token, and its END must count the STARTs written. Each N must
+                       give three frames aborted within a chirp, and four frames of 4 x 64 samples
+                       then replay exactly.
+dry_chirp_skips        A frame of two chirps of 2,400 samples, 2,410 samples apart, FRAME_GAP 3,000
+                       and REPLAY_LATENCY 100. Once FRAMES_PROCESSED shows its echo, CONTROL is set
+                       to 6 and a frame of the same shape replays the echo. A core reset must begin
+                       300 to 1,200 samples into chirp 0's emission. SKIPPED_CHIRPS must be one up
+                       3 us after the second trigger's due cycle, and still one up after a frame of
+                       40 triggers 50 samples apart, which has no echo. STREAM_UNDERRUNS rises by
+                       one. Chirp 0 must play an exact prefix of its echo, and from its first
+                       missing sample to the end of the test the DAC must send zero.
+sys_lock_domains       After three frames, five lock drops: with no DOMAIN_RESET write before it,
+                       after one write of 0x4 (the adc domain back and LED[2] lit before the drop),
+                       after one of 0x8, after two of 0x4, and after one each of 0x4 and 0x8. Each
+                       drop must reset the register file (FRAME_GAP reads 6,000 again) and neither
+                       the adc nor the dac domain, and LED[2] must stay lit.
+clock_edge_changes     The timestamp enable is watched against ``capture.clk`` and every bit of
+                       ``events`` against ``registers.clk``. With frames captured, processed and
+                       replayed, a DOMAIN_RESET of the dac, the core and the adc domain is aimed at
+                       an event pulse of its own domain at the register file (FRAMES_REPLAYED,
+                       FRAMES_CAPTURED, and EXTRA_TRIGGERS from an extra trigger), each pulse's time
+                       after the frame's first trigger learned from the frame before, in up to eight
+                       frames until one lands on it. A five-frame gap in DCO then drops PLL_ADC's
+                       lock, and the monitor holds the adc domain while the ADC clock runs. The
+                       enable must change in that hold, and neither signal away from a rising edge
+                       of its running clock.
+=====================  ===============================================================================
+
+All four fail on the present design (commit 08d4658, ``make test`` with the
+tb-chip, tb-fpga, full-frame-planted and check-tb checks of the check list,
+6 jobs on a shared machine whose load average went from 3.7 to 13.1). The
+other 81 checks of that run passed. Each build gives the same lines and the
+same DAC digest, so check-tb-builds passes. The figures are wall seconds of
+each check in that run.
+
+=====================  ===========================================================  ====  ====  =========
+Test                   First failure on commit 08d4658, both builds                 Chip  FPGA  Simulated
+=====================  ===========================================================  ====  ====  =========
+capture_abort_headers  ``port 0 aborted frame (N 1) chirp 0 of buffer 0: a sample   15    22    1.16 ms
+                       word 00000000f756f2fc where header word 1 belongs (expected
+                       0000000100000000)``, and the same for all nine frames
+dry_chirp_skips        ``SKIPPED_CHIRPS reads 0 3 us after the second trigger's     25    37    2.50 ms
+                       due cycle, expected 1``, then 9 after the 40-trigger frame
+sys_lock_domains       ``DOMAIN_RESET 0x4 once: the adc domain was reset 270 ns     17    21    1.27 ms
+                       after PLL_SYS lost lock``, with LED[2] dark at the same
+                       time, the dac domain reset after a single 0x8, and both
+                       after one of each. No domain is reset with no write or
+                       after two.
+clock_edge_changes     ``capture.timestamp_enable changed from 1 to 0 at            18    27    1.81 ms
+                       1751220000 ps, where capture.clk has no rising edge; the
+                       nearest is at 1751217857 ps (2143 ps earlier, period 16667
+                       ps)``
+=====================  ===========================================================  ====  ====  =========
+
+In that run chirp 0 of dry_chirp_skips played 1,532 exact samples after a
+core reset 530 samples into its emission and sent zero from then on, and the
+frames of capture_abort_headers were aborted by 6 capture overruns and 3 early
+triggers. The three aimed resets of clock_edge_changes each landed on their
+pulse at the first aimed frame.
+
 Not yet covered
 ---------------
+
+The event half of clock_edge_changes cannot fail in simulation. Every domain
+reset is asserted from an osc register, and PLL_SYS places each osc rising
+edge on a core rising edge, so an event pulse that a reset clears changes in
+the same time step as a rising edge of the register file's clock (49 changes
+in clock_edge_changes, none away from an edge). The test shows only that the
+resets land on live pulses, where a chip would see a reset removal at the
+clock edge.
 
 No top-level test provokes an alignment failure (CLOCK_STATUS[2] and
 ALIGNMENT_FAILURES) or a second loss during a recovery. The clock_monitor
