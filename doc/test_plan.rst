@@ -1185,8 +1185,8 @@ capture_abort_headers  Capture alone enabled, CHIRPS_PER_FRAME 16, CAPTURE_OFFSE
                        after a chirp's START must be header word 0 with the chirp's number and the
                        second header word 1 with N and the chirp's offset. An aborted frame may stop
                        after any whole token, and its END must count the STARTs written. Each N must
-                       give three frames aborted within a chirp, and four frames of 4 x 64 samples
-                       then replay exactly.
+                       give three frames aborted with only the first chirp's START written, and four
+                       frames of 4 x 64 samples then replay exactly.
 dry_chirp_skips        A frame of two chirps of 2,400 samples, 2,410 samples apart, FRAME_GAP 3,000
                        and REPLAY_LATENCY 100. Once FRAMES_PROCESSED shows its echo, CONTROL is set
                        to 6 and a frame of the same shape replays the echo. A core reset must begin

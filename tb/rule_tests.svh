@@ -75,6 +75,7 @@ int token_faults = 0;
 int port0_frames = 0;
 int aborted_frames [4] = '{default: 0};    // by N, for N of 1 to 3
 int cut_frames [4] = '{default: 0};        // aborted with a chirp short of its words
+int first_chirp_frames [4] = '{default: 0}; // aborted with only the first chirp's START written
 
 function automatic void token_fault(input string message);
     token_faults++;
@@ -131,6 +132,7 @@ function automatic void judge_port0_frame(input logic [63:0] descriptor);
     if (aborted && samples >= 1 && samples <= 3) begin
         aborted_frames[samples]++;
         if (cut) cut_frames[samples]++;
+        if (port0_chirps.size() == 1) first_chirp_frames[samples]++;
     end
     port0_chirps.delete();
 endfunction
@@ -201,8 +203,8 @@ task automatic abort_header_verdict();
                       port0_frames, aborted_frames[1], aborted_frames[2], aborted_frames[3], cut_frames[1],
                       cut_frames[2], cut_frames[3], overruns - abort_overruns_before, early - abort_early_before));
     for (int samples = 1; samples <= 3; samples++)
-        if (cut_frames[samples] < 3)
-            tb_error($sformatf("window missed: %0d of the 3 frames with N %0d were aborted within a chirp", cut_frames[samples],
+        if (first_chirp_frames[samples] < 3)
+            tb_error($sformatf("window missed: %0d of the 3 frames with N %0d were aborted in their first chirp", first_chirp_frames[samples],
                                samples));
     if (overruns == abort_overruns_before) tb_error("no frame was aborted by a capture overrun");
     if (token_faults > 0) tb_error($sformatf("%0d faults in port 0's token stream", token_faults));
