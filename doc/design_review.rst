@@ -452,3 +452,46 @@ by model runs, the Murphi model, unit tests and the top-level testbench.
        it was not found.
      - check-clock-reset-receiver-planted, the primitive models' order
        checks (check-primitives-planted), every test on the FPGA build
+   * - D31
+     - An abort in a chirp's three header cycles let the chirp's queued
+       sample words out where its header words belonged (N = 1, triggers
+       two cycles apart). A chirp refused by a header overrun also reloaded
+       the count of older words, and a frame start that found the previous
+       END still waiting opened a header inside that frame.
+     - medium
+     - An aborted frame takes no further chirp or sample, finishes a header
+       it has begun with the chirp's queued words, and drops the queued
+       words of a chirp whose START has not left.
+     - capture_abort_headers on both builds, the capture unit scenarios
+       abort_header, abort_early, abort_overrun, abort_align and end_held,
+       the plant abort_drops_header (check-io-planted)
+   * - D32
+     - A chirp that ran dry at a core reset held the DAC side's stream state
+       until more words came, so the next trigger was never decided and the
+       trigger queue filled (SKIPPED_CHIRPS 0, then 9, against 1).
+     - medium
+     - The dry chirp hands the stream back at once. Late words of it are
+       dropped at the head as before.
+     - dry_chirp_skips on both builds, the DAC unit scenario cut_empty
+   * - D33
+     - A loss of PLL_SYS lock reset the adc or dac domain after an odd number
+       of DOMAIN_RESET writes to its bit, because the register file cleared
+       the request toggle and the osc side, on the board reset only, took the
+       fall for a request.
+     - medium
+     - The osc side of the toggles is cleared with the register file.
+     - sys_lock_domains on both builds
+   * - D34
+     - The timestamp counter's enable was cleared asynchronously while the
+       ADC clock could run, and the same held for registers of other resets
+       that took core registers cleared by a DOMAIN_RESET, pulse_sync
+       outputs and the host tag counter. A counter could take an increment
+       in some bits only.
+     - high
+     - The enable follows the hold through a synchronizer and is cleared
+       asynchronously only with adc_edge stopped, the core and sdram
+       DOMAIN_RESET assert through their synchronizers, pulse_sync's
+       destination and the tag counter take the other reset as data. The
+       joint reset of cdc_fifo and cdc_handshake stays (known issues).
+     - clock_edge_changes on both builds, check-clock-reset,
+       check-reset-crossings and check-reset-crossings-planted
