@@ -57,32 +57,32 @@ clock-loss tests in it wait for a full recovery, four rate windows of
 detection, zero DAC output and the fallback clock, and latency_fixed.
 
 The results are from `make test-long` inside the release run of commit
-991616b, with 4 jobs beside the other release targets.
+cb1dc4c, with 4 jobs beside the other release targets.
 
 | Check | Why it is outside CI | Release run |
 |---|---|---|
-| check-tb-chip-loss_during_replay | 13.7 ms simulated | pass, 292 s |
-| check-tb-fpga-loss_during_replay | 13.7 ms simulated | pass, 465 s |
-| check-tb-chip-loss_during_capture | 13.7 ms simulated | pass, 295 s |
-| check-tb-fpga-loss_during_capture | 13.7 ms simulated | pass, 453 s |
-| check-tb-chip-loss_during_processing | 13.7 ms simulated | pass, 289 s |
-| check-tb-fpga-loss_during_processing | 13.7 ms simulated | pass, 468 s |
-| check-tb-chip-loss_glitch | 13.7 ms simulated | pass, 326 s |
-| check-tb-fpga-loss_glitch | 13.7 ms simulated | pass, 462 s |
-| check-tb-chip-loss_recovery | 13.7 ms simulated | pass, 297 s |
-| check-tb-fpga-loss_recovery | 13.7 ms simulated | pass, 471 s |
-| check-tb-chip-loss_wrong_rate | 14.6 ms simulated | pass, 352 s |
-| check-tb-fpga-loss_wrong_rate | 14.6 ms simulated | pass, 514 s |
-| check-tb-chip-loss_power_on_mode | 24.2 ms simulated | pass, 753 s |
-| check-tb-fpga-loss_power_on_mode | 24.2 ms simulated | pass, 1,168 s |
-| check-tb-chip-adc_power_cycle | about 24 ms simulated | pass, 823 s |
-| check-tb-fpga-adc_power_cycle | about 24 ms simulated | pass, 1,158 s |
-| check-tb-builds-long | compares the DAC streams of the two builds in the eight tests above | fail: loss_during_capture gives different DAC streams on the two builds (known issues); the other seven are identical |
-| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds | pass, 1,110 s |
-| check-io-planted | a unit build and run for each capture and replay plant | pass, 798 s |
-| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | pass, 1,140 s |
-| check-tb-fault-plants | four planted copies of the whole design, for the host, reset, END and power-cycle tests | fail: the timestamp_runs plant no longer applied to the rewritten line (fixed in commit e60e4fd, where the plant was caught when run alone); the other three were caught |
-| check-sdram-old-top | a testbench build with the controller before the DQ enable and clock-stop changes | pass, 191 s |
+| check-tb-chip-loss_during_replay | 13.7 ms simulated | pass, 118 s |
+| check-tb-fpga-loss_during_replay | 13.7 ms simulated | pass, 189 s |
+| check-tb-chip-loss_during_capture | 13.7 ms simulated | pass, 118 s |
+| check-tb-fpga-loss_during_capture | 13.7 ms simulated | pass, 186 s |
+| check-tb-chip-loss_during_processing | 13.7 ms simulated | pass, 124 s |
+| check-tb-fpga-loss_during_processing | 13.7 ms simulated | pass, 195 s |
+| check-tb-chip-loss_glitch | 13.7 ms simulated | pass, 125 s |
+| check-tb-fpga-loss_glitch | 13.7 ms simulated | pass, 188 s |
+| check-tb-chip-loss_recovery | 13.7 ms simulated | pass, 123 s |
+| check-tb-fpga-loss_recovery | 13.7 ms simulated | pass, 194 s |
+| check-tb-chip-loss_wrong_rate | 14.6 ms simulated | pass, 136 s |
+| check-tb-fpga-loss_wrong_rate | 14.6 ms simulated | pass, 207 s |
+| check-tb-chip-loss_power_on_mode | 24.2 ms simulated | pass, 255 s |
+| check-tb-fpga-loss_power_on_mode | 24.2 ms simulated | pass, 383 s |
+| check-tb-chip-adc_power_cycle | about 24 ms simulated | pass, 255 s |
+| check-tb-fpga-adc_power_cycle | about 24 ms simulated | pass, 385 s |
+| check-tb-builds-long | compares the DAC streams of the two builds in the eight tests above | fail: loss_power_on_mode, loss_during_capture and adc_power_cycle give different DAC streams on the two builds (known issues); the other five are identical |
+| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds | pass, 288 s |
+| check-io-planted | a unit build and run for each capture and replay plant | pass, 244 s |
+| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | pass, 504 s |
+| check-tb-fault-plants | four planted copies of the whole design, for the host, reset, END and power-cycle tests | pass, 557 s |
+| check-sdram-old-top | a testbench build with the controller before the DQ enable and clock-stop changes | pass, 89 s |
 
 These runs measured the CI time on the shared 15-core machine, the 4-job runs
 on four of its cores (the CI time run record):
@@ -99,6 +99,7 @@ on four of its cores (the CI time run record):
 | `bash .ci/run`, clean clone, 12 jobs | 3614a7a | 138 passed | 15 min 19 s | 0.5 to 12 |
 | `make test` in the release run, fresh clone, 4 jobs beside the other release targets | 991616b | 144 passed | 59 min 46 s | 2.4 to 8.5 (its own runner's reading) |
 | `bash .ci/run`, clean clone, 12 jobs, at low priority beside the release run's last 13 minutes | 3595298 | 144 passed | 24 min 49 s | 10 to 40 |
+| `make test` in the release 1.1 run, fresh clone, 4 jobs beside the other release targets | cb1dc4c | 154 passed | 21 min 46 s | 0.6 to 3.8 (the release's reading) |
 
 The critical path of the 12-job runs is check-lib-cells alone (715 to
 1,021 s), and the testbench builds are limited by one large coroutine that
@@ -144,8 +145,8 @@ while crossings and bitstream wait for pnr-seeds. A target that fails or does
 not exist is reported and the others go on, and the release then fails.
 runs/release/summary.md names the commit and whether the tree was clean, and
 gives each target's result, exit code, wall time and run record.
-RELEASE_TARGETS chooses the targets. Release 1.0 is the run of commit
-991616b (Status below).
+RELEASE_TARGETS chooses the targets. Release 1.1 is the run of commit
+cb1dc4c (Status below).
 
 ## Layout
 
@@ -161,35 +162,42 @@ RELEASE_TARGETS chooses the targets. Release 1.0 is the run of commit
 
 ## Status
 
-Release 1.0 is commit 991616b. `make release` ran on a fresh clone of it
-with an empty build folder and a clean tree, in 149 minutes of wall time, and
-runs/release/summary.md holds its result for each target. Nine of its 13
-targets passed. test-long (22 of 24 checks), coverage (stopped by hand
-before it ended) and the 15 ms lock-time run on both builds failed, and
-the known issues give each one's cause. Release 1.0 is declared with
-those misses. The
+Release 1.1 is commit cb1dc4c. It mends four defects against the
+specification found after release 1.0: an aborted capture frame that let a
+sample word take a header word's place, a chirp run dry at a core reset that
+held the DAC side's trigger queue, a loss of PLL_SYS lock that reset the adc
+or dac domain after an odd number of DOMAIN_RESET writes, and asynchronous
+clears seen by registers of a running clock, the timestamp's count enable
+first (the RTL mends run record, the design review's D31 to D34). `make
+release` ran on a fresh clone of it with an empty build folder and a clean
+tree, in 67 min 37 s of wall time, and runs/release/summary.md holds its
+result for each target. Ten of its 13 targets passed. test-long (23 of 24
+checks) and the 15 ms lock-time run on both builds failed, and the known
+issues give each one's cause. Release 1.1 is declared with those misses. The
 figures below come from that run unless they name another. Later commits
 change the run records, the generated tables of the I/O budgets and the
-clock and reset plan, the placement picture, this README, and one line of
-the long list's fault plants (tb/fault_plants.txt, known issues).
+clock and reset plan, the placement picture, the design review and this
+README. The layout is a complete place and route of the mended netlist; no
+ECO or metal-change script or patch exists in the tree.
+
+Release 1.0 was commit 991616b (the release run record).
 
 Met:
 
-- `make test` (the CI list) passed all 144 checks in the release run. `bash
-  .ci/run` on a clean clone of commit 3595298, with CI=true and an empty
-  HOME, passed all 144 in 24 min 49 s, beside the end of the release run;
-  later commits change the README and run records only. On a quiet machine
-  it took 15 min 19 s on commit 3614a7a (the CI time run record).
-- Every clock meets its target at full size, with no hold violation, on the
-  committed seed 1 and on seeds 2 and 3 (`make pnr-seeds` in the release run, the
-  place-and-route record). On seed 1 the worst paths are sdram 6.89 ns
-  against 7.5, core 17.34 ns against 20, adc 10.95, dac 12.29 and usb
-  12.96 ns against 16.67 and osc 12.83 ns against 40; placement took 16
-  minutes and routing 26. The design uses 34,660 LUTs, 38,435 flip-flops, 143
-  block RAMs, 108 multipliers, 3 PLLs, 2 DCSCs and 143 I/O. Seed 4 stalled in the placer's refinement (known issues).
+- `make test` (the CI list) passed all 154 checks in the release run, in
+  21 min 46 s with 4 jobs beside the other release targets, and in 10 min
+  43 s with 12 jobs on commit da2bcea with the same RTL.
+- Every clock meets its target at full size, with no hold violation, on
+  all four seeds, the committed seed 1 and seeds 2 to 4 (`make pnr-seeds` in
+  the release run, the place-and-route record). On seed 1 the worst paths
+  are sdram 6.18 ns against 7.5, core 16.07 ns against 20, adc 11.71, dac
+  11.75 and usb 13.46 ns against 16.67 and osc 15.24 ns against 40;
+  placement took 6 minutes and routing 9. The design uses 34,752 LUTs,
+  38,451 flip-flops, 143 block RAMs, 108 multipliers, 3 PLLs, 2 DCSCs and
+  143 I/O.
 - The committed seed's configuration packs into a bitstream with ecppack
   (`make bitstream` in the release run).
-- Every clock-domain crossing of the netlist, 129 in all, goes through a
+- Every clock-domain crossing of the netlist, 136 in all, goes through a
   library synchronizer, a Gray-coded FIFO pointer, a dual-clock RAM of a
   FIFO or a handshake with held data, and its routed delay on seed 1 is
   within its bound (`make crossings` in the release run, the clock and reset
@@ -197,9 +205,9 @@ Met:
   crossing).
 - Every path of the four I/O budgets keeps a positive margin on seed 1 of
   the release run, with every SDRAM and USB pin in its I/O cell: the first
-  SDRAM write word 0.31 ns (-2.86 ns before), the READ to WRITE turnaround
-  4.79 ns, the first USB answer byte 2.07 ns (-3.04 ns), the USB read hold
-  0.70 ns (-2.00 ns) and TXE#'s falling-edge sample 0.88 ns of setup
+  SDRAM write word 0.31 ns, the READ to WRITE turnaround
+  4.79 ns, the first USB answer byte 2.07 ns, the USB read hold
+  0.70 ns and TXE#'s falling-edge sample 0.88 ns of setup
   (`make io-budgets` in the release run, the I/O timing budgets document,
   the sign-off record). The pad-side figures are assumed (known issues).
 - The pedestrian test passes on the synthesized netlist of fpga_top with
@@ -227,8 +235,23 @@ Met:
   check-setup-resend-planted; both datasheet-lock runs passed on the lock
   time work's commit 1c3a450, the clock-loss run record). In the release
   run the lock-time test failed for another reason (known issues).
-- 22 of the 24 long checks pass in the release run (`make test-long`, the
-  table above). The two that failed are in the known issues.
+- 23 of the 24 long checks pass in the release run (`make test-long`, the
+  table above). check-tb-builds-long is in the known issues.
+- Line coverage is 98.9 % of 2,881 lines over every top-level test on both
+  builds and the unit testbenches, with no file under 96 % (`make coverage`
+  in the release run, the line coverage run record).
+- The four defects found after release 1.0 each have a top-level test that
+  failed on the release 1.0 RTL on both builds and passes on both now
+  (capture_abort_headers, dry_chirp_skips, sys_lock_domains,
+  clock_edge_changes; the RTL mends run record), and unit scenarios that
+  fail on the old RTL.
+- Every reset crossing of the synthesized netlist, a register cleared
+  asynchronously that feeds a register of the same clock with other resets,
+  matches one of three accepted kinds with its reason (`make
+  check-reset-crossings` in CI, 136 groups; check-reset-crossings-planted
+  rejects a counter on another reset). On the release 1.0 netlist it found
+  14 groups that the mends removed (the clock and reset plan's Reset
+  crossings, the RTL mends run record).
 - SDRAM pins: the DQ enable rises one cycle ahead of the first write word,
   a WRITE follows the last READ by six cycles, and an sdram reset stops the
   forwarded clock four cycles after the pins idle, with whole pulses. The
@@ -279,7 +302,8 @@ Met:
   every 10 ms, and recovers without host action, with replay resuming
   sample-exact on the first complete frame (the clock-loss tests on both
   builds, the clock-loss run record). The timestamp stops for the whole of
-  a hold (adc_power_cycle, loss_power_on_mode).
+  a hold (adc_power_cycle, loss_power_on_mode), apart from up to two stale
+  edges of a clock that stops before the hold reaches it (known issues).
 - Trigger-to-DAC latency stays at REPLAY_LATENCY + 13 DAC cycles before and
   after a reset of each of the adc, core, sdram and dac domains, a missed
   chirp, a missed frame and a loss with relock (latency_fixed).
@@ -308,7 +332,7 @@ Open: the known issues below.
 
 ## Known issues
 
-1. The 15 ms lock-time test fails in the release run (`make
+1. The 15 ms lock-time test fails in the release 1.0 and 1.1 runs (`make
    check-tb-datasheet-lock`): 100 us after the ADC clock returns,
    CLOCK_STATUS reads 100011, without the activity bit. The receiver
    restart keeps the ADC receiver stopped and in reset while PLL_ADC is
@@ -317,32 +341,22 @@ Open: the known issues below.
    CI's 10 us lock time the bit comes in time. The receiver should keep
    running while the PLL relocks and restart once it locks, which is not
    done. `make check-tb-fpga-datasheet-lock` fails the same way on the FPGA build.
-2. Two long checks failed in the release run. check-tb-builds-long found
-   that loss_during_capture gives different DAC streams on the chip and FPGA
-   builds, although each matches the model: after the ADC clock returns,
-   ADC_RATE reads 144047 on the chip build and 144048 on the FPGA build, and
-   the ADC set-up is resent one osc cycle apart, so the two bindings of the
-   ADC receiver differ by about one divided clock cycle around its restart.
-   The cause was not found. check-tb-fault-plants could not apply its
-   timestamp_runs plant, whose line the receiver restart had rewritten; the
-   plant was updated in commit e60e4fd and caught by adc_power_cycle when
-   run alone there, but not within a release run.
-3. Line coverage was not measured on the release's RTL. The release run's
-   `make coverage` had finished 14 of the top-level runs on both builds,
-   all passing, when it was stopped by hand 57 minutes in, because at that
-   rate it would have ended well after the time this work had to land
-   (the release run record). The last measurement, 98.6 % of 2,810 lines
-   with no file under 90 %, was made on the coverage work's commits
-   64a7b58 and b812b62 (the line coverage run record), before this
-   release's changes to the SDRAM controller, the host bridge, the pads and
-   the ADC receiver.
-4. Seed 4 of the release run did not place: its log stood at iteration 10
-   of the annealing refinement from 04:04 to 04:41 at a full core, and it
-   was stopped by hand, as seed 2 had stalled on commit 17328b1. Seeds 1 and
-   3 of the same netlist stalled the same way before the lane bands took a
-   second multiplier row (the place-and-route record). Another region may
-   still leave the legaliser no room on this seed; it was not found.
-5. Every pad-side figure of the I/O budgets is assumed, because nextpnr's
+2. check-tb-builds-long fails in the release 1.1 run: loss_power_on_mode,
+   loss_during_capture and adc_power_cycle give different DAC streams on the
+   chip and FPGA builds, although each matches the model on its own build.
+   loss_during_capture differed in release 1.0 as well: after the ADC clock
+   returns, ADC_RATE read 144047 on the chip build and 144048 on the FPGA
+   build and the ADC set-up was resent one osc cycle apart, so the two
+   bindings of the ADC receiver differ by about one divided clock cycle
+   around its restart; the cause was not found. loss_power_on_mode and
+   adc_power_cycle differ since the timestamp enable is synchronized (item
+   17): on the mended RTL before release 1.1, loss_power_on_mode measured
+   the timestamps 0 samples off on the chip build and 1 sample off on the
+   FPGA build, within the test's bound on both, which fits one stale count
+   more on one build when the clock comes back. A clear that removed the
+   stale counts cost two other counts and failed loss_during_processing, and
+   was taken back (the RTL mends run record).
+3. Every pad-side figure of the I/O budgets is assumed, because nextpnr's
    ECP5 model has no pad delays and the family data sheet was not at hand.
    The zero-hold input delay's setup (2.7 ns) and hold (0 ns) are assumed
    from the mode's name, the falling-edge TXE# setup of 0.88 ns rests on an
@@ -351,11 +365,11 @@ Open: the known issues below.
    delay. The pads pass the string "DELAY0" as the delay value, because
    yosys writes a default of 0 that nextpnr would take over the mode; this
    relies on how nextpnr 0.11.1 reads that string.
-6. Out of context the sdram side reaches 188.2 to 199.8 MHz (`make
+4. Out of context the sdram side reaches 188.2 to 199.8 MHz (`make
    ooc-sdram-side` on the SDRAM pin work's commits, the SDRAM pins run
    record), short of the 200 MHz aimed at. Its worst paths are the port
    choice into a write port's grant and next address, five LUT levels.
-7. The ADC receiver's restart order (stop, reset, release, start) and its
+5. The ADC receiver's restart order (stop, reset, release, start) and its
    3-cycle steps are assumed: the stored copies of Lattice's ECP5 and
    ECP5-5G High-Speed I/O Interface note did not give its reset
    synchronization text. During a loss that only the clock monitor sees
@@ -363,27 +377,28 @@ Open: the known issues below.
    counts its divided clock, and it is restarted when the hold ends. While
    stopped, the divided clock keeps its level in both bindings, which is
    the model's reading, not a documented one.
-8. The DCSC's MODESEL behaviour and the 15 ms PLL lock time are assumed
+6. The DCSC's MODESEL behaviour and the 15 ms PLL lock time are assumed
    readings of Lattice's documents, which the search corpora here did not
    hold (the spec's PLL and clock mux cells).
-9. An 83 ns glitch drops PLL_ADC's lock and costs about 12 ms of zero
+7. An 83 ns glitch drops PLL_ADC's lock and costs about 12 ms of zero
    output. No top-level test provokes an alignment failure or a second loss
    during a recovery; the monitor's unit testbench covers both.
-10. Port 0's END bound of 2,228 ns assumes at most one port 3 END within it
+8. Port 0's END bound of 2,228 ns assumes at most one port 3 END within it
    and leaves 0.33 us against a DOMAIN_RESET. end_report_bound catches the
    END priority taken out only together with the old staging of port 3.
-11. With all eight objects enabled, chirps shorter than about 143 samples
+9. With all eight objects enabled, chirps shorter than about 143 samples
    are limited by the kinematics engine on core / 2. No multicycle path is
    declared, so the FPGA build times the engine's paths at the full core
    clock, and they meet it.
-12. The Murphi models leave out addresses, trigger matching, the FRAME_GAP
+10. The Murphi models leave out addresses, trigger matching, the FRAME_GAP
     rule, the enables, the settings crossings, the port 2 read crossing, the
     write ports' flush of staged words and chirp offsets. The aborted-grants
     trace is reproduced at unit level only (the replay reader testbench).
-13. A capture overrun is provoked at the top level only in the SDRAM's
-    power-up after an sdram reset, and a stream underrun only by a core
-    reset. The model comparison never lets a chirp run dry.
-14. A flag pattern that is never low at two edges two apart starves any
+11. A capture overrun is provoked at the top level only in the SDRAM's
+    power-up after an sdram reset and by chirps two cycles apart
+    (capture_abort_headers), and a stream underrun only by a core reset. The
+    model comparison never lets a chirp run dry.
+12. A flag pattern that is never low at two edges two apart starves any
     bridge. A register file reset between commands is not reported to the
     host. With registered pins RD# and WR# stay low for two edges after RXF#
     or TXE# rises, and the second WR# resends the refused byte. No pin
@@ -391,18 +406,52 @@ Open: the known issues below.
     reset net. The host model's contention check can miss an overlap that
     starts and ends inside the FIFO chip model's own drive, because
     Verilator resolves two drivers by OR.
-15. The crossing report accepts three crossings with written reasons (the
+13. The crossing report accepts three crossings with written reasons (the
     osc registers of the ADC receiver restart into the receiver's reset and
     the ECLKSYNCB's STOP, and the DCSC selects); nextpnr does not time a
     PLL's LOCK output, a DCSC select, an ECLKSYNCB stop or a CLKDIVF reset,
     so those have no routed figure.
-16. The scheduler's lane_last and the USB data pins are unknown after reset
+14. The scheduler's lane_last and the USB data pins are unknown after reset
     until first written, and the SDRAM data pins in the cycle before the
     first write after power-up, which the four-state run allows because all
     three are read only under a qualifier.
-17. nextpnr 0.11.1 packs a flip-flop into the I/O cell's tristate register
+15. nextpnr 0.11.1 packs a flip-flop into the I/O cell's tristate register
     when it drives the buffer's T input directly, which the pads do not use
     (their enable flop drives T through an inverter). The SDRAM and USB
     enables now lead their data by a cycle instead.
-18. The later change (pedaling-leg tables for cyclists) is not started. It
-    is to begin after release 1.0.
+16. The later change (pedaling-leg tables for cyclists) is not started. It
+   was deferred behind the four defects mended for release 1.1.
+17. The timestamp enable follows the clock-loss hold through a
+   synchronizer. An ADC clock that stops before the hold reaches the adc
+   domain and comes back while the hold lasts can count up to two stale
+   edges, which the specification allows (Lost clock, Loss). The two builds
+   count them differently in loss_power_on_mode and adc_power_cycle (item 2).
+18. The reset crossing check accepts three kinds (the clock and reset plan's
+   Reset crossings). The joint reset of every cdc_fifo and cdc_handshake is
+   not mended: either side's reset clears the other side's valid, ready,
+   data or level between the edges of the registers that take them, because
+   the specification lets no port accept a transfer while the logic behind
+   it is in reset. Synchronizing that reset needs request and pointer paths
+   one stage deeper, a cycle more on every transfer, and the crossings' unit
+   tests fail on a trial of it. Registers without a reset are accepted by
+   the argument that each is written under an enable that the same reset
+   clears, which was not checked register by register.
+19. The event half of clock_edge_changes cannot fail in simulation: every
+   domain reset starts from an osc register, and each osc edge falls on a
+   core edge in the PLL models, so the register file's event pulses always
+   change at its edges. Only its timestamp half failed on the release 1.0
+   RTL.
+20. An Icarus sweep of the release 1.0 capture (not committed, not rerun on
+   the mended capture) found the Capture tokens sentence "The buffer fills
+   only when ..." false for N = 1 with CAPTURE_OFFSET 3 and N = 2 with
+   CAPTURE_OFFSET 2 with triggers exactly four cycles apart, and every frame
+   of four or more chirps closer than 3 + ceil(N / 2) overrunning, so the
+   stated bound of five is not tight.
+21. Since the DAC side hands the stream back when a chirp runs dry, a stream
+   stall past the next trigger's due cycle costs two chirps where it cost
+   one (a trial with a 500-cycle stall in the DAC unit testbench, not kept).
+   The model assumes the stream is in time, so no test compares it.
+22. No document says what a loss of PLL_SYS lock does to a trace buffer
+   (its core side is reset), and the interface's row on host commands and
+   resets does not give the command cut by that loss, which the Host
+   protocol does.

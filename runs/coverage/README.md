@@ -215,3 +215,16 @@ the time this work had to land. No coverage figure was made for the
 release's RTL, and the figures above, from commits 64a7b58 and b812b62,
 predate its changes to the SDRAM controller, the host bridge, the pads and
 the ADC receiver.
+
+## Release 1.1 run (commit cb1dc4c)
+
+`make coverage` ran to its end in the release 1.1 run, in 45 min 9 s: 98.9 %
+of 2,881 lines over every top-level test on both builds and the unit
+testbenches, every file at 90 % or more. The lowest files:
+
+```
+  96.1 %    294 / 306   rtl/io/dac_output.sv
+  96.7 %    231 / 239   rtl/io/replay_reader.sv
+  96.8 %     60 / 62    rtl/top/clock_reset.sv
+coverage-report: PASS, total 98.9 % of 2881 lines
+```

@@ -434,3 +434,26 @@ device, 14 of its 17 ns in routing. Seed 4's stall shows that another
 region can still leave the legaliser without room on some seeds; which one
 was not found. The bitstream of seed 1 packs (`make bitstream`), and the
 placement picture is seed 1's.
+
+## Release 1.1 run (commit cb1dc4c)
+
+`make pnr-seeds` in the release 1.1 run placed and routed the four seeds side
+by side in 20 min 27 s. Every seed met every clock with no hold violation, so
+the seed 4 stall of release 1.0 did not come back on this netlist.
+
+```
+clock                     MHz      seed_1      seed_2      seed_3      seed_4
+chip.adc_clock          60.01       85.4        92.7        88.4        87.2
+chip.core_clock         50.00       62.2        65.0        61.2        59.0
+chip.dac_clock          60.01       85.1        81.8        79.1        83.9
+chip.sdram_clock       133.33      161.9       159.1       153.2       139.5
+chip.sdram_pin_clock   133.33      801.3       801.3       801.3       801.3
+osc_clk                 25.00       65.6        68.6        66.7        70.0
+usb_clkout              60.00       74.3        69.5        71.5        69.8
+TRELLIS_COMB   34752/83640    TRELLIS_FF     38451/83640    DP16KD 143/208    MULT18X18D 108/156
+seed_1: 19 min in all, placement 6 min, routing 9 min, no hold violation
+```
+
+The core clock's worst path on seeds 1 to 4 now ends at the ADC set-up
+port's SCLK enable, from the register file or the host command FIFO, with
+about 14 ns of its 16 to 17 ns in routing.

@@ -1,8 +1,46 @@
-# Release 1.0 run
+# Release 1.1 run
+
+`make release` ran once on a fresh clone of commit cb1dc4c with an empty
+build folder and a clean tree, and wrote summary.md beside this record. The
+commit holds the four RTL mends after release 1.0 (the RTL mends run record)
+and the reset crossing check. The run took 67 min 37 s with 12 slots on a
+machine with nothing else running, against 149 minutes for release 1.0
+beside other work.
+
+| Target | Result | What it showed |
+|---|---|---|
+| test | pass | 154 of 154 CI checks |
+| test-long | fail | 23 of 24; check-tb-builds-long found three of its eight tests with different DAC streams on the two builds (README, known issues) |
+| coverage | pass | 98.9 % of 2,881 lines, the lowest file dac_output.sv at 96.1 % |
+| netlist-smoke | pass | pedestrian on the synthesized netlist, 32,976 DAC samples match the model |
+| four-state | pass | no unknown value on the listed signals after reset, both builds |
+| full-frame | pass | both builds, identical DAC streams of 7,884,004 cycles (the same digest as release 1.0), processing 104.287 ms, 467.6 MB/s, replay FIFO low 424 |
+| check-tb-datasheet-lock | fail | CLOCK_STATUS 100011 100 us after the clock returned, as in release 1.0 |
+| check-tb-fpga-datasheet-lock | fail | the same |
+| pnr-seeds | pass | all four seeds meet every clock with no hold violation |
+| crossings | pass | 136 crossings within their bounds on seed 1, least margin 4.26 ns |
+| io-budgets | pass | 21 paths, all positive, on seed 1 |
+| bitstream | pass | seed 1 packs |
+
+```
+pnr: 4 of 4 runs meet every clock with no hold violation (seed_1, seed_2, seed_3, seed_4)
+coverage-report: PASS, total 98.9 % of 2881 lines
+full-frame: both builds give the same DAC stream, 9e487374139ab698 over 7884004 cycles
+netlist-smoke: PASS (pedestrian, 32976 DAC samples match the model, 234 s wall)
+crossings: PASS, 136 crossings (...)
+io-budgets: PASS, 4 interfaces, 21 paths, 0 failures, tables in build/io_budgets/io_budgets.md
+FAIL loss_recovery (417 s, exit 0): 27655467000 ps ERROR CLOCK_STATUS 100011 100 us after the clock returned, expected 011011 in the bits 010011
+```
+
+The signoff documents' generated tables (crossings, I/O budgets) and the
+placement picture were written afterwards from seed 1 of this run, in the
+same clone, and committed.
+
+## Release 1.0 run (commit 991616b)
 
 `make release` ran once on a fresh clone of commit 991616b with an empty
-build folder and a clean tree, and wrote summary.md beside this record
-(written by `tests/run.py --summary`). It ran the CI list, the long checks,
+build folder and a clean tree, and wrote the summary that commit e9d50da
+holds (written by `tests/run.py --summary`). It ran the CI list, the long checks,
 line coverage, the netlist smoke test, the four-state run, the full frame,
 the 15 ms lock-time run on both builds, four seeds of place and route, the
 crossing report, the I/O budgets and the bitstream, twelve slots side by
