@@ -100,6 +100,7 @@ on four of its cores (the CI time run record):
 | `make test` in the release run, fresh clone, 4 jobs beside the other release targets | 991616b | 144 passed | 59 min 46 s | 2.4 to 8.5 (its own runner's reading) |
 | `bash .ci/run`, clean clone, 12 jobs, at low priority beside the release run's last 13 minutes | 3595298 | 144 passed | 24 min 49 s | 10 to 40 |
 | `make test` in the release 1.1 run, fresh clone, 4 jobs beside the other release targets | cb1dc4c | 154 passed | 21 min 46 s | 0.6 to 3.8 (the release's reading) |
+| `bash .ci/run`, clean clone, 12 jobs, CI=true and an empty HOME, machine otherwise idle | 715ae49 | 154 passed | 10 min 6 s | 0.8 to 11 |
 
 The critical path of the 12-job runs is check-lib-cells alone (715 to
 1,021 s), and the testbench builds are limited by one large coroutine that
@@ -185,8 +186,10 @@ Release 1.0 was commit 991616b (the release run record).
 Met:
 
 - `make test` (the CI list) passed all 154 checks in the release run, in
-  21 min 46 s with 4 jobs beside the other release targets, and in 10 min
-  43 s with 12 jobs on commit da2bcea with the same RTL.
+  21 min 46 s with 4 jobs beside the other release targets. `bash .ci/run`
+  on a clean clone of commit 715ae49, with CI=true and an empty HOME, passed
+  all 154 in 10 min 6 s of test time; later commits change the README
+  only.
 - Every clock meets its target at full size, with no hold violation, on
   all four seeds, the committed seed 1 and seeds 2 to 4 (`make pnr-seeds` in
   the release run, the place-and-route record). On seed 1 the worst paths
