@@ -111,7 +111,7 @@ CaptureResult capture(const std::vector<CaptureChange>& changes, uint64_t first_
         const bool emit_word = words != 0 && (older_words != 0 || !header_pending);
         const bool emit_header = capturing && header_pending && older_words == 0;
         const bool word_overrun = word_push && words == kWordDepth && !emit_word;
-        const bool header_overrun = accept && capturing && header_pending;
+        const bool header_overrun = accept && capturing && header_pending && !(emit_header && header_step == 2);
         const bool overrun = capturing && (word_overrun || header_overrun);
 
         if (window_sample)

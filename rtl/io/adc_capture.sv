@@ -369,7 +369,10 @@ module adc_capture (
   end
 
   assign word_overrun = word_push && word_count == 3'(WORD_DEPTH) && !word_pop;
-  assign header_overrun = chirp_accept && !frame_start && frame_open && header_pending;
+  // A header whose last token leaves in this cycle no longer waits, so the next chirp's
+  // header can follow it at once
+  assign header_overrun = chirp_accept && !frame_start && frame_open && header_pending &&
+                          !(emit_header && header_step == 2'd2);
   assign overrun = capturing && !aborting && (word_overrun || header_overrun);
   assign end_pushed = emit_end;
 
