@@ -56,8 +56,9 @@ Timestamps
 
 The adc domain counts its clock cycles in a 48-bit timestamp counter, one
 count per sample. Only the board reset clears it. It counts only while the
-clock-loss monitor lets the adc domain run, so the scenario pauses for the
-whole of a clock loss (Lost clock, Loss).
+clock-loss monitor lets the adc domain run, so the scenario pauses for a
+clock loss, apart from at most two counts of an ADC clock that stops before
+the hold reaches the adc domain (Lost clock, Loss).
 
 Units of range
 ~~~~~~~~~~~~~~

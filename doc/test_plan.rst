@@ -755,7 +755,7 @@ Host flags, register file reset, END reports and power cycle
 
 Four tests check the rules of the interface's Host protocol for RXF# and TXE#
 and for a register file reset, the specification's END report latency and
-its rule that the timestamp pauses for the whole of a clock loss. PLL_SYS's
+its rule that the timestamp pauses for a clock loss. PLL_SYS's
 lock output cannot be reached from the pins without the board reset, so
 sys_reset_alone forces ``tb_top.dut.chip.clocks.system_lock`` low while the
 PLL's clocks run on. The testbench follows the register file's reset

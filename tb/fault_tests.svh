@@ -784,7 +784,7 @@ endfunction
 // ===========================================================================
 
 // The timestamp counter counts an adc cycle only while the adc domain runs, so the
-// scenario pauses for the whole loss. Adc edges with the domain out of reset are
+// scenario pauses for the loss, apart from at most two stale counts. Adc edges with the domain out of reset are
 // counted from a point before the loss, with the ADC frame then on the pins, and
 // read at every trigger.
 longint counted_edges = 0;
