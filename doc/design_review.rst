@@ -495,3 +495,16 @@ by model runs, the Murphi model, unit tests and the top-level testbench.
        joint reset of cdc_fifo and cdc_handshake stays (known issues).
      - clock_edge_changes on both builds, check-clock-reset,
        check-reset-crossings and check-reset-crossings-planted
+   * - D35
+     - Frames of one- or two-sample chirps exactly at the token limit were
+       aborted when CAPTURE_OFFSET + N equalled the spacing (N = 1 with
+       CAPTURE_OFFSET 3 and N = 2 with CAPTURE_OFFSET 2, triggers four
+       cycles apart). The last sample word of a chirp enters the word buffer
+       in the next trigger's cycle and delays the next header by a cycle,
+       and a header then counted as waiting in the cycle its last token left.
+     - medium
+     - A header whose last token leaves in the cycle of the next accepted
+       chirp no longer counts as waiting, in the RTL and the model.
+     - capture_token_limit on both builds, the capture unit scenarios
+       token_limit and token_close, the model test capture_token_limit, the
+       capture's model comparison

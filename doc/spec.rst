@@ -1206,7 +1206,9 @@ words always leave before its first sample word, and the last word of a chirp
 always leaves before the next chirp's START. Between them, sample words wait
 in a buffer of four words. A chirp that is accepted while the previous
 chirp's header tokens are still waiting, or a sample word that finds the
-buffer full, aborts the frame and pulses ``capture_overrun``. The buffer fills
+buffer full, aborts the frame and pulses ``capture_overrun``. A header whose
+last token leaves in the cycle in which the next chirp is accepted is no
+longer waiting. The buffer fills
 only when the capture FIFO is full or when chirps follow each other faster
 than the tokens can leave, which takes chirps closer than ``3 + ceil(N / 2)``
 cycles apart. A frame of five or more such chirps always overruns, and a
