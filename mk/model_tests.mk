@@ -1,7 +1,7 @@
-# Unit tests of the bit-exact model, and the same tests on a copy with a planted fault
+# Unit tests of the bit-exact model, and the same tests on copies with planted faults
 #
 #   make check-model-tests            the tests on model/src
-#   make check-model-tests-planted    passes only if the tests fail on the planted copy
+#   make check-model-tests-planted    passes only if the tests fail on every planted copy
 #   MODEL_TESTS_NAMES="a b"           run only the tests named
 
 MODEL_TESTS_BUILD ?= $(BUILD)/model_tests
@@ -35,32 +35,37 @@ check-model-tests:
 		|| { tail -n 20 $(MODEL_TESTS_BUILD)/build.log; echo "check-model-tests: FAIL (build)"; exit 1; }
 	@$(call model_tests_verdict,$(MODEL_TESTS_PROGRAM),check-model-tests)
 
-# The planted fault: a chirp due on the last sample of the chirp before it
-# plays instead of being skipped. Another fault can be given on the command
-# line, for example the capture's early trigger rule with
-#   MODEL_TESTS_PLANT_REPLACE='} else if (cycle < window_end) {'
-#   MODEL_TESTS_PLANT_WITH='} else if (cycle + 1 < window_end) {'
+# Every fault of model/tests/plants.txt, each in its own copy of model/src, must fail
+# at least one test. MODEL_TESTS_PLANTS names another list, for example with one fault
+# to try.
 MODEL_TESTS_PLANTED := $(MODEL_TESTS_BUILD)/planted
-MODEL_TESTS_PLANT_FILE ?= frames.cpp
-MODEL_TESTS_PLANT_REPLACE ?= entry.due > busy_until
-MODEL_TESTS_PLANT_WITH ?= entry.due >= busy_until
-MODEL_TESTS_PLANTED_SOURCES := $(addprefix $(MODEL_TESTS_PLANTED)/src/,$(notdir $(MODEL_SOURCES)))
+MODEL_TESTS_PLANTS ?= model/tests/plants.txt
+MODEL_TESTS_PLANT_NAMES = $(shell sed -n 's/^\([A-Za-z0-9_]*\) | .*/\1/p' $(MODEL_TESTS_PLANTS))
 
 check-model-tests-planted:
-	@rm -rf $(MODEL_TESTS_PLANTED) && mkdir -p $(MODEL_TESTS_PLANTED)/work
-	@$(PYTHON) model/tests/plant.py --source model/src --out $(MODEL_TESTS_PLANTED)/src \
-		--file '$(MODEL_TESTS_PLANT_FILE)' --replace '$(MODEL_TESTS_PLANT_REPLACE)' --with '$(MODEL_TESTS_PLANT_WITH)' \
-		|| { echo "check-model-tests-planted: FAIL (the fault could not be planted)"; exit 1; }
-	@$(CXX) $(MODEL_TESTS_FLAGS) -Imodel/include -I$(MODEL_TESTS_PLANTED)/src -Imodel/tests \
-		$(MODEL_TESTS_SOURCES) $(MODEL_TESTS_PLANTED_SOURCES) -o $(MODEL_TESTS_PLANTED)/model_tests \
-		> $(MODEL_TESTS_PLANTED)/build.log 2>&1 \
-		|| { tail -n 20 $(MODEL_TESTS_PLANTED)/build.log; echo "check-model-tests-planted: FAIL (the planted copy does not build)"; exit 1; }
-	@$(MODEL_TESTS_PLANTED)/model_tests --work $(MODEL_TESTS_PLANTED)/work > $(MODEL_TESTS_PLANTED)/run.log 2>&1; \
-	summary=$$(grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(MODEL_TESTS_PLANTED)/run.log | tail -n 1); \
-	if [ -n "$$summary" ]; then \
-		grep -E ': FAIL$$' $(MODEL_TESTS_PLANTED)/run.log; \
-		echo "check-model-tests-planted: PASS (the planted copy fails: $$summary)"; \
+	@rm -rf $(MODEL_TESTS_PLANTED); total=0; caught=0; \
+	for name in $(MODEL_TESTS_PLANT_NAMES); do \
+		total=$$((total + 1)); copy=$(MODEL_TESTS_PLANTED)/$$name; mkdir -p $$copy/work; \
+		if ! $(PYTHON) model/tests/plant.py --source model/src --out $$copy/src \
+			--plants $(MODEL_TESTS_PLANTS) --name $$name > $$copy/plant.log 2>&1; then \
+			cat $$copy/plant.log; echo "plant $$name: could not be planted"; continue; \
+		fi; \
+		if ! $(CXX) $(MODEL_TESTS_FLAGS) -Imodel/include -I$$copy/src -Imodel/tests \
+			$(MODEL_TESTS_SOURCES) $(addprefix $$copy/src/,$(notdir $(MODEL_SOURCES))) -o $$copy/model_tests \
+			> $$copy/build.log 2>&1; then \
+			tail -n 20 $$copy/build.log; echo "plant $$name: the planted copy does not build"; continue; \
+		fi; \
+		$$copy/model_tests --work $$copy/work > $$copy/run.log 2>&1; \
+		summary=$$(grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $$copy/run.log | tail -n 1); \
+		if [ -n "$$summary" ]; then \
+			caught=$$((caught + 1)); \
+			echo "plant $$name: caught by $$(grep -E ': FAIL$$' $$copy/run.log | sed 's/: FAIL$$//' | tr '\n' ' ')($$summary)"; \
+		else \
+			tail -n 5 $$copy/run.log; echo "plant $$name: NOT caught"; \
+		fi; \
+	done; \
+	if [ $$total -gt 0 ] && [ $$caught -eq $$total ]; then \
+		echo "check-model-tests-planted: PASS (all $$total planted faults caught)"; \
 	else \
-		tail -n 5 $(MODEL_TESTS_PLANTED)/run.log; \
-		echo "check-model-tests-planted: FAIL (the tests do not catch the planted fault)"; exit 1; \
+		echo "check-model-tests-planted: FAIL ($$((total - caught)) of $$total planted faults not caught)"; exit 1; \
 	fi

@@ -224,6 +224,47 @@ TEST(capture_close_chirps) {
     EXPECT_EQ(overrun.capture_overruns, 1);
 }
 
+// Every shape that is not early, with 1 to 16 evenly spaced chirps. At
+// 3 + ceil(N / 2) cycles or more apart the tokens keep up and the frame is
+// whole. Closer chirps either fit or overrun, and five or more always
+// overrun. A shape that goes wrong is reported once, with its chirp counts.
+TEST(capture_token_limit) {
+    constexpr int kGap = 64;
+    for (int samples = 1; samples <= 24; ++samples) {
+        const int limit = 3 + (samples + 1) / 2;
+        for (int spacing = 2; spacing <= samples + 8; ++spacing) {
+            for (int offset = 0; offset + samples <= spacing; ++offset) {
+                std::string wrong;
+                for (int chirps = 1; chirps <= 16; ++chirps) {
+                    const rts::CaptureSettings settings{samples, chirps, offset, kGap};
+                    std::vector<int> triggers;
+                    for (int chirp = 0; chirp < chirps; ++chirp)
+                        triggers.push_back(kGap + chirp * spacing);
+                    const rts::CaptureResult result =
+                        run_capture(settings, trace(triggers.back() + offset + samples + 8, triggers));
+
+                    const bool rules = result.early_triggers == 0 && result.incomplete_frames == 0 &&
+                                       result.extra_triggers == 0;
+                    const int outcomes = static_cast<int>(result.frames.size()) + result.capture_overruns;
+                    bool right = rules && outcomes == 1;
+                    if (spacing >= limit)
+                        right = right && result.capture_overruns == 0;
+                    else if (chirps >= 5)
+                        right = right && result.capture_overruns == 1;
+                    if (!right)
+                        wrong += " " + std::to_string(chirps);
+                    else if (result.frames.size() == 1)
+                        expect_frame(result.frames[0], settings, triggers);
+                }
+                if (!wrong.empty())
+                    harness::fail("N " + std::to_string(samples) + ", CAPTURE_OFFSET " + std::to_string(offset) +
+                                  ", chirps " + std::to_string(spacing) + " cycles apart (limit " +
+                                  std::to_string(limit) + "): wrong outcome with C =" + wrong);
+            }
+        }
+    }
+}
+
 // Settings that change during the trace
 
 rts::CaptureResult run_capture(const std::vector<rts::CaptureChange>& changes, const Trace& input) {
