@@ -58,6 +58,7 @@ module adc_capture_tb;
   int reset_cycle = -1, reset_length = 0;
   int core_reset_cycle = -1;
   int setting_changes[int];       // cycle -> new SAMPLES_PER_CHIRP
+  int offset_changes[int];        // cycle -> new CAPTURE_OFFSET
   int enable_changes[int];        // cycle -> capture enable
   int expect_overruns = 0;
   int expect_extra = -1;
@@ -66,6 +67,7 @@ module adc_capture_tb;
   bit link_reset_core = 1'b0;
   int expect_link_drops = 0;
   int expect_abort_tokens[$];     // tokens before each aborted END, in order
+  bit expect_aborted[$];          // abort bit of each END, in order
   int slip_cycles[$];             // cycles in which every lane slips by one bit
 
   function automatic void add_frame(int start, int chirps, int interval, int missing_from = -1,
@@ -75,6 +77,17 @@ module adc_capture_tb;
       trigger_cycles.push_back(start + k * interval - (k == early_chirp ? early_by : 0));
     end
     for (int k = 0; k < extra; k++) trigger_cycles.push_back(start + (chirps + k) * interval);
+  endfunction
+
+  // One frame per shape, 250 cycles apart, with N and CAPTURE_OFFSET written well ahead of it
+  int next_start = 400;
+
+  function automatic void add_shape(int samples, int offset, int chirps, int interval, bit aborted);
+    setting_changes[next_start - 120] = samples;
+    offset_changes[next_start - 120] = offset;
+    add_frame(next_start, chirps, interval);
+    expect_aborted.push_back(aborted);
+    next_start += 250;
   endfunction
 
   initial begin
@@ -224,6 +237,29 @@ module adc_capture_tb;
         add_frame(800, 2, 40);
         run_cycles = 1200;
       end
+      "token_limit": begin
+        // 16 chirps exactly 3 + ceil(N / 2) cycles apart, for every offset that is not early
+        chirps_per_frame = 8'd16;
+        pulse_cycles = 2;
+        for (int samples = 1; samples <= 6; samples++)
+          for (int offset = 0; offset + samples <= 3 + (samples + 1) / 2; offset++)
+            add_shape(samples, offset, 16, 3 + (samples + 1) / 2, 1'b0);
+        run_cycles = next_start;
+      end
+      "token_close": begin
+        // five chirps closer than 3 + ceil(N / 2) cycles and not early overrun, and a frame
+        // at the limit after them is whole
+        chirps_per_frame = 8'd5;
+        pulse_cycles = 1;
+        for (int samples = 1; samples <= 6; samples++)
+          for (int interval = 2; interval < 3 + (samples + 1) / 2; interval++)
+            for (int offset = 0; offset + samples <= interval; offset++) begin
+              add_shape(samples, offset, 5, interval, 1'b1);
+              expect_overruns++;
+            end
+        add_shape(5, 0, 5, 6, 1'b0);
+        run_cycles = next_start;
+      end
       default: $fatal(1, "unknown scenario %s", scenario);
     endcase
   end
@@ -274,6 +310,7 @@ module adc_capture_tb;
   always @(posedge clk) begin
     if (setting_changes.exists(cycle)) samples_per_chirp <= 12'(setting_changes[cycle]);
     if (enable_changes.exists(cycle)) capture_enable <= enable_changes[cycle][0];
+    if (offset_changes.exists(cycle)) capture_offset <= 16'(offset_changes[cycle]);
   end
 
   // Sequencer stand-in: a fresh buffer soon after each END, alternating 0 and 1
@@ -302,6 +339,8 @@ module adc_capture_tb;
     logic [65:0] tokens[$];
     bit aborted;
     bit captured;
+    int samples;
+    int offset;
   } frame_t;
 
   frame_t frames[$];
@@ -318,7 +357,7 @@ module adc_capture_tb;
   bit half = 1'b0;
   logic [31:0] low_word;
   int setting_delay_samples, setting_delay_enable;
-  int samples_history[int], enable_history[int];
+  int samples_history[int], enable_history[int], offset_history[int];
   int frame_index = 0, token_index = 0, starts = 0;
   int errors = 0, link_drops = 0;
 
@@ -337,6 +376,7 @@ module adc_capture_tb;
   always @(negedge clk) begin
     samples_history[cycle] = int'(samples_per_chirp);
     enable_history[cycle] = int'(capture_enable);
+    offset_history[cycle] = int'(capture_offset);
     if (!rst_n || cycle < 1) begin
       quiet = 0;
       active = 1'b0;
@@ -390,7 +430,7 @@ module adc_capture_tb;
           seen = 0;
           frame_samples = samples_now;
           frame_chirps = int'(chirps_per_frame);
-          frame_offset = int'(capture_offset);
+          frame_offset = offset_history[cycle - 40];
           frame_first = ts;
           accept = 1'b1;
           if (!grant_ready && !dut.capturing && !link_reset && aligned && enable_now) begin
@@ -401,6 +441,8 @@ module adc_capture_tb;
             end
             f.aborted = 1'b0;
             f.captured = 1'b1;
+            f.samples = frame_samples;
+            f.offset = frame_offset;
             frames.push_back(f);
             current = frames.size() - 1;
           end else begin
@@ -482,7 +524,7 @@ module adc_capture_tb;
   // FIFO sink. Its write side is reset by the sdram reset or by fifo_rst_n and, as in
   // cdc_fifo, takes words again two edges after both are released.
   int tokens_received = 0, frames_complete = 0, frames_aborted = 0;
-  int since_start = 0, abort_errors = 0;
+  int since_start = 0, abort_errors = 0, outcome_errors = 0;
   bit show_tokens = $test$plusargs("tokens");
   logic ready_draw, fifo_active;
 
@@ -518,6 +560,15 @@ module adc_capture_tb;
     if (token_valid && token_ready && rst_n && !link_reset) begin
       tokens_received++;
       if (show_tokens) $display("cycle %0d: token %h", cycle, token_data);
+      // the END of each frame against the scenario's list, where it gives one
+      if (token_data[65:64] == 2'b10 && frame_index < frames.size() &&
+          frames_complete + frames_aborted < expect_aborted.size() &&
+          token_data[0] != expect_aborted[frames_complete + frames_aborted]) begin
+        outcome_errors++;
+        $display("cycle %0d: frame %0d (N %0d, CAPTURE_OFFSET %0d) %s", cycle, frame_index,
+                 frames[frame_index].samples, frames[frame_index].offset,
+                 token_data[0] ? "aborted, expected whole" : "whole, expected aborted");
+      end
       if (frame_index >= frames.size()) begin
         errors++;
         if (errors < 10) $display("cycle %0d: token %h with no frame expected", cycle, token_data);
@@ -627,6 +678,11 @@ module adc_capture_tb;
     if (trace_errors != 0 || trace_checked == 0) errors++;
     if (abort_errors != 0) errors++;
     if (expect_abort_tokens.size() != 0 && frames_aborted != expect_abort_tokens.size()) errors++;
+    if (outcome_errors != 0) errors++;
+    if (expect_aborted.size() != 0 && frames_complete + frames_aborted != expect_aborted.size()) begin
+      errors++;
+      $display("%0d frames ended, expected %0d", frames_complete + frames_aborted, expect_aborted.size());
+    end
     if (link_drops != expect_link_drops) errors++;
     if (!aligned) errors++;
     $display("adc_capture %s: %0d tokens, %0d frames complete and %0d aborted of %0d, early %0d (%0d), incomplete %0d (%0d), extra %0d (%0d), overruns %0d, align pulses %0d, timestamp errors %0d, grants %0d (%0d in reset), frames dropped by sdram or core resets %0d (%0d), FIFO reset errors %0d, trace errors %0d of %0d",

@@ -24,7 +24,7 @@ BENCHES = {
     "adc_capture": ("adc_capture_tb", [], ["adc_capture"], CROSSING,
                     ["basic", "rules", "tight", "overrun", "settings", "reset", "sdram_reset",
                      "core_reset", "in_window", "abort_header", "abort_early", "abort_overrun",
-                     "abort_align", "end_held"]),
+                     "abort_align", "end_held", "token_limit", "token_close"]),
     "adc_receiver": ("adc_receiver_tb", [], ["adc_capture"], CROSSING + ["rtl/lib/chip_lvds_rx7.sv"],
                      ["receiver"]),
     "dac_output": ("dac_output_tb", [], ["dac_output"], CROSSING + ["rtl/lib/chip_ddr_out.sv"],
