@@ -42,6 +42,7 @@ struct Scenario {
     int interval = 0;
     int gap = 0;
     bool short_gap = false;
+    bool at_limit = false;
     int in_window = 0;  // full-gap triggers inside the last chirp's window
     std::vector<int> rises;
     std::map<int, Settings> writes;
@@ -55,6 +56,7 @@ struct Totals {
     long long extra = 0;
     long long overruns = 0;
     long long in_window = 0;
+    long long at_limit = 0;
 };
 
 Scenario make_scenario(int seed, bool with_in_window) {
@@ -76,6 +78,18 @@ Scenario make_scenario(int seed, bool with_in_window) {
     }
     const bool tight = uniform(0, 3) == 0;
     s.interval = s.offset + s.samples + (tight ? uniform(0, 4) : uniform(0, 30));
+
+    // Chirps exactly at the token limit, which the draws above rarely give. These come from
+    // their own generator so that every other seed keeps the scenario it had before.
+    std::mt19937 limit_rng(seed ^ 0x3c3c3c3c);
+    auto limit_uniform = [&](int low, int high) { return std::uniform_int_distribution<int>(low, high)(limit_rng); };
+    s.at_limit = !s.short_gap && limit_uniform(0, 3) == 0;
+    if (s.at_limit) {
+        s.samples = limit_uniform(1, 6);
+        const int limit = 3 + (s.samples + 1) / 2;
+        s.offset = limit_uniform(0, limit - s.samples);
+        s.interval = std::max(s.offset + s.samples, limit);
+    }
     if (s.short_gap)
         s.interval += kGrantMargin + 3;
     else
@@ -335,12 +349,14 @@ bool run_seed(int seed, bool with_in_window, bool verbose, Totals& totals) {
     totals.extra += model.extra_triggers;
     totals.overruns += model.capture_overruns;
     totals.in_window += s.in_window;
+    totals.at_limit += s.at_limit;
 
     if (!same || verbose) {
-        std::printf("seed %d: %s (N %d, offset %d, C %d, interval %d, gap %d%s, %d in-window triggers): frames %zu model %zu"
-                    "%s, early %d model %d, incomplete %d model %d, extra %d model %d, overruns %d model %d\n",
-                    seed, same ? "same" : "DIFFERENT", s.samples, s.offset, s.chirps, s.interval, s.gap,
-                    s.short_gap ? ", short gap" : "", s.in_window, frames.size(), model.frames.size(),
+        std::printf("seed %d: %s (N %d, offset %d, C %d, interval %d%s, gap %d%s, %d in-window triggers): frames %zu "
+                    "model %zu%s, early %d model %d, incomplete %d model %d, extra %d model %d, overruns %d model %d\n",
+                    seed, same ? "same" : "DIFFERENT", s.samples, s.offset, s.chirps, s.interval,
+                    s.at_limit ? " at the token limit" : "", s.gap, s.short_gap ? ", short gap" : "", s.in_window,
+                    frames.size(), model.frames.size(),
                     first_wrong >= 0 ? (", frame " + std::to_string(first_wrong) + " differs").c_str() : "", early,
                     model.early_triggers, incomplete, model.incomplete_frames, extra, model.extra_triggers, overruns,
                     model.capture_overruns);
@@ -369,8 +385,8 @@ int main(int argc, char** argv) {
     for (int seed = first; seed < first + count; ++seed)
         if (!run_seed(seed, with_in_window, verbose, totals)) ++different;
     std::printf("summary: %d seeds, %d different, frames %lld, early %lld, incomplete %lld, extra %lld, overruns %lld, "
-                "in-window triggers %lld\n",
+                "in-window triggers %lld, seeds at the limit %lld\n",
                 count, different, totals.frames, totals.early, totals.incomplete, totals.extra, totals.overruns,
-                totals.in_window);
+                totals.in_window, totals.at_limit);
     return different == 0 ? 0 : 1;
 }

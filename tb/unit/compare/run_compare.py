@@ -29,7 +29,7 @@ UNITS = {
         "top": "adc_capture",
         "rtl": ["rtl/io/adc_capture.sv"] + CROSSING,
         "harness": "capture_compare.cpp",
-        "coverage": ["frames", "early", "incomplete", "extra"],
+        "coverage": ["frames", "early", "incomplete", "extra", "seeds at the limit"],
     },
 }
 BUILD_TIMEOUT = 600
