@@ -1244,6 +1244,75 @@ frames of capture_abort_headers were aborted by 6 capture overruns and 3 early
 triggers. The three aimed resets of clock_edge_changes each landed on their
 pulse at the first aimed frame.
 
+Capture token limit
+-------------------
+
+The capture keeps up with chirps that come 3 + ceil(N / 2) adc cycles apart or
+more, and a frame of five or more closer chirps always overruns (Capture
+tokens). Closer chirps that are not early exist only for N of 1 to 5, because
+CAPTURE_OFFSET + N must fit in the spacing. With triggers at least two cycles
+apart, the closest that the synchronized trigger pin can give, there are 13
+such shapes. We check the limit in the model, in the capture's unit
+testbench and in the comparison of the two.
+
+===================  ===========================  ====================================================
+Test                 Check                        Stimulus and what it asserts
+===================  ===========================  ====================================================
+capture_token_limit  check-model-tests            The model with an always-ready port, FRAME_GAP 64.
+                                                  Every N of 1 to 24, every spacing of 2 to N + 8
+                                                  cycles, every CAPTURE_OFFSET with CAPTURE_OFFSET + N
+                                                  at most the spacing, and 1 to 16 evenly spaced
+                                                  chirps. At or above the limit the frame must be
+                                                  whole, with no overrun and no early, incomplete or
+                                                  extra trigger. Closer chirps must give either a
+                                                  whole frame or a single overrun, and always the
+                                                  overrun from five chirps on.
+token_limit          check-io, adc_capture        16 chirps exactly at the limit for every N of 1 to 6
+                                                  and every CAPTURE_OFFSET that is not early (15
+                                                  frames), with N and CAPTURE_OFFSET written between
+                                                  frames. No overrun, and every frame must end whole
+                                                  with the tokens that the testbench predicts.
+token_close          check-io, adc_capture        Frames of five chirps for each of the 13 closer
+                                                  shapes, then five chirps of N = 5 six cycles apart.
+                                                  Each close frame must pulse ``capture_overrun`` once
+                                                  and send END with the abort bit after whole
+                                                  headers, and the last frame must be whole.
+limit draw           check-capture-model-compare  A quarter of the seeds without a short gap take N of
+                                                  1 to 6 and a CAPTURE_OFFSET that is not early, and
+                                                  place the chirps max(CAPTURE_OFFSET + N, 3 +
+                                                  ceil(N / 2)) cycles apart. These come from a second
+                                                  generator, so the other seeds keep their scenarios.
+                                                  Every seed must match the model, and the check
+                                                  fails if no seed lands on the limit.
+===================  ===========================  ====================================================
+
+The capture of commit 83b5095 counted a header as still waiting in the cycle
+in which its last token left. Each check's plant list restores that rule:
+header_waits_last_token for check-model-tests-planted and check-io-planted,
+and capture_header_waits_last_token for check-compare-planted, where only the
+RTL changes and the model keeps the new rule.
+
+==========================  =================================================  ===============================
+Test                        Old rule (83b5095, or planted)                     Present rule (606565c)
+==========================  =================================================  ===============================
+capture_token_limit         ``N 1, CAPTURE_OFFSET 3, chirps 4 cycles apart      pass
+                            (limit 4): wrong outcome with C = 3 4 5 6 7 8 9
+                            10 11 12 13 14 15 16``, and the same for N 2,
+                            CAPTURE_OFFSET 2
+token_limit                 ``frame 3 (N 1, CAPTURE_OFFSET 3) aborted,          pass, 15 frames whole
+                            expected whole``, and the same for frame 6 (N 2,
+                            CAPTURE_OFFSET 2)
+token_close                 pass, 13 frames aborted and one whole              pass, the same
+limit draw, 400 seeds       11 seeds differ, 9 of them at the limit (2 seeds   pass, 70 seeds at the limit
+                            differ without the limit draw)
+==========================  =================================================  ===============================
+
+The old rule also aborted frames of two to four close chirps that the present
+one captures. Of the 52 close frames of fewer than five chirps in the model
+test's sweep, the old model captures 18 and the present one 28. The only
+four-chirp frame captured is N = 5, CAPTURE_OFFSET 0, with the chirps five
+cycles apart.
+
 Not yet covered
 ---------------
 
