@@ -15,8 +15,8 @@ TB_TESTS_ALL += trace_readout error_counters stream_underrun usb_stale_answer se
 TB_TESTS_ALL += usb_txe_drops sys_reset_alone end_report_bound adc_power_cycle
 # register access rules
 TB_TESTS_ALL += register_rules
-# aborted capture tokens, a dry chirp, PLL_SYS lock drops and clock-edge rules
-TB_TESTS_ALL += capture_abort_headers dry_chirp_skips sys_lock_domains clock_edge_changes
+# capture tokens, a dry chirp, PLL_SYS lock drops and clock-edge rules
+TB_TESTS_ALL += capture_abort_headers capture_token_limit dry_chirp_skips sys_lock_domains clock_edge_changes
 TESTS ?= $(TB_TESTS_ALL)
 # Tests of many milliseconds, run by make test-long and not in CI
 TB_TESTS_LONG := loss_during_replay loss_power_on_mode loss_during_capture loss_during_processing loss_glitch \

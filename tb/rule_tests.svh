@@ -1,9 +1,10 @@
-// Aborted capture tokens, a chirp run dry at a core reset, PLL_SYS lock drops and
-// clock-edge rules, included in tb_top
+// Capture tokens of aborted frames and at the rate limit, a chirp run dry at a core
+// reset, PLL_SYS lock drops and clock-edge rules, included in tb_top
 
 function automatic bit is_rule_test(input string name);
     case (name)
-        "capture_abort_headers", "dry_chirp_skips", "sys_lock_domains", "clock_edge_changes": return 1;
+        "capture_abort_headers", "capture_token_limit", "dry_chirp_skips", "sys_lock_domains", "clock_edge_changes":
+            return 1;
         default: return 0;
     endcase
 endfunction
@@ -18,6 +19,7 @@ function automatic void configure_rule(input string name);
             expect_early = 1;
             minimum_echo_frames = 2;
         end
+        "capture_token_limit": minimum_echo_frames = 2;
         // the 40-trigger frame ends at an early trigger
         "dry_chirp_skips": begin
             shape_samples = DRY_SAMPLES;
@@ -82,6 +84,47 @@ function automatic void token_fault(input string message);
     if (token_faults <= 10) tb_error(message);
 endfunction
 
+// The token-limit sweep's shape, for the frame that port 0 takes next
+bit limit_watch = 0;
+int limit_samples = 0, limit_offset = 0, limit_spacing = 0;
+int limit_frames = 0;
+int limit_whole = 0;        // taken without the abort bit
+int limit_faults = 0;
+
+function automatic void limit_fault(input string message);
+    limit_faults++;
+    if (limit_faults <= 12) tb_error($sformatf("N %0d CAPTURE_OFFSET %0d: %s", limit_samples, limit_offset, message));
+endfunction
+
+// A sweep frame must come whole: 16 chirps, each with both header words and
+// ceil(N / 2) sample words, chirp k at offset k x spacing
+function automatic void judge_limit_frame(input logic [63:0] descriptor);
+    int words = 2 + (limit_samples + 1) / 2;
+    int faults = limit_faults;
+    limit_frames++;
+    if (descriptor[0]) begin
+        limit_fault($sformatf("port 0 took an aborted frame, %0d of its 16 chirps written", int'(descriptor[31:24])));
+        return;
+    end
+    limit_whole++;
+    if (descriptor[15:4] != 12'(limit_samples) || descriptor[23:16] != 8'd16 || descriptor[63:48] != 16'(limit_offset))
+        limit_fault($sformatf("END descriptor %h holds another shape", descriptor));
+    if (port0_chirps.size() != 16) limit_fault($sformatf("%0d STARTs in a frame of 16 chirps", port0_chirps.size()));
+    for (int k = 0; k < port0_chirps.size() && limit_faults == faults; k++) begin
+        logic [63:0] expected = {20'b0, 12'(limit_samples), 32'(k * limit_spacing)};
+        int count = port0_chirps[k].words.size();
+        if (port0_chirps[k].chirp != k)
+            limit_fault($sformatf("START %0d of the frame names chirp %0d", k, port0_chirps[k].chirp));
+        else if (count != words)
+            limit_fault($sformatf("chirp %0d has %0d words, expected %0d", k, count, words));
+        else if (port0_chirps[k].words[0][63:48] != {9'b0, 7'(k)})
+            limit_fault($sformatf("chirp %0d header word 0 is %h", k, port0_chirps[k].words[0]));
+        else if (port0_chirps[k].words[1] != expected)
+            limit_fault($sformatf("chirp %0d header word 1 is %h, expected %h (triggers %0d cycles apart)", k,
+                                  port0_chirps[k].words[1], expected, limit_spacing));
+    end
+endfunction
+
 function automatic void judge_port0_frame(input logic [63:0] descriptor);
     bit aborted = descriptor[0];
     int buffer = int'(descriptor[3:1]);
@@ -134,6 +177,7 @@ function automatic void judge_port0_frame(input logic [63:0] descriptor);
         if (cut) cut_frames[samples]++;
         if (port0_chirps.size() == 1) first_chirp_frames[samples]++;
     end
+    if (limit_watch) judge_limit_frame(descriptor);
     port0_chirps.delete();
 endfunction
 
@@ -208,6 +252,123 @@ task automatic abort_header_verdict();
                                samples));
     if (overruns == abort_overruns_before) tb_error("no frame was aborted by a capture overrun");
     if (token_faults > 0) tb_error($sformatf("%0d faults in port 0's token stream", token_faults));
+endtask
+
+// ===========================================================================
+// Capture tokens at the rate limit
+// ===========================================================================
+
+// One frame of 16 chirps for each N of 1 to 5 and each CAPTURE_OFFSET with
+// CAPTURE_OFFSET + N <= 3 + ceil(N / 2), its triggers seen exactly that many
+// cycles apart. None of them is early, so every frame must be captured whole.
+localparam int LIMIT_SHAPES = 14;
+logic [31:0] limit_captured_before, limit_overruns_before, limit_early_before;
+logic [31:0] limit_captured_after, limit_overruns_after, limit_early_after;
+string limit_failed[$];
+
+task automatic limit_frame(input int samples, input int offset);
+    logic [31:0] captured_count, processed, overruns, early;
+    logic [31:0] captured_last, overruns_last, early_last;
+    int faults = limit_faults;
+    int taken = limit_frames;
+    int polls = 0;
+    longint start;
+    get_register('h10, captured_last);
+    get_register(REG_CAPTURE_OVERRUNS, overruns_last);
+    get_register('h13, early_last);
+    set_register(REG_SAMPLES_PER_CHIRP, samples);
+    set_register(REG_CAPTURE_OFFSET, offset);
+    #2_000_000;
+
+    limit_samples = samples;
+    limit_offset = offset;
+    limit_spacing = 3 + (samples + 1) / 2;
+    start = adc.frame_index + 300;
+    for (int c = 0; c < 16; c++) trig.at(start + limit_spacing * c);
+    wait (trig.consumed == trig.planned);
+
+    // the END, then processing frees the buffer
+    while (limit_frames == taken && polls < 1000) begin
+        #1_000_000;
+        polls++;
+    end
+    if (limit_frames == taken) limit_fault("port 0 took no END within 1 ms of the last trigger");
+    polls = 0;
+    do begin
+        #10_000_000;
+        get_register('h10, captured_count);
+        get_register('h11, processed);
+        polls++;
+    end while ((captured_count != limit_captured_before + limit_whole || processed != captured_count) && polls < 200);
+    if (processed != captured_count)
+        limit_fault($sformatf("FRAMES_PROCESSED %0d, FRAMES_CAPTURED %0d 2 ms after the frame", processed, captured_count));
+
+    get_register(REG_CAPTURE_OVERRUNS, overruns);
+    get_register('h13, early);
+    if (captured_count != captured_last + 1)
+        limit_fault($sformatf("FRAMES_CAPTURED rose by %0d", captured_count - captured_last));
+    if (overruns != overruns_last) limit_fault($sformatf("CAPTURE_OVERRUNS rose by %0d", overruns - overruns_last));
+    if (early != early_last) limit_fault($sformatf("EARLY_TRIGGERS rose by %0d", early - early_last));
+    if (limit_faults != faults) limit_failed.push_back($sformatf("N %0d CAPTURE_OFFSET %0d", samples, offset));
+endtask
+
+task automatic token_limit_sequence();
+    get_register('h10, limit_captured_before);
+    get_register(REG_CAPTURE_OVERRUNS, limit_overruns_before);
+    get_register('h13, limit_early_before);
+    set_register('h01, 3);
+    set_register(REG_CHIRPS_PER_FRAME, 16);
+    set_register(REG_FRAME_GAP, 100);
+    token_watch = 1;
+    limit_watch = 1;
+
+    // Pulses two ADC frames high, so that the pin holds each level for more than
+    // 20 ns even at the closest spacing of four cycles
+    trig.width = 2;
+    for (int samples = 1; samples <= 5; samples++)
+        for (int offset = 0; offset + samples <= 3 + (samples + 1) / 2; offset++) limit_frame(samples, offset);
+    trig.width = 8;
+    limit_watch = 0;
+    get_register('h10, limit_captured_after);
+    get_register(REG_CAPTURE_OVERRUNS, limit_overruns_after);
+    get_register('h13, limit_early_after);
+
+    // frames of the usual shape, captured, processed and replayed
+    set_register(REG_SAMPLES_PER_CHIRP, shape_samples);
+    set_register(REG_CHIRPS_PER_FRAME, shape_chirps);
+    set_register(REG_CAPTURE_OFFSET, shape_offset);
+    set_register(REG_FRAME_GAP, shape_gap);
+    set_register('h01, 7);
+    next_frame_start = adc.frame_index + 300;
+    repeat (6) radar_frame(shape_chirps, chirp_interval);
+endtask
+
+task automatic token_limit_verdict();
+    string failed = "";
+    foreach (limit_failed[k]) failed = {failed, k > 0 ? ", " : "", limit_failed[k]};
+    tb_note($sformatf("token-limit sweep: port 0 took %0d frames, %0d without the abort bit; FRAMES_CAPTURED +%0d, CAPTURE_OVERRUNS +%0d, EARLY_TRIGGERS +%0d",
+                      limit_frames, limit_whole, limit_captured_after - limit_captured_before,
+                      limit_overruns_after - limit_overruns_before, limit_early_after - limit_early_before));
+    if (limit_failed.size() > 0)
+        tb_error($sformatf("%0d of the %0d sweep frames failed: %s", limit_failed.size(), LIMIT_SHAPES, failed));
+    if (limit_frames != LIMIT_SHAPES)
+        tb_error($sformatf("port 0 took %0d frames in the sweep of %0d", limit_frames, LIMIT_SHAPES));
+    if (limit_captured_after - limit_captured_before != LIMIT_SHAPES)
+        tb_error($sformatf("FRAMES_CAPTURED rose by %0d over the sweep of %0d frames",
+                           limit_captured_after - limit_captured_before, LIMIT_SHAPES));
+    if (limit_overruns_after != limit_overruns_before)
+        tb_error($sformatf("CAPTURE_OVERRUNS rose by %0d over the sweep", limit_overruns_after - limit_overruns_before));
+    if (limit_early_after != limit_early_before)
+        tb_error($sformatf("EARLY_TRIGGERS rose by %0d over the sweep", limit_early_after - limit_early_before));
+    if (token_faults > 0) tb_error($sformatf("%0d faults in port 0's token stream", token_faults));
+
+    // The replay takes the last sweep echo again while it is still the newest, so only
+    // the later frames can play an echo of the usual shape, and one of them must
+    begin
+        bit usual_played = 0;
+        foreach (played_echo[t0]) if (captured.exists(t0) && captured[t0].samples == shape_samples) usual_played = 1;
+        if (!usual_played) tb_error("no echo of the usual shape was replayed after the sweep");
+    end
 endtask
 
 // ===========================================================================
@@ -532,6 +693,7 @@ task automatic rule_stimulus(input string name);
 `else
     case (name)
         "capture_abort_headers": abort_header_sequence();
+        "capture_token_limit": token_limit_sequence();
         "dry_chirp_skips": dry_chirp_sequence();
         "sys_lock_domains": sys_lock_sequence();
         "clock_edge_changes": edge_rules_sequence();
@@ -544,6 +706,7 @@ task automatic rule_verdict(input string name);
 `ifndef TB_PINS_ONLY
     case (name)
         "capture_abort_headers": abort_header_verdict();
+        "capture_token_limit": token_limit_verdict();
         "dry_chirp_skips": dry_chirp_verdict();
         "clock_edge_changes": edge_rules_verdict();
         default: ;

@@ -173,8 +173,9 @@ function automatic bit configure(input string name);
         "loss_glitch", "loss_wrong_rate", "loss_recovery", "latency_fixed": configure_loss(name);
         // host flag drops, register file reset, END report bound and ADC power cycle
         "usb_txe_drops", "sys_reset_alone", "end_report_bound", "adc_power_cycle": configure_fault(name);
-        // aborted capture tokens, a dry chirp, PLL_SYS lock drops and clock-edge rules
-        "capture_abort_headers", "dry_chirp_skips", "sys_lock_domains", "clock_edge_changes": configure_rule(name);
+        // capture tokens, a dry chirp, PLL_SYS lock drops and clock-edge rules
+        "capture_abort_headers", "capture_token_limit", "dry_chirp_skips", "sys_lock_domains", "clock_edge_changes":
+            configure_rule(name);
         default: return 0;
     endcase
     return 1;
@@ -247,7 +248,8 @@ function automatic void plan_first(input string name);
         "loss_during_replay", "loss_stale_lock", "loss_power_on_mode", "loss_during_capture", "loss_during_processing",
         "loss_glitch", "loss_wrong_rate", "loss_recovery", "latency_fixed": ;
         "usb_txe_drops", "sys_reset_alone", "end_report_bound", "adc_power_cycle": plan_fault(name);
-        "capture_abort_headers", "dry_chirp_skips", "sys_lock_domains", "clock_edge_changes": plan_rule(name);
+        "capture_abort_headers", "capture_token_limit", "dry_chirp_skips", "sys_lock_domains", "clock_edge_changes":
+            plan_rule(name);
         default: repeat (6) radar_frame(shape_chirps, chirp_interval);
     endcase
 endfunction
