@@ -1149,8 +1149,9 @@ reset_sdram, chip build             fails, 74 late enables (lead -7,500 ps) and 
 Aborted frames, dry chirps, lock drops and clock edges
 ------------------------------------------------------
 
-Four tests check rules of the specification that the tests above do not
-reach: the token order of an aborted capture frame (Capture tokens), the
+Five tests check rules of the specification that the tests above do not
+reach: the token order of an aborted capture frame and the closest chirps
+that the capture must take without an overrun (Capture tokens), the
 triggers that follow a chirp run dry at a core reset (DAC side and Domain
 resets), what a loss of PLL_SYS lock resets (Domain resets), and that the
 timestamp counter's enable and the counters' event pulses change only with
@@ -1187,6 +1188,18 @@ capture_abort_headers  Capture alone enabled, CHIRPS_PER_FRAME 16, CAPTURE_OFFSE
                        after any whole token, and its END must count the STARTs written. Each N must
                        give three frames aborted with only the first chirp's START written, and four
                        frames of 4 x 64 samples then replay exactly.
+capture_token_limit    CONTROL 3, CHIRPS_PER_FRAME 16, FRAME_GAP 100. One frame for each
+                       SAMPLES_PER_CHIRP (N) of 1 to 5 and each CAPTURE_OFFSET with CAPTURE_OFFSET +
+                       N at most 3 + ceil(N / 2), 14 frames in all. Their 16 triggers are pulses two
+                       ADC frames high, so that the capture sees them exactly 3 + ceil(N / 2) cycles
+                       apart and none is early. Every frame that port 0 takes must be complete: END
+                       without the abort bit, 16 STARTs, each followed by header word 0, header
+                       word 1 with N and the chirp number times the spacing as its offset, and
+                       ceil(N / 2) sample words. FRAMES_CAPTURED must rise by one a frame, 14 in
+                       all, and neither CAPTURE_OVERRUNS nor EARLY_TRIGGERS may rise. Each message
+                       names the frame's N and CAPTURE_OFFSET. The replay takes the last sweep echo
+                       again for as long as it is the newest, so six frames of 4 x 64 samples
+                       follow, and one of them must replay an echo of that shape.
 dry_chirp_skips        A frame of two chirps of 2,400 samples, 2,410 samples apart, FRAME_GAP 3,000
                        and REPLAY_LATENCY 100. Once FRAMES_PROCESSED shows its echo, CONTROL is set
                        to 6 and a frame of the same shape replays the echo. A core reset must begin
@@ -1212,15 +1225,19 @@ clock_edge_changes     The timestamp enable is watched against ``capture.clk`` a
                        of its running clock.
 =====================  ===============================================================================
 
-All four fail on the present design (commit 08d4658, ``make test`` with the
-tb-chip, tb-fpga, full-frame-planted and check-tb checks of the check list,
-6 jobs on a shared machine whose load average went from 3.7 to 13.1). The
-other 81 checks of that run passed. Each build gives the same lines and the
-same DAC digest, so check-tb-builds passes. The figures are wall seconds of
-each check in that run.
+The first four fail on the design before the mends (commit 08d4658, ``make
+test`` with the tb-chip, tb-fpga, full-frame-planted and check-tb checks of
+the check list, 6 jobs on a shared machine whose load average went from 3.7
+to 13.1). The other 81 checks of that run passed. capture_token_limit fails
+on the capture before its last mend: commit bfd0530 with the capture RTL and
+the model's capture rule of commit 83b5095 put back, run alone with ``make -k
+check-tb-chip-capture_token_limit check-tb-fpga-capture_token_limit``, the
+builds included, while the load average fell from 4.0 to 1.9. Each build
+gives the same lines and the same DAC digest in both runs. The figures are
+wall seconds of each check in those runs.
 
 =====================  ===========================================================  ====  ====  =========
-Test                   First failure on commit 08d4658, both builds                 Chip  FPGA  Simulated
+Test                   First failure, both builds                                   Chip  FPGA  Simulated
 =====================  ===========================================================  ====  ====  =========
 capture_abort_headers  ``port 0 aborted frame (N 1) chirp 0 of buffer 0: a sample   15    22    1.16 ms
                        word 00000000f756f2fc where header word 1 belongs (expected
@@ -1236,13 +1253,23 @@ clock_edge_changes     ``capture.timestamp_enable changed from 1 to 0 at        
                        1751220000 ps, where capture.clk has no rising edge; the
                        nearest is at 1751217857 ps (2143 ps earlier, period 16667
                        ps)``
+capture_token_limit    ``N 1 CAPTURE_OFFSET 3: port 0 took an aborted frame, 2 of   29    43    3.37 ms
+                       its 16 chirps written``, the same for N 2 with
+                       CAPTURE_OFFSET 2, and no other shape
 =====================  ===========================================================  ====  ====  =========
 
-In that run chirp 0 of dry_chirp_skips played 1,532 exact samples after a
-core reset 530 samples into its emission and sent zero from then on, and the
-frames of capture_abort_headers were aborted by 6 capture overruns and 3 early
-triggers. The three aimed resets of clock_edge_changes each landed on their
+In the run of commit 08d4658, chirp 0 of dry_chirp_skips played 1,532
+exact samples after a core reset 530 samples into its emission and sent zero
+from then on, and the frames of capture_abort_headers were aborted by 6
+capture overruns and 3 early triggers. The three aimed resets of clock_edge_changes each landed on their
 pulse at the first aimed frame.
+
+In its run on the old capture, each of the two frames of capture_token_limit
+raised CAPTURE_OVERRUNS by one and left FRAMES_CAPTURED and EARLY_TRIGGERS
+unchanged, and the other twelve were captured whole. On commit bfd0530 as
+committed, the same command passes on both builds (30 s and 52 s, 3.69 ms
+simulated, the same DAC digest), and capture_abort_headers still passes
+with the token watcher that the two tests share.
 
 Not yet covered
 ---------------
