@@ -23,7 +23,7 @@ are checked sample by sample against a bit-exact C++ model.
 | doc/units.rst | unit ports and crossings |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/test_plan.rst | top-level tests and what each covers |
-| runs/ | run records: model figures, Murphi, out-of-context timing, clock loss, stream underrun, full frame, place and route, sign-off (crossings and I/O budgets), SDRAM pins, line coverage, netlist smoke test, four-state run, host bridge and USB pins, CI time, and the release summary |
+| runs/ | run records: model figures, Murphi, out-of-context timing, clock loss, stream underrun, full frame, place and route, sign-off (crossings and I/O budgets), SDRAM pins, line coverage, netlist smoke test, four-state run, host bridge and USB pins, CI time, RTL mends, capture token limit, and the release summary |
 
 ## Building and testing
 
@@ -57,32 +57,32 @@ clock-loss tests in it wait for a full recovery, four rate windows of
 detection, zero DAC output and the fallback clock, and latency_fixed.
 
 The results are from `make test-long` inside the release run of commit
-cb1dc4c, with 4 jobs beside the other release targets.
+cf560b3, with 4 jobs beside the other release targets.
 
 | Check | Why it is outside CI | Release run |
 |---|---|---|
-| check-tb-chip-loss_during_replay | 13.7 ms simulated | pass, 118 s |
-| check-tb-fpga-loss_during_replay | 13.7 ms simulated | pass, 189 s |
-| check-tb-chip-loss_during_capture | 13.7 ms simulated | pass, 118 s |
-| check-tb-fpga-loss_during_capture | 13.7 ms simulated | pass, 186 s |
-| check-tb-chip-loss_during_processing | 13.7 ms simulated | pass, 124 s |
-| check-tb-fpga-loss_during_processing | 13.7 ms simulated | pass, 195 s |
-| check-tb-chip-loss_glitch | 13.7 ms simulated | pass, 125 s |
-| check-tb-fpga-loss_glitch | 13.7 ms simulated | pass, 188 s |
-| check-tb-chip-loss_recovery | 13.7 ms simulated | pass, 123 s |
-| check-tb-fpga-loss_recovery | 13.7 ms simulated | pass, 194 s |
-| check-tb-chip-loss_wrong_rate | 14.6 ms simulated | pass, 136 s |
-| check-tb-fpga-loss_wrong_rate | 14.6 ms simulated | pass, 207 s |
-| check-tb-chip-loss_power_on_mode | 24.2 ms simulated | pass, 255 s |
-| check-tb-fpga-loss_power_on_mode | 24.2 ms simulated | pass, 383 s |
-| check-tb-chip-adc_power_cycle | about 24 ms simulated | pass, 255 s |
-| check-tb-fpga-adc_power_cycle | about 24 ms simulated | pass, 385 s |
+| check-tb-chip-loss_during_replay | 13.7 ms simulated | pass, 187 s |
+| check-tb-fpga-loss_during_replay | 13.7 ms simulated | pass, 275 s |
+| check-tb-chip-loss_during_capture | 13.7 ms simulated | pass, 175 s |
+| check-tb-fpga-loss_during_capture | 13.7 ms simulated | pass, 230 s |
+| check-tb-chip-loss_during_processing | 13.7 ms simulated | pass, 173 s |
+| check-tb-fpga-loss_during_processing | 13.7 ms simulated | pass, 270 s |
+| check-tb-chip-loss_glitch | 13.7 ms simulated | pass, 152 s |
+| check-tb-fpga-loss_glitch | 13.7 ms simulated | pass, 258 s |
+| check-tb-chip-loss_recovery | 13.7 ms simulated | pass, 173 s |
+| check-tb-fpga-loss_recovery | 13.7 ms simulated | pass, 258 s |
+| check-tb-chip-loss_wrong_rate | 14.6 ms simulated | pass, 192 s |
+| check-tb-fpga-loss_wrong_rate | 14.6 ms simulated | pass, 304 s |
+| check-tb-chip-loss_power_on_mode | 24.2 ms simulated | pass, 294 s |
+| check-tb-fpga-loss_power_on_mode | 24.2 ms simulated | pass, 481 s |
+| check-tb-chip-adc_power_cycle | about 24 ms simulated | pass, 300 s |
+| check-tb-fpga-adc_power_cycle | about 24 ms simulated | pass, 478 s |
 | check-tb-builds-long | compares the DAC streams of the two builds in the eight tests above | fail: loss_power_on_mode, loss_during_capture and adc_power_cycle give different DAC streams on the two builds (known issues); the other five are identical |
-| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds | pass, 288 s |
-| check-io-planted | a unit build and run for each capture and replay plant | pass, 244 s |
-| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | pass, 504 s |
-| check-tb-fault-plants | four planted copies of the whole design, for the host, reset, END and power-cycle tests | pass, 557 s |
-| check-sdram-old-top | a testbench build with the controller before the DQ enable and clock-stop changes | pass, 89 s |
+| check-sequencer-plants | 13 planted bugs in series, each rebuilt and run on six seeds | pass, 374 s |
+| check-io-planted | a unit build and run for each capture and replay plant | pass, 340 s |
+| check-tb-protocol-plants | ten planted copies of the whole design, a testbench build each | pass, 656 s |
+| check-tb-fault-plants | four planted copies of the whole design, for the host, reset, END and power-cycle tests | pass, 704 s |
+| check-sdram-old-top | a testbench build with the controller before the DQ enable and clock-stop changes | pass, 119 s |
 
 These runs measured the CI time on the shared 15-core machine, the 4-job runs
 on four of its cores (the CI time run record):
@@ -100,6 +100,7 @@ on four of its cores (the CI time run record):
 | `make test` in the release run, fresh clone, 4 jobs beside the other release targets | 991616b | 144 passed | 59 min 46 s | 2.4 to 8.5 (its own runner's reading) |
 | `bash .ci/run`, clean clone, 12 jobs, at low priority beside the release run's last 13 minutes | 3595298 | 144 passed | 24 min 49 s | 10 to 40 |
 | `make test` in the release 1.1 run, fresh clone, 4 jobs beside the other release targets | cb1dc4c | 154 passed | 21 min 46 s | 0.6 to 3.8 (the release's reading) |
+| `make test` in the release 1.2 run, fresh clone, 4 jobs beside the other release targets | cf560b3 | 156 passed | 28 min 21 s | 3.0 to 9.3 (its own runner's reading) |
 | `bash .ci/run`, clean clone, 12 jobs, CI=true and an empty HOME, machine otherwise idle | 715ae49 | 154 passed | 10 min 6 s | 0.8 to 11 |
 
 The critical path of the 12-job runs is check-lib-cells alone (715 to
@@ -146,8 +147,8 @@ while crossings and bitstream wait for pnr-seeds. A target that fails or does
 not exist is reported and the others go on, and the release then fails.
 runs/release/summary.md names the commit and whether the tree was clean, and
 gives each target's result, exit code, wall time and run record.
-RELEASE_TARGETS chooses the targets. Release 1.1 is the run of commit
-cb1dc4c (Status below).
+RELEASE_TARGETS chooses the targets. Release 1.2 is the run of commit
+cf560b3 (Status below).
 
 ## Layout
 
@@ -163,24 +164,24 @@ cb1dc4c (Status below).
 
 ## Status
 
-Release 1.1 is commit cb1dc4c. It mends four defects against the
-specification found after release 1.0: an aborted capture frame that let a
-sample word take a header word's place, a chirp run dry at a core reset that
-held the DAC side's trigger queue, a loss of PLL_SYS lock that reset the adc
-or dac domain after an odd number of DOMAIN_RESET writes, and asynchronous
-clears seen by registers of a running clock, the timestamp's count enable
-first (the RTL mends run record, the design review's D31 to D34). `make
-release` ran on a fresh clone of it with an empty build folder and a clean
-tree, in 67 min 37 s of wall time, and runs/release/summary.md holds its
-result for each target. Ten of its 13 targets passed. test-long (23 of 24
-checks) and the 15 ms lock-time run on both builds failed, and the known
-issues give each one's cause. Release 1.1 is declared with those misses. The
-figures below come from that run unless they name another. Later commits
-change the run records, the generated tables of the I/O budgets and the
-clock and reset plan, the placement picture, the design review and this
-README. The layout is a complete place and route of the mended netlist; no
-ECO or metal-change script or patch exists in the tree.
+Release 1.2 is commit cf560b3. It mends the capture's token limit: frames
+of one- or two-sample chirps exactly 3 + ceil(N / 2) cycles apart were
+aborted when CAPTURE_OFFSET + N equalled the spacing, because a header
+counted as waiting in the cycle its last token left (the capture token limit
+run record, the design review's D35). `make release` ran on a fresh clone of
+it with an empty build folder and a clean tree, in 86 min 21 s of wall time,
+and runs/release/summary.md holds its result for each target. Ten of its 13
+targets passed. test-long (23 of 24 checks) and the 15 ms lock-time run on
+both builds failed as in release 1.1, and the known issues give each one's
+cause. Release 1.2 is declared with those misses. The figures below come
+from that run unless they name another. Later commits change the run
+records, the generated tables of the I/O budgets and the clock and reset
+plan, the placement picture and this README. The layout is a complete place
+and route of the mended netlist; no ECO or metal-change script or patch
+exists in the tree.
 
+Release 1.1 was commit cb1dc4c, with four defects mended after release 1.0
+(the RTL mends run record, the design review's D31 to D34).
 Release 1.0 was commit 991616b (the release run record).
 
 Met:
@@ -193,9 +194,9 @@ Met:
 - Every clock meets its target at full size, with no hold violation, on
   all four seeds, the committed seed 1 and seeds 2 to 4 (`make pnr-seeds` in
   the release run, the place-and-route record). On seed 1 the worst paths
-  are sdram 6.18 ns against 7.5, core 16.07 ns against 20, adc 11.71, dac
-  11.75 and usb 13.46 ns against 16.67 and osc 15.24 ns against 40;
-  placement took 6 minutes and routing 9. The design uses 34,752 LUTs,
+  are sdram 5.90 ns against 7.5, core 14.78 ns against 20, adc 9.85, dac
+  11.69 and usb 13.01 ns against 16.67 and osc 11.46 ns against 40;
+  placement took 10 minutes and routing 12. The design uses 34,816 LUTs,
   38,451 flip-flops, 143 block RAMs, 108 multipliers, 3 PLLs, 2 DCSCs and
   143 I/O.
 - The committed seed's configuration packs into a bitstream with ecppack
@@ -248,6 +249,13 @@ Met:
   (capture_abort_headers, dry_chirp_skips, sys_lock_domains,
   clock_edge_changes; the RTL mends run record), and unit scenarios that
   fail on the old RTL.
+- Frames at the capture's token limit are captured whole. capture_token_limit
+  sends 16 triggers exactly 3 + ceil(N / 2) cycles apart for every N of 1 to
+  5 and every CAPTURE_OFFSET that is not early, and failed on the release
+  1.1 capture on both builds for N = 1 with CAPTURE_OFFSET 3 and N = 2 with
+  CAPTURE_OFFSET 2 only. A model test sweeps N of 1 to 24 at and below the
+  limit, the unit scenarios token_limit and token_close check the RTL, and
+  each fails on the old rule (the capture token limit run record).
 - Every reset crossing of the synthesized netlist, a register cleared
   asynchronously that feeds a register of the same clock with other resets,
   matches one of three accepted kinds with its reason (`make
@@ -316,8 +324,8 @@ Met:
   each lane, the combiner and the engine sit behind their own clock gate
   (check-core-kinematics, clock_gating).
 - The RTL matches the model's capture and DAC-side rules cycle for cycle on
-  400 random seeds each (check-capture-model-compare,
-  check-dac-model-compare).
+  400 random seeds each, 70 of the capture's seeds at the token limit
+  (check-capture-model-compare, check-dac-model-compare).
 - The Murphi models of the frame-buffer protocol, the replay stream and the
   host bridge's answer path pass in 9 runs, and each of 14 removed rules or
   planted bugs gives its trace (the Murphi run record).
@@ -335,7 +343,7 @@ Open: the known issues below.
 
 ## Known issues
 
-1. The 15 ms lock-time test fails in the release 1.0 and 1.1 runs (`make
+1. The 15 ms lock-time test fails in the release 1.0, 1.1 and 1.2 runs (`make
    check-tb-datasheet-lock`): 100 us after the ADC clock returns,
    CLOCK_STATUS reads 100011, without the activity bit. The receiver
    restart keeps the ADC receiver stopped and in reset while PLL_ADC is
@@ -344,7 +352,7 @@ Open: the known issues below.
    CI's 10 us lock time the bit comes in time. The receiver should keep
    running while the PLL relocks and restart once it locks, which is not
    done. `make check-tb-fpga-datasheet-lock` fails the same way on the FPGA build.
-2. check-tb-builds-long fails in the release 1.1 run: loss_power_on_mode,
+2. check-tb-builds-long fails in the release 1.1 and 1.2 runs: loss_power_on_mode,
    loss_during_capture and adc_power_cycle give different DAC streams on the
    chip and FPGA builds, although each matches the model on its own build.
    loss_during_capture differed in release 1.0 as well: after the ADC clock
@@ -444,17 +452,11 @@ Open: the known issues below.
    core edge in the PLL models, so the register file's event pulses always
    change at its edges. Only its timestamp half failed on the release 1.0
    RTL.
-20. An Icarus sweep of the release 1.0 capture (not committed, not rerun on
-   the mended capture) found the Capture tokens sentence "The buffer fills
-   only when ..." false for N = 1 with CAPTURE_OFFSET 3 and N = 2 with
-   CAPTURE_OFFSET 2 with triggers exactly four cycles apart, and every frame
-   of four or more chirps closer than 3 + ceil(N / 2) overrunning, so the
-   stated bound of five is not tight.
-21. Since the DAC side hands the stream back when a chirp runs dry, a stream
+20. Since the DAC side hands the stream back when a chirp runs dry, a stream
    stall past the next trigger's due cycle costs two chirps where it cost
    one (a trial with a 500-cycle stall in the DAC unit testbench, not kept).
    The model assumes the stream is in time, so no test compares it.
-22. No document says what a loss of PLL_SYS lock does to a trace buffer
+21. No document says what a loss of PLL_SYS lock does to a trace buffer
    (its core side is reset), and the interface's row on host commands and
    resets does not give the command cut by that loss, which the Host
    protocol does.

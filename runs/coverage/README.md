@@ -228,3 +228,16 @@ testbenches, every file at 90 % or more. The lowest files:
   96.8 %     60 / 62    rtl/top/clock_reset.sv
 coverage-report: PASS, total 98.9 % of 2881 lines
 ```
+
+## Release 1.2 run (commit cf560b3)
+
+`make coverage` ran to its end in the release 1.2 run, in 55 min 26 s: 98.9 %
+of 2,881 lines over every top-level test on both builds and the unit
+testbenches, every file at 90 % or more. The lowest files:
+
+```
+  96.1 %    294 / 306   rtl/io/dac_output.sv
+  96.7 %    231 / 239   rtl/io/replay_reader.sv
+  96.8 %     60 / 62    rtl/top/clock_reset.sv
+coverage-report: PASS, total 98.9 % of 2881 lines
+```

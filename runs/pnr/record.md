@@ -457,3 +457,28 @@ seed_1: 19 min in all, placement 6 min, routing 9 min, no hold violation
 The core clock's worst path on seeds 1 to 4 now ends at the ADC set-up
 port's SCLK enable, from the register file or the host command FIFO, with
 about 14 ns of its 16 to 17 ns in routing.
+
+## Release 1.2 run (commit cf560b3)
+
+`make pnr-seeds` in the release 1.2 run placed and routed the four seeds side
+by side in 28 min 15 s, beside the other release targets. Every seed met
+every clock with no hold violation. The RTL differs from release 1.1 in the
+capture's header overrun term only, and synthesis gave 64 more logic cells
+(TRELLIS_COMB).
+
+```
+clock                     MHz      seed_1      seed_2      seed_3      seed_4
+chip.adc_clock          60.01      101.6        99.4        99.9        93.3
+chip.core_clock         50.00       67.7        63.6        68.3        65.1
+chip.dac_clock          60.01       85.5        85.0        83.1        87.1
+chip.sdram_clock       133.33      169.6       164.6       167.6       161.1
+chip.sdram_pin_clock   133.33      801.3       801.3       801.3       801.3
+osc_clk                 25.00       87.3        73.7        76.4        81.0
+usb_clkout              60.00       76.9        78.0        77.0        81.7
+TRELLIS_COMB   34816/83640    TRELLIS_FF     38451/83640    DP16KD 143/208    MULT18X18D 108/156
+seed_1: 27 min in all, placement 10 min, routing 12 min, no hold violation
+```
+
+The same four seeds, run before the release from the capture mend's branch
+with the same RTL (24 min 3 s), gave the same frequencies and worst paths on
+every seed.

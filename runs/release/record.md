@@ -1,7 +1,51 @@
-# Release 1.1 run
+# Release 1.2 run
+
+`make release` ran once on a fresh clone of commit cf560b3 with an empty
+build folder and a clean tree, and wrote summary.md beside this record. The
+commit holds the capture's token-limit mend (the capture token limit run
+record) and its tests. The run took 86 min 21 s with 12 slots, at a load
+average of 2.3 to 3.8 by the runner's reading at its start and end.
+
+| Target | Result | What it showed |
+|---|---|---|
+| test | pass | 156 of 156 CI checks |
+| test-long | fail | 23 of 24; check-tb-builds-long found loss_power_on_mode, loss_during_capture and adc_power_cycle with different DAC streams on the two builds, as in release 1.1 (README, known issues) |
+| coverage | pass | 98.9 % of 2,881 lines, the lowest file dac_output.sv at 96.1 % |
+| netlist-smoke | pass | pedestrian on the synthesized netlist, 32,976 DAC samples match the model |
+| four-state | pass | 291 signals on each build, no unknown value after reset |
+| full-frame | pass | both builds, identical DAC streams of 7,884,004 cycles (the same digest as releases 1.0 and 1.1), processing 104.287 ms, 467.6 MB/s, replay FIFO low 424 |
+| check-tb-datasheet-lock | fail | CLOCK_STATUS 100011 100 us after the clock returned, as before |
+| check-tb-fpga-datasheet-lock | fail | the same |
+| pnr-seeds | pass | all four seeds meet every clock with no hold violation |
+| crossings | pass | 136 crossings within their bounds on seed 1, least margin 4.85 ns |
+| io-budgets | pass | 21 paths, all positive, on seed 1 |
+| bitstream | pass | seed 1 packs |
+
+```
+pnr: 4 of 4 runs meet every clock with no hold violation (seed_1, seed_2, seed_3, seed_4)
+coverage-report: PASS, total 98.9 % of 2881 lines
+full-frame: both builds give the same DAC stream, 9e487374139ab698 over 7884004 cycles
+netlist-smoke: PASS (pedestrian, 32976 DAC samples match the model, 347 s wall)
+four-state-chip: PASS (291 signals, 44 s, commit cf560b3)
+four-state-fpga: PASS (291 signals, 76 s, commit cf560b3)
+io-budgets: PASS, 4 interfaces, 21 paths, 0 failures, tables in build/io_budgets/io_budgets.md
+FAIL loss_power_on_mode: chip DAC stream digest loss_power_on_mode: 3be4538622ce3d82 over 1415981 cycles, fpga DAC stream digest loss_power_on_mode: 1218d578c1150caf over 1415982 cycles
+FAIL loss_recovery (559 s, exit 0): 27655467000 ps ERROR CLOCK_STATUS 100011 100 us after the clock returned, expected 011011 in the bits 010011
+```
+
+The signoff documents' generated tables (crossings, I/O budgets, reset
+crossings) and the placement picture were written afterwards from seed 1
+and the netlist of this run, in the same clone, and committed. Routed
+figures in them moved with the new placement (the USB data enable from
+5.634 to 6.430 ns, the SDRAM DQ enable from 1.941 to 1.949 ns, and the
+crossings' delays, whose least margin went from 4.26 to 4.85 ns), and no
+I/O budget margin changed.
+
+## Release 1.1 run (commit cb1dc4c)
 
 `make release` ran once on a fresh clone of commit cb1dc4c with an empty
-build folder and a clean tree, and wrote summary.md beside this record. The
+build folder and a clean tree, and wrote the summary that commit 715ae49
+holds. The
 commit holds the four RTL mends after release 1.0 (the RTL mends run record)
 and the reset crossing check. The run took 67 min 37 s with 12 slots on a
 machine with nothing else running, against 149 minutes for release 1.0
