@@ -102,9 +102,11 @@ on four of its cores (the CI time run record):
 | `make test` in the release 1.1 run, fresh clone, 4 jobs beside the other release targets | cb1dc4c | 154 passed | 21 min 46 s | 0.6 to 3.8 (the release's reading) |
 | `make test` in the release 1.2 run, fresh clone, 4 jobs beside the other release targets | cf560b3 | 156 passed | 28 min 21 s | 3.0 to 9.3 (its own runner's reading) |
 | `bash .ci/run`, clean clone, 12 jobs, CI=true and an empty HOME, machine otherwise idle | 715ae49 | 154 passed | 10 min 6 s | 0.8 to 11 |
+| `bash .ci/run`, clean clone, 12 jobs, CI=true and an empty HOME, machine otherwise idle | 5519cdd | 156 passed | 9 min 51 s | 0.4 to 11 |
 
-The critical path of the 12-job runs is check-lib-cells alone (715 to
-1,021 s), and the testbench builds are limited by one large coroutine that
+The critical path of the clean-clone run of 5519cdd was check-sdram-planted
+(367 s), where earlier 12-job runs had check-lib-cells alone (715 to
+1,021 s). The testbench builds are limited by one large coroutine that
 Verilator compiles on one core.
 
 Full-size runs are outside CI:
@@ -186,10 +188,10 @@ Release 1.0 was commit 991616b (the release run record).
 
 Met:
 
-- `make test` (the CI list) passed all 154 checks in the release run, in
-  21 min 46 s with 4 jobs beside the other release targets. `bash .ci/run`
-  on a clean clone of commit 715ae49, with CI=true and an empty HOME, passed
-  all 154 in 10 min 6 s of test time; later commits change the README
+- `make test` (the CI list) passed all 156 checks in the release run, in
+  28 min 21 s with 4 jobs beside the other release targets. `bash .ci/run`
+  on a clean clone of commit 5519cdd, with CI=true and an empty HOME, passed
+  all 156 in 9 min 51 s of test time; later commits change the README
   only.
 - Every clock meets its target at full size, with no hold violation, on
   all four seeds, the committed seed 1 and seeds 2 to 4 (`make pnr-seeds` in
