@@ -166,11 +166,8 @@ cf560b3 (Status below).
 
 ## Status
 
-Release 1.2 is commit cf560b3. It mends the capture's token limit: frames
-of one- or two-sample chirps exactly 3 + ceil(N / 2) cycles apart were
-aborted when CAPTURE_OFFSET + N equalled the spacing, because a header
-counted as waiting in the cycle its last token left (the capture token limit
-run record, the design review's D35). `make release` ran on a fresh clone of
+Release 1.2 is commit cf560b3, with the capture's token-limit mend (the
+capture token limit run record, the design review's D35). `make release` ran on a fresh clone of
 it with an empty build folder and a clean tree, in 86 min 21 s of wall time,
 and runs/release/summary.md holds its result for each target. Ten of its 13
 targets passed. test-long (23 of 24 checks) and the 15 ms lock-time run on
@@ -251,13 +248,12 @@ Met:
   (capture_abort_headers, dry_chirp_skips, sys_lock_domains,
   clock_edge_changes; the RTL mends run record), and unit scenarios that
   fail on the old RTL.
-- Frames at the capture's token limit are captured whole. capture_token_limit
-  sends 16 triggers exactly 3 + ceil(N / 2) cycles apart for every N of 1 to
-  5 and every CAPTURE_OFFSET that is not early, and failed on the release
-  1.1 capture on both builds for N = 1 with CAPTURE_OFFSET 3 and N = 2 with
-  CAPTURE_OFFSET 2 only. A model test sweeps N of 1 to 24 at and below the
-  limit, the unit scenarios token_limit and token_close check the RTL, and
-  each fails on the old rule (the capture token limit run record).
+- Frames whose chirps come exactly 3 + ceil(N / 2) cycles apart, and not
+  early, are captured whole (capture_token_limit on both builds, for every N
+  of 1 to 5 and every such CAPTURE_OFFSET). The model test
+  capture_token_limit sweeps N of 1 to 24 at and below that limit, and the
+  unit scenarios token_limit and token_close check the RTL. The run record
+  of the capture token limit gives each test's failure on the old rule.
 - Every reset crossing of the synthesized netlist, a register cleared
   asynchronously that feeds a register of the same clock with other resets,
   matches one of three accepted kinds with its reason (`make
